@@ -49,8 +49,8 @@ module erj_intake_queue
   // it uses a head two cycles old, which is safe because the head only moves forward
   assign incoming_offset = in_data[TAG_LSB+:8] - head_tag;
   assign stored_offset = data[TAG_LSB+:8] - head_tag;
-  assign incoming_ahead = !incoming_offset[7] && {1'b0, incoming_offset[6:0]} >= 8'(WINDOW_DEPTH);
-  assign stored_ahead = !stored_offset[7] && {1'b0, stored_offset[6:0]} >= 8'(WINDOW_DEPTH);
+  assign incoming_ahead = (incoming_offset >= 8'(WINDOW_DEPTH)) && (incoming_offset < 8'(BEHIND_OFFSET));
+  assign stored_ahead = (stored_offset >= 8'(WINDOW_DEPTH)) && (stored_offset < 8'(BEHIND_OFFSET));
 
   always_ff @(posedge clk) begin
     ahead <= load ? incoming_ahead : stored_ahead;

@@ -91,7 +91,7 @@ module erj_lane_write_port #(
   assign offset = front_tag - head_tag;
   assign base_offset = front_tag - window_base;
   assign out_of_window = (offset >= 8'(WINDOW_DEPTH));
-  assign behind = offset[7];
+  assign behind = (offset >= 8'(erj_pkg::BEHIND_OFFSET));
 
   // the base trails the head while the fetch engine catches up, so a tag inside the
   // window by the head but not by the base waits like one ahead of the window

@@ -3,6 +3,9 @@ package erj_pkg;
   // lane sizing
   localparam int WINDOW_DEPTH = 64;
 
+  // offsets from here up are behind the head; a live header can reach 2 * WINDOW_DEPTH + 20 under the sender rule
+  localparam int BEHIND_OFFSET = 192;
+
   // longest time from a fetch request to its cell, in cycles
   localparam int RETURN_LATENCY = 32;
 

@@ -1325,9 +1325,9 @@ module erj_tb;
     wait_cycles(20);
     send(1, new_stale(2, 8'd99, 40, 100));
     send(2, new_stale(2, 8'd50, 100, 0));
-    send(3, new_stale(2, 8'd228, 10, 64));
+    send(3, new_stale(2, 8'd36, 10, 64));
     send(0, new_stale(2, 8'd99, 128, 300));
-    // tag 228 is stale only while the head is at 100
+    // tag 36 lies exactly at the behind boundary while the head is at 100
     wait_cycles(40);
     if (!pipes_idle())
       fail("stale tags not accepted");
