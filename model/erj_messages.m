@@ -1,10 +1,14 @@
 const
   PIPES: 2;
   WINDOW: 2;
-  TAGS: 16;
-  BEHIND_FROM: 8;
-  START_TAG: 14;
-  PACKETS: 3;
+  TAGS: 8;
+  BEHIND_FROM: 6;
+  START_TAG: 6;
+  -- A run without a reset sends PACKETS headers, none of them dropped or stale, which lets a live tag reach
+  -- offset PACKETS - 1. A run with a reset sends PACKETS_BEFORE_RESET headers before it and PACKETS_AFTER_RESET
+  -- after it, each time with a stale one. The split keeps the state space small enough for the time-out.
+  PACKETS: 5;
+  PACKETS_BEFORE_RESET: 3;
   PACKETS_AFTER_RESET: 2;
   MAX_CELLS: 2;
   PIPE_BEATS: 2;
@@ -129,7 +133,12 @@ end;
 
 function packets(): 0..PACKETS;
 begin
-  return (resets_left = 0 & epoch = 1) ? PACKETS_AFTER_RESET : PACKETS;
+  if epoch = 1 then
+    return PACKETS_AFTER_RESET;
+  elsif resets_left > 0 then
+    return PACKETS_BEFORE_RESET;
+  endif;
+  return PACKETS;
 end;
 
 function held(tag: tag_t): boolean;
@@ -234,6 +243,7 @@ end;
 ruleset p: pipe_t; k: entry_t; kind: 0..3 do
   rule "present header"
     offset((oldest + k) % TAGS, first_tag()) < packets() & !pipes[p].presenting & sent[k] = unsent
+    & (kind != 3 | packets() < PACKETS)
   ==>
   begin
     pipes[p].presenting := true;
@@ -566,6 +576,7 @@ ruleset r: 0..RESETS do
     epoch := 0;
     resets_left := r;
     clear_core(START_TAG);
+    stale_left := r > 0;
     quiet := 0;
     in_flight_count := 0;
     undefine in_flight;
@@ -596,7 +607,7 @@ cover "header held in intake"
     pipes[p].count > 0 & pipes[p].queue[0].beat = 0 & !port_valid & held(pipes[p].queue[0].header.tag)
   end;
 
--- a stale tag that the head passes by half the tag space before it is classified reads as live; the
--- specification limits how far behind a repeated tag may be, so such runs are left out
+-- A stale tag that falls more than TAGS - BEHIND_FROM behind the head before it is classified reads as ahead
+-- or live. The specification limits how far behind a repeated tag may be, and such runs are left out.
 assume "stale tag still behind the head"
   stale_out -> offset(stale_tag, head) >= BEHIND_FROM;

@@ -46,6 +46,7 @@ model-faults:
 	$(call model_fault,erj_messages,INTAKE_HOLDS_AHEAD,false,deadlock)
 	$(call model_fault,erj_messages,QUIET_CYCLES,1,cell from before the reset taken)
 	$(call model_fault,erj_messages,ENABLE_WAITS_FOR_CREDITS,false,receiver never overrun)
+	$(call model_fault,erj_messages,BEHIND_FROM,4,live header never looks stale)
 	$(call model_fault,erj_lane_pipeline,VALID_WHEN_IN_SRAM,false,read of a row whose beat waits in a queue)
 	$(call model_fault,erj_lane_pipeline,QUEUE_DRAINS_FIRST,false,read of a row whose beat waits in a queue)
 	$(call model_fault,erj_lane_pipeline,HEAD_WAITS_FOR_FETCH,false,deadlock)

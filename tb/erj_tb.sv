@@ -170,6 +170,7 @@ module erj_tb;
   logic [19:0] packet_pointer [PACKETS_MAX];
   bit          packet_drop [PACKETS_MAX];
   bit          packet_stale [PACKETS_MAX];
+  bit          packet_early [PACKETS_MAX];
   logic [1023:0] packet_header [PACKETS_MAX];
   bit          packet_accepted [PACKETS_MAX];
   int          packet_accepted_cycle [PACKETS_MAX];
@@ -214,6 +215,8 @@ module erj_tb;
   int          consume_percent [LANES];
   int          consume_allow [LANES];
   int          spurious_credits [LANES];
+  int          credit_delay [LANES];
+  int          credit_due [LANES][$];
   bit          words_allowed [LANES];
   int          disable_deadline [LANES];
   int          received [LANES];
@@ -366,6 +369,7 @@ module erj_tb;
     lane_next_pointer[lane] = lane_next_pointer[lane] + 20'((payload + 63) / 64);
     packet_drop[id] = drop;
     packet_stale[id] = 1'b0;
+    packet_early[id] = 1'b0;
     packet_header[id] = random_header();
     packet_accepted[id] = 1'b0;
     packet_accepted_cycle[id] = -1;
@@ -388,6 +392,7 @@ module erj_tb;
     packet_pointer[id] = 20'h80000 ^ lane_next_pointer[lane];
     packet_drop[id] = 1'b0;
     packet_stale[id] = 1'b1;
+    packet_early[id] = 1'b0;
     packet_header[id] = random_header();
     packet_accepted[id] = 1'b0;
     packet_accepted_cycle[id] = -1;
@@ -879,7 +884,7 @@ module erj_tb;
       end else if (pipe_queue[pipe].size() != 0 && pipe_release[pipe][0] <= cycle) begin
         id = pipe_queue[pipe][0];
         lane = packet_lane[id];
-        if ((packet_stale[id] || packet_sequence[id] < lane_accepted_prefix[lane] + WINDOW_DEPTH)
+        if ((packet_stale[id] || packet_early[id] || packet_sequence[id] < lane_accepted_prefix[lane] + WINDOW_DEPTH)
             && !chance(pipe_idle_percent[pipe])) begin
           void'(pipe_queue[pipe].pop_front());
           void'(pipe_release[pipe].pop_front());
@@ -919,6 +924,13 @@ module erj_tb;
       held[lane]--;
       if (consume_allow[lane] > 0)
         consume_allow[lane]--;
+      if (credit_delay[lane] == 0)
+        next_credit_return[lane] = 1'b1;
+      else
+        credit_due[lane].push_back(cycle + credit_delay[lane]);
+    end
+    if (!next_credit_return[lane] && credit_due[lane].size() != 0 && credit_due[lane][0] <= cycle + 1) begin
+      void'(credit_due[lane].pop_front());
       next_credit_return[lane] = 1'b1;
     end
   endtask
@@ -1000,6 +1012,7 @@ module erj_tb;
       consume_percent[k] = 100;
       consume_allow[k] = -1;
       spurious_credits[k] = 0;
+      credit_delay[k] = 0;
       received[k] = 0;
       control_enable[k] = 1'b0;
       control_limit[k] = 0;
@@ -1228,6 +1241,24 @@ module erj_tb;
     watchdog_cycles = 7000;
     enable_all(255);
     wait_cycles(40);
+
+    // a full lap of two-beat headers leaves the head at 10 and old beats in every row
+    for (int k = 0; k < LANES; k++)
+      for (int i = 0; i < 256 + 10; i++)
+        send(k, new_packet(k, random_range(65, 128), 0, 1'b0));
+    wait_drained(1500, "bank conflict lap");
+    settle_status();
+    for (int k = 0; k < LANES; k++)
+      check_register(lane_register(k, 4), 32'h8000_000a, '1, "bank conflict STATUS at head 10");
+
+    // tags 10 (two beats), 11 (one beat), 12 (two beats) back to back
+    for (int k = 0; k < LANES; k++) begin
+      send(k, new_packet(k, random_range(65, 128), 0, 1'b0));
+      send(k, new_packet(k, random_range(1, 64), 0, 1'b0));
+      send(k, new_packet(k, random_range(65, 128), 0, 1'b0));
+    end
+    wait_drained(200, "tags 10 to 12");
+
     for (int round = 0; round < 2; round++) begin
       for (int k = 0; k < LANES; k++) begin
         consume_percent[k] = round == 0 ? 100 : 80;
@@ -1269,7 +1300,12 @@ module erj_tb;
     int ahead;
     logic [31:0] status;
     int head;
-    watchdog_cycles = 9000;
+    int base;
+    int taken;
+    int highest;
+    int dropped;
+    int rest[$];
+    watchdog_cycles = 12000;
 
     // full window behind a stalled head, tags past it wait
     set_control(0, 1'b1, 26);
@@ -1351,6 +1387,61 @@ module erj_tb;
     consume_percent[3] = 12;
     wait_drained(3000, "window edge trickle");
     consume_percent[3] = 100;
+
+    // window full and three headers ahead of it in every pipe, with lane 0 disabled
+    settle_status();
+    ahb_read(lane_register(0, 12), status);
+    dropped = int'(status);
+    set_control(0, 1'b0, 64);
+    base = lane_order[0].size();
+    for (int i = 0; i < WINDOW_DEPTH; i++)
+      send(0, random_packet(0, 128, 300, 0));
+    for (int p = 0; p < PIPES; p++)
+      for (int i = 0; i < 3; i++)
+        send(p, new_packet(0, random_range(1, 64), random_range(0, 200), 1'b0));
+    wait_cycles(300);
+    if (!pipes_idle())
+      fail("window: headers ahead of a full window not taken at the pins");
+
+    // the highest tag that the sender rule allows now waits at pipe 0
+    taken = lane_accepted_prefix[0] - base;
+    highest = taken - 1 + WINDOW_DEPTH;
+    for (int i = taken; i < highest; i++)
+      rest.push_back(random_packet(0, 128, 200, 0));
+    send(0, new_packet(0, random_range(1, 128), random_range(0, 200), 1'b0));
+    for (int i = 0; i < 12; i++)
+      rest.push_back(random_packet(0, 128, 200, 0));
+    wait_cycles(20);
+    $display("window: %0d tags taken with lane 0 disabled, offset %0d waits at pipe 0", taken, highest);
+    if (!pipe_presenting[0] || header_ready[0] !== 1'b0)
+      fail($sformatf("window: offset %0d not waiting at pipe 0", highest));
+    set_control(0, 1'b1, 255);
+    foreach (rest[i])
+      send(1 + i % 3, rest[i]);
+    rest.delete();
+    wait_drained(2000, "sender rule limit");
+    settle_status();
+    check_counters(0, packets_done[0], dropped, 0, "sender rule limit");
+
+    // offset BEHIND_OFFSET is discarded, one less waits
+    wait_cycles(20);
+    send(1, new_stale(0, 8'(lane_order[0].size() + BEHIND_OFFSET), random_range(1, 128), 64));
+    base = lane_order[0].size();
+    for (int i = 0; i < BEHIND_OFFSET; i++)
+      id = one_word_packet(0);
+    packet_early[id] = 1'b1;
+    send(0, id);
+    wait_cycles(100);
+    if (!pipes_idle())
+      fail($sformatf("window: offsets %0d and %0d not taken", BEHIND_OFFSET, BEHIND_OFFSET - 1));
+    settle_status();
+    check_counters(0, packets_done[0], dropped + 1, 0, "behind boundary");
+    check_register(lane_register(0, 4), 32'h8000_0000 | 32'(8'(base)), 32'h80ff_ffff, "behind boundary STATUS");
+    for (int i = 0; i < BEHIND_OFFSET - 1; i++)
+      send(1 + i % 3, lane_order[0][base + i]);
+    wait_drained(1500, "one below the behind boundary");
+    settle_status();
+    check_counters(0, packets_done[0], dropped + 1, 0, "one below the behind boundary");
   endtask
 
   // dropped headers retire without output or fetches
@@ -1383,6 +1474,18 @@ module erj_tb;
     end
     wait_drained(2000, "largest payload");
 
+    // the largest payload ahead of 70 packets of one cell each
+    for (int k = 0; k < LANES; k++) begin
+      consume_percent[k] = 100;
+      set_control(k, 1'b1, 255);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      send(k, new_packet(k, random_range(1, 128), 16383, 1'b0));
+      for (int i = 1; i <= 70; i++)
+        send(k, new_packet(k, random_range(1, 64), random_range(1, 64), 1'b0));
+    end
+    wait_drained(2000, "largest payload ahead of one-cell packets");
+
     // a lane whose every header is dropped for a while
     for (int i = 0; i < 40; i++)
       send(1, new_packet(1, random_range(1, 128), random_range(0, 200), 1'b1));
@@ -1404,7 +1507,10 @@ module erj_tb;
 
   // credit limit, zero credit, disable with words outstanding
   task automatic test_credits();
-    watchdog_cycles = 9000;
+    int late_limit [LANES] = '{1, 4, 16, 64};
+    int waiting;
+    int release_cycle;
+    watchdog_cycles = 12000;
 
     // returns with nothing outstanding are ignored
     for (int k = 0; k < LANES; k++)
@@ -1489,6 +1595,54 @@ module erj_tb;
     settle_status();
     for (int k = 0; k < LANES; k++)
       check_counters(k, packets_done[k], 0, 0, "credits");
+
+    // core reset with credits on the way back
+    for (int k = 0; k < LANES; k++) begin
+      credit_delay[k] = 48 + 16 * k;
+      consume_percent[k] = 100;
+      set_control(k, 1'b1, late_limit[k]);
+    end
+    for (int k = 0; k < LANES; k++)
+      for (int i = 0; i < 80; i++)
+        send(k, random_packet(k, 128, 300, 0));
+    wait_cycles(200);
+    waiting = 0;
+    for (int attempt = 0; attempt < 200 && waiting < LANES; attempt++) begin
+      wait_cycles(1);
+      waiting = 0;
+      for (int k = 0; k < LANES; k++)
+        waiting += credit_due[k].size() != 0 && !lane_drained(k);
+    end
+    if (waiting < LANES)
+      fail("credits: no moment with credits to come in every lane");
+    core_reset(2);
+    release_cycle = cycle;
+    for (int k = 0; k < LANES; k++)
+      for (int i = 0; i < 40; i++)
+        send(k, random_packet(k, 128, 300, 0));
+
+    // re-enabled only once the receiver is empty and every late credit is in
+    for (int k = 0; k < LANES; k++)
+      while (held[k] != 0 || credit_due[k].size() != 0)
+        wait_cycles(1);
+    $display("credits: last late credit %0d cycles after the reset", cycle - release_cycle);
+    for (int k = 0; k < LANES; k++)
+      consume_percent[k] = 0;
+    for (int k = 0; k < LANES; k++)
+      set_control(k, 1'b1, late_limit[k]);
+    wait_cycles(200);
+    for (int k = 0; k < LANES; k++)
+      expect_received(k, late_limit[k], "re-enabled after late credits");
+    for (int k = 0; k < LANES; k++) begin
+      consume_percent[k] = 100;
+      credit_delay[k] = 0;
+    end
+    wait_drained(3000, "after late credits");
+    settle_status();
+    for (int k = 0; k < LANES; k++) begin
+      check_register(lane_register(k, 8), packets_done[k], '1, "late credits PACKETS");
+      check_register(lane_register(k, 12), 0, '1, "late credits DROPPED_HEADERS");
+    end
   endtask
 
   // rst_n alone in mid-traffic
@@ -1578,6 +1732,43 @@ module erj_tb;
       enable_all(64);
       wait_drained(4000, $sformatf("after core reset %0d", round));
     end
+
+    // a one-cycle reset right after a fetch, whose cell comes back RETURN_LATENCY cycles after it
+    for (int k = 0; k < LANES; k++)
+      consume_percent[k] = 100;
+    for (int k = 0; k < LANES; k++)
+      while (held[k] != 0)
+        wait_cycles(1);
+    latency_low[0] = RETURN_LATENCY;
+    latency_high[0] = RETURN_LATENCY;
+    send(0, new_packet(0, random_range(1, 63), random_range(1, 64), 1'b0));
+    while (fetch_valid[0] !== 1'b1) begin
+      @(negedge clk);
+      if (cycle > watchdog_cycles - 100) begin
+        fail("core reset: no fetch before the one-cycle reset");
+        finish_run();
+      end
+    end
+    core_reset(1);
+    release_cycle = cycle;
+    first[0] = new_packet(0, random_range(1, 63), random_range(65, 300), 1'b0);
+    send(0, first[0]);
+    drive_header(0);
+    while (cycle < release_cycle + RETURN_LATENCY) begin
+      @(posedge clk);
+      if (fetch_valid[0] === 1'b1)
+        fail($sformatf("core reset: lane 0 fetch %0d cycles after a one-cycle reset", cycle - release_cycle));
+    end
+    wait_accepted(first[0], 200);
+    wait_cycles(120);
+    enable_all(64);
+    wait_drained(1000, "after a one-cycle reset");
+    if (old_cells_late[0] != 1)
+      fail($sformatf("core reset: %0d old cells returned late after the one-cycle reset, expected 1", old_cells_late[0]));
+    settle_status();
+    check_counters(0, 1, 0, 1, "one-cycle reset");
+    for (int k = 1; k < LANES; k++)
+      check_counters(k, 0, 0, 0, "one-cycle reset");
     for (int k = 0; k < LANES; k++)
       latency_low[k] = 1;
   endtask
@@ -1837,6 +2028,7 @@ module erj_tb;
         packet_header[id] = first_beat_waiting[pipe] ? {line[511:0], first_beat[pipe]} : {random_word(), line[511:0]};
         first_beat_waiting[pipe] = 1'b0;
         packet_stale[id] = sequence_number < 0 || by_sequence[lane].exists(sequence_number);
+        packet_early[id] = 1'b0;
         packet_accepted[id] = 1'b0;
         packet_accepted_cycle[id] = -1;
         packet_cell_cycle[id] = -1;
