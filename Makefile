@@ -1,0 +1,118 @@
+NUM_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+RTL_DIR ?= rtl
+SDC_DIR ?= constraints
+LEVELS := erj_lane erj_intake erj
+
+export FLOW_HOME NUM_THREADS SDC_DIR
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
+RTL_FILES := $(RTL_DIR)/erj_pkg.sv $(filter-out $(RTL_DIR)/erj_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+SETTINGS := $(FLOW_HOME) $(NUM_THREADS)
+
+.PHONY: all place synth floorplan FORCE
+.DELETE_ON_ERROR:
+all: place
+
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so a stage reruns on new content and never on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) >$@.new
+	@echo '$(2)' >>$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+# run one stage, keep its log, and note its time
+define run
+	@mkdir -p build/$(1)/logs
+	@echo "$(1) $(2)"
+	@start=$$(date +%s); \
+	$(3) >build/$(1)/logs/$(2).log 2>&1 || { tail -20 build/$(1)/logs/$(2).log; exit 1; }; \
+	echo "$(1) $(2) $$(( $$(date +%s) - start )) s" | tee -a build/$(1)/logs/times.txt
+endef
+
+define level_rules
+build/$(1)/stamps/synth: FORCE
+	$$(call stamp,$(RTL_FILES) flow/synth.tcl flow/lib/platform.tcl flow/$(1)/setup.tcl,$(SETTINGS))
+
+build/$(1)/1_synth.v: build/$(1)/stamps/synth
+	$$(call run,$(1),1_synth,LEVEL=$(1) RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl)
+
+build/$(1)/stamps/floorplan: build/$(1)/1_synth.v $(2) FORCE
+	$$(call stamp,$$< $(2) $(SDC_DIR)/$(1).sdc $(FLOW_LIB) flow/scan_swap.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl,$(SETTINGS))
+
+build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
+	$$(call run,$(1),2_floorplan,LEVEL=$(1) $(OPENROAD) flow/$(1)/floorplan.tcl)
+
+build/$(1)/stamps/place: build/$(1)/2_floorplan.odb FORCE
+	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) flow/place.tcl flow/$(1)/setup.tcl,$(SETTINGS))
+
+build/$(1)/3_place.odb: build/$(1)/stamps/place
+	$$(call run,$(1),3_place,LEVEL=$(1) $(OPENROAD) flow/place.tcl)
+
+build/$(1)/stamps/views: build/$(1)/3_place.odb FORCE
+	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) flow/views.tcl flow/$(1)/setup.tcl,$(SETTINGS))
+
+build/$(1)/views/$(1).lef: build/$(1)/stamps/views
+	$$(call run,$(1),views_SS,LEVEL=$(1) CORNER=SS $(OPENROAD) flow/views.tcl)
+	$$(call run,$(1),views_FF,LEVEL=$(1) CORNER=FF $(OPENROAD) flow/views.tcl)
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) views-$(1)
+synth-$(1): build/$(1)/1_synth.v
+floorplan-$(1): build/$(1)/2_floorplan.odb
+place-$(1): build/$(1)/3_place.odb
+views-$(1): build/$(1)/views/$(1).lef
+endef
+
+PARTITION_VIEWS := build/erj_lane/views/erj_lane.lef build/erj_intake/views/erj_intake.lef
+$(eval $(call level_rules,erj_lane,))
+$(eval $(call level_rules,erj_intake,build/erj_lane/2_floorplan.odb))
+$(eval $(call level_rules,erj,$(PARTITION_VIEWS)))
+
+synth: $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+
+FORCE:
+
+# checks that CI runs on every landing
+PENDING := signoff/pending
+SIGNOFF_CORES ?= 6
+
+.PHONY: ci ci-function ci-layout bench mutants coverage early check-floorplan
+
+bench:
+	signoff run signoff/erj.toml --only lock,design,bench
+
+mutants:
+	signoff run signoff/erj.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/erj_mutants
+
+coverage:
+	signoff run signoff/erj.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff/erj_coverage
+
+early: build/erj_lane/3_place.odb build/erj_intake/1_synth.v build/erj/1_synth.v
+	signoff run signoff/erj_lane.toml --early build/erj_lane/3_place.odb
+	signoff run signoff/erj_intake.toml --early build/erj_intake/1_synth.v
+	signoff run signoff/erj.toml --early build/erj/1_synth.v
+
+check-floorplan: build/erj_lane/3_place.odb
+	python3 scripts/check_floorplan.py erj_lane build/erj_lane/3_place.odb --pending $(PENDING)
+	sh scripts/check_floorplan_fails.sh
+
+# the function checks and the lane's layout run side by side
+ci-function:
+	signoff run signoff/erj.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/erj_ci
+
+ci-layout:
+	$(MAKE) place-erj_lane
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+include model/model.mk

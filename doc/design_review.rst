@@ -1,0 +1,158 @@
+Design review record
+====================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. A second reading of the plan found four
+more cases (S1 to S4). Each row gives the failing case, its severity, the fix
+now in the specification, and the testbench run or flow run that covers it.
+Bench runs are named by their plusargs (``test=window`` and so on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Tags 10, 11 and 12 arrive in order, 10 and 12 with two beats in bank 0.
+       Beat 0 of tag 12 waits behind the read of tag 10. Its valid bit was set
+       with its last beat and the head read row 12 before the beat was
+       written, so tag 12 left with stale bytes.
+     - high
+     - An entry's valid bit is set only once its last beat is in the SRAM.
+     - ``test=bank_conflict``, assertion in the store
+   * - R2
+     - With one queue per pipe, two pipes holding lane 2 headers and two
+       holding lane 1 headers left lanes 0 and 3 idle. Random lanes saturate
+       near 655 words per 1,000 cycles.
+     - high
+     - One one-beat queue per lane behind each pipe and a 4x4 round-robin
+       matcher. The rate with random lanes is measured and stated.
+     - ``test=random_lanes``
+   * - R3
+     - The latency case could not occur, since a header never finds its
+       payload already buffered. A 40-byte header with one cell took 13
+       cycles.
+     - medium
+     - Latency counts from the later of the header's last beat and the first
+       needed cell at the west pins. Header path 11 cycles, cell path 6.
+     - ``test=workload`` (``latency_cycles``)
+   * - R4
+     - The credit counter loaded the limit at reset, before software could
+       write it, so a lane never started or overran its receiver.
+     - medium
+     - Lanes leave reset disabled, and the limit and enable arrive together
+       (see R8 and S2).
+     - ``test=credits``
+   * - R5
+     - West pins and intake pins exceeded their slots: 4,497 west pins
+       against 3,945 slots on M6 alone, 1,130 intake outputs against 777 M4
+       slots.
+     - medium
+     - 12 um west channel so that pins use M4 and M6, one-track spacing
+       ordered by destination, intake inputs and lane 1 and 3 outputs as M5
+       area pins.
+     - floorplan check, top floorplan run
+   * - R6
+     - With the window full, tag 90 (offset 64) was discarded and the lane
+       hung at tag 90. A two-beat header split across the window edge wrote
+       only its second beat.
+     - high
+     - Offsets from ``WINDOW_DEPTH`` to 127 wait, offsets of 128 or more are
+       discarded and counted, and the decision is made on the first beat.
+     - ``test=window``
+   * - R7
+     - A core reset with 24 requests outstanding left the payload channel 14
+       cells out of step, and the head restarted at 0 while the pipes went on.
+     - high
+     - Outstanding requests are counted and unexpected cells dropped, no
+       request for ``RETURN_LATENCY`` cycles after reset, first tag after a
+       core reset is 0.
+     - ``test=core_reset``
+   * - R8
+     - The credit limit crossed from ``hclk`` by a handshake that was itself
+       in reset, and a core reset with a full receiver let 16 words overrun.
+     - high
+     - Lanes leave reset disabled, and enable and limit cross in one
+       handshake.
+     - ``test=credits``, ``test=core_reset``
+   * - R9
+     - ``header<p>_ready`` stayed high for two edges after ``rst_n`` fell, and
+       a write in the first ``hclk`` cycle after ``hresetn`` was lost.
+     - high
+     - The asynchronously asserted core reset gates every ready and valid
+       output, and ``hresetn`` resets the AHB-Lite slave directly.
+     - ``test=core_reset``, ``test=fabric_reset``
+   * - R10
+     - A spare flop on a gated clock leaf would miss revision B's
+       out-of-window flag.
+     - medium
+     - Spare flops hang on ungated leaves of their domain.
+     - spare placement check (not built yet)
+   * - R11
+     - Revision B's added term needed 269 ps at SS with 25 um spare spacing
+       against 150 ps kept on the head-advance loop.
+     - high
+     - 300 ps kept on the loop, SLVT spares over the head tracker, bank read
+       addresses that always carry their first pending row, trial ECO before
+       freeze.
+     - placement timing of the loop, revision B trial (not run yet)
+   * - R12
+     - 450 um of unbuffered M6 gave 661 ps of slew at the intake against the
+       kit's 320 ps.
+     - high
+     - No top-level net runs more than 250 um without a buffer.
+     - top routing run (not run yet)
+   * - R13
+     - The intake's north and south edges needed 1,697 pins each against
+       1,682 slots, and its east edge 1,130 against 777.
+     - medium
+     - M5 area pins over the intake's bit columns (see R5).
+     - intake floorplan run
+   * - R14
+     - With a lane's width, the intake sat at 35 to 38% utilization.
+     - medium
+     - The die is derived from the lanes at 52%, the intake sized for 50%, the
+       rest of the middle row is the top region.
+     - floorplan check
+   * - R15
+     - The top's stock M6 straps left 3,400 west pin slots for 4,497 pins.
+     - medium
+     - No top M6 straps within 20 um of the west edge (see R5).
+     - top floorplan run
+   * - S1
+     - Lane 0 waits for tag 0. Pipe 0 holds tag 64 for it and pipe 1 holds
+       tag 0. If the matcher picks pipe 0, the lane's write port stalls on
+       tag 64, tag 0 can never enter, and the stall spreads to every pipe.
+     - high
+     - The intake registers each lane's head tag and does not grant a header
+       ahead of the window. The sender presents tag t + ``WINDOW_DEPTH`` only
+       after every tag up to t has been taken.
+     - ``test=window``
+   * - S2
+     - With 16 words uncredited and the receiver full, disabling and
+       re-enabling a lane (or a fabric reset) reloaded its credit counter to
+       the limit and let 16 words overrun the receiver.
+     - high
+     - The lane counts uncredited words, also while disabled, and sends only
+       while that count is below the limit. After a core reset software
+       enables a lane only with the receiver empty.
+     - ``test=credits``, ``test=fabric_reset``
+   * - S3
+     - One-word headers arriving as 0, 2, 4, 6, 1, 3, 5, 7 meet a single
+       holding register per bank, stall the write port, and drain the store
+       to 800 words per 1,000 cycles.
+     - medium
+     - A write queue per bank in place of the holding register. The arrival
+       order under which full rate holds is stated in the plan.
+     - ``test=out_of_order``
+   * - S4
+     - A one-beat staging register with a registered ready let a pipe through
+       only two beats in three cycles, 667 one-word packets per 1,000 cycles.
+     - medium
+     - A two-beat staging queue per pipe whose registered not-full is the
+       ready.
+     - ``test=fixed_lanes``

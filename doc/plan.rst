@@ -1,0 +1,572 @@
+Eldana-ERJ plan
+===============
+
+Eldana-ERJ is the egress header-payload rejoin block of a 25.6 Tb/s switch.
+The chip carries sixteen of them, two per egress pipeline. Tagged header
+vectors of up to 128 bytes arrive out of order from four deparser pipes on
+512-bit valid/ready links, and 64-byte payload cells arrive from the packet
+buffer on four 512-bit return channels, one per 400G port group. The block
+steers each header to one of four rejoin lanes, restores tag order in the
+lane, fetches the packet's payload and sends header and payload as one
+credit-based 512-bit stream per lane. The ports and registers are specified
+in *Eldana-ERJ interface*, which this plan does not repeat.
+
+The block is implemented on ASAP7 at 1.06 GHz in three levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+     - Planned cells
+   * - ``erj``
+     - top
+     - AHB-Lite registers on ``hclk``, clock-domain handshakes, reset
+       synchronizer, east output registers, credit input registers, port
+       buffers and repeaters
+     - 9,000 of its own
+   * - ``erj_intake``
+     - ``u_intake``
+     - staging queues, per-lane queues, 4x4 matcher and crossbar
+     - 24,000
+   * - ``erj_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - write port, reorder store (4 SRAMs), window table, head tracker,
+       fetch engine, cell buffer (4 SRAMs), splicer, credit counter
+     - 21,000 each
+
+This gives about 117,000 placed cells and 32 ``fakeram7_64x256`` SRAMs.
+Partitions route on M2 to M5 and the top on M2 to M7. M1 is left to the cells
+so that a metal-only revision can keep it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 0.943 ns (1.06 GHz)
+     - intake, lanes, the top's output, credit and reset registers
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - AHB-Lite slave and registers, top only
+
+The clocks are asynchronous. Only two kinds of signal cross between them,
+both through request and acknowledge handshakes whose receiving side uses a
+two-flop synchronizer (``erj_synchronizer``): the control words of the four
+lanes from ``hclk`` to ``clk``, and snapshots of status and counters from
+``clk`` to ``hclk``. The data of a handshake is held stable from the request
+until the acknowledge, so it is sampled without a synchronizer.
+
+``rst_n`` is asserted asynchronously and released through
+``erj_reset_synchronizer``. Its output falls with ``rst_n`` and gates every
+ready and valid output of the top, because no scan flop of the kit has an
+asynchronous reset and the registers behind those outputs can only clear on
+an edge. The partitions receive the core reset as a registered, active-high,
+synchronous ``reset``, one register per partition instance. ``hresetn`` resets
+the AHB-Lite slave synchronously, without a synchronizer, since the system
+releases it on an ``hclk`` edge and a transfer may follow in the next cycle.
+
+There are two modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``hclk``
+     - ``scan_en``, ``test_mode``
+     - Timed
+   * - ``func``
+     - 0.943 ns
+     - 2.5 ns
+     - 0, 0
+     - all paths
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1, 1
+     - scan chains
+
+Clock gates are ``ICGx1`` cells behind ``erj_clock_gate``. Their test enable
+is ``scan_en``, so every gated register shifts in scan mode. They gate the
+window table entries, the counters and the AHB-Lite registers, which load
+rarely compared with the clock rate.
+
+Intake
+------
+
+Each pipe has a two-entry staging queue. Its ``header<p>_ready`` is the
+registered not-full of that queue, computed one cycle ahead, so a pipe can
+transfer a beat in every cycle while the queue drains at the same rate. Behind
+the staging queue are four one-beat queues, one per lane. The pipe's oldest
+beat moves into the queue of its lane when that queue is empty or is being
+emptied in the same cycle, so a pipe stalls only while the queue for its
+oldest beat's lane is full.
+
+A 4x4 matcher connects per-lane queues to lane outputs with one round-robin
+request, grant and accept iteration per cycle, in the manner of iSLIP. A
+match is held from a header's first beat to its last, so the two beats of a
+header reach the lane back to back. The matcher does not grant a header that
+is ahead of its lane's window. It judges this against each lane's head tag,
+registered in the intake from the lane's ``head_tag`` output. That copy is
+one or two cycles older than the lane's own head, so the test is
+conservative, and a header it passes is never ahead of the window in the
+lane. This removes the deadlock in which a header ahead of the window blocks
+the header that the lane waits for (design review, S1).
+
+The crossbar is a 4:1 selection per output bit, bit-sliced so that bit b of
+every input and output can lie in one column. Each lane output has its own
+valid, ready and output register and carries the descriptor without
+``_lane``.
+
+Lane
+----
+
+The lane's pipeline, in order:
+
+#. Write port. A two-entry skid buffer takes the intake's output. On a
+   header's first beat the offset ``tag - head_tag`` (modulo 256) is
+   classified, and the decision is kept for the last beat (see the window
+   rule in *Eldana-ERJ interface*). The net ``out_of_window`` flags an offset
+   of ``WINDOW_DEPTH`` or more.
+#. Reorder store. Four SRAMs in two banks selected by tag parity. A bank is
+   two SRAMs side by side, one 512-bit beat wide, and its row is
+   ``{entry[5:1], beat}``. A bank does one read or one write per cycle, and
+   reads go first. A write that meets a read of its bank waits in that bank's
+   write queue. An entry's valid bit is set only when its last beat is in the
+   SRAM (design review, R1).
+#. Window table. One flop entry per tag slot holds valid, drop, length,
+   pointer and payload length.
+#. Head tracker. From the head entry's valid bit to the store's read address
+   in one cycle, so that one-word packets leave back to back. A dropped head
+   entry retires without output at the cost of one idle cycle. Lookahead
+   registers hold the valid bit, drop mark, bank and row of the head and the
+   next entries, and each bank's read address always holds the row of the
+   first pending entry in that bank.
+#. Fetch engine. Walks entries in tag order from the head, skips dropped
+   ones, and issues one request per payload cell while the cell buffer has a
+   free slot for it. It waits at an entry that is not yet valid. It counts
+   outstanding requests and discards a cell that arrives with none
+   outstanding. After a core reset it issues nothing for ``RETURN_LATENCY``
+   cycles.
+#. Cell buffer. Four SRAMs as 128 cell slots in two banks selected by slot
+   parity, with write holding registers and a bypass from them to the
+   splicer.
+#. Splicer. Sends the header beats, then the payload rotated by
+   (length + 1) mod 64 bytes, merging the tail of each rotated cell with the
+   head of the next. The byte rotator takes two register stages: a rotation
+   by a multiple of eight bytes, then by zero to seven bytes.
+#. Credit counter. The lane counts words sent and not yet credited. A word
+   leaves only while the lane is enabled and the count is below the credit
+   limit. Credit returns are counted in every state (design review, S2).
+
+``WINDOW_DEPTH`` is the lane's sizing parameter, 64 as planned, or 32, the
+only other power of two in the accepted range. It sets how much tag skew a
+lane absorbs, not its throughput.
+
+Store bank schedule
+~~~~~~~~~~~~~~~~~~~
+
+One-word packets need one store read and one store write every cycle, which
+is the whole capacity of two single-port banks. Reads alternate between the
+banks because consecutive tags have opposite parity, so each bank has a free
+cycle for writes every second cycle. Headers that arrive in runs of one
+parity therefore queue. Each bank has a two-entry write queue in place of a
+single holding register, and the write port stalls only when the queue of
+the header's bank is full. A beat is written at once when its bank is free
+and its queue empty.
+
+Full rate holds while, in any run of consecutively arriving beats, the beats
+of one parity outnumber those of the other by at most four, twice the queue
+depth. Arrivals such as 0, 2, 4, 6, 1, 3, 5, 7 have an imbalance of four.
+One-word headers measured in the lane alone gave the following words per
+1,000 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Imbalance
+     - Queue depth 1
+     - Depth 2
+     - Depth 3
+     - Depth 4
+   * - 4
+     - 889
+     - 1000
+     - 1000
+     - 1000
+   * - 6
+     - 752
+     - 923
+     - 1000
+     - 1000
+   * - 8
+     - 726
+     - 800
+     - 941
+     - 1000
+
+Each further entry costs about 1,000 cells per bank pair, so two entries
+were kept. The imbalance of arriving headers is a property of the deparser
+pipes, and the plan takes four as the design point.
+
+Latency and throughput
+----------------------
+
+Latency is counted from the later of two events at the west pins, the
+header's last beat and the first payload cell that its first word needs, to
+the packet's first word at the east pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Registers from the west pins to the east pins
+     - Cycles
+   * - header
+     - intake staging queue, intake lane queue, intake output register, lane
+       skid buffer, store write with valid set, head advance with store read
+       address, store read data, two rotator and merge stages, lane output
+       register, top east output register
+     - 11
+   * - cell
+     - lane payload input register, cell buffer write with bypass, two rotator
+       and merge stages, lane output register, top east output register
+     - 6
+
+Both are within the specification's 12 cycles. Each lane sustains one word a
+cycle: the head advances one entry a cycle, consecutive entries alternate
+store banks, the fetch engine issues one request a cycle, and the cell buffer
+takes one cell in and gives one out a cycle. One 64-byte packet a cycle in
+every lane needs four header beats a cycle through the intake, which the
+matcher delivers when the pipes' lane choices allow it.
+
+With each pipe sending to its own lane, every lane receives one beat per
+cycle. With uniformly random lanes and one-word packets, a pipe's staging
+queue holds beats for several lanes and its oldest beat blocks the rest, so
+the intake delivers 720 to 780 beats per lane per 1,000 cycles (740 in the
+testbench's ``random_lanes`` run). The rate is recorded, not bound.
+
+The fetch engine can run at most ``WINDOW_DEPTH`` entries ahead of the head,
+and a cell takes up to ``RETURN_LATENCY`` cycles. One-word packets at full
+rate therefore need a window of at least ``RETURN_LATENCY`` entries plus the
+arrival skew. A window of 32 gave 968 words per 1,000 cycles in
+``fixed_lanes`` and 846 in ``out_of_order``, so ``WINDOW_DEPTH`` is 64
+although 32 would come nearer the planned cell count.
+
+Protocol models
+---------------
+
+The ordering rules of the reorder window and its pipeline were model-checked
+with two Murphi models before the lane's RTL was written (``make -f
+model/model.mk model``, which needs the Debian package ``rumur``).
+
+The message model has two pipes, one lane, a window of two tags, tags modulo
+16, three packets before a core reset and two after, one stale header, up to
+two cells per packet, a return latency of at most two steps and a credit
+limit of one. It checks that packets leave in tag order with their own header
+beats and cells, that stale headers are discarded and live ones never are,
+that cells from before a reset are dropped, that the receiver is never
+overrun, that the first tag after a reset is 0, and that every run drains. It
+leaves out several lanes, the matcher's rotation, the fabric reset and the
+control handshake, and byte data. It takes about 2.5 minutes and 10.8
+million states.
+
+The pipeline model runs one lane cycle by cycle at a window of four, tags
+modulo 8 and six packets, with the window table, both store banks with their
+two-entry write queues, the fetch engine and a four-slot cell buffer with its
+holding registers and bypass. It checks that a read never sees a beat still
+in a write queue, that the head retires only a valid entry with its own tag,
+the fetch engine's descriptors, the cells read, output order and progress.
+It leaves out stale and ahead tags, resets, the credit counter, the rotator,
+and the separate lookahead registers. It takes about 1.7 minutes and 7.1
+million states.
+
+``make -f model/model.mk model-faults`` sets each design rule below wrong in
+turn and shows that the models catch it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Rule now in the specification
+     - Testbench run
+   * - At a window of 64, the sender rule lets a live header reach 2 x 64 +
+       20 tags beyond the head, and a behind range from 128 discarded it and
+       hung the lane.
+     - Offsets of 192 and more are behind the head.
+     - ``test=window``
+   * - A core reset with a word's credit still on its way, followed by an
+       enable as soon as the receiver is empty, let the late credit overrun
+       the receiver.
+     - After a core reset, software enables a lane only once every credit
+       for words sent before the reset has arrived.
+     - ``test=credits``
+   * - One quiet cycle short of ``RETURN_LATENCY`` after a reset let an old
+       cell be taken as a new packet's.
+     - The fetch engine is quiet for ``RETURN_LATENCY`` cycles counted from
+       the release.
+     - ``test=core_reset``
+   * - The head freed an entry while the fetch engine was still on an older
+       one, and that entry's cells were never requested.
+     - An entry stays in the window until the fetch engine has passed it.
+     - ``test=drop``
+   * - Setting an entry valid when its last beat entered the write queue, or
+       letting a new beat overtake its bank's queue, reproduced R1.
+     - Valid is set when the last beat is in the SRAM, and a bank's queue
+       drains in order.
+     - ``test=bank_conflict``
+   * - A cell slot marked valid on arrival could be read before its cell was
+       in the SRAM.
+     - A slot is valid once its cell is in the SRAM, and the splicer takes a
+       newer cell from the payload input register by bypass.
+     - ``test=workload``
+
+The models also fixed these choices: a header counts as taken at the pins on
+its last beat, and the lookahead registers load from the same next-state
+terms as the window table, since a copy one cycle late adds a cycle to the
+header path. The pipeline model leaves dropped headers out of the store,
+while the RTL writes them and never reads them, which changes no output.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is derived from the lane. A lane holds eight SRAMs of 33.25 um by
+46.8 um (12,448 um\ :sup:`2` in all). They stand in two columns of four,
+187.2 um tall, with bands of about 15 um north and south that connect the
+lane's edges to its centre, which gives a height of 218 um. At 52%
+utilization the lane's area is about 33,800 um\ :sup:`2`, so it is about
+155 um wide, and its logic column between the two SRAM columns is about
+88 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West
+     - East
+   * - north
+     - ``u_lane0``, R0
+     - ``u_lane1``, R0
+   * - middle
+     - ``u_intake``
+     - top region
+   * - south
+     - ``u_lane2``, MX
+     - ``u_lane3``, MX
+
+The width is the west channel, two lanes and the channel between them, and
+the east channel: 12 + 155 + 6 + 155 + 12 = 340 um. The outline is 1.5 times
+as tall as wide, 510 um. Two lane rows and four 6 um channels (die edge to
+lane, lane to middle row, on both sides) take 460 um, which leaves a middle
+row of 50 um. The intake takes the west part of that row at 50%
+utilization, and the top region takes the rest.
+
+The first synthesis gave a larger lane (see *Sizes*). At 52% it is
+166.3 um by 217.35 um, so the die is 362.9 um by 544.3 um and the middle row
+is 82.35 um tall. The intake is 177.5 um by 82.35 um, and the top region
+takes the remaining width of the middle row.
+
+The SRAMs obstruct M1 to M4 over their whole area and have all pins on one
+vertical edge, so data cannot cross a macro below M5 inside a partition. The
+cell buffer column is on the lane's west side in orientation MY, pins facing
+east, and the reorder store column on the east side in R0, pins facing west.
+All of the lane's logic sits in the centre column between them. The lane's
+header input, clock, reset, control, status and scan pins are on its south
+edge, which faces the middle row in every instance because the south lanes
+are mirrored (MX). Payload, fetch, stream and credit pins are on its north
+edge.
+
+Channels
+~~~~~~~~
+
+The west channel is 12 um. It holds the west port buffers and lets the west
+pins use M4 as well as M6. The east channel is 12 um and holds the east
+output registers and port buffers. Other channels are 6 um. No channel is
+wider than 12 um.
+
+Pin plan
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Tracks at one-track spacing
+   * - die west (510 um)
+     - 4,497
+     - M4, M6
+     - 10,625 on M4, 7,968 on M6
+   * - die east (510 um)
+     - 2,088
+     - M4, M6
+     - 10,625 on M4, 7,968 on M6
+   * - lane north (155 um)
+     - 1,056
+     - M5
+     - 3,229
+   * - lane south (155 um)
+     - about 730
+     - M5
+     - 3,229
+
+West pins are placed at one-track spacing and ordered by destination: each
+lane's payload and fetch pins face that lane's row, and the header links and
+AHB-Lite face the middle row. The top keeps its M6 straps out of the first
+20 um from the west edge so that M6 tracks stay free for the pins.
+
+Power grid
+~~~~~~~~~~
+
+The partitions have M1 and M2 rails and M5 straps, which are also their
+supply pins. The top has M6 and M7 straps joined to the partitions' M5
+straps, and M8 and M9 straps whose pins take the supply from the chip. Each
+level may drop 1.5% of the supply, so that the sum stays within the
+specification's 3% per rail. Every SRAM is counted at 1.5 mW.
+
+Clocking
+~~~~~~~~
+
+The clock root is in the top region, and every lane's clock pin faces it on
+the lane's south edge. Each partition has its own tree. The top's tree is
+balanced against each partition's insertion delay as its timing view gives
+it. SRAM clock pins hang on the register tree, not on a separate macro tree.
+
+Budgets
+-------
+
+Every path between levels runs from a flop to a flop, through at most 250 um
+of unbuffered top-level wire. A header input has 380 ps outside the block,
+then the port buffer and up to two buffered spans in the top, then the
+intake's staging register at the intake's pin.
+
+A path has 913 ps after the 30 ps setup uncertainty. The figures below are at
+the slow corner with the 5% late derate applied and rounded up to 10 ps.
+Top-level routes are M6 with ``BUFx12f`` repeaters at most 250 um apart,
+which take 101, 140, 160 and 207 ps over 250, 300, 350 and 450 um. A route
+also slows the first cell in the partition, by 19 to 37 ps for 300 to
+450 um. A register driving a repeater takes 90 ps, setup at the end of a
+route is 45 ps, and a port cell of the top (buffer or reset gate) is 100 ps.
+With ``BUFx4`` repeaters the routes take about 45% longer, and the lane's
+fetch output would keep 17 ps, so the top's west buses need the stronger
+repeaters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition port
+     - Derivation (ps)
+     - Budget (ps)
+   * - intake ``header<p>_*`` in
+     - 380 outside + 160 route (350 um) + 24 slew
+     - 570
+   * - intake ``header<p>_ready`` out
+     - 380 + 160 + 100 port cell
+     - 640
+   * - lane ``payload_*`` in
+     - 470 + 207 (450 um) + 37
+     - 720
+   * - lane ``fetch_*`` out
+     - 470 + 207 + 100
+     - 780
+   * - lane ``stream_*`` out
+     - 207 + 37 + 45 setup at the east register
+     - 290
+   * - lane ``credit_return`` in
+     - 90 register + 207 + 37
+     - 340
+   * - lane ``enable``, ``credit_limit``, ``spare_in``, ``reset`` in
+     - 90 + 160 + 24
+     - 280
+   * - lane ``status_*``, ``spare_out`` out
+     - 160 + 24 + 45
+     - 230
+   * - intake ``lane<k>_*`` out, lane ``header_*`` in
+     - intake 250, route 160 (300 um), lane 503
+     - 660 out, 410 in
+   * - lane ``header_ready`` out, intake ``lane<k>_ready`` in
+     - lane 250, route 160, intake 503
+     - 660 out, 410 in
+   * - lane ``head_tag`` out, intake ``lane<k>_head_tag`` in
+     - lane 300, route 160, intake 453
+     - 610 out, 460 in
+   * - scan ports, ``scan_en``, ``test_mode``
+     - as ``payload`` in and ``fetch`` out
+     - 720 in, 780 out
+
+The lane's fetch output keeps 133 ps and its payload input 193 ps, so both
+need their flop at the pin. In shift mode every partition port has 3,250 ps
+in and 3,310 ps out. Minimum delays are 0 at the partitions, and hold across
+the levels is checked by flat timing. These figures rest on the route lengths
+of the first outline and are redone from the placed top.
+
+Sizes
+-----
+
+Cells at the first synthesis (flow synthesis, before scan flops and repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Synthesized
+     - Flops
+   * - ``erj_lane``
+     - 21,000
+     - 40,159
+     - 10,201
+   * - ``erj_intake``
+     - 24,000
+     - 30,025
+     - 15,888
+   * - ``erj`` (own logic)
+     - 9,000
+     - 7,266
+     - 3,218
+
+The lane's flops are set by the registers that its pipeline needs: the
+window table, the skid buffer, the store's write queues, the cell buffer's
+holding registers, the rotator stages and the output register, most of them
+512 bits wide. Its logic is dominated by the rotator and merge (about 10,600
+cells), the store (7,900) and the window table (6,200). The intake's flops
+are its eight staging entries, sixteen lane queues and four output registers,
+each 563 to 565 bits wide. A window of 32 entries would save about 3,400
+cells per lane but costs throughput (see *Latency and throughput*), so the
+lane stays at 64 and above its planned size.
+
+Test, spares and revision B
+---------------------------
+
+Scan chains are stitched by the project's own script. Each chain lies in one
+clock domain, holds at most 1,000 flops and never ends on a synchronizer's
+first stage. The kit's scan flops have only an inverting output, so a chain
+may invert its data.
+
+Spare sets hold an ``SDFHx1``, ``NAND2xp5``, ``NOR2xp33``, ``AO22x1``,
+``INVx1`` and ``BUFx2``. The kit has no two-input multiplexer, so the
+``AO22x1`` with the set's inverter serves as one. Sets are placed after
+global placement on a grid that puts every instance within 25 um of a set,
+with 2 to 3% of the cell area at each level, and denser, with SLVT cells,
+over the head tracker. Spare flops hang on ungated clock leaves of their
+domain and sit in the chains.
+
+Revision B keeps every device layer and M1 of revision A and uses only spare
+cells. Its two changes are a dropped head entry that retires in the cycle its
+successor is read, and a sticky out-of-window bit per lane read and cleared
+over AHB-Lite. Revision A carries what they need: the head-advance loop keeps
+300 ps of setup slack at the slow corner, each lane's window table keeps a
+drop mark beside each valid bit, the lookahead registers and the
+``out_of_window`` net exist, and each lane has ``spare_in`` and ``spare_out``
+ports, tied off in A and routed in the top to the AHB-Lite block.

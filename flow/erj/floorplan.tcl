@@ -1,0 +1,188 @@
+source flow/lib/platform.tcl
+source flow/lib/design.tcl
+source flow/lib/checks.tcl
+source flow/lib/pins.tcl
+source flow/lib/outline.tcl
+source flow/erj/setup.tcl
+set_thread_count $::env(NUM_THREADS)
+
+read_views $corner
+read_verilog $build_dir/1_synth.v
+link_design $design
+read_sdc_strict [sdc_file]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+lassign [site_size] site_width row_height
+
+# outline from the lanes
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+lassign [master_size erj_lane] lane_width lane_height
+lassign [master_size erj_intake] intake_width intake_height
+set outline [top_outline $lane_width $lane_height $row_height]
+dict with outline {}
+puts [format "floorplan: die %.3f x %.3f um, middle row %.2f um, intake %.2f x %.2f um" $die_width $die_height \
+  $middle_height $intake_width $intake_height]
+if {$intake_height > $middle_height || $west_column + $intake_width + $outline_channel > $die_width - $outline_east_channel} {
+  error "the intake does not fit the middle row"
+}
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# partitions: lanes north in R0 and south in MX so that their south edges face
+# the middle row, the intake west in the middle row
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $partitions} {
+    continue
+  }
+  set name [$inst getName]
+  if {$master eq "erj_intake"} {
+    place_macro -macro_name $name -location [list $west_column $middle_row] -orientation R0
+  } else {
+    regexp {u_lane([0-3])$} $name -> lane
+    set x [expr {$lane % 2 == 0 ? $west_column : $east_column}]
+    set y [expr {$lane < 2 ? $north_row : $south_row}]
+    set orientation [expr {$lane < 2 ? "R0" : "MX"}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  }
+  $inst setPlacementStatus FIRM
+}
+
+cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $partition_row_halo -halo_width_y $partition_row_halo
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+# supply grid: rails and M5 straps for the top's cells, M6 and M7 straps
+# over the partitions' M5 straps, M8 and M9 straps as supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M5 M6}
+pdngen
+
+# west pins use M6 tracks near the edge, so the M6 straps are cut back from
+# it, with the vias that joined them; the stacked vias from the rails to M7
+# keep the west channel's cells on the grid
+proc via_layers {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+proc via_centre {box} {
+  return "[expr {([$box xMin] + [$box xMax]) / 2}],[expr {([$box yMin] + [$box yMax]) / 2}]"
+}
+set keepout [expr {round($west_strap_keepout * $dbu)}]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set stacks {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box xMin] < $keepout && [via_layers $box] eq {M4 M5}} {
+        dict set stacks [via_centre $box] 1
+      }
+    }
+    set cut {}
+    foreach box [$swire getWires] {
+      if {[$box xMin] >= $keepout} {
+        continue
+      }
+      if {[$box isVia]} {
+        if {[lsearch [via_layers $box] M6] >= 0 && ![dict exists $stacks [via_centre $box]]} {
+          lappend cut $box
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M6"} {
+        lappend cut $box
+      }
+    }
+    foreach box $cut {
+      if {![$box isVia] && [$box xMax] > $keepout} {
+        odb::dbSBox_create $swire [$box getTechLayer] $keepout [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]
+      }
+      odb::dbSBox_destroy $box
+    }
+  }
+}
+
+# the grid also leaves supply pins where its rails and M6 straps meet the die
+# edge; only the M8 and M9 straps are the top's supply pins
+foreach net_name {VDD VSS} {
+  foreach bpin [[$block findBTerm $net_name] getBPins] {
+    set kept 0
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] in {M8 M9}} {
+        incr kept
+      } else {
+        odb::dbBox_destroy $box
+      }
+    }
+    if {$kept == 0} {
+      odb::dbBPin_destroy $bpin
+    }
+  }
+}
+
+# west pins by destination, north to south: lanes 1 and 0, the intake and the
+# AHB-Lite block, lanes 2 and 3
+proc lane_west_pins {lane} {
+  return [ports_in_order [list fetch${lane}_valid fetch${lane}_pointer payload${lane}_valid payload${lane}_data]]
+}
+set header_pins {}
+foreach pipe {0 1 2 3} {
+  lappend header_pins {*}[ports_in_order [lmap field {valid ready last lane tag length drop pointer payload_length data} \
+    {string cat header$pipe _$field}]]
+}
+set ahb_pins [ports_in_order {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot ahb_hwdata
+  ahb_hready ahb_hreadyout ahb_hrdata ahb_hresp}]
+set north_centre [expr {$north_row + $lane_height / 2}]
+set middle_centre [expr {$middle_row + $intake_height / 2}]
+set south_centre [expr {$south_row + $lane_height / 2}]
+place_side_groups west [side_slots west {M4 M6} 0 $die_height] [list \
+  [concat [lane_west_pins 1] [lane_west_pins 0]] $north_centre \
+  [concat $header_pins $ahb_pins] $middle_centre \
+  [concat [lane_west_pins 2] [lane_west_pins 3]] $south_centre]
+
+# east pins by source lane
+proc lane_east_pins {lane} {
+  return [ports_in_order [list stream${lane}_valid stream${lane}_first stream${lane}_last stream${lane}_empty \
+    stream${lane}_data credit${lane}_return]]
+}
+place_side_groups east [side_slots east {M4 M6} 0 $die_height] [list \
+  [concat [lane_east_pins 0] [lane_east_pins 1]] $north_centre \
+  [concat [lane_east_pins 2] [lane_east_pins 3]] $south_centre]
+
+# clocks, resets and test ports south, at the channel between lanes 2 and 3,
+# which leads to the clock root in the top region
+set channel_centre [expr {$east_column - $outline_channel / 2}]
+place_edge_pins [ports_in_order {clk hclk rst_n hresetn scan_en test_mode scan_in scan_out}] south M5 \
+  [expr {$channel_centre - 20}] [expr {$channel_centre + 20}]
+
+source flow/scan_swap.tcl
+global_connect
+check_design $unchecked_endpoints
+
+report_design_area
+write_db $build_dir/2_floorplan.odb

@@ -1,0 +1,37 @@
+set design erj
+set build_dir build/erj
+
+# views: partitions by their abstracts and timing models
+set partitions {erj_lane erj_intake}
+set extra_lefs [lmap partition $partitions {string cat build/$partition/views/$partition.lef}]
+set extra_libs [dict create]
+foreach corner_name {SS TT FF} {
+  dict set extra_libs $corner_name [lmap partition $partitions {string cat build/$partition/views/${partition}_$corner_name.lib}]
+}
+
+# synthesis
+set clock_period_ps 943
+# the partitions' RTL is parsed, though not built, and names the kit RAM
+set synth_macro_libs [list $platform_dir/lib/NLDM/fakeram7_64x256.lib]
+set synth_blackboxes $partitions
+
+# floorplan
+set west_strap_keepout 20.0
+set partition_row_halo 1.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# placement
+# the partitions' scan outputs have no timing arc until the chains are
+# stitched, so the top's scan outputs stay unconstrained until then
+set unchecked_endpoints [list {scan_out\[*\]}]
+set corner SS
+set place_density 0.55
+set max_fanout 24
+set setup_margin 0
+set repair_tns_percent 100
+# repair buffers that land over a partition move out to the nearest channel,
+# up to half a lane away (microns)
+set max_displacement {100 100}

@@ -1,0 +1,6 @@
+# clock tree settings for the intake
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set detached_clock_pins {}
+set hold_margin_ps 10

@@ -1,0 +1,31 @@
+set design erj_intake
+set build_dir build/erj_intake
+
+# views
+set extra_lefs {}
+set extra_libs [dict create SS {} TT {} FF {}]
+
+# synthesis
+set clock_period_ps 943
+set synth_macro_libs {}
+set synth_blackboxes {}
+
+# floorplan
+set utilization 0.50
+set pin_layer M5
+set side_pin_layer M4
+set data_width 512
+set lane_database build/erj_lane/2_floorplan.odb
+
+# routing: M1 stays free for revision B
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# placement
+set unchecked_endpoints {}
+set corner SS
+set place_density 0.60
+set max_fanout 24
+set setup_margin 0
+set repair_tns_percent 100
+set max_displacement {27 27}

@@ -1,0 +1,88 @@
+source flow/lib/platform.tcl
+source flow/lib/design.tcl
+source flow/lib/checks.tcl
+source flow/lib/pins.tcl
+source flow/lib/grid.tcl
+source flow/erj_lane/setup.tcl
+set_thread_count $::env(NUM_THREADS)
+
+read_views $corner
+read_verilog $build_dir/1_synth.v
+link_design $design
+read_sdc_strict [sdc_file]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+lassign [site_size] site_width row_height
+
+set rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    lappend rams [$inst getName]
+  }
+}
+set rams [lsort -dictionary $rams]
+set cell_area [area_with_scan]
+
+# two columns of four RAMs, logic between them, bands north and south
+set ram_master [$db findMaster fakeram7_64x256]
+set ram_width [expr {double([$ram_master getWidth]) / $dbu}]
+set ram_height [expr {double([$ram_master getHeight]) / $dbu}]
+set band [expr {ceil($band_height / 0.048) * 0.048}]
+set core_height [expr {ceil((4 * $ram_height + 2 * $band) / $row_height) * $row_height}]
+set core_width [expr {$cell_area / $utilization / ($core_height - 2 * $row_height)}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+puts [format "floorplan: cells and RAMs %.0f um2, core %.3f x %.3f um, centre column %.1f um" \
+  $cell_area $core_width $core_height [expr {$core_width - 2 * $ram_width}]]
+# rows start one row inside the die so that the outer rails keep their vias
+initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 $row_height $core_width [expr {$core_height - $row_height}]] -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# cell buffer west with pins east, reorder store east with pins west
+set west [lsearch -all -inline $rams $cell_buffer_rams]
+set east [lsearch -all -inline $rams $store_rams]
+if {[llength $west] != 4 || [llength $east] != 4} {
+  error "expected four cell buffer and four store RAMs, found [llength $west] and [llength $east]"
+}
+foreach ram $west row {0 1 2 3} {
+  place_macro -macro_name $ram -location [list 0 [expr {$band + $row * $ram_height}]] -orientation MY
+}
+foreach ram $east row {0 1 2 3} {
+  place_macro -macro_name $ram -location [list [expr {$core_width - $ram_width}] [expr {$band + $row * $ram_height}]] \
+    -orientation R0
+}
+foreach ram $rams {
+  [$block findInst $ram] setPlacementStatus FIRM
+}
+
+cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+# supply grid, RAMs joined by their M4 rails
+partition_grid
+define_pdn_grid -name rams -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {2 2 2 2}
+add_pdn_connect -grid rams -layers {M4 M5}
+pdngen
+
+# pins: headers, control, status and test south, payload, fetch, stream and credit north
+set centre_low [expr {$ram_width + $macro_row_halo}]
+set centre_high [expr {$core_width - $ram_width - $macro_row_halo}]
+place_edge_pins [ports_in_order {
+  header_data header_valid header_ready header_last header_tag header_length header_drop header_pointer
+  header_payload_length head_tag enable credit_limit status_enabled status_occupancy status_cell_level
+  status_packets status_dropped_headers status_dropped_cells spare_in spare_out
+  scan_en test_mode scan_in scan_out reset clk
+}] south $pin_layer $centre_low $centre_high
+place_edge_pins [ports_in_order {
+  fetch_valid fetch_pointer payload_valid payload_data
+  stream_valid stream_first stream_last stream_empty stream_data credit_return
+}] north $pin_layer $centre_low $centre_high
+
+source flow/scan_swap.tcl
+global_connect
+check_design $unchecked_endpoints
+
+report_design_area
+write_db $build_dir/2_floorplan.odb

@@ -1,0 +1,33 @@
+set design erj_lane
+set build_dir build/erj_lane
+
+# views
+set extra_lefs [list $platform_dir/lef/fakeram7_64x256.lef]
+set ram_lib $platform_dir/lib/NLDM/fakeram7_64x256.lib
+set extra_libs [dict create SS $ram_lib TT $ram_lib FF $ram_lib]
+
+# synthesis
+set clock_period_ps 943
+set synth_macro_libs [list $ram_lib]
+set synth_blackboxes {}
+
+# floorplan
+set utilization 0.52
+set band_height 15.0
+set macro_row_halo 2.0
+set pin_layer M5
+set cell_buffer_rams u_cell_buffer.*
+set store_rams u_store.*
+
+# routing: M1 stays free for revision B
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# placement
+set unchecked_endpoints {}
+set corner SS
+set place_density 0.62
+set max_fanout 24
+set setup_margin 0
+set repair_tns_percent 100
+set max_displacement {27 27}

@@ -1,0 +1,58 @@
+# timing, area, cell mix and a picture of the current database
+proc write_stage_reports {stage} {
+  global build_dir design
+  set reports $build_dir/reports
+  file mkdir $reports
+
+  estimate_parasitics -placement
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+    > $reports/${stage}_setup.rpt
+  report_checks -path_delay max -format end -group_path_count 100 -sort_by_slack -unique_paths_to_endpoint \
+    >> $reports/${stage}_setup.rpt
+  report_tns -digits 1 > $reports/${stage}_summary.rpt
+  report_wns -digits 1 >> $reports/${stage}_summary.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout >> $reports/${stage}_summary.rpt
+  report_cell_mix $reports/${stage}_summary.rpt
+
+  save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/$stage.png
+}
+
+# cell count by kind and Vt; the kit caps the SLVT share
+proc report_cell_mix {file} {
+  set counts [dict create]
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" && ![string match "CORE_*" [$master getType]]} {
+      dict incr counts [$master getType]
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+      incr total
+    }
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set channel [open $file a]
+  puts $channel [format "design area %.0f um2, core %.0f um2, utilization %.1f%%" $area $core_area [expr {100 * $area / $core_area}]]
+  puts $channel "cells (standard, with taps and ties): $total"
+  foreach vt {L R SL} {
+    if {[dict exists $counts $vt] && $total > 0} {
+      puts $channel [format "  %-3s %6d  %5.1f%%" $vt [dict get $counts $vt] [expr {100.0 * [dict get $counts $vt] / $total}]]
+    }
+  }
+  dict for {type count} $counts {
+    if {$type ni {L R SL}} {
+      puts $channel "  $type $count"
+    }
+  }
+  close $channel
+}

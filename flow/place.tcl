@@ -1,0 +1,68 @@
+source flow/lib/platform.tcl
+source flow/lib/design.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set_thread_count $::env(NUM_THREADS)
+
+read_stage $build_dir/2_floorplan.odb
+set_dont_use $dont_use_cells
+log_elapsed start
+
+# netlist buffers go, and repair buffers again by placement
+remove_buffers
+buffer_ports
+global_placement -density $place_density -pad_left 1 -pad_right 1
+log_elapsed global_placement
+
+# a fanout limit makes the repair build trees, where slew alone strings
+# buffers in series along wide nets such as scan_en
+estimate_parasitics -placement
+set_max_fanout $max_fanout [current_design]
+
+# the functional SDC holds scan_en at 0, and the repair leaves a constant net
+# unbuffered, so it is freed for this step to give shift mode a tree
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+log_elapsed repair_design
+
+# repair buffers stand on the wires' Steiner points, over macros too; those
+# are unplaced and the placer puts them back beside the macros
+set block [ord::get_db_block]
+set macros [lmap inst [$block getInsts] {expr {[$inst isBlock] ? [$inst getBBox] : [continue]}}]
+set stranded 0
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || [$inst isFixed]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach box $macros {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $inst setPlacementStatus NONE
+      incr stranded
+      break
+    }
+  }
+}
+puts "placement: $stranded cells moved off macros"
+if {$stranded > 0} {
+  global_placement -incremental -density $place_density -pad_left 1 -pad_right 1
+}
+log_elapsed incremental_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+log_elapsed repair_timing
+
+detailed_placement -max_displacement $max_displacement
+optimize_mirroring
+check_placement
+log_elapsed detailed_placement
+
+global_connect
+check_design $unchecked_endpoints
+
+write_db $build_dir/3_place.odb
+write_stage_reports place
+log_elapsed reports

@@ -1,0 +1,60 @@
+bench-1: first sign-off of the function checks
+==============================================
+
+Commits ``2d56332`` (bench and mutants) and ``f29d6d9`` (coverage), on the
+full RTL with ``WINDOW_DEPTH`` 64. Commands::
+
+    signoff run signoff/erj.toml --only lock,design,bench
+    signoff run signoff/erj.toml --only mutants -j 4
+    signoff run signoff/erj.toml --only coverage -j 3
+
+The first bench run failed to build. Verilator's C++ for the bench held
+prototypes of member functions outside their class::
+
+    Vbench___024root__0_long0.cpp:7:6: error: declaration of
+    'void Vbench___024root::__VnoInFunc_erj_tb__DOT__cell_data_TOP(...)'
+    outside of class is not definition [-fpermissive]
+
+The bench had marked its wide-data helper functions ``no_inline_task``, and
+the sign-off build splits long functions into separate files
+(``--output-split-cfuncs``), which emits those prototypes. The pragmas were
+removed. The bench then builds in about 80 s, and every run passed.
+
+Results::
+
+    PASS  bench        16 of 16 items passed, 86 s
+    figures: bench_words_per_kcycle=1000 bench_latency_cycles=11
+             bench_intake_words_per_kcycle=740
+             bench_fixed_lanes_words_per_kcycle=1000
+             bench_out_of_order_words_per_kcycle=1000
+    PASS  mutants      2 of 2 items passed, 510 s
+            pass all: 86.667 % (at least 85), 26 of 30 caught
+            pass control: 95 % (at least 70), 19 of 20 caught
+    PASS  coverage     3 of 3 items passed, 135 s
+            pass lines: 99.726 % (at least 90), 728 of 730 covered
+            pass branches: 99.107 % (at least 90), 333 of 336 covered
+
+Five mutants survived. Each changes a single instance, and the directed runs
+exercise the corresponding case on one lane or pipe only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run caught it
+   * - ``u_lane1.u_window`` clear of a retired entry stuck on
+     - The full-window case, in which a new header reuses the slot of the
+       entry just retired, runs on lane 0 only.
+   * - ``u_intake`` queue of pipe 2 for lane 2, its ahead flag taken from the
+       old contents on a load
+     - The held-back header case runs on pipes 0 and 1 for lane 1 only.
+   * - ``u_status_receiver.settled`` inverted
+     - No run reads a status register in the first cycles after a fabric
+       reset while a snapshot is in flight.
+   * - ``u_status_sender.settle_count[2]`` stuck at 1
+     - As above, for the core reset side.
+   * - ``u_lane2.u_splicer.wait_first`` reset value inverted
+     - The core reset with traffic in flight checks lane 0 only.
+
+These are open. The answer is to run each directed case on every lane and
+pipe, and to read the status registers right after each reset.
