@@ -42,8 +42,8 @@ Clocks and resets
        functional mode.
    * - ``scan_in[73:0]``, ``scan_out[73:0]``
      - test
-     - Scan chains. ``scan_in`` is ignored and ``scan_out`` is 0 when
-       ``test_mode`` is 0.
+     - Scan chains. ``scan_in`` is ignored and ``scan_out`` is undefined
+       while ``scan_en`` is 0. Hold ``scan_in`` at 0 in functional mode.
 
 Data conventions
 ----------------

@@ -78,3 +78,10 @@ Stage times on six threads for the lane: synthesis 56 to 67 s, floorplan 79
 to 95 s, placement 343 to 370 s, views 38 s.
 
 Not run: clock trees, hold, routing, scan stitching and spare cells.
+
+The floorplan check found the top's west and east channels at 12.1 um,
+against 12 um at most, because the outline rounded them up to the 0.432 um
+placement grid. The edge channels now round down. Rerun as ``place-2`` with
+four threads: the lane and the intake are unchanged (-39.4 and -1.2 ps), the
+top is 362.0 x 544.3 um with channels of 11.7 um at most, a ratio of 1.504,
+and WNS -1060 ps.

@@ -68,3 +68,13 @@ measures them.
      - not run
      - not run
      - 197,527 die
+   * - ``place-2``
+     - this commit
+     - ``erj``
+     - detailed placement
+     - -1060
+     - -148,656
+     - not run
+     - not run
+     - not run
+     - 197,036 die

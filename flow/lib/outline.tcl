@@ -8,13 +8,18 @@ proc grid_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
+proc grid_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
 # two columns of lanes with their channels, 1.5 times as tall as wide; x on
 # 0.432 um and y on 2.16 um keep every partition's tracks and rows on the top's
 proc top_outline {lane_width lane_height row_height} {
   global outline_aspect_ratio outline_west_channel outline_east_channel outline_channel
-  set west_column [grid_up $outline_west_channel 0.432]
+  # the edge channels round down, since no channel may exceed 12 um
+  set west_column [grid_down $outline_west_channel 0.432]
   set east_column [grid_up [expr {$west_column + $lane_width + $outline_channel}] 0.432]
-  set die_width [grid_up [expr {$east_column + $lane_width + $outline_east_channel}] 0.432]
+  set die_width [grid_down [expr {$east_column + $lane_width + $outline_east_channel}] 0.432]
   set die_height [grid_up [expr {$outline_aspect_ratio * $die_width}] 2.16]
   set south_row [grid_up $outline_channel 2.16]
   set middle_row [grid_up [expr {$south_row + $lane_height + $outline_channel}] 2.16]

@@ -29,12 +29,13 @@ listed in `signoff/pending` with their figures.
 |---|---|---|---|
 | Lane throughput | 1000 words per 1000 cycles or more | 1000 | bench `test=workload`, `bench-1` |
 | West-to-east latency | 12 cycles or less | 11 | bench `test=workload`, `bench-1` |
-| Core clock | 1.06 GHz at SS, setup | after placement: lane WNS -39 ps, intake -1 ps, top -1043 ps | `place-1` |
+| Core clock | 1.06 GHz at SS, setup | after placement: lane WNS -39 ps, intake -1 ps, top -1060 ps | `place-2` |
 | Head-advance loop | 300 ps of setup slack at SS | 172 ps from `head_valid` | `place-1` |
 | Lane cells | about 21,000 | 40,159 after synthesis | `place-1` |
 | Intake cells | about 24,000 | 30,025 after synthesis | `place-1` |
 | Top cells (own logic) | about 9,000 | 7,266 after synthesis | `place-1` |
-| Outline | north-south 1.5 times east-west | 362.9 x 544.3 um | `place-1` |
+| Outline | north-south 1.5 times east-west | 362.0 x 544.3 um, ratio 1.504 | `place-2` |
+| Channels | 12 um at most | 11.7 um | `place-2` |
 | Lane utilization | 52% | 53.2% after placement | `place-1` |
 | Intake utilization | 50% | 53.1% after placement | `place-1` |
 | SLVT share | 32% of cells at most | lane 6.5%, intake 3.2%, top 4.6% after placement | `place-1` |
