@@ -55,7 +55,8 @@ Bench runs are named by their plusargs (``test=window`` and so on).
      - 12 um west channel so that pins use M4 and M6, one-track spacing
        ordered by destination, intake inputs and lane 1 and 3 outputs as M5
        area pins.
-     - floorplan check, top floorplan run
+     - ``place-1``: intake header and lane 1 and 3 data as M5 area pins in
+       six rows; not routed yet
    * - R6
      - With the window full, tag 90 (offset 64) was discarded and the lane
        hung at tag 90. A two-beat header split across the window edge wrote
@@ -99,30 +100,31 @@ Bench runs are named by their plusargs (``test=window`` and so on).
      - 300 ps kept on the loop, SLVT spares over the head tracker, bank read
        addresses that always carry their first pending row, trial ECO before
        freeze.
-     - placement timing of the loop, revision B trial (not run yet)
+     - ``place-1`` (172 ps kept, open), ``eco/count_gates.sh``; the trial
+       ECO on a placed database is not run yet
    * - R12
      - 450 um of unbuffered M6 gave 661 ps of slew at the intake against the
        kit's 320 ps.
      - high
      - No top-level net runs more than 250 um without a buffer.
-     - top routing run (not run yet)
+     - not routed yet
    * - R13
      - The intake's north and south edges needed 1,697 pins each against
        1,682 slots, and its east edge 1,130 against 777.
      - medium
      - M5 area pins over the intake's bit columns (see R5).
-     - intake floorplan run
+     - ``place-1`` (see R5)
    * - R14
      - With a lane's width, the intake sat at 35 to 38% utilization.
      - medium
      - The die is derived from the lanes at 52%, the intake sized for 50%, the
        rest of the middle row is the top region.
-     - floorplan check
+     - ``place-1``, floorplan check (lane 53.2%, intake 53.1%)
    * - R15
      - The top's stock M6 straps left 3,400 west pin slots for 4,497 pins.
      - medium
      - No top M6 straps within 20 um of the west edge (see R5).
-     - top floorplan run
+     - top floorplan of ``place-1``; not routed yet
    * - S1
      - Lane 0 waits for tag 0. Pipe 0 holds tag 64 for it and pipe 1 holds
        tag 0. If the matcher picks pipe 0, the lane's write port stalls on

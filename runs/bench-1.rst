@@ -58,3 +58,40 @@ exercise the corresponding case on one lane or pipe only:
 
 These are open. The answer is to run each directed case on every lane and
 pipe, and to read the status registers right after each reset.
+
+Follow-up, bench-2
+------------------
+
+The directed cases now run on every lane and pipe: the full window stalls
+all four lanes, the held-back header case covers each lane with each pipe,
+a new block sends packets one at a time so that each lane's head waits at
+every one of its 64 entries, and the one-cycle core reset runs once per
+lane. ``PACKETS`` is read in sequence right after each reset. Each change
+was checked against a hand-made copy of the mutant in a scratch copy of the
+RTL. The mutation check then gave::
+
+    PASS  mutants      2 of 2 items passed, 474 s
+            pass all: 93.333 % (at least 85), 28 of 30 caught
+            pass control: 95 % (at least 70), 19 of 20 caught
+
+Three survivors remain, each a weakness of the bench against a specification
+that leaves the behaviour open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Seen at the pins
+   * - ``u_status_receiver.settled`` inverted
+     - The first snapshot after a fabric reset lands three ``hclk`` cycles
+       sooner. The specification gives no earliest time.
+   * - ``u_status_sender.settle_count[2]`` stuck at 1
+     - The reset state shows about four ``clk`` cycles sooner after a core
+       reset. The specification says only "from the next snapshot on".
+   * - ``u_lane2.u_splicer.wait_first`` reset value inverted
+     - Only ``stream2_first`` while ``stream2_valid`` is 0, which the
+       specification leaves undefined.
+
+The first two need a snapshot timing in the specification before a test can
+hold the design to it. The settle delays guard against a snapshot being
+loaded while it is replaced, which no simulation shows.

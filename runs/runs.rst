@@ -69,7 +69,7 @@ measures them.
      - not run
      - 197,527 die
    * - ``place-2``
-     - this commit
+     - ``108cfbe``
      - ``erj``
      - detailed placement
      - -1060

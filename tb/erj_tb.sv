@@ -640,6 +640,52 @@ module erj_tb;
     return count;
   endfunction
 
+  // PACKETS of every lane from the end of a core reset, the old count until the reset state arrives
+  task automatic read_packets_after_core_reset(input int old_packets [LANES], input int sweeps);
+    logic [31:0] value;
+    bit reset_seen [LANES];
+    string seen [LANES];
+    for (int k = 0; k < LANES; k++) begin
+      reset_seen[k] = 1'b0;
+      seen[k] = "";
+    end
+    for (int sweep = 0; sweep < sweeps; sweep++)
+      for (int k = 0; k < LANES; k++) begin
+        ahb_read(lane_register(k, 8), value);
+        seen[k] = {seen[k], $sformatf(" %0d", value)};
+        if (value == 0)
+          reset_seen[k] = 1'b1;
+        else if (int'(value) != old_packets[k] || reset_seen[k])
+          fail($sformatf("core reset: lane %0d PACKETS reads%s, expected %0d until the reset state, then 0", k,
+                         seen[k], old_packets[k]));
+      end
+    for (int k = 0; k < LANES; k++)
+      $display("core reset: lane %0d PACKETS reads%s", k, seen[k]);
+  endtask
+
+  // PACKETS of every lane from the end of a fabric reset, 0 until the first snapshot
+  task automatic read_packets_after_fabric_reset(input int old_packets [LANES], input int sweeps);
+    logic [31:0] value;
+    int last [LANES];
+    string seen [LANES];
+    for (int k = 0; k < LANES; k++) begin
+      last[k] = 0;
+      seen[k] = "";
+    end
+    for (int sweep = 0; sweep < sweeps; sweep++)
+      for (int k = 0; k < LANES; k++) begin
+        ahb_read(lane_register(k, 8), value);
+        seen[k] = {seen[k], $sformatf(" %0d", value)};
+        if (value == 0 ? last[k] != 0 : (int'(value) < old_packets[k] || int'(value) < last[k]
+                                         || int'(value) > packets_done[k]))
+          fail($sformatf("fabric reset: lane %0d PACKETS reads%s, expected 0 until a snapshot, then %0d to %0d", k,
+                         seen[k], old_packets[k] > last[k] ? old_packets[k] : last[k], packets_done[k]));
+        last[k] = int'(value);
+      end
+    for (int k = 0; k < LANES; k++)
+      $display("fabric reset: lane %0d PACKETS reads%s", k, seen[k]);
+  endtask
+
   // clocks
   initial begin
     int period_ps;
@@ -1305,64 +1351,139 @@ module erj_tb;
     int highest;
     int dropped;
     int rest[$];
-    watchdog_cycles = 12000;
+    int lane;
+    int ahead_pipe;
+    int late_pipe;
+    int sent [LANES];
+    int base_tag [LANES];
+    watchdog_cycles = 20000;
 
-    // full window behind a stalled head, tags past it wait
-    set_control(0, 1'b1, 26);
-    consume_percent[0] = 0;
-    for (int i = 0; i < 26; i++)
-      send(0, one_word_packet(0));
+    // full window behind a stalled head in every lane, tags past it wait
+    for (int k = 0; k < LANES; k++) begin
+      set_control(k, 1'b1, 26);
+      consume_percent[k] = 0;
+    end
+    for (int k = 0; k < LANES; k++)
+      for (int i = 0; i < 26; i++)
+        send(k, one_word_packet(k));
     // a pipe holds tags in its order, so none inside the window may follow one past it
-    for (int i = 26; i < 26 + 64 + 20; i++)
-      keyed.push_back(longint'(i < 90 ? i + random_range(0, 20) : 200 + i) * 8192
-                      + new_packet(0, (i % 3 == 0 || i >= 26 + 62) ? random_range(65, 128) : random_range(1, 64),
-                                   random_range(64, 300), 1'b0));
+    for (int k = 0; k < LANES; k++)
+      for (int i = 26; i < 26 + 64 + 20; i++)
+        keyed.push_back(longint'(i < 90 ? i + random_range(0, 20) : 200 + i) * 8192
+                        + new_packet(k, (i % 3 == 0 || i >= 26 + 62) ? random_range(65, 128) : random_range(1, 64),
+                                     random_range(64, 300), 1'b0));
     send_sorted(keyed, 1'b1);
-    wait_cycles(400);
-    if (received[0] != 26)
-      fail($sformatf("window: lane 0 sent %0d words with a credit limit of 26", received[0]));
+    wait_cycles(700);
     settle_status();
-    ahb_read(lane_register(0, 4), status);
-    head = int'(status[7:0]);
-    $display("window: lane 0 stalled with head %0d, occupancy %0d, cell level %0d", head, status[14:8],
-             status[23:16]);
+    for (int k = 0; k < LANES; k++) begin
+      if (received[k] != 26)
+        fail($sformatf("window: lane %0d sent %0d words with a credit limit of 26", k, received[k]));
+      ahb_read(lane_register(k, 4), status);
+      head = int'(status[7:0]);
+      $display("window: lane %0d stalled with head %0d, occupancy %0d, cell level %0d", k, head, status[14:8],
+               status[23:16]);
 
-    // more cells wait behind the head than the cell buffer holds
-    if (status[23:16] > 8'd128 || status[23:16] < 8'd120)
-      fail($sformatf("window: cell level %0d with more than 128 cells waiting", status[23:16]));
-    if (head < 26)
-      fail($sformatf("window: head %0d after 26 packets left", head));
-    else if (int'(status[14:8]) != (110 - head < 64 ? 110 - head : 64))
-      fail($sformatf("window: occupancy %0d with head %0d and tags up to 109 sent", status[14:8], head));
-    consume_percent[0] = 100;
-    set_control(0, 1'b1, 64);
+      // more cells wait behind the head than the cell buffer holds
+      if (status[23:16] > 8'd128 || status[23:16] < 8'd120)
+        fail($sformatf("window: lane %0d cell level %0d with more than 128 cells waiting", k, status[23:16]));
+      if (head < 26)
+        fail($sformatf("window: lane %0d head %0d after 26 packets left", k, head));
+      else if (int'(status[14:8]) != (110 - head < 64 ? 110 - head : 64))
+        fail($sformatf("window: lane %0d occupancy %0d with head %0d and tags up to 109 sent", k, status[14:8], head));
+    end
+    for (int k = 0; k < LANES; k++) begin
+      consume_percent[k] = 100;
+      set_control(k, 1'b1, 64);
+    end
     wait_drained(2000, "full window");
 
     // the head's header comes late on one pipe while the tag 64 past it waits on another
-    set_control(1, 1'b1, 255);
-    for (int round = 0; round < 6; round++) begin
-      late = new_packet(1, random_range(1, 64), 0, 1'b0);
-      for (int i = 1; i < 64; i++)
-        send(2 + i % 2, new_packet(1, random_range(1, 64), chance(30) ? random_range(1, 20) : 0, 1'b0));
-      ahead = new_packet(1, random_range(1, 128), random_range(0, 64), 1'b0);
+    // Every lane and every pipe takes the held-back header. Tag 1 goes ahead of it on the
+    // same pipe, so the queue it loads into last held a tag inside the window.
+    for (int k = 1; k < LANES; k++)
+      set_control(k, 1'b1, 255);
+    for (int round = 0; round < 16; round++) begin
+      lane = round % LANES;
+      ahead_pipe = (round / LANES + lane) % PIPES;
+      late_pipe = (ahead_pipe + 1) % PIPES;
+      late = new_packet(lane, random_range(1, 64), 0, 1'b0);
+      send(ahead_pipe, new_packet(lane, random_range(1, 64), 0, 1'b0));
+      for (int i = 2; i < 64; i++)
+        send((late_pipe + 1 + i % 2) % PIPES, new_packet(lane, random_range(1, 64),
+                                                         chance(30) ? random_range(1, 20) : 0, 1'b0));
+      send(ahead_pipe, new_packet(lane, random_range(1, 128), random_range(0, 64), 1'b0));
       for (int i = 65; i < 70; i++)
-        send(0, new_packet(1, random_range(1, 64), 0, 1'b0));
-      pipe_queue[0].push_front(ahead);
-      pipe_release[0].push_front(0);
-      send(1, late, cycle + 24);
-      wait_drained(1500, $sformatf("head header behind an ahead header, round %0d", round));
+        send(ahead_pipe, new_packet(lane, random_range(1, 64), 0, 1'b0));
+      send(late_pipe, late, cycle + 24);
+      wait_drained(1500, $sformatf("head header behind an ahead header, lane %0d pipe %0d", lane, ahead_pipe));
+    end
+
+    // A header ahead of the window loads into a pipe's queue for a disabled lane, right behind an
+    // in-window tag of the same lane, and must not hold up the lane's headers on the other pipes.
+    // It is one beat, because a second beat would wait at the pins and stall that pipe for every lane.
+    for (int round = 0; round < PIPES; round++) begin
+      for (int k = 0; k < LANES; k++) begin
+        set_control(k, 1'b0, 255);
+        base_tag[k] = lane_order[k].size();
+      end
+      for (int k = 0; k < LANES; k++) begin
+        send((k + round + 1) % PIPES, new_packet(k, random_range(1, 64), random_range(0, 64), 1'b0));
+        send((k + round) % PIPES, new_packet(k, random_range(1, 64), random_range(0, 64), 1'b0));
+      end
+      wait_cycles(40);
+      for (int k = 0; k < LANES; k++) begin
+        for (int i = 2; i < 64; i++)
+          rest.push_back(new_packet(k, random_range(1, 128), random_range(0, 64), 1'b0));
+        send((k + round) % PIPES, new_packet(k, random_range(1, 64), random_range(0, 64), 1'b0));
+      end
+      wait_cycles(30);
+      for (int k = 0; k < LANES; k++)
+        for (int i = 2; i < 40; i++)
+          send((k + round + 1 + i % 3) % PIPES, lane_order[k][base_tag[k] + i]);
+      wait_cycles(300);
+      for (int k = 0; k < LANES; k++)
+        if (lane_accepted_prefix[k] < base_tag[k] + 40)
+          fail($sformatf("window: lane %0d headers on other pipes held up by an ahead header on pipe %0d", k,
+                         (k + round) % PIPES));
+      for (int k = 0; k < LANES; k++) begin
+        for (int i = 40; i < 64; i++)
+          send((k + i) % PIPES, lane_order[k][base_tag[k] + i]);
+        set_control(k, 1'b1, 255);
+      end
+      rest.delete();
+      wait_drained(1500, $sformatf("ahead header on a disabled lane, round %0d", round));
+    end
+
+    // every lane's head waits at each of its 64 entries for a header with payload
+    for (int k = 0; k < LANES; k++)
+      sent[k] = 0;
+    while (sent[0] + sent[1] + sent[2] + sent[3] < LANES * WINDOW_DEPTH || !all_drained()) begin
+      @(negedge clk);
+      for (int k = 0; k < LANES; k++)
+        if (sent[k] < WINDOW_DEPTH && lane_drained(k)) begin
+          send((k + sent[k]) % PIPES, new_packet(k, random_range(1, 128), random_range(1, 200), 1'b0));
+          sent[k]++;
+        end
+      if (cycle > watchdog_cycles - 100) begin
+        for (int k = 0; k < LANES; k++)
+          if (!lane_drained(k))
+            fail($sformatf("window: lane %0d stuck with its head waiting at tag %0d", k,
+                           packet_tag[lane_order[k][expect_position[k]]]));
+        finish_run();
+      end
     end
 
     // stale and repeated tags behind the head
     set_control(2, 1'b1, 255);
+    base = lane_order[2].size();
     for (int i = 0; i < 100; i++)
       send(random_range(0, 3), random_packet(2, 128, 128, 0));
     wait_drained(1500, "before stale tags");
     wait_cycles(20);
-    send(1, new_stale(2, 8'd99, 40, 100));
-    send(2, new_stale(2, 8'd50, 100, 0));
-    send(3, new_stale(2, 8'd36, 10, 64));
-    send(0, new_stale(2, 8'd99, 128, 300));
+    send(1, new_stale(2, 8'(base + 99), 40, 100));
+    send(2, new_stale(2, 8'(base + 50), 100, 0));
+    send(3, new_stale(2, 8'(base + 36), 10, 64));
+    send(0, new_stale(2, 8'(base + 99), 128, 300));
     // tag 36 lies exactly at the behind boundary while the head is at 100
     wait_cycles(40);
     if (!pipes_idle())
@@ -1371,8 +1492,8 @@ module erj_tb;
       send(i % 4, random_packet(2, 128, 128, 0));
     wait_drained(1500, "after stale tags");
     settle_status();
-    check_counters(2, 120, 4, 0, "stale tags");
-    check_register(lane_register(2, 4), 32'h8000_0000 | 120, 32'h80ff_ffff, "stale tags STATUS");
+    check_counters(2, packets_done[2], 4, 0, "stale tags");
+    check_register(lane_register(2, 4), {24'h80_0000, 8'(base + 120)}, 32'h80ff_ffff, "stale tags STATUS");
 
     // a trickle of credit moves the head past two-beat headers at the window edge
     set_control(3, 1'b1, 20);
@@ -1436,7 +1557,7 @@ module erj_tb;
       fail($sformatf("window: offsets %0d and %0d not taken", BEHIND_OFFSET, BEHIND_OFFSET - 1));
     settle_status();
     check_counters(0, packets_done[0], dropped + 1, 0, "behind boundary");
-    check_register(lane_register(0, 4), 32'h8000_0000 | 32'(8'(base)), 32'h80ff_ffff, "behind boundary STATUS");
+    check_register(lane_register(0, 4), {24'h80_0000, 8'(base)}, 32'h80ff_ffff, "behind boundary STATUS");
     for (int i = 0; i < BEHIND_OFFSET - 1; i++)
       send(1 + i % 3, lane_order[0][base + i]);
     wait_drained(1500, "one below the behind boundary");
@@ -1652,7 +1773,8 @@ module erj_tb;
     int first [LANES];
     int release_cycle;
     int outstanding;
-    watchdog_cycles = 9000;
+    int old_packets [LANES];
+    watchdog_cycles = 14000;
     enable_all(64);
     for (int k = 0; k < LANES; k++) begin
       consume_percent[k] = 70;
@@ -1733,49 +1855,66 @@ module erj_tb;
       wait_drained(4000, $sformatf("after core reset %0d", round));
     end
 
-    // a one-cycle reset right after a fetch, whose cell comes back RETURN_LATENCY cycles after it
+    // a one-cycle reset right after a fetch, whose cell comes back RETURN_LATENCY cycles after it, once per lane
     for (int k = 0; k < LANES; k++)
       consume_percent[k] = 100;
-    for (int k = 0; k < LANES; k++)
-      while (held[k] != 0)
-        wait_cycles(1);
-    latency_low[0] = RETURN_LATENCY;
-    latency_high[0] = RETURN_LATENCY;
-    send(0, new_packet(0, random_range(1, 63), random_range(1, 64), 1'b0));
-    while (fetch_valid[0] !== 1'b1) begin
-      @(negedge clk);
-      if (cycle > watchdog_cycles - 100) begin
-        fail("core reset: no fetch before the one-cycle reset");
-        finish_run();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < LANES; k++)
+        for (int i = 0; i < 2 + k; i++)
+          send((k + i) % PIPES, random_packet(k, 128, 200, 0));
+      wait_drained(1000, "before a one-cycle reset");
+      for (int k = 0; k < LANES; k++)
+        while (held[k] != 0)
+          wait_cycles(1);
+      settle_status();
+      for (int k = 0; k < LANES; k++) begin
+        check_register(lane_register(k, 8), packets_done[k], '1, "before a one-cycle reset PACKETS");
+        old_packets[k] = packets_done[k];
       end
+
+      latency_low[lane] = RETURN_LATENCY;
+      latency_high[lane] = RETURN_LATENCY;
+      send((lane + 3) % PIPES, new_packet(lane, random_range(1, 63), random_range(1, 64), 1'b0));
+      while (fetch_valid[lane] !== 1'b1) begin
+        @(negedge clk);
+        if (cycle > watchdog_cycles - 100) begin
+          fail($sformatf("core reset: no lane %0d fetch before the one-cycle reset", lane));
+          finish_run();
+        end
+      end
+      core_reset(1);
+      release_cycle = cycle;
+      first[lane] = new_packet(lane, random_range(1, 63), random_range(65, 300), 1'b0);
+      send(lane, first[lane]);
+      drive_header(lane);
+      fork
+        read_packets_after_core_reset(old_packets, 5);
+        while (cycle < release_cycle + RETURN_LATENCY) begin
+          @(posedge clk);
+          if (fetch_valid[lane] === 1'b1)
+            fail($sformatf("core reset: lane %0d fetch %0d cycles after a one-cycle reset", lane,
+                           cycle - release_cycle));
+        end
+      join
+      wait_accepted(first[lane], 200);
+      wait_cycles(120);
+      enable_all(64);
+      wait_drained(1000, "after a one-cycle reset");
+      if (old_cells_late[lane] != 1)
+        fail($sformatf("core reset: %0d old cells returned late to lane %0d after the one-cycle reset, expected 1",
+                       old_cells_late[lane], lane));
+      settle_status();
+      for (int k = 0; k < LANES; k++)
+        check_counters(k, k == lane ? 1 : 0, 0, k == lane ? 1 : 0, $sformatf("one-cycle reset of lane %0d", lane));
+      latency_low[lane] = 1;
     end
-    core_reset(1);
-    release_cycle = cycle;
-    first[0] = new_packet(0, random_range(1, 63), random_range(65, 300), 1'b0);
-    send(0, first[0]);
-    drive_header(0);
-    while (cycle < release_cycle + RETURN_LATENCY) begin
-      @(posedge clk);
-      if (fetch_valid[0] === 1'b1)
-        fail($sformatf("core reset: lane 0 fetch %0d cycles after a one-cycle reset", cycle - release_cycle));
-    end
-    wait_accepted(first[0], 200);
-    wait_cycles(120);
-    enable_all(64);
-    wait_drained(1000, "after a one-cycle reset");
-    if (old_cells_late[0] != 1)
-      fail($sformatf("core reset: %0d old cells returned late after the one-cycle reset, expected 1", old_cells_late[0]));
-    settle_status();
-    check_counters(0, 1, 0, 1, "one-cycle reset");
-    for (int k = 1; k < LANES; k++)
-      check_counters(k, 0, 0, 0, "one-cycle reset");
-    for (int k = 0; k < LANES; k++)
-      latency_low[k] = 1;
   endtask
 
   // hresetn alone in mid-traffic
   task automatic test_fabric_reset();
     longint keyed[$];
+    logic [31:0] value;
+    int old_packets [LANES];
     watchdog_cycles = 9000;
     enable_all(32);
     for (int k = 0; k < LANES; k++)
@@ -1785,6 +1924,10 @@ module erj_tb;
         keyed.push_back(longint'(i + random_range(0, 30)) * 8192 + random_packet(k, 128, 300, 5));
     send_sorted(keyed, 1'b1);
     wait_cycles(300);
+    for (int k = 0; k < LANES; k++) begin
+      ahb_read(lane_register(k, 8), value);
+      old_packets[k] = int'(value);
+    end
 
     // reset, and a write in the first cycle after its release
     @(negedge hclk);
@@ -1802,6 +1945,7 @@ module erj_tb;
       words_allowed[k] = 1'b0;
       disable_deadline[k] = cycle + 64;
     end
+    read_packets_after_fabric_reset(old_packets, 4);
     check_register(lane_register(0, 0), 32'h0000_3300, 32'h0000_ff01, "write in the first cycle after hresetn");
     for (int k = 1; k < LANES; k++)
       check_register(lane_register(k, 0), 0, 32'h0000_ff01, "CONTROL after hresetn");

@@ -40,7 +40,7 @@ listed in `signoff/pending` with their figures.
 | Intake utilization | 50% | 53.1% after placement | `place-1` |
 | SLVT share | 32% of cells at most | lane 6.5%, intake 3.2%, top 4.6% after placement | `place-1` |
 | RTL coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | `bench-1` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `bench-1` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `bench-2` in `runs/bench-1.rst` |
 | Hold, IR drop, spares, DRC, LVS | see the specification | not run yet | |
 
 Runs are recorded in `runs/`, and each names its commit.
