@@ -52,7 +52,9 @@ if {$stranded > 0} {
 log_elapsed incremental_placement
 
 estimate_parasitics -placement
+bound_reserved_paths
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+release_reserved_paths
 log_elapsed repair_timing
 
 detailed_placement -max_displacement $max_displacement

@@ -31,3 +31,11 @@ set max_fanout 24
 set setup_margin 0
 set repair_tns_percent 100
 set max_displacement {27 27}
+
+# The head-advance loop keeps 300 ps of setup slack for revision B. Repair sees it as a bound
+# of 943 - 300 ps from the flops that decide an advance, to which the clock uncertainty still applies.
+set reserved_startpoints {
+  u_head.head_valid* u_head.head_drop* u_head.cells_positive* u_head.cells_nonnegative*
+  u_head.word_last* u_head.word_needs_arrived_cell* u_credit.credit_ok* u_splicer.parked*
+}
+set reserved_delay_ps 643

@@ -61,3 +61,24 @@ proc area_with_scan {} {
   }
   return $area
 }
+
+# Paths that keep slack beyond the period, such as the lane's head-advance loop, get a tighter
+# bound while the repair runs; the sign-off SDC never carries it.
+proc bound_reserved_paths {} {
+  global reserved_startpoints reserved_delay_ps
+  if {![info exists reserved_startpoints]} {
+    return
+  }
+  set startpoints [get_cells $reserved_startpoints]
+  if {[llength $startpoints] != [llength $reserved_startpoints]} {
+    error "reserved paths: [llength $startpoints] startpoints found for [llength $reserved_startpoints] patterns"
+  }
+  set_max_delay $reserved_delay_ps -from $startpoints
+}
+
+proc release_reserved_paths {} {
+  global reserved_startpoints
+  if {[info exists reserved_startpoints]} {
+    unset_path_exceptions -from [get_cells $reserved_startpoints]
+  }
+}

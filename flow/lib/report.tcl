@@ -13,6 +13,7 @@ proc write_stage_reports {stage} {
   report_wns -digits 1 >> $reports/${stage}_summary.rpt
   report_check_types -max_slew -max_capacitance -max_fanout >> $reports/${stage}_summary.rpt
   report_cell_mix $reports/${stage}_summary.rpt
+  report_reserved_paths $reports/${stage}_summary.rpt
 
   save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/$stage.png
 }
@@ -54,5 +55,22 @@ proc report_cell_mix {file} {
       puts $channel "  $type $count"
     }
   }
+  close $channel
+}
+
+# worst setup slack of the paths that keep a reserve, such as the head-advance loop
+proc report_reserved_paths {file} {
+  global reserved_startpoints
+  if {![info exists reserved_startpoints]} {
+    return
+  }
+  set paths [find_timing_paths -from [get_cells $reserved_startpoints] -path_delay max -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    error "no timing path from the reserved startpoints"
+  }
+  set path [lindex $paths 0]
+  set channel [open $file a]
+  puts $channel [format "reserved paths: worst setup slack %.1f ps, from %s to %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   close $channel
 }
