@@ -3,6 +3,7 @@
   "files": [
     "rtl/erj_pkg.sv",
     "rtl/erj_clock_gate.sv",
+    "rtl/erj_tie_low.sv",
     "rtl/erj_synchronizer.sv",
     "rtl/erj_ahb_control_sender.sv",
     "rtl/erj_ahb_slave.sv",

@@ -311,10 +311,12 @@ written value. ``ahb_hburst`` and ``ahb_hprot`` are ignored.
      - 0
      - Cells that arrived with no request outstanding, modulo 2\ :sup:`32`.
    * - 0x114 + 0x20k
-     - reserved
-     - RO
+     - ``OUT_OF_WINDOW``
+     - W1C
      - 0
-     - Reads 0 in revision A.
+     - [0] ``FLAG``. Reads 0 in revision A. In revision B it is set when a
+       header whose tag lies ``WINDOW_DEPTH`` or more after the head reaches
+       the lane, and cleared by a write of 1. Other bits read 0.
 
 k is the lane, 0 to 3.
 
@@ -326,6 +328,12 @@ is sent once it completes, so the last value written always arrives.
 few ``hclk`` cycles, so a read returns a recent value. The fields of one
 lane's registers come from one snapshot, but two reads may see different
 snapshots.
+
+A write of 1 to ``FLAG`` crosses to ``clk`` in the next control handshake,
+which also resends every lane's ``CONTROL`` value unchanged. The flag itself
+returns with the snapshots, so it may still read 1 for a few ``hclk`` cycles
+after the clear. A header that arrives in the cycle of the clear sets it
+again.
 
 To start a lane, software writes ``CREDIT_LIMIT`` with ``ENABLE`` at 1 in one
 write, or the limit first and then the enable. To stop it, software clears
@@ -407,8 +415,9 @@ Contention and order
    * - A cell arrives with no request outstanding
      - The cell is discarded and counted.
    * - An AHB-Lite write and a status snapshot in one cycle
-     - Independent. ``CONTROL`` is the only writable register, and snapshots
-       only update read-only registers.
+     - Independent. Snapshots only update read-only fields, and a write to
+       ``OUT_OF_WINDOW`` clears the flag in the lane, from where the next
+       snapshot brings it.
    * - An AHB-Lite read and a snapshot in one cycle
      - The read returns either the old or the new snapshot, never a mix of
        the two within one register.

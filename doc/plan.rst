@@ -147,8 +147,11 @@ The lane's pipeline, in order:
    in one cycle, so that one-word packets leave back to back. A dropped head
    entry retires without output at the cost of one idle cycle. Lookahead
    registers hold the valid bit, drop mark, bank and row of the head and the
-   next entries, and each bank's read address always holds the row of the
-   first pending entry in that bank.
+   next entries and the next entry's descriptor. On an advance they load
+   from two reads of the window table, at head + 2 and head + 3, the second
+   of which serves revision B. Each bank's read address always holds the row
+   of the first pending entry in that bank. A retired entry is cleared one
+   cycle later, through one of the table's two clear ports.
 #. Fetch engine. Walks entries in tag order from the head, skips dropped
    ones, and issues one request per payload cell while the cell buffer has a
    free slot for it. It waits at an entry that is not yet valid. It counts
@@ -565,8 +568,56 @@ domain and sit in the chains.
 Revision B keeps every device layer and M1 of revision A and uses only spare
 cells. Its two changes are a dropped head entry that retires in the cycle its
 successor is read, and a sticky out-of-window bit per lane read and cleared
-over AHB-Lite. Revision A carries what they need: the head-advance loop keeps
-300 ps of setup slack at the slow corner, each lane's window table keeps a
-drop mark beside each valid bit, the lookahead registers and the
-``out_of_window`` net exist, and each lane has ``spare_in`` and ``spare_out``
-ports, tied off in A and routed in the top to the AHB-Lite block.
+over AHB-Lite. Revision A carries what they need, so that each change is a
+few gates from the spare sets: the head-advance loop keeps 300 ps of setup
+slack at the slow corner, each lane's window table keeps a drop mark beside
+each valid bit, the lookahead registers and the ``out_of_window`` net exist,
+and the crossings for the out-of-window bit are in place.
+
+For the first change, every register behind the head-advance loop takes its
+value on an advance from one of two steps. The normal step moves the head by
+one entry. The long step moves it by two, over a dropped next entry: the
+head's packet then comes from the read at head + 2 and the next entry's
+registers from the read at head + 3. The passed entry is cleared through the
+table's second clear port, its store bank's read row moves on by the skip
+that a dropped head entry uses, and it is counted in ``DROPPED_HEADERS``. A
+``TIELOx1`` cell holds the select between the steps low in revision A, which
+keeps the long step through synthesis. Revision B drives the select with
+``next_valid``, ``next_drop`` and the inverse of ``head_drop``, all of them
+flops, so its gates lie beside the loop and the loop's decision still reaches
+each register only in its last multiplexer. Two dropped entries in a row
+still cost one idle cycle in revision B. Note that static timing propagates
+the tie's constant, so the timing of revision A leaves the long step out. Its
+paths run through the same table reads and bypass multiplexers as the normal
+step's, and the trial ECO must time them.
+
+For the second change, each lane's ``spare_out`` rides in the status snapshot
+to bit 0 of ``OUT_OF_WINDOW``, and a write of 1 to that bit rides in the next
+control handshake and reaches the lane's ``spare_in`` as a pulse one ``clk``
+cycle wide. Both use the existing handshakes, so revision B needs no new
+crossing. It adds a flop in the lane that a waiting header with
+``out_of_window`` sets and ``spare_in`` clears, and drives ``spare_out`` from
+it.
+
+``eco/count_gates.sh`` synthesizes the lane and the top with each change
+applied to a copy as an RTL patch, and counts the generic gates that the
+change adds before technology mapping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Lane
+     - Top
+   * - Dropped head entry retired with its predecessor
+     - 2
+     - 0
+   * - Out-of-window bit
+     - 5, one of them a flop
+     - 0
+
+``eco/revb_bench.patch`` adds the checks of revision B to the testbench.
+One-word packets and packets of two or three words, each pair with a dropped
+header between them, leave without an idle cycle once their lane is enabled.
+Stale tags set the lane's out-of-window bit, which a write of 0 leaves and a
+write of 1 clears.

@@ -38,17 +38,25 @@ synthesize() {
   LEVEL=$level RTL_FILES="$rtl_files" yosys -q -c flow/synth.tcl >"$work/$variant-$level.log" 2>&1
 }
 
-# three at a time
-for level in $levels; do
-  pids=""
-  for variant in $variants; do
-    synthesize "$variant" "$level" &
-    pids="$pids $!"
-  done
+collect() {
   for pid in $pids; do
     wait "$pid" || { echo "synthesis failed, see the logs in $work" >&2; exit 1; }
   done
+  pids=""
+}
+
+# two at a time
+pids=""
+for level in $levels; do
+  for variant in $variants; do
+    synthesize "$variant" "$level" &
+    pids="$pids $!"
+    if [ "$(echo $pids | wc -w)" -ge 2 ]; then
+      collect
+    fi
+  done
 done
+collect
 
 report() {
   local file=$work/$1/build/$2/reports/$3

@@ -117,7 +117,7 @@ module erj
   input  logic                   credit3_return
 );
 
-  localparam int STATUS_WIDTH = 120;
+  localparam int STATUS_WIDTH = 121;
 
   logic                         core_reset_n;
   logic [3:0]                   lane_reset;
@@ -150,6 +150,7 @@ module erj
   logic [3:0][31:0]             lane_status_packets;
   logic [3:0][31:0]             lane_status_dropped_headers;
   logic [3:0][31:0]             lane_status_dropped_cells;
+  logic [3:0]                   lane_spare_in;
   logic [3:0]                   lane_spare_out;
   logic [3:0][STATUS_WIDTH-1:0] lane_status;
   logic [3:0][STATUS_WIDTH-1:0] status_snapshot;
@@ -161,9 +162,11 @@ module erj
   logic [3:0][31:0]             fabric_status_packets;
   logic [3:0][31:0]             fabric_status_dropped_headers;
   logic [3:0][31:0]             fabric_status_dropped_cells;
+  logic [3:0]                   fabric_out_of_window;
+  logic [3:0]                   out_of_window_clear;
   logic                         control_write;
   logic [3:0][8:0]              control_next;
-  logic [3:0][8:0]              control_data;
+  logic [3:0][9:0]              control_data;
   logic                         control_request;
   logic                         control_acknowledge;
 
@@ -323,7 +326,7 @@ module erj
     .status_packets         (lane_status_packets[0]),
     .status_dropped_headers (lane_status_dropped_headers[0]),
     .status_dropped_cells   (lane_status_dropped_cells[0]),
-    .spare_in               (1'b0),
+    .spare_in               (lane_spare_in[0]),
     .spare_out              (lane_spare_out[0])
   );
 
@@ -362,7 +365,7 @@ module erj
     .status_packets         (lane_status_packets[1]),
     .status_dropped_headers (lane_status_dropped_headers[1]),
     .status_dropped_cells   (lane_status_dropped_cells[1]),
-    .spare_in               (1'b0),
+    .spare_in               (lane_spare_in[1]),
     .spare_out              (lane_spare_out[1])
   );
 
@@ -401,7 +404,7 @@ module erj
     .status_packets         (lane_status_packets[2]),
     .status_dropped_headers (lane_status_dropped_headers[2]),
     .status_dropped_cells   (lane_status_dropped_cells[2]),
-    .spare_in               (1'b0),
+    .spare_in               (lane_spare_in[2]),
     .spare_out              (lane_spare_out[2])
   );
 
@@ -440,7 +443,7 @@ module erj
     .status_packets         (lane_status_packets[3]),
     .status_dropped_headers (lane_status_dropped_headers[3]),
     .status_dropped_cells   (lane_status_dropped_cells[3]),
-    .spare_in               (1'b0),
+    .spare_in               (lane_spare_in[3]),
     .spare_out              (lane_spare_out[3])
   );
 
@@ -519,10 +522,11 @@ module erj
 
   // status, clk to hclk
   for (genvar lane = 0; lane < 4; lane++) begin : g_status
-    assign lane_status[lane] = {lane_status_dropped_cells[lane], lane_status_dropped_headers[lane], lane_status_packets[lane],
-                                lane_status_enabled[lane], lane_status_cell_level[lane], lane_status_occupancy[lane], lane_head_tag[lane]};
-    assign {fabric_status_dropped_cells[lane], fabric_status_dropped_headers[lane], fabric_status_packets[lane],
-            fabric_status_word[lane]} = fabric_status[lane];
+    assign lane_status[lane] = {lane_spare_out[lane], lane_status_dropped_cells[lane], lane_status_dropped_headers[lane],
+                                lane_status_packets[lane], lane_status_enabled[lane], lane_status_cell_level[lane],
+                                lane_status_occupancy[lane], lane_head_tag[lane]};
+    assign {fabric_out_of_window[lane], fabric_status_dropped_cells[lane], fabric_status_dropped_headers[lane],
+            fabric_status_packets[lane], fabric_status_word[lane]} = fabric_status[lane];
   end
 
   erj_top_status_sender #(
@@ -557,6 +561,7 @@ module erj
     .scan_en       (scan_en),
     .control_write (control_write),
     .control_next  (control_next),
+    .flag_clear    (out_of_window_clear),
     .request       (control_request),
     .acknowledge   (control_acknowledge),
     .control_data  (control_data)
@@ -570,7 +575,8 @@ module erj
     .acknowledge  (control_acknowledge),
     .control_data (control_data),
     .enable       (lane_enable),
-    .credit_limit (lane_credit_limit)
+    .credit_limit (lane_credit_limit),
+    .flag_clear   (lane_spare_in)
   );
 
   // registers
@@ -597,7 +603,8 @@ module erj
     .status_dropped_headers (fabric_status_dropped_headers),
     .status_dropped_cells   (fabric_status_dropped_cells),
     .status_loaded          (fabric_status_loaded),
-    .spare                  (lane_spare_out)
+    .out_of_window          (fabric_out_of_window),
+    .out_of_window_clear    (out_of_window_clear)
   );
 
 endmodule

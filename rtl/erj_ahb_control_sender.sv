@@ -4,9 +4,10 @@ module erj_ahb_control_sender (
   input  logic            scan_en,
   input  logic            control_write,
   input  logic [3:0][8:0] control_next,
+  input  logic [3:0]      flag_clear,
   output logic            request,
   input  logic            acknowledge,
-  output logic [3:0][8:0] control_data
+  output logic [3:0][9:0] control_data
 );
 
   logic       acknowledge_sync;
@@ -14,6 +15,8 @@ module erj_ahb_control_sender (
   logic       settled;
   logic       reset_word_pending;
   logic       pending;
+  logic       clear_write;
+  logic [3:0] clear_pending;
   logic       start;
   logic       hold_clock;
 
@@ -39,13 +42,15 @@ module erj_ahb_control_sender (
 
   // four-phase handshake
   // the first handshake after reset carries the reset word, and writes that arrive meanwhile follow in the next one
-  assign start = settled && !request && !acknowledge_sync && (reset_word_pending || pending || control_write);
+  assign clear_write = |flag_clear;
+  assign start = settled && !request && !acknowledge_sync && (reset_word_pending || pending || control_write || clear_write);
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       request <= 1'b0;
       reset_word_pending <= 1'b1;
       pending <= 1'b0;
+      clear_pending <= 4'd0;
     end else begin
       if (start) begin
         request <= 1'b1;
@@ -57,13 +62,19 @@ module erj_ahb_control_sender (
       end
       if (start && !reset_word_pending) begin
         pending <= 1'b0;
-      end else if (control_write) begin
+      end else if (control_write || clear_write) begin
         pending <= 1'b1;
+      end
+      if (start && !reset_word_pending) begin
+        clear_pending <= 4'd0;
+      end else begin
+        clear_pending <= clear_pending | flag_clear;
       end
     end
   end
 
   // hold register, stable while the request is up
+  // a flag clear rides with the control words of every lane, which are resent unchanged
   erj_clock_gate u_hold_gate (
     .clk         (hclk),
     .enable      (start),
@@ -75,7 +86,9 @@ module erj_ahb_control_sender (
     if (reset_word_pending) begin
       control_data <= '0;
     end else begin
-      control_data <= control_next;
+      for (int lane = 0; lane < 4; lane++) begin
+        control_data[lane] <= {clear_pending[lane] | flag_clear[lane], control_next[lane]};
+      end
     end
   end
 

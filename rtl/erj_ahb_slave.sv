@@ -25,7 +25,8 @@ module erj_ahb_slave
   input  logic [3:0][31:0] status_dropped_headers,
   input  logic [3:0][31:0] status_dropped_cells,
   input  logic             status_loaded,
-  input  logic [3:0]       spare
+  input  logic [3:0]       out_of_window,
+  output logic [3:0]       out_of_window_clear
 );
 
   localparam logic [31:0] IDENTITY = 32'h45524A01;
@@ -37,6 +38,7 @@ module erj_ahb_slave
   logic            upper_half;
   logic [3:0]      byte_select;
   logic            write_pending;
+  logic            flag_write_pending;
   logic [1:0]      write_lane;
   logic [1:0]      write_bytes;
   logic [3:0][8:0] control;
@@ -78,10 +80,12 @@ module erj_ahb_slave
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       write_pending <= 1'b0;
+      flag_write_pending <= 1'b0;
       write_lane <= 2'd0;
       write_bytes <= 2'd0;
     end else begin
       write_pending <= transfer && ahb_hwrite && lane_space && ahb_haddr[4:2] == 3'd0;
+      flag_write_pending <= transfer && ahb_hwrite && lane_space && ahb_haddr[4:2] == 3'd5;
       write_lane <= ahb_haddr[6:5];
       write_bytes <= byte_select[1:0];
     end
@@ -110,6 +114,11 @@ module erj_ahb_slave
     end else begin
       control <= control_next;
     end
+  end
+
+  // out-of-window flags, write 1 to clear, sent to clk with the next control words
+  for (genvar lane = 0; lane < 4; lane++) begin : g_flag
+    assign out_of_window_clear[lane] = flag_write_pending && write_lane == 2'(lane) && write_bytes[0] && ahb_hwdata[0];
   end
 
   // read data
@@ -148,6 +157,9 @@ module erj_ahb_slave
         end
         3'd4: begin
           read_value = read_dropped_cells;
+        end
+        3'd5: begin
+          read_value = {31'd0, out_of_window[read_lane]};
         end
         default: begin
           read_value = 32'd0;

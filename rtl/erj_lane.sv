@@ -86,8 +86,8 @@ module erj_lane
 
   // window table
   logic [WINDOW_DEPTH-1:0]     table_valid;
-  logic                        clear_valid;
-  logic [ENTRY_BITS-1:0]       clear_entry;
+  logic [1:0]                  clear_valid;
+  logic [1:0][ENTRY_BITS-1:0]  clear_entry;
   logic [ENTRY_BITS-1:0]       ahead_entry;
   logic                        ahead_valid;
   logic                        ahead_drop;
@@ -97,6 +97,15 @@ module erj_lane
   logic                        ahead_flush;
   logic [8:0]                  ahead_body;
   logic [5:0]                  ahead_empty;
+  logic [ENTRY_BITS-1:0]       beyond_entry;
+  logic                        beyond_valid;
+  logic                        beyond_drop;
+  logic                        beyond_two_beats;
+  logic [5:0]                  beyond_rotation;
+  logic                        beyond_first_cell;
+  logic                        beyond_flush;
+  logic [8:0]                  beyond_body;
+  logic [5:0]                  beyond_empty;
   logic [ENTRY_BITS-1:0]       fetch_entry;
   logic                        fetch_entry_valid;
   logic                        fetch_entry_drop;
@@ -193,41 +202,50 @@ module erj_lane
   erj_lane_window #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_window (
-    .clk              (clk),
-    .reset            (reset),
-    .scan_en          (scan_en),
-    .write_valid      (entry_write),
-    .write_entry      (entry),
-    .write_drop       (entry_drop),
-    .write_two_beats  (entry_two_beats),
-    .write_rotation   (entry_rotation),
-    .write_first_cell (entry_first_cell),
-    .write_flush      (entry_flush),
-    .write_body       (entry_body),
-    .write_empty      (entry_empty),
-    .write_pointer    (entry_pointer),
-    .set_valid        (set_valid),
-    .set_entry        (set_entry),
-    .clear_valid      (clear_valid),
-    .clear_entry      (clear_entry),
-    .valid            (table_valid),
-    .occupancy        (status_occupancy),
-    .ahead_entry      (ahead_entry),
-    .ahead_valid      (ahead_valid),
-    .ahead_drop       (ahead_drop),
-    .ahead_two_beats  (ahead_two_beats),
-    .ahead_rotation   (ahead_rotation),
-    .ahead_first_cell (ahead_first_cell),
-    .ahead_flush      (ahead_flush),
-    .ahead_body       (ahead_body),
-    .ahead_empty      (ahead_empty),
-    .fetch_entry      (fetch_entry),
-    .fetch_valid      (fetch_entry_valid),
-    .fetch_drop       (fetch_entry_drop),
-    .fetch_first_cell (fetch_entry_first_cell),
-    .fetch_flush      (fetch_entry_flush),
-    .fetch_body       (fetch_entry_body),
-    .fetch_pointer    (fetch_entry_pointer)
+    .clk               (clk),
+    .reset             (reset),
+    .scan_en           (scan_en),
+    .write_valid       (entry_write),
+    .write_entry       (entry),
+    .write_drop        (entry_drop),
+    .write_two_beats   (entry_two_beats),
+    .write_rotation    (entry_rotation),
+    .write_first_cell  (entry_first_cell),
+    .write_flush       (entry_flush),
+    .write_body        (entry_body),
+    .write_empty       (entry_empty),
+    .write_pointer     (entry_pointer),
+    .set_valid         (set_valid),
+    .set_entry         (set_entry),
+    .clear_valid       (clear_valid),
+    .clear_entry       (clear_entry),
+    .valid             (table_valid),
+    .occupancy         (status_occupancy),
+    .ahead_entry       (ahead_entry),
+    .ahead_valid       (ahead_valid),
+    .ahead_drop        (ahead_drop),
+    .ahead_two_beats   (ahead_two_beats),
+    .ahead_rotation    (ahead_rotation),
+    .ahead_first_cell  (ahead_first_cell),
+    .ahead_flush       (ahead_flush),
+    .ahead_body        (ahead_body),
+    .ahead_empty       (ahead_empty),
+    .beyond_entry      (beyond_entry),
+    .beyond_valid      (beyond_valid),
+    .beyond_drop       (beyond_drop),
+    .beyond_two_beats  (beyond_two_beats),
+    .beyond_rotation   (beyond_rotation),
+    .beyond_first_cell (beyond_first_cell),
+    .beyond_flush      (beyond_flush),
+    .beyond_body       (beyond_body),
+    .beyond_empty      (beyond_empty),
+    .fetch_entry       (fetch_entry),
+    .fetch_valid       (fetch_entry_valid),
+    .fetch_drop        (fetch_entry_drop),
+    .fetch_first_cell  (fetch_entry_first_cell),
+    .fetch_flush       (fetch_entry_flush),
+    .fetch_body        (fetch_entry_body),
+    .fetch_pointer     (fetch_entry_pointer)
   );
 
   erj_lane_head #(
@@ -256,6 +274,15 @@ module erj_lane
     .ahead_flush       (ahead_flush),
     .ahead_body        (ahead_body),
     .ahead_empty       (ahead_empty),
+    .beyond_entry      (beyond_entry),
+    .beyond_valid      (beyond_valid),
+    .beyond_drop       (beyond_drop),
+    .beyond_two_beats  (beyond_two_beats),
+    .beyond_rotation   (beyond_rotation),
+    .beyond_first_cell (beyond_first_cell),
+    .beyond_flush      (beyond_flush),
+    .beyond_body       (beyond_body),
+    .beyond_empty      (beyond_empty),
     .clear_valid       (clear_valid),
     .clear_entry       (clear_entry),
     .drop_retired      (drop_retired),

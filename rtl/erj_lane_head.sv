@@ -32,9 +32,20 @@ module erj_lane_head #(
   input  logic [8:0]                 ahead_body,
   input  logic [5:0]                 ahead_empty,
 
-  // retire
-  output logic                       clear_valid,
-  output logic [ENTRY_BITS-1:0]      clear_entry,
+  // window table at head + 3
+  output logic [ENTRY_BITS-1:0]      beyond_entry,
+  input  logic                       beyond_valid,
+  input  logic                       beyond_drop,
+  input  logic                       beyond_two_beats,
+  input  logic [5:0]                 beyond_rotation,
+  input  logic                       beyond_first_cell,
+  input  logic                       beyond_flush,
+  input  logic [8:0]                 beyond_body,
+  input  logic [5:0]                 beyond_empty,
+
+  // retire, the head and a dropped next entry
+  output logic [1:0]                 clear_valid,
+  output logic [1:0][ENTRY_BITS-1:0] clear_entry,
   output logic                       drop_retired,
 
   // flow control
@@ -63,22 +74,21 @@ module erj_lane_head #(
   output logic                       next_valid
 );
 
+  localparam int DESCRIPTOR_BITS = 25;
+
   // head pointers
   logic [7:0]            head;
   logic [ENTRY_BITS-1:0] head_plus1;
   logic [ENTRY_BITS-1:0] head_plus2;
   logic [ENTRY_BITS-1:0] head_plus3;
-  logic [7:0]            head_after;
 
-  // lookahead for the head and next entries
-  logic       head_drop;
-  logic       next_drop;
-  logic       next_two_beats;
-  logic [5:0] next_rotation;
-  logic       next_first_cell;
-  logic       next_flush;
-  logic [8:0] next_body;
-  logic [5:0] next_empty;
+  // descriptors as {drop, two_beats, rotation, first_cell, flush, body, empty}
+  logic [DESCRIPTOR_BITS-1:0] write_descriptor;
+  logic [DESCRIPTOR_BITS-1:0] ahead_descriptor;
+  logic [DESCRIPTOR_BITS-1:0] beyond_descriptor;
+  logic [DESCRIPTOR_BITS-1:0] next_descriptor;
+  logic                       head_drop;
+  logic                       next_drop;
 
   // packet at the head
   logic       packet_two_beats;
@@ -106,14 +116,31 @@ module erj_lane_head #(
   logic drop_retire;
   logic advance;
   logic claim;
+  logic skip_next;
 
   logic set_hit_head;
   logic set_hit_plus1;
   logic set_hit_plus2;
+  logic set_hit_plus3;
   logic write_hit_head;
   logic write_hit_plus1;
   logic write_hit_plus2;
+  logic write_hit_plus3;
   logic late_load;
+
+  // state after an advance
+  logic [7:0]                 step_head;
+  logic [ENTRY_BITS-1:0]      step_plus1;
+  logic [ENTRY_BITS-1:0]      step_plus2;
+  logic [ENTRY_BITS-1:0]      step_plus3;
+  logic                       step_head_valid;
+  logic                       step_next_valid;
+  logic                       promote_write;
+  logic [DESCRIPTOR_BITS-1:0] promote_read;
+  logic [DESCRIPTOR_BITS-1:0] promote_descriptor;
+  logic                       refill_write;
+  logic [DESCRIPTOR_BITS-1:0] refill_read;
+  logic [DESCRIPTOR_BITS-1:0] refill_descriptor;
 
   // packet that moves to the head on an advance
   logic       promote_drop;
@@ -135,20 +162,69 @@ module erj_lane_head #(
                        | (set_valid[1] & (set_entry[1] == head_plus1));
   assign set_hit_plus2 = (set_valid[0] & (set_entry[0] == head_plus2))
                        | (set_valid[1] & (set_entry[1] == head_plus2));
+  assign set_hit_plus3 = (set_valid[0] & (set_entry[0] == head_plus3))
+                       | (set_valid[1] & (set_entry[1] == head_plus3));
   assign write_hit_head = write_valid & (write_entry == head[ENTRY_BITS-1:0]);
   assign write_hit_plus1 = write_valid & (write_entry == head_plus1);
   assign write_hit_plus2 = write_valid & (write_entry == head_plus2);
+  assign write_hit_plus3 = write_valid & (write_entry == head_plus3);
   assign late_load = write_hit_head & ~head_valid;
 
   // every input of the head-advance loop is a flop, and every register behind it sees advance
-  // or go only in its last multiplexer, which leaves room for the revision B term
+  // or go only in its last multiplexer
   assign go = head_valid & ~head_drop & credit_ok & ~parked
             & (word_needs_arrived_cell ? cells_positive : cells_nonnegative);
   assign drop_retire = head_valid & head_drop;
   assign advance = drop_retire | (go & word_last);
   assign claim = go & word_need_cell;
 
-  assign head_after = {head[7:ENTRY_BITS] + (8 - ENTRY_BITS)'(head_plus1 == '0), head_plus1};
+  // Revision A ties this select low. Revision B drives it from next_valid, next_drop and head_drop,
+  // all flops, so that an advance also steps over a dropped next entry. The tie cell keeps the
+  // paths that it selects through synthesis.
+  erj_tie_low u_skip_next_tie (
+    .low (skip_next)
+  );
+
+  // lookahead descriptors
+  assign write_descriptor = {write_drop, write_two_beats, write_rotation, write_first_cell, write_flush,
+                             write_body, write_empty};
+  assign ahead_descriptor = {ahead_drop, ahead_two_beats, ahead_rotation, ahead_first_cell, ahead_flush,
+                             ahead_body, ahead_empty};
+  assign beyond_descriptor = {beyond_drop, beyond_two_beats, beyond_rotation, beyond_first_cell, beyond_flush,
+                              beyond_body, beyond_empty};
+  assign next_drop = next_descriptor[DESCRIPTOR_BITS-1];
+
+  // one entry per advance, or two over a dropped next entry
+  always_comb begin
+    if (skip_next) begin
+      step_head = {head[7:ENTRY_BITS] + (8 - ENTRY_BITS)'(head_plus2[ENTRY_BITS-1:1] == '0), head_plus2};
+      step_plus1 = head_plus3;
+      step_plus2 = head_plus3 + ENTRY_BITS'(1);
+      step_plus3 = head_plus3 + ENTRY_BITS'(2);
+      step_head_valid = ahead_valid | set_hit_plus2;
+      step_next_valid = beyond_valid | set_hit_plus3;
+      promote_write = write_hit_plus2;
+      promote_read = ahead_descriptor;
+      refill_write = write_hit_plus3;
+      refill_read = beyond_descriptor;
+    end else begin
+      step_head = {head[7:ENTRY_BITS] + (8 - ENTRY_BITS)'(head_plus1 == '0), head_plus1};
+      step_plus1 = head_plus2;
+      step_plus2 = head_plus3;
+      step_plus3 = head_plus3 + ENTRY_BITS'(1);
+      step_head_valid = next_valid | set_hit_plus1;
+      step_next_valid = ahead_valid | set_hit_plus2;
+      promote_write = write_hit_plus1;
+      promote_read = next_descriptor;
+      refill_write = write_hit_plus2;
+      refill_read = ahead_descriptor;
+    end
+  end
+
+  // a descriptor written in this cycle bypasses the registers and the reads, in the last
+  // multiplexer because the write port's fields arrive late
+  assign promote_descriptor = promote_write ? write_descriptor : promote_read;
+  assign refill_descriptor = refill_write ? write_descriptor : refill_read;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -157,10 +233,10 @@ module erj_lane_head #(
       head_plus2 <= ENTRY_BITS'(2);
       head_plus3 <= ENTRY_BITS'(3);
     end else if (advance) begin
-      head <= head_after;
-      head_plus1 <= head_plus2;
-      head_plus2 <= head_plus3;
-      head_plus3 <= head_plus3 + 1'b1;
+      head <= step_head;
+      head_plus1 <= step_plus1;
+      head_plus2 <= step_plus2;
+      head_plus3 <= step_plus3;
     end
   end
 
@@ -169,42 +245,24 @@ module erj_lane_head #(
       head_valid <= 1'b0;
       next_valid <= 1'b0;
     end else if (advance) begin
-      head_valid <= next_valid | set_hit_plus1;
-      next_valid <= ahead_valid | set_hit_plus2;
+      head_valid <= step_head_valid;
+      next_valid <= step_next_valid;
     end else begin
       head_valid <= head_valid | set_hit_head;
       next_valid <= next_valid | set_hit_plus1;
     end
   end
 
-  // descriptor of the next entry, bypassing a write in this cycle
   always_ff @(posedge clk) begin
     if (advance) begin
-      next_drop <= write_hit_plus2 ? write_drop : ahead_drop;
-      next_two_beats <= write_hit_plus2 ? write_two_beats : ahead_two_beats;
-      next_rotation <= write_hit_plus2 ? write_rotation : ahead_rotation;
-      next_first_cell <= write_hit_plus2 ? write_first_cell : ahead_first_cell;
-      next_flush <= write_hit_plus2 ? write_flush : ahead_flush;
-      next_body <= write_hit_plus2 ? write_body : ahead_body;
-      next_empty <= write_hit_plus2 ? write_empty : ahead_empty;
+      next_descriptor <= refill_descriptor;
     end else if (write_hit_plus1) begin
-      next_drop <= write_drop;
-      next_two_beats <= write_two_beats;
-      next_rotation <= write_rotation;
-      next_first_cell <= write_first_cell;
-      next_flush <= write_flush;
-      next_body <= write_body;
-      next_empty <= write_empty;
+      next_descriptor <= write_descriptor;
     end
   end
 
-  assign promote_drop = write_hit_plus1 ? write_drop : next_drop;
-  assign promote_two_beats = write_hit_plus1 ? write_two_beats : next_two_beats;
-  assign promote_rotation = write_hit_plus1 ? write_rotation : next_rotation;
-  assign promote_first_cell = write_hit_plus1 ? write_first_cell : next_first_cell;
-  assign promote_flush = write_hit_plus1 ? write_flush : next_flush;
-  assign promote_body = write_hit_plus1 ? write_body : next_body;
-  assign promote_empty = write_hit_plus1 ? write_empty : next_empty;
+  assign {promote_drop, promote_two_beats, promote_rotation, promote_first_cell, promote_flush,
+          promote_body, promote_empty} = promote_descriptor;
 
   // following word of the same packet
   assign step_header = word_header & ~word_beat & packet_two_beats;
@@ -288,28 +346,31 @@ module erj_lane_head #(
     end
   end
 
-  // store read one cycle after the decision, and the retired entry cleared a cycle late
+  // store read one cycle after the decision, and retired entries cleared a cycle late
   // to keep the table's valid bits off the head-advance loop
   always_ff @(posedge clk) begin
     if (reset) begin
       read_valid <= 1'b0;
       skip_valid <= 1'b0;
-      clear_valid <= 1'b0;
+      clear_valid <= 2'b00;
     end else begin
       read_valid <= go & word_header;
-      skip_valid <= drop_retire;
-      clear_valid <= advance;
+      skip_valid <= drop_retire | (advance & skip_next);
+      clear_valid <= {advance & skip_next, advance};
     end
-    clear_entry <= head[ENTRY_BITS-1:0];
+    clear_entry <= {head_plus1, head[ENTRY_BITS-1:0]};
     read_bank <= head[0];
     read_last <= word_beat | ~packet_two_beats;
     read_expected_row <= {head[ENTRY_BITS-1:1], word_beat};
-    skip_bank <= head[0];
+    skip_bank <= head[0] ^ skip_next;
   end
+
+  // the dropped-header count follows the registered retire, which keeps its adder off the loop
+  assign drop_retired = skip_valid;
 
   assign head_tag = head;
   assign ahead_entry = head_plus2;
-  assign drop_retired = drop_retire;
+  assign beyond_entry = head_plus3;
 
   assign issue = go;
   assign issue_need_cell = word_need_cell;
@@ -336,6 +397,7 @@ module erj_lane_head #(
       assert (cells_nonnegative == (cell_credit >= 9'sd0));
       assert (cells_positive == (cell_credit >= 9'sd1));
       assert (word_needs_arrived_cell == (word_need_cell & ~word_header));
+      assert (!(advance && skip_next) || (!head_drop && next_valid && next_drop));
     end
   end
 

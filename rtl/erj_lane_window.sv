@@ -21,12 +21,12 @@ module erj_lane_window #(
   // valid bits
   input  logic [1:0]                 set_valid,
   input  logic [1:0][ENTRY_BITS-1:0] set_entry,
-  input  logic                       clear_valid,
-  input  logic [ENTRY_BITS-1:0]      clear_entry,
+  input  logic [1:0]                 clear_valid,
+  input  logic [1:0][ENTRY_BITS-1:0] clear_entry,
   output logic [WINDOW_DEPTH-1:0]    valid,
   output logic [6:0]                 occupancy,
 
-  // lookahead read for the head tracker
+  // lookahead reads for the head tracker
   input  logic [ENTRY_BITS-1:0]      ahead_entry,
   output logic                       ahead_valid,
   output logic                       ahead_drop,
@@ -36,6 +36,15 @@ module erj_lane_window #(
   output logic                       ahead_flush,
   output logic [8:0]                 ahead_body,
   output logic [5:0]                 ahead_empty,
+  input  logic [ENTRY_BITS-1:0]      beyond_entry,
+  output logic                       beyond_valid,
+  output logic                       beyond_drop,
+  output logic                       beyond_two_beats,
+  output logic [5:0]                 beyond_rotation,
+  output logic                       beyond_first_cell,
+  output logic                       beyond_flush,
+  output logic [8:0]                 beyond_body,
+  output logic [5:0]                 beyond_empty,
 
   // read for the fetch engine
   input  logic [ENTRY_BITS-1:0]      fetch_entry,
@@ -53,8 +62,10 @@ module erj_lane_window #(
   logic [FIELD_WIDTH-1:0]  write_fields;
   logic [FIELD_WIDTH-1:0]  entry_fields [WINDOW_DEPTH];
   logic [FIELD_WIDTH-1:0]  ahead_fields;
+  logic [FIELD_WIDTH-1:0]  beyond_fields;
   logic [FIELD_WIDTH-1:0]  fetch_fields;
   logic [19:0]             unused_ahead_pointer;
+  logic [19:0]             unused_beyond_pointer;
   logic [5:0]              unused_fetch_rotation;
   logic [5:0]              unused_fetch_empty;
   logic                    unused_fetch_two_beats;
@@ -62,6 +73,7 @@ module erj_lane_window #(
   logic [WINDOW_DEPTH-1:0] clear_mask;
   logic [WINDOW_DEPTH-1:0] visible;
   logic [1:0]              set_count;
+  logic [1:0]              clear_count;
 
   assign write_fields = {write_drop, write_two_beats, write_rotation, write_first_cell, write_flush,
                          write_body, write_empty, write_pointer};
@@ -88,11 +100,13 @@ module erj_lane_window #(
     assign entry_fields[entry] = fields;
     assign set_mask[entry] = (set_valid[0] & (set_entry[0] == ENTRY_BITS'(entry)))
                            | (set_valid[1] & (set_entry[1] == ENTRY_BITS'(entry)));
-    assign clear_mask[entry] = clear_valid & (clear_entry == ENTRY_BITS'(entry));
+    assign clear_mask[entry] = (clear_valid[0] & (clear_entry[0] == ENTRY_BITS'(entry)))
+                             | (clear_valid[1] & (clear_entry[1] == ENTRY_BITS'(entry)));
   end
 
   // valid bits and occupancy
   assign set_count = {1'b0, set_valid[0]} + {1'b0, set_valid[1]};
+  assign clear_count = {1'b0, clear_valid[0]} + {1'b0, clear_valid[1]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -100,7 +114,7 @@ module erj_lane_window #(
       occupancy <= 7'd0;
     end else begin
       valid <= (valid & ~clear_mask) | set_mask;
-      occupancy <= occupancy + {5'd0, set_count} - {6'd0, clear_valid};
+      occupancy <= occupancy + {5'd0, set_count} - {5'd0, clear_count};
     end
   end
 
@@ -109,9 +123,11 @@ module erj_lane_window #(
   // as an and-or of decoded entries, which maps smaller than a multiplexer tree
   always_comb begin
     ahead_fields = '0;
+    beyond_fields = '0;
     fetch_fields = '0;
     for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
       ahead_fields = ahead_fields | (entry_fields[entry] & {FIELD_WIDTH{ahead_entry == ENTRY_BITS'(entry)}});
+      beyond_fields = beyond_fields | (entry_fields[entry] & {FIELD_WIDTH{beyond_entry == ENTRY_BITS'(entry)}});
       fetch_fields = fetch_fields | (entry_fields[entry] & {FIELD_WIDTH{fetch_entry == ENTRY_BITS'(entry)}});
     end
   end
@@ -119,6 +135,10 @@ module erj_lane_window #(
   assign ahead_valid = visible[ahead_entry];
   assign {ahead_drop, ahead_two_beats, ahead_rotation, ahead_first_cell, ahead_flush,
           ahead_body, ahead_empty, unused_ahead_pointer} = ahead_fields;
+
+  assign beyond_valid = visible[beyond_entry];
+  assign {beyond_drop, beyond_two_beats, beyond_rotation, beyond_first_cell, beyond_flush,
+          beyond_body, beyond_empty, unused_beyond_pointer} = beyond_fields;
 
   assign fetch_valid = visible[fetch_entry];
   assign {fetch_drop, unused_fetch_two_beats, unused_fetch_rotation, fetch_first_cell, fetch_flush,
@@ -137,7 +157,9 @@ module erj_lane_window #(
     if (reset_seen && !reset) begin
       assert (!(set_valid[0] && set_valid[1] && set_entry[0] == set_entry[1]));
       assert ((set_mask & valid) == '0);
-      assert (!(clear_valid && !valid[clear_entry]));
+      assert (!(clear_valid[0] && !valid[clear_entry[0]]));
+      assert (!(clear_valid[1] && !valid[clear_entry[1]]));
+      assert (!(clear_valid[0] && clear_valid[1] && clear_entry[0] == clear_entry[1]));
       assert (occupancy <= 7'(WINDOW_DEPTH));
     end
   end

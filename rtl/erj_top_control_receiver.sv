@@ -4,16 +4,18 @@ module erj_top_control_receiver (
   input  logic            scan_en,
   input  logic            request,
   output logic            acknowledge,
-  input  logic [3:0][8:0] control_data,
+  input  logic [3:0][9:0] control_data,
   output logic [3:0]      enable,
-  output logic [3:0][7:0] credit_limit
+  output logic [3:0][7:0] credit_limit,
+  output logic [3:0]      flag_clear
 );
 
   logic            request_sync;
   logic            armed;
   logic            load;
+  logic            loaded;
   logic            control_clock;
-  logic [3:0][8:0] control_word;
+  logic [3:0][9:0] control_word;
 
   erj_synchronizer #(
     .WIDTH (1)
@@ -62,6 +64,19 @@ module erj_top_control_receiver (
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     assign enable[lane] = control_word[lane][0];
     assign credit_limit[lane] = control_word[lane][8:1];
+  end
+
+  // a flag clear is one cycle wide, in the cycle after the words load
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      loaded <= 1'b0;
+      flag_clear <= 4'd0;
+    end else begin
+      loaded <= load;
+      for (int lane = 0; lane < 4; lane++) begin
+        flag_clear[lane] <= loaded && control_word[lane][9];
+      end
+    end
   end
 
 endmodule

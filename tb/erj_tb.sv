@@ -2098,7 +2098,14 @@ module erj_tb;
     check_counters(1, 11, 0, 0, "lane 1 after release");
     check_register(lane_register(1, 4), 32'h8000_000b, '1, "lane 1 STATUS after release");
     check_register(lane_register(3, 4), 32'h8000_0000, '1, "lane 3 STATUS enabled");
-    check_register(lane_register(0, 20), 0, '1, "reserved after traffic");
+
+    // OUT_OF_WINDOW reads 0 in revision A, and a write of 1 resends the control words unchanged
+    check_register(lane_register(0, 20), 0, '1, "OUT_OF_WINDOW after stale tags");
+    ahb_write(lane_register(0, 20), 32'h0000_0001);
+    settle_status();
+    check_register(lane_register(0, 20), 0, '1, "OUT_OF_WINDOW after writing 1");
+    check_register(lane_register(1, 4), 32'h8000_000b, '1, "lane 1 STATUS after writing OUT_OF_WINDOW");
+    check_register(lane_register(3, 4), 32'h8000_0000, '1, "lane 3 STATUS after writing OUT_OF_WINDOW");
   endtask
 
   // replay of the reference model's cases
