@@ -33,6 +33,7 @@ module erj_lane_cell_buffer (
   logic [1:0][511:0]   holding_data;
   logic [1:0][511:0]   array_data;
   logic [1:0]          bank_read;
+  logic                reset_seen;
 
   // payload input register
   always_ff @(posedge clk) begin
@@ -132,8 +133,6 @@ module erj_lane_cell_buffer (
   end
 
   // checks start once reset has been seen, since the partition's reset is registered
-  logic reset_seen;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       reset_seen <= 1'b1;
