@@ -115,4 +115,26 @@ ci-layout:
 ci:
 	$(MAKE) -j 2 ci-function ci-layout
 
+# the project's own checks, each followed by its bad cases
+FOUR_STATE_NETLISTS ?= --netlist erj build/erj/1_synth.v --netlist erj_intake build/erj_intake/1_synth.v \
+	--netlist erj_lane build/erj_lane/1_synth.v
+
+.PHONY: four-state flat-sta check-targets
+
+four-state: build/erj/1_synth.v build/erj_intake/1_synth.v build/erj_lane/1_synth.v
+	python3 scripts/four_state.py $(FOUR_STATE_NETLISTS) --pending $(PENDING)
+	sh scripts/four_state_fails.sh $(FOUR_STATE_NETLISTS)
+
+# both corners run before the verdict, so a setup miss does not hide the hold result
+flat-sta:
+	@status=0; \
+	sh scripts/flat_sta.sh SS --pending $(PENDING) || status=1; \
+	sh scripts/flat_sta.sh FF --pending $(PENDING) || status=1; \
+	sh scripts/flat_sta_fails.sh || status=1; \
+	exit $$status
+
+check-targets: build/erj_lane/3_place.odb build/erj_intake/3_place.odb build/erj/3_place.odb
+	python3 scripts/check_targets.py --pending $(PENDING)
+	sh scripts/check_targets_fails.sh
+
 include model/model.mk

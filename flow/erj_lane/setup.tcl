@@ -36,6 +36,7 @@ set max_displacement {27 27}
 # of 943 - 300 ps from the flops that decide an advance, to which the clock uncertainty still applies.
 set reserved_startpoints {
   u_head.head_valid* u_head.head_drop* u_head.cells_positive* u_head.cells_nonnegative*
-  u_head.word_last* u_head.word_needs_arrived_cell* u_credit.credit_ok* u_splicer.parked*
+  u_head.word_last* u_head.word_header* u_head.word_need_cell* u_head.word_needs_arrived_cell*
+  u_credit.credit_ok* u_splicer.parked*
 }
 set reserved_delay_ps 643
