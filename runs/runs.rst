@@ -78,3 +78,23 @@ measures them.
      - not run
      - not run
      - 197,036 die
+   * - ``place-3``
+     - ``f1a26c1``
+     - ``erj_lane``
+     - detailed placement
+     - -44.1
+     - -777
+     - not run
+     - not run
+     - not run
+     - 36,048 core
+   * - ``place-4``
+     - ``b7bdae1``
+     - ``erj_lane``
+     - detailed placement
+     - -39.9
+     - -692
+     - not run
+     - not run
+     - not run
+     - 36,423 core
