@@ -15,6 +15,10 @@ buffer_ports
 global_placement -density $place_density -pad_left 1 -pad_right 1
 log_elapsed global_placement
 
+source flow/spares.tcl
+source flow/scan_stitch.tcl
+log_elapsed spares_and_scan
+
 # a fanout limit makes the repair build trees, where slew alone strings
 # buffers in series along wide nets such as scan_en
 estimate_parasitics -placement

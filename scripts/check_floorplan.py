@@ -23,10 +23,13 @@ LEVELS = {
         },
         "macro_columns": {"west": "MY", "east": "R0"},
         "bands": ("north", "south"),
+        "scan_chains": {"clk": 12},
+        "head_tracker": "u_head.*",
     },
     "erj_intake": {
         "utilization_pct": 50.0,
         "routing_layers": ("M2", "M5"),
+        "scan_chains": {"clk": 20},
     },
     "erj": {
         "routing_layers": ("M2", "M7"),
@@ -37,6 +40,8 @@ LEVELS = {
         },
         "macro_orientations": {"u_lane0": "R0", "u_lane1": "R0", "u_lane2": "MX", "u_lane3": "MX"},
         "outline_ratio": 1.5,
+        "scan_chains": {"clk": 4, "hclk": 2},
+        "partition_chains": 68,
     },
 }
 
@@ -50,6 +55,11 @@ PLACEMENT_AREA_UM = 40.0
 OUTLINE_TOLERANCE = 0.01
 CHAIN_LIMIT = 1000
 GRID_UM = 0.005
+SPARE_SHARE_PCT = (2.0, 3.0)
+SPARE_REACH_UM = 25.0
+HEAD_SPARE_REACH_UM = 12.5
+SPARE_KINDS = ("flop", "nand", "nor", "ao22", "inv", "buf")
+SLVT_KINDS = ("nand", "nor", "ao22", "inv")
 
 KIT_LEFS = [
     "lef/asap7_tech_1x_201209.lef",
@@ -62,6 +72,7 @@ KIT_LEFS = [
 BUFFER = re.compile(r"^(BUF|INV|HB)[A-Za-z0-9]*_ASAP7")
 TIE = re.compile(r"^TIE(HI|LO)")
 CLOCK_GATE = re.compile(r"^ICG")
+SPARE = re.compile(r"^spare_(\d+)_(flop|nand|nor|ao22|inv|buf|tie)$")
 
 
 class Unreadable(Exception):
@@ -503,23 +514,25 @@ def driver_of(net):
     return None
 
 
+# the clock port behind a clock pin, and whether a clock gate stands between them
 def clock_domain(iterm, cache):
     net = iterm.getNet()
-    seen = []
+    path = []
+    domain, gated = None, False
     while net is not None:
         if net.getName() in cache:
-            domain = cache[net.getName()]
+            domain, gated = cache[net.getName()]
             break
-        seen.append(net.getName())
         driver = driver_of(net)
         if driver is None:
-            domain = None
             break
         if isinstance(driver, odb.dbBTerm):
             domain = driver.getName()
+            path.append((net.getName(), False))
             break
         inst = driver.getInst()
         master = inst.getMaster().getName()
+        path.append((net.getName(), bool(CLOCK_GATE.match(master))))
         if BUFFER.match(master):
             inputs = [it for it in inst.getITerms() if it.isInputSignal()]
             net = inputs[0].getNet() if len(inputs) == 1 else None
@@ -527,13 +540,12 @@ def clock_domain(iterm, cache):
             clock = inst.findITerm("CLK")
             net = clock.getNet() if clock is not None else None
         else:
-            domain = None
             break
-    else:
-        domain = None
-    for name in seen:
-        cache[name] = domain
-    return domain
+    # from the port back to the pin, a net is gated once any net before it is
+    for name, gate in reversed(path):
+        gated = gated or gate
+        cache[name] = (domain, gated)
+    return domain, gated
 
 
 def chain_successors(net):
@@ -565,13 +577,13 @@ def chain_successors(net):
     return found
 
 
-def check_scan(report, block):
+def check_scan(report, block, targets):
     name = "scan_chains"
     flops = [inst for inst in block.getInsts() if is_scan_flop(inst)]
     scan_inputs = sorted((b for b in block.getBTerms() if port_base(b.getName()) == "scan_in"), key=lambda b: b.getName())
     if not flops and not any(inst.getMaster().isBlock() for inst in block.getInsts()):
         report.item(name, False, "no scan flop in the database")
-        return
+        return set()
     tied = 0
     for inst in flops:
         net = inst.findITerm("SI").getNet()
@@ -580,18 +592,17 @@ def check_scan(report, block):
             tied += 1
     if tied:
         report.item(name, False, f"not stitched: {tied} of {len(flops)} scan flops have SI tied or open")
-        return
+        return set()
     if not scan_inputs:
         report.item(name, False, "no scan_in ports")
-        return
+        return set()
 
     cache = {}
     problems = []
-    lengths = []
-    chained = 0
+    lengths = {}
+    chained = set()
     passing = 0
     ends = {}
-    visited = set()
     for start in scan_inputs:
         net = start.getNet()
         members = []
@@ -607,35 +618,181 @@ def check_scan(report, block):
             if kind == "block":
                 passing += 1
                 break
-            if element.getName() in visited:
+            if element.getName() in chained:
                 problems.append(f"{start.getName()} meets {element.getName()} a second time")
                 break
-            visited.add(element.getName())
+            chained.add(element.getName())
             members.append(element)
             net = next((it.getNet() for it in element.getITerms() if it.isOutputSignal() and it.getNet() is not None), None)
         if not members:
             continue
-        chained += len(members)
-        lengths.append(len(members))
-        domains = {clock_domain(member.findITerm("CLK"), cache) for member in members}
+        domains = {clock_domain(member.findITerm("CLK"), cache)[0] for member in members}
         if len(members) > CHAIN_LIMIT:
             problems.append(f"{start.getName()} holds {len(members)} flops")
         if len(domains) != 1 or None in domains:
             problems.append(f"{start.getName()} clock domains {sorted(str(d) for d in domains)}")
+        else:
+            lengths.setdefault(domains.pop(), []).append(len(members))
         if "sync_stage1" in members[-1].getName():
             problems.append(f"{start.getName()} ends on a synchronizer's first stage")
     for port, count in ends.items():
         if count > 1:
             problems.append(f"{port} ends {count} chains")
-    if chained != len(flops):
-        problems.append(f"{len(flops) - chained} of {len(flops)} scan flops on no chain")
+    if len(chained) != len(flops):
+        problems.append(f"{len(flops) - len(chained)} of {len(flops)} scan flops on no chain")
+    planned = targets.get("scan_chains", {})
+    for domain in sorted(set(planned) | set(lengths)):
+        found = lengths.get(domain, [])
+        if len(found) != planned.get(domain, 0):
+            problems.append(f"{len(found)} chains on {domain}, planned {planned.get(domain, 0)}")
+        elif found and max(found) - min(found) > 1:
+            problems.append(f"{domain} chains of {min(found)} to {max(found)} flops are not balanced")
+    if passing != targets.get("partition_chains", 0):
+        problems.append(f"{passing} chains pass into hardened blocks, planned {targets.get('partition_chains', 0)}")
     if problems:
         report.item(name, False, "; ".join(problems[:5]))
     else:
-        text = f"{len(lengths)} chains of {min(lengths) if lengths else 0} to {max(lengths) if lengths else 0} flops, one clock each"
+        text = ", ".join(f"{len(found)} {domain} chains of {min(found)} to {max(found)} flops"
+                         for domain, found in sorted(lengths.items()))
         if passing:
             text += f"; {passing} chains pass into hardened blocks"
         report.item(name, True, text)
+    return chained
+
+
+# spare sets
+def centre(inst, dbu):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+
+
+def set_distance(point, members):
+    return max(((point[0] - x) ** 2 + (point[1] - y) ** 2) ** 0.5 for x, y in members)
+
+
+# worst distance from each point to the nearest set, sets bucketed by the reach
+def worst_reach(points, sets, reach):
+    buckets = {}
+    for members in sets:
+        x = sum(m[0] for m in members) / len(members)
+        y = sum(m[1] for m in members) / len(members)
+        buckets.setdefault((int(x // reach), int(y // reach)), []).append(members)
+    worst = 0.0
+    beyond = []
+    for label, point in points:
+        column, row = int(point[0] // reach), int(point[1] // reach)
+        best = min((set_distance(point, members)
+                    for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                    for members in buckets.get((column + dx, row + dy), [])), default=float("inf"))
+        worst = max(worst, best)
+        if best > reach:
+            beyond.append(label)
+    return worst, beyond
+
+
+def distance_text(distance, reach):
+    return f"{distance:.1f} um" if distance != float("inf") else f"over {reach:g} um"
+
+
+def tied_low(iterm):
+    net = iterm.getNet()
+    driver = driver_of(net) if net is not None else None
+    return isinstance(driver, odb.dbITerm) and TIE.match(driver.getInst().getMaster().getName())
+
+
+def reaches_port(iterm, port):
+    net = iterm.getNet()
+    for _ in range(64):
+        driver = driver_of(net) if net is not None else None
+        if isinstance(driver, odb.dbBTerm):
+            return driver.getName() == port
+        if driver is None or not BUFFER.match(driver.getInst().getMaster().getName()):
+            return False
+        inputs = [it for it in driver.getInst().getITerms() if it.isInputSignal()]
+        net = inputs[0].getNet() if len(inputs) == 1 else None
+    return False
+
+
+def check_spares(report, block, dbu, targets, chained):
+    sets = {}
+    cell_area = 0.0
+    spare_area = 0.0
+    cells = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            continue
+        area = master.getWidth() * master.getHeight() / dbu / dbu
+        cell_area += area
+        match = SPARE.match(inst.getName())
+        if match:
+            spare_area += area
+            sets.setdefault(int(match.group(1)), {})[match.group(2)] = inst
+        if any(not mterm.getSigType() in ("POWER", "GROUND") for mterm in master.getMTerms()):
+            cells.append(inst)
+    if not sets:
+        for name in ("spare_share", "spare_reach", "spare_cells", "spare_flops"):
+            report.item(name, False, "no spare cells (spare_<set>_<kind>) in the database")
+        return
+
+    share = 100.0 * spare_area / cell_area
+    low, high = SPARE_SHARE_PCT
+    report.item("spare_share", low <= share <= high,
+                f"{len(sets)} sets, {spare_area:.1f} um2, {share:.2f}% of {cell_area:.0f} um2 of cells (planned {low:g} to {high:g}%)")
+
+    full = {index: parts for index, parts in sets.items() if all(kind in parts for kind in SPARE_KINDS)}
+    members = {index: [centre(parts[kind], dbu) for kind in SPARE_KINDS] for index, parts in full.items()}
+    points = [(inst.getName(), centre(inst, dbu)) for inst in cells]
+    worst, beyond = worst_reach(points, list(members.values()), SPARE_REACH_UM)
+    text = f"worst {distance_text(worst, SPARE_REACH_UM)} from a cell to a full set ({len(full)} of {len(sets)} sets full)"
+    report.item("spare_reach", not beyond, text if not beyond else
+                f"{len(beyond)} cells beyond {SPARE_REACH_UM:g} um of a full set, such as {beyond[0]}; {text}")
+
+    pattern = targets.get("head_tracker")
+    if pattern is None:
+        report.note("spare_head", "no head tracker at this level")
+    else:
+        head = [(inst.getName(), centre(inst, dbu)) for inst in cells if fnmatch.fnmatchcase(inst.getName(), pattern)]
+        slvt = [members[index] for index, parts in full.items()
+                if all(parts[kind].getMaster().getName().endswith("_SL") for kind in SLVT_KINDS)]
+        if not head:
+            report.item("spare_head", False, f"no cells match {pattern}")
+        else:
+            worst, beyond = worst_reach(head, slvt, HEAD_SPARE_REACH_UM)
+            text = f"worst {distance_text(worst, HEAD_SPARE_REACH_UM)} from {len(head)} head tracker cells to {len(slvt)} SLVT sets"
+            report.item("spare_head", not beyond, text if not beyond else
+                        f"{len(beyond)} cells beyond {HEAD_SPARE_REACH_UM:g} um of an SLVT set, such as {beyond[0]}; {text}")
+
+    problems = []
+    for index, parts in sorted(sets.items()):
+        for kind, inst in sorted(parts.items()):
+            if not inst.isFixed():
+                problems.append(f"{inst.getName()} is {inst.getPlacementStatus()}, not fixed")
+            if kind in ("flop", "tie"):
+                continue
+            if not inst.isDoNotTouch():
+                problems.append(f"{inst.getName()} is not dont_touch")
+            for iterm in inst.getITerms():
+                if iterm.isInputSignal() and not tied_low(iterm):
+                    problems.append(f"{inst.getName()}/{iterm.getMTerm().getName()} is not tied")
+    report.item("spare_cells", not problems, "; ".join(problems[:4]) + (f" and {len(problems) - 4} more" if len(problems) > 4 else "")
+                if problems else f"{len(sets)} sets fixed, gates tied and dont_touch")
+
+    problems = []
+    cache = {}
+    flops = [parts["flop"] for parts in sets.values() if "flop" in parts]
+    for flop in flops:
+        domain, gated = clock_domain(flop.findITerm("CLK"), cache)
+        if domain is None or gated:
+            problems.append(f"{flop.getName()} clock is {'gated' if gated else 'not from a port'}")
+        if flop.isDoNotTouch():
+            problems.append(f"{flop.getName()} is dont_touch")
+        if flop.getName() not in chained:
+            problems.append(f"{flop.getName()} is on no chain")
+        if not reaches_port(flop.findITerm("SE"), "scan_en"):
+            problems.append(f"{flop.getName()} SE is not on scan_en")
+    report.item("spare_flops", not problems, "; ".join(problems[:4]) + (f" and {len(problems) - 4} more" if len(problems) > 4 else "")
+                if problems else f"{len(flops)} spare flops on ungated clocks, on scan_en and in the chains")
 
 
 def run(options):
@@ -658,7 +815,8 @@ def run(options):
     check_channels(report, block, dbu, targets)
     check_outline(report, block, dbu, targets, settings)
     check_routing(report, block, dbu, targets, settings)
-    check_scan(report, block)
+    chained = check_scan(report, block, targets)
+    check_spares(report, block, dbu, targets, chained)
     report.close()
 
     print(f"check_floorplan {options['level']}: {report.passed} passed, {report.open} open, {report.failed} failed")

@@ -35,3 +35,8 @@ set repair_tns_percent 100
 # repair buffers that land over a partition move out to the nearest channel,
 # up to half a lane away (microns)
 set max_displacement {100 100}
+
+# scan: the top's own chains per clock domain on scan_in and scan_out bits,
+# first to last, and the partitions' bits as instance, first bit and count
+set scan_chains {clk {68 71} hclk {72 73}}
+set scan_partitions {u_lane0 0 12 u_lane1 12 12 u_lane2 24 12 u_lane3 36 12 u_intake 48 20}

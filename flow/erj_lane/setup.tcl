@@ -31,3 +31,6 @@ set max_fanout 24
 set setup_margin 0
 set repair_tns_percent 100
 set max_displacement {27 27}
+
+# scan: chains per clock domain on scan_in and scan_out bits, first to last
+set scan_chains {clk {0 11}}
