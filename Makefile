@@ -49,7 +49,7 @@ build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
 	$$(call run,$(1),2_floorplan,LEVEL=$(1) $(OPENROAD) flow/$(1)/floorplan.tcl)
 
 build/$(1)/stamps/place: build/$(1)/2_floorplan.odb FORCE
-	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) flow/place.tcl flow/$(1)/setup.tcl,$(SETTINGS))
+	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl,$(SETTINGS))
 
 build/$(1)/3_place.odb: build/$(1)/stamps/place
 	$$(call run,$(1),3_place,LEVEL=$(1) $(OPENROAD) flow/place.tcl)
@@ -136,5 +136,17 @@ flat-sta:
 check-targets: build/erj_lane/3_place.odb build/erj_intake/3_place.odb build/erj/3_place.odb
 	python3 scripts/check_targets.py --pending $(PENDING)
 	sh scripts/check_targets_fails.sh
+
+# scan shift simulation of each level's placed netlist; the top's includes
+# its partitions' databases and takes about half an hour
+.PHONY: scan-erj_lane scan-erj_intake scan-erj scan-cases
+scan-erj_lane: build/erj_lane/3_place.odb
+	python3 scripts/scan_shift.py erj_lane
+scan-erj_intake: build/erj_intake/3_place.odb
+	python3 scripts/scan_shift.py erj_intake
+scan-erj: build/erj/3_place.odb build/erj_lane/3_place.odb build/erj_intake/3_place.odb
+	python3 scripts/scan_shift.py erj
+scan-cases:
+	sh scripts/scan_shift_fails.sh
 
 include model/model.mk

@@ -40,3 +40,6 @@ set reserved_startpoints {
   u_credit.credit_ok* u_splicer.parked*
 }
 set reserved_delay_ps 643
+
+# scan: chains per clock domain on scan_in and scan_out bits, first to last
+set scan_chains {clk {0 11}}
