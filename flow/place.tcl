@@ -51,6 +51,12 @@ if {$stranded > 0} {
 }
 log_elapsed incremental_placement
 
+# the level's own placement steps, where it has them
+if {[file exists flow/$::env(LEVEL)/place_hook.tcl]} {
+  source flow/$::env(LEVEL)/place_hook.tcl
+  log_elapsed place_hook
+}
+
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 log_elapsed repair_timing

@@ -35,3 +35,21 @@ set repair_tns_percent 100
 # repair buffers that land over a partition move out to the nearest channel,
 # up to half a lane away (microns)
 set max_displacement {100 100}
+# top repeaters stand in the channels and are planned at most 170 um apart;
+# a BUFx12f span over 210 um passes 320 ps of slew with the placement wire
+# model, and no net may run more than 250 um unbuffered
+set max_unbuffered_um 250
+set repeater_cell BUFx12f_ASAP7_75t_L
+set repeater_spacing 170
+set repeater_reach 210
+# a lane's stream output reaches 320 ps of slew at about 200 um of wire,
+# and its inputs load 22 fF, so partition pins get repeaters beyond 150 um
+set partition_reach 150
+set port_buffer_reach 60
+set load_group_radius 40
+set channel_inset 2.5
+# repeaters fill a bin's rows to 60% at most and look up to 30 um for room
+set bin_size 10.0
+set bin_fill 0.6
+set site_search 30.0
+set hook_displacement {150 150}

@@ -1,0 +1,609 @@
+set block [ord::get_db_block]
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDefUnits]}]
+}
+
+# partitions with their row halo, and the core, in microns
+set core [$block getCoreArea]
+set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    set box [$inst getBBox]
+    lappend partition_boxes [list [expr {[microns [$box xMin]] - $partition_row_halo}] \
+      [expr {[microns [$box yMin]] - $partition_row_halo}] [expr {[microns [$box xMax]] + $partition_row_halo}] \
+      [expr {[microns [$box yMax]] + $partition_row_halo}]]
+  }
+}
+
+proc inside {box x y} {
+  lassign $box x_min y_min x_max y_max
+  return [expr {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max}]
+}
+
+# nearest point where a top cell can stand: in the core and off the
+# partitions, a little into the channel so that legalization keeps it there
+proc channel_point {x y} {
+  global core_box partition_boxes channel_inset
+  lassign $core_box core_x_min core_y_min core_x_max core_y_max
+  set x [expr {min(max($x, $core_x_min + $channel_inset), $core_x_max - $channel_inset)}]
+  set y [expr {min(max($y, $core_y_min + $channel_inset), $core_y_max - $channel_inset)}]
+  foreach box $partition_boxes {
+    if {![inside $box $x $y]} {
+      continue
+    }
+    lassign $box x_min y_min x_max y_max
+    set best {}
+    foreach candidate [list [list [expr {$x_min - $channel_inset}] $y] [list [expr {$x_max + $channel_inset}] $y] \
+                            [list $x [expr {$y_min - $channel_inset}]] [list $x [expr {$y_max + $channel_inset}]]] {
+      lassign $candidate candidate_x candidate_y
+      if {$candidate_x < $core_x_min || $candidate_x > $core_x_max || $candidate_y < $core_y_min || $candidate_y > $core_y_max} {
+        continue
+      }
+      set blocked 0
+      foreach other $partition_boxes {
+        if {[inside $other $candidate_x $candidate_y]} {
+          set blocked 1
+        }
+      }
+      if {$blocked} {
+        continue
+      }
+      set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $candidate_x $candidate_y]
+      }
+    }
+    if {$best eq ""} {
+      error [format "no channel near %.1f %.1f" $x $y]
+    }
+    return [lrange $best 1 2]
+  }
+  return [list $x $y]
+}
+
+# free row area and the area taken, in bins, so that repeaters spread along
+# a channel instead of piling up where their routes meet it
+proc bin_key {x y} {
+  global bin_size
+  return "[expr {int(floor($x / $bin_size))}],[expr {int(floor($y / $bin_size))}]"
+}
+
+proc count_bins {} {
+  global bin_size bin_free bin_used
+  array unset bin_free
+  array unset bin_used
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x_min [microns [$box xMin]]
+    set x_max [microns [$box xMax]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set height [microns [$box dy]]
+    for {set column [expr {int(floor($x_min / $bin_size))}]} {$column * $bin_size < $x_max} {incr column} {
+      set overlap [expr {min($x_max, ($column + 1) * $bin_size) - max($x_min, $column * $bin_size)}]
+      set key "$column,[expr {int(floor($y / $bin_size))}]"
+      if {![info exists bin_free($key)]} {
+        set bin_free($key) 0.0
+      }
+      set bin_free($key) [expr {$bin_free($key) + $overlap * $height}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    take_area [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]] \
+      [expr {[microns [$box getDX]] * [microns [$box getDY]]}]
+  }
+}
+
+proc take_area {x y area} {
+  global bin_used
+  set key [bin_key $x $y]
+  if {![info exists bin_used($key)]} {
+    set bin_used($key) 0.0
+  }
+  set bin_used($key) [expr {$bin_used($key) + $area}]
+}
+
+proc has_room {x y area} {
+  global bin_free bin_used bin_fill
+  set key [bin_key $x $y]
+  if {![info exists bin_free($key)]} {
+    return 0
+  }
+  set used [expr {[info exists bin_used($key)] ? $bin_used($key) : 0.0}]
+  return [expr {$used + $area <= $bin_fill * $bin_free($key)}]
+}
+
+# the channel point nearest to x y whose bin still has room for a repeater
+proc repeater_site {x y} {
+  global repeater_area site_offsets
+  foreach offset $site_offsets {
+    lassign $offset dx dy
+    set site [channel_point [expr {$x + $dx}] [expr {$y + $dy}]]
+    if {[has_room {*}$site $repeater_area]} {
+      return $site
+    }
+  }
+  return [channel_point $x $y]
+}
+
+proc move_to {inst x y} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+# pin positions in microns
+proc iterm_point {iterm} {
+  if {[[$iterm getInst] isBlock]} {
+    set box [$iterm getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  return [list [microns $x] [microns $y]]
+}
+
+proc bterm_point {bterm} {
+  lassign [$bterm getFirstPinLocation] found x y
+  return [list [microns $x] [microns $y]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# a net's driver and loads as {object point} pairs; clock and supply nets
+# are left to the clock tree and the grid
+proc net_ends {net} {
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] eq "CLOCK"} {
+      return {}
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [list $iterm [iterm_point $iterm]]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [list $iterm [iterm_point $iterm]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver [list $bterm [bterm_point $bterm]]
+    } else {
+      lappend loads [list $bterm [bterm_point $bterm]]
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    return {}
+  }
+  return [list $driver $loads]
+}
+
+proc signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc single_load {net} {
+  set iterms [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set outputs [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? $bterm : [continue]}}]
+  if {[llength $iterms] == 1 && [llength $outputs] == 0} {
+    return [lindex $iterms 0]
+  }
+  return ""
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc signal_inputs {inst} {
+  return [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
+}
+
+# the cells between a port and its first or last flop: port buffers, the
+# east output and credit registers and the gates at the reset-qualified outputs
+proc port_cells {bterm} {
+  set net [$bterm getNet]
+  set cells {}
+  if {[$bterm getIoType] eq "INPUT"} {
+    for {set depth 0} {$depth < 2} {incr depth} {
+      set load [single_load $net]
+      if {$load eq "" || [[$load getInst] isBlock]} {
+        break
+      }
+      set inst [$load getInst]
+      lappend cells $inst
+      if {[[$inst getMaster] isSequential] || [llength [signal_inputs $inst]] > 1} {
+        break
+      }
+      set net [[output_iterm $inst] getNet]
+    }
+    return $cells
+  }
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[$driver getInst] isBlock] || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend cells $inst
+    set inputs [signal_inputs $inst]
+    if {[[$inst getMaster] isSequential] || [llength $inputs] != 1} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return $cells
+}
+
+proc centroid {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# loads in groups of nearby pins, farthest from the driver first
+proc load_groups {origin loads radius} {
+  set loads [lsort -decreasing -command [list apply {{origin a b} {
+    expr {[distance $origin [lindex $a 1]] < [distance $origin [lindex $b 1]] ? -1 : 1}
+  }} $origin] $loads]
+  set groups {}
+  while {[llength $loads] > 0} {
+    set seed [lindex $loads 0 1]
+    set group {}
+    set rest {}
+    foreach load $loads {
+      if {[distance $seed [lindex $load 1]] <= $radius} {
+        lappend group $load
+      } else {
+        lappend rest $load
+      }
+    }
+    lappend groups $group
+    set loads $rest
+  }
+  return $groups
+}
+
+# repeater sites along one of the two L routes from origin to the group,
+# each moved to the nearest channel, with the longest hop they leave
+proc repeater_sites {origin targets count} {
+  set centre [centroid $targets]
+  lassign $origin x0 y0
+  lassign $centre x1 y1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set best {}
+  foreach horizontal_first {1 0} {
+    set sites {}
+    for {set index 1} {$index <= $count} {incr index} {
+      set along [expr {$length * $index / ($count + 1)}]
+      if {$horizontal_first} {
+        set first [expr {min($along, abs($dx))}]
+        set x [expr {$x0 + ($dx < 0 ? -$first : $first)}]
+        set second [expr {$along - $first}]
+        set y [expr {$y0 + ($dy < 0 ? -$second : $second)}]
+      } else {
+        set first [expr {min($along, abs($dy))}]
+        set y [expr {$y0 + ($dy < 0 ? -$first : $first)}]
+        set second [expr {$along - $first}]
+        set x [expr {$x0 + ($dx < 0 ? -$second : $second)}]
+      }
+      lappend sites [repeater_site $x $y]
+    }
+    set longest 0.0
+    set previous $origin
+    foreach site $sites {
+      set longest [expr {max($longest, [distance $previous $site])}]
+      set previous $site
+    }
+    foreach target $targets {
+      set longest [expr {max($longest, [distance $previous $target])}]
+    }
+    if {$best eq "" || $longest < [lindex $best 0]} {
+      set best [list $longest $sites]
+    }
+  }
+  return $best
+}
+
+proc reconnect {object net} {
+  $object disconnect
+  $object connect $net
+}
+
+# a repeater at a point that takes over the given loads of a net
+proc insert_repeater {net loads point} {
+  global repeater_master repeater_count repeater_area
+  set block [ord::get_db_block]
+  incr repeater_count
+  set inst [odb::dbInst_create $block $repeater_master repeater_$repeater_count]
+  set output_net [odb::dbNet_create $block repeater_net_$repeater_count]
+  foreach load $loads {
+    reconnect $load $output_net
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output_net
+  move_to $inst {*}$point
+  take_area {*}$point $repeater_area
+  return $inst
+}
+
+# chains of repeaters from the driver to every group of loads beyond reach
+proc partition_pin {object} {
+  return [expr {[string match "*dbITerm*" $object] && [[$object getInst] isBlock]}]
+}
+
+proc plant_repeaters {net} {
+  global repeater_reach repeater_spacing load_group_radius partition_reach port_buffer_reach repeater_master
+  set box [$net getTermBBox]
+  if {[microns [expr {[$box dx] + [$box dy]}]] <= $port_buffer_reach} {
+    return 0
+  }
+  set ends [net_ends $net]
+  if {$ends eq ""} {
+    return 0
+  }
+  lassign $ends driver loads
+  set object [lindex $driver 0]
+  if {[string match "*dbITerm*" $object] && [string match TIE* [[[$object getInst] getMaster] getName]]} {
+    return 0
+  }
+  set origin [lindex $driver 1]
+  set longest [tcl::mathfunc::max {*}[lmap load $loads {distance $origin [lindex $load 1]}]]
+
+  # a port buffer that drives more than a stub takes the repeater's size
+  if {[string match "*dbITerm*" $object] && $longest > $port_buffer_reach} {
+    set inst [$object getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [$inst getMaster] ne $repeater_master} {
+      $inst swapMaster $repeater_master
+    }
+  }
+
+  # a partition's output drives no more than a short stub, so a repeater
+  # takes its loads at the pin and the chain starts from there
+  if {[string match "*dbITerm*" $object] && [[$object getInst] isBlock] && $longest > $partition_reach} {
+    set repeater [insert_repeater $net [lmap load $loads {lindex $load 0}] [repeater_site {*}$origin]]
+    return [expr {1 + [plant_repeaters [[$repeater findITerm Y] getNet]]}]
+  }
+
+  # a partition's input is a large load, so a long wire ends in a repeater
+  # at the pin
+  set far {}
+  foreach load $loads {
+    set reach [expr {[partition_pin [lindex $load 0]] ? $partition_reach : $repeater_reach}]
+    if {[distance $origin [lindex $load 1]] > $reach} {
+      lappend far $load
+    }
+  }
+  if {[llength $far] == 0} {
+    return 0
+  }
+  set inserted 0
+  set groups [load_groups $origin $far $load_group_radius]
+  set branches [expr {[llength $groups] + ([llength $far] < [llength $loads])}]
+  foreach group $groups {
+    set loads_here [lmap load $group {lindex $load 0}]
+    set targets [lmap load $group {lindex $load 1}]
+    set least 1
+    if {[llength [lmap load $loads_here {expr {[partition_pin $load] ? [continue] : $load}}]] == 0} {
+      set stub [insert_repeater $net $loads_here [repeater_site {*}[centroid $targets]]]
+      set loads_here [list [$stub findITerm A]]
+      set targets [list [iterm_point [$stub findITerm A]]]
+      set least 0
+      incr inserted
+    }
+    set length [distance $origin [centroid $targets]]
+    set count [expr {max($least, int(ceil($length / $repeater_spacing)) - 1)}]
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+      lassign [repeater_sites $origin $targets $count] longest sites
+      if {$longest <= $repeater_reach} {
+        break
+      }
+      incr count
+    }
+    # where the net branches, each chain starts with a repeater at the
+    # driver, so that the driver never sees more than one span of wire
+    if {$branches > 1} {
+      set sites [linsert $sites 0 [repeater_site {*}$origin]]
+    }
+    foreach site [lreverse $sites] {
+      set repeater [insert_repeater $net $loads_here $site]
+      set loads_here [list [$repeater findITerm A]]
+      incr inserted
+    }
+  }
+  return $inserted
+}
+
+proc plant_all {} {
+  count_bins
+  set inserted 0
+  set nets 0
+  foreach net [signal_nets] {
+    set count [plant_repeaters $net]
+    if {$count > 0} {
+      incr inserted $count
+      incr nets
+    }
+  }
+  puts "placement: $inserted repeaters on $nets nets"
+}
+
+# each tie cell keeps its largest group of loads and moves to it, and the
+# loads of its other groups go to the nearest tie of the same kind; no tie is
+# added, because the timer lost the constant of tie cells added in the
+# session after repair_timing and reported their loads as unconstrained
+proc place_ties {} {
+  global load_group_radius max_fanout
+  set ties {}
+  set strays {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[output_iterm $inst] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set ends [net_ends $net]
+    if {$ends eq ""} {
+      continue
+    }
+    set groups [lsort -integer -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} \
+      [load_groups [lindex $ends 0 1] [lindex $ends 1] $load_group_radius]]
+    set point [channel_point {*}[centroid [lmap load [lindex $groups 0] {lindex $load 1}]]]
+    move_to $inst {*}$point
+    lappend ties [list $inst $net $point]
+    set kept([$inst getName]) [llength [lindex $groups 0]]
+    foreach group [lrange $groups 1 end] {
+      foreach load $group {
+        lappend strays [list {*}$load [[$inst getMaster] getName]]
+      }
+    }
+  }
+  foreach stray $strays {
+    lassign $stray object point master
+    set best {}
+    foreach tie $ties {
+      lassign $tie inst net tie_point
+      if {[[$inst getMaster] getName] ne $master || $kept([$inst getName]) >= $max_fanout} {
+        continue
+      }
+      set length [distance $point $tie_point]
+      if {$best eq "" || $length < [lindex $best 0]} {
+        set best [list $length $inst $net]
+      }
+    }
+    if {$best ne ""} {
+      lassign $best length inst net
+      reconnect $object $net
+      incr kept([$inst getName])
+    }
+  }
+  puts "placement: [llength $strays] tie loads moved to nearer ties"
+}
+
+# cells that repair buffers left over a partition go to the nearest channel
+proc clear_partitions {} {
+  global partition_boxes
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isBlock] || [$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    foreach partition $partition_boxes {
+      if {[inside $partition $x $y]} {
+        move_to $inst {*}[channel_point $x $y]
+        incr moved
+        break
+      }
+    }
+  }
+  puts "placement: $moved cells moved off partitions"
+}
+
+# the repair buffers were placed for the cells' global positions, before
+# the port cells moved to their pins, so they go and the nets are planned
+# again; port buffers stay
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if {$input_net eq "NULL" || $output_net eq "NULL" ||
+      [llength [$input_net getBTerms]] > 0 || [llength [$output_net getBTerms]] > 0} {
+    continue
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      reconnect $iterm $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  incr removed
+}
+puts "placement: $removed repair buffers removed"
+
+# port buffers, east output registers and credit registers at their pins
+set port_placed {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set point [channel_point {*}[bterm_point $bterm]]
+  foreach inst [port_cells $bterm] {
+    move_to $inst {*}$point
+    lappend port_placed $inst
+  }
+}
+puts "placement: [llength $port_placed] port cells at their pins"
+place_ties
+detailed_placement -max_displacement $hook_displacement
+
+# repeaters on the partitions' buses and the top's long nets
+set repeater_master [[ord::get_db] findMaster $repeater_cell]
+set repeater_area [expr {[microns [$repeater_master getWidth]] * [microns [$repeater_master getHeight]]}]
+set site_offsets {}
+for {set dx -$site_search} {$dx <= $site_search} {set dx [expr {$dx + $bin_size / 2.0}]} {
+  for {set dy -$site_search} {$dy <= $site_search} {set dy [expr {$dy + $bin_size / 2.0}]} {
+    lappend site_offsets [list $dx $dy]
+  }
+}
+set site_offsets [lsort -real -index 2 [lmap offset $site_offsets {
+  list {*}$offset [expr {abs([lindex $offset 0]) + abs([lindex $offset 1])}]
+}]]
+set repeater_count 0
+plant_all
+
+# fanout trees and slew repair, then repeaters again on what they left
+# long; the repair runs twice since cells it leaves over a partition move
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  clear_partitions
+  plant_all
+}
+detailed_placement -max_displacement $hook_displacement
+global_connect
