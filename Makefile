@@ -49,7 +49,7 @@ build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
 	$$(call run,$(1),2_floorplan,LEVEL=$(1) $(OPENROAD) flow/$(1)/floorplan.tcl)
 
 build/$(1)/stamps/place: build/$(1)/2_floorplan.odb FORCE
-	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl,$(SETTINGS))
+	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(wildcard flow/$(1)/place_hook.tcl),$(SETTINGS))
 
 build/$(1)/3_place.odb: build/$(1)/stamps/place
 	$$(call run,$(1),3_place,LEVEL=$(1) $(OPENROAD) flow/place.tcl)
