@@ -13,7 +13,7 @@ RTL_FILES := $(RTL_DIR)/erj_pkg.sv $(filter-out $(RTL_DIR)/erj_pkg.sv,$(sort $(w
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 SETTINGS := $(FLOW_HOME) $(NUM_THREADS)
 
-.PHONY: all place synth floorplan FORCE
+.PHONY: all place synth floorplan route final views signoff FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -54,28 +54,83 @@ build/$(1)/stamps/place: build/$(1)/2_floorplan.odb FORCE
 build/$(1)/3_place.odb: build/$(1)/stamps/place
 	$$(call run,$(1),3_place,LEVEL=$(1) $(OPENROAD) flow/place.tcl)
 
-build/$(1)/stamps/views: build/$(1)/3_place.odb FORCE
+build/$(1)/stamps/cts: build/$(1)/3_place.odb FORCE
+	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(SETTINGS))
+
+build/$(1)/4_cts.odb: build/$(1)/stamps/cts
+	$$(call run,$(1),4_cts,LEVEL=$(1) $(OPENROAD) flow/cts.tcl)
+
+build/$(1)/stamps/route: build/$(1)/4_cts.odb FORCE
+	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(SETTINGS))
+
+build/$(1)/5_route.odb: build/$(1)/stamps/route
+	$$(call run,$(1),5_route,LEVEL=$(1) $(OPENROAD) flow/route.tcl)
+
+build/$(1)/stamps/final: build/$(1)/5_route.odb FORCE
+	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/finish.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(SETTINGS))
+
+build/$(1)/6_final.odb build/$(1)/6_final.def &: build/$(1)/stamps/final
+	$$(call run,$(1),6_final,LEVEL=$(1) $(OPENROAD) flow/finish.tcl)
+
+build/$(1)/stamps/gds: build/$(1)/6_final.def $(3) FORCE
+	$$(call stamp,$$< $(3) flow/gds.py,$(SETTINGS))
+
+build/$(1)/6_final.gds: build/$(1)/stamps/gds
+	$$(call run,$(1),6_gds,klayout -b -zz -r flow/gds.py -rd design=$(1) -rd source=build/$(1)/6_final.def \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(PLATFORM_LEFS) $(4))" \
+	  -rd cells="$(CELL_GDS)" -rd blocks="$(3)" -rd empty="fakeram7_.*" -rd out=$$@)
+
+build/$(1)/stamps/views: build/$(1)/6_final.odb FORCE
 	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) flow/views.tcl flow/$(1)/setup.tcl,$(SETTINGS))
 
-build/$(1)/views/$(1).lef: build/$(1)/stamps/views
+$(call views_of,$(1)) &: build/$(1)/stamps/views
 	$$(call run,$(1),views_SS,LEVEL=$(1) CORNER=SS $(OPENROAD) flow/views.tcl)
+	$$(call run,$(1),views_TT,LEVEL=$(1) CORNER=TT $(OPENROAD) flow/views.tcl)
 	$$(call run,$(1),views_FF,LEVEL=$(1) CORNER=FF $(OPENROAD) flow/views.tcl)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) views-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) views-$(1)
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 place-$(1): build/$(1)/3_place.odb
+cts-$(1): build/$(1)/4_cts.odb
+route-$(1): build/$(1)/5_route.odb
+final-$(1): build/$(1)/6_final.gds
 views-$(1): build/$(1)/views/$(1).lef
 endef
 
-PARTITION_VIEWS := build/erj_lane/views/erj_lane.lef build/erj_intake/views/erj_intake.lef
-$(eval $(call level_rules,erj_lane,))
+# kit files that the stream merge reads where they lie
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BACKEND := flow/backend.tcl
+views_of = build/$(1)/views/$(1).lef build/$(1)/views/$(1).v \
+  $(foreach corner,SS TT FF,build/$(1)/views/$(1)_$(corner).lib build/$(1)/views/$(1)_$(corner).spef)
+
+PARTITIONS := erj_lane erj_intake
+PARTITION_VIEWS := $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).lef \
+  $(foreach corner,SS TT FF,build/$(partition)/views/$(partition)_$(corner).lib))
+PARTITION_GDS := $(foreach partition,$(PARTITIONS),build/$(partition)/6_final.gds)
+PARTITION_LEFS := $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).lef)
+$(eval $(call level_rules,erj_lane,,,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef))
 $(eval $(call level_rules,erj_intake,build/erj_lane/2_floorplan.odb))
-$(eval $(call level_rules,erj,$(PARTITION_VIEWS)))
+$(eval $(call level_rules,erj,$(PARTITION_VIEWS),$(PARTITION_GDS),$(PARTITION_LEFS)))
 
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+final: $(addprefix final-,$(LEVELS))
+views: $(addprefix views-,$(LEVELS))
+
+# every level gets its sign-off run, whatever the verdict of the one before
+signoff:
+	@mkdir -p build/signoff
+	@for level in $(LEVELS); do \
+	  $(MAKE) final-$$level views-$$level || exit 1; \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level >build/signoff/$$level.log 2>&1; \
+	  echo "$$level: $$(tail -1 build/signoff/$$level.log)" | tee -a build/signoff/verdicts.txt; \
+	done
 
 FORCE:
 

@@ -4,3 +4,6 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set detached_clock_pins {}
 set hold_margin_ps 10
+
+# hold repair may add this share of the cell count in buffers
+set hold_buffer_percent 40

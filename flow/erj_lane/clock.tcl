@@ -7,3 +7,6 @@ set clock_wire_layer M5
 # tree, or the RAMs are clocked well ahead of the flops that they feed
 set detached_clock_pins {fakeram7_64x256 clk}
 set hold_margin_ps 10
+
+# hold repair may add this share of the cell count in buffers
+set hold_buffer_percent 40

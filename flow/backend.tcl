@@ -1,0 +1,75 @@
+# the back end times every stage at the slow and the fast corner together
+set backend_corners {SS FF}
+
+proc read_corners {corners} {
+  global build_dir extra_lefs extra_libs
+  suppress_message STA 1212
+  suppress_message ODB 227
+  foreach lef [concat [platform_lefs] $extra_lefs] {
+    read_lef $lef
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [platform_libs $corner $build_dir] [dict get $extra_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# the SDC's port budgets follow the built tree, so it is read with the
+# clock propagated
+proc read_backend_stage {odb} {
+  global backend_corners signal_layers clock_layers clock_wire_layer
+  read_corners $backend_corners
+  read_db $odb
+  set ::clock_tree_built 1
+  read_sdc_strict [sdc_file]
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+}
+
+proc slack_line {corner} {
+  set line [format "%-3s setup wns %7.1f tns %9.1f" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner]]
+  append line [format "   hold wns %7.1f tns %9.1f" \
+    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  return $line
+}
+
+# slack per corner, the head tracker's loop, electrical checks, cells and a picture
+proc write_backend_reports {stage} {
+  global build_dir backend_corners
+  set reports $build_dir/reports
+  file mkdir $reports
+  set summary $reports/${stage}_summary.rpt
+
+  set channel [open $summary w]
+  foreach corner $backend_corners {
+    puts $channel [slack_line $corner]
+    puts [slack_line $corner]
+  }
+  close $channel
+
+  set head_pins [get_pins -quiet u_head.head_valid*/CLK]
+  if {[llength $head_pins] > 0} {
+    report_checks -path_delay max -scenes SS -from $head_pins -format end -group_path_count 1 >> $summary
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+  report_cell_mix $summary
+
+  foreach corner $backend_corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
+      -digits 1 > $reports/${stage}_setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
+      -digits 1 > $reports/${stage}_hold_$corner.rpt
+  }
+  if {[llength $head_pins] > 0} {
+    report_checks -path_delay max -scenes SS -from $head_pins -digits 1 > $reports/${stage}_head.rpt
+  }
+  report_clock_skew -setup -digits 1 > $reports/${stage}_clock.rpt
+  report_clock_latency -digits 1 >> $reports/${stage}_clock.rpt
+
+  save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/$stage.png
+}
