@@ -92,7 +92,8 @@ Bench runs are named by their plusargs (``test=window`` and so on).
        out-of-window flag.
      - medium
      - Spare flops hang on ungated leaves of their domain.
-     - spare placement check (not built yet)
+     - ``scripts/check_floorplan.py`` item ``spare_flops`` on ``place-5``
+       (263 spare flops in the lane on ungated clocks)
    * - R11
      - Revision B's added term needed 269 ps at SS with 25 um spare spacing
        against 150 ps kept on the head-advance loop.
@@ -100,14 +101,16 @@ Bench runs are named by their plusargs (``test=window`` and so on).
      - 300 ps kept on the loop, SLVT spares over the head tracker, bank read
        addresses that always carry their first pending row, trial ECO before
        freeze.
-     - ``place-1`` (172 ps kept, open), ``eco/count_gates.sh``; the trial
-       ECO on a placed database is not run yet
+     - ``loop-reserve`` (305 ps kept after placement), ``eco/count_gates.sh``
+       (2 and 5 generic gates in the lane); the trial ECO on a placed
+       database is not run yet
    * - R12
      - 450 um of unbuffered M6 gave 661 ps of slew at the intake against the
        kit's 320 ps.
      - high
      - No top-level net runs more than 250 um without a buffer.
-     - not routed yet
+     - ``top-repeaters`` and ``flow/erj/long_nets.tcl`` (longest 248 um after
+       placement); not routed yet
    * - R13
      - The intake's north and south edges needed 1,697 pins each against
        1,682 slots, and its east edge 1,130 against 777.

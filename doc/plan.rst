@@ -574,6 +574,16 @@ slack at the slow corner, each lane's window table keeps a drop mark beside
 each valid bit, the lookahead registers and the ``out_of_window`` net exist,
 and the crossings for the out-of-window bit are in place.
 
+The sign-off constraints time the loop like any other path, so the flow
+keeps its reserve itself. Around each timing repair it bounds the paths from
+the flops that decide an advance (``head_valid``, ``head_drop``,
+``word_last``, ``word_header``, ``word_need_cell``,
+``word_needs_arrived_cell``, ``cells_positive``, ``cells_nonnegative``,
+``credit_ok`` and ``parked``) to 643 ps, the period less the reserve, with the
+clock uncertainty still applied. The bound is removed after repair and never
+reaches the sign-off SDC. Every stage report gives the worst slack of these
+paths, and ``scripts/check_targets.py`` holds it to 300 ps.
+
 For the first change, every register behind the head-advance loop takes its
 value on an advance from one of two steps. The normal step moves the head by
 one entry. The long step moves it by two, over a dropped next entry: the

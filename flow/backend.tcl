@@ -52,10 +52,7 @@ proc write_backend_reports {stage} {
   }
   close $channel
 
-  set head_pins [get_pins -quiet u_head.head_valid*/CLK]
-  if {[llength $head_pins] > 0} {
-    report_checks -path_delay max -scenes SS -from $head_pins -format end -group_path_count 1 >> $summary
-  }
+  report_reserved_paths $summary
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
   report_cell_mix $summary
 
@@ -65,8 +62,9 @@ proc write_backend_reports {stage} {
     report_checks -path_delay min -scenes $corner -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
       -digits 1 > $reports/${stage}_hold_$corner.rpt
   }
-  if {[llength $head_pins] > 0} {
-    report_checks -path_delay max -scenes SS -from $head_pins -digits 1 > $reports/${stage}_head.rpt
+  if {[info exists ::reserved_startpoints]} {
+    report_checks -path_delay max -scenes SS -from [get_cells $::reserved_startpoints] -digits 1 \
+      > $reports/${stage}_reserved.rpt
   }
   report_clock_skew -setup -digits 1 > $reports/${stage}_clock.rpt
   report_clock_latency -digits 1 >> $reports/${stage}_clock.rpt

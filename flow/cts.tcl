@@ -137,7 +137,16 @@ foreach corner $backend_corners {
   puts [slack_line $corner]
 }
 
+# slew and capacitance that placement repair left or the tree's wires added;
+# scan_en is freed for the step, as in placement, so that its tree is repaired
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+log_elapsed repair_design
+
+bound_reserved_paths
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+release_reserved_paths
 log_elapsed repair_setup
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent $hold_buffer_percent
 log_elapsed repair_hold

@@ -45,7 +45,9 @@ if {$congested == 0} {
   detailed_placement -max_displacement $max_displacement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
+  bound_reserved_paths
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+  release_reserved_paths
   repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent $hold_buffer_percent
   global_route -start_incremental
   detailed_placement -max_displacement $max_displacement

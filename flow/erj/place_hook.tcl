@@ -132,7 +132,11 @@ proc repeater_site {x y} {
   return [channel_point $x $y]
 }
 
+# spare cells are placed and fixed before the hook, the scan-out spare flops beside their pins
 proc move_to {inst x y} {
+  if {[$inst isFixed]} {
+    return
+  }
   set dbu [[ord::get_db_block] getDefUnits]
   set master [$inst getMaster]
   $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
