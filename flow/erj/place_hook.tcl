@@ -247,14 +247,17 @@ proc port_cells {bterm} {
     }
     return $cells
   }
+  # a register's scan output also feeds the next flop of its chain, which
+  # does not count as a load here
   for {set depth 0} {$depth < 3} {incr depth} {
     set driver ""
-    foreach iterm [$net getITerms] {
+    set pins [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getName] eq "SI" ? [continue] : $iterm}}]
+    foreach iterm $pins {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || [[$driver getInst] isBlock] || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+    if {$driver eq "" || [[$driver getInst] isBlock] || [llength $pins] + [llength [$net getBTerms]] != 2} {
       break
     }
     set inst [$driver getInst]
