@@ -67,7 +67,12 @@ until the acknowledge, so it is sampled without a synchronizer.
 ``erj_reset_synchronizer``. Its output falls with ``rst_n`` and gates every
 ready and valid output of the top, because no scan flop of the kit has an
 asynchronous reset and the registers behind those outputs can only clear on
-an edge. The partitions receive the core reset as a registered, active-high,
+an edge. Two copies of the synchronizer serve the outputs: one in the top
+region for the stream outputs and the partitions' reset registers, and one
+at the west edge for the header ready and fetch valid outputs, which lie too
+far from the top region for one cycle. The copies may release a cycle apart.
+Either order is safe, since a partition holds its ready and valid outputs
+low while it is in reset. The partitions receive the core reset as a registered, active-high,
 synchronous ``reset``, one register per partition instance. ``hresetn`` resets
 the AHB-Lite slave synchronously, without a synchronizer, since the system
 releases it on an ``hclk`` edge and a transfer may follow in the next cycle.

@@ -120,6 +120,7 @@ module erj
   localparam int STATUS_WIDTH = 121;
 
   logic                         core_reset_n;
+  logic                         west_reset_n;
   logic [3:0]                   lane_reset;
   logic                         intake_reset;
   logic                         top_reset;
@@ -178,6 +179,16 @@ module erj
     .reset_out_n (core_reset_n)
   );
 
+  // A second synchronizer stands at the west edge for the west outputs, which lie too far from the
+  // top region for one cycle. The two may release a cycle apart; either order is safe because the
+  // partitions hold their ready and valid outputs low while in reset.
+  erj_reset_synchronizer u_west_reset_synchronizer (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (west_reset_n)
+  );
+
   // one reset register per partition, placed at its pin
   always_ff @(posedge clk) begin
     lane_reset <= {4{!core_reset_n}};
@@ -186,14 +197,14 @@ module erj
   end
 
   // ready and valid outputs fall with rst_n
-  assign header0_ready = intake_header_ready[0] && core_reset_n;
-  assign header1_ready = intake_header_ready[1] && core_reset_n;
-  assign header2_ready = intake_header_ready[2] && core_reset_n;
-  assign header3_ready = intake_header_ready[3] && core_reset_n;
-  assign fetch0_valid = lane_fetch_valid[0] && core_reset_n;
-  assign fetch1_valid = lane_fetch_valid[1] && core_reset_n;
-  assign fetch2_valid = lane_fetch_valid[2] && core_reset_n;
-  assign fetch3_valid = lane_fetch_valid[3] && core_reset_n;
+  assign header0_ready = intake_header_ready[0] && west_reset_n;
+  assign header1_ready = intake_header_ready[1] && west_reset_n;
+  assign header2_ready = intake_header_ready[2] && west_reset_n;
+  assign header3_ready = intake_header_ready[3] && west_reset_n;
+  assign fetch0_valid = lane_fetch_valid[0] && west_reset_n;
+  assign fetch1_valid = lane_fetch_valid[1] && west_reset_n;
+  assign fetch2_valid = lane_fetch_valid[2] && west_reset_n;
+  assign fetch3_valid = lane_fetch_valid[3] && west_reset_n;
   assign stream0_valid = east_valid[0] && core_reset_n;
   assign stream1_valid = east_valid[1] && core_reset_n;
   assign stream2_valid = east_valid[2] && core_reset_n;
