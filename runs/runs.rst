@@ -98,3 +98,93 @@ measures them.
      - not run
      - not run
      - 36,423 core
+   * - ``top-repeaters``
+     - ``a24ad8b``
+     - ``erj``
+     - detailed placement
+     - 0.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 196,857 core
+   * - ``place-5``
+     - ``f0f6938``
+     - ``erj_lane``
+     - detailed placement
+     - -41.2
+     - -800
+     - not run
+     - not run
+     - not run
+     - 36,423 core
+   * - ``place-5``
+     - ``f0f6938``
+     - ``erj_intake``
+     - detailed placement
+     - -15.2
+     - -92
+     - not run
+     - not run
+     - not run
+     - 14,520 core
+   * - ``place-5``
+     - ``8f1a45c``
+     - ``erj``
+     - detailed placement, not finished
+     -
+     -
+     - not run
+     - not run
+     - not run
+     -
+   * - ``place-6``
+     - ``96cd366``
+     - ``erj``
+     - detailed placement
+     - -124.2
+     - -457
+     - not run
+     - not run
+     - not run
+     - 200,315 core
+   * - ``place-7``
+     - ``ec5c290``
+     - ``erj``
+     - detailed placement
+     - -22.2
+     - -43
+     - not run
+     - not run
+     - not run
+     - 200,315 core
+   * - ``backend-1``
+     - ``4cf5bd9``
+     - ``erj_lane``
+     - global route
+     - -577.5
+     - -116,657
+     - -27.4 (FF)
+     - 1,834
+     - not run
+     - 59,721 cells
+   * - ``backend-1``
+     - ``4cf5bd9``
+     - ``erj_intake``
+     - global route
+     - -39.7
+     - not read
+     - +9.5 (FF)
+     - 0
+     - not run
+     - 50,899 cells
+   * - ``backend-1``
+     - ``8f1a45c``
+     - ``erj_lane``
+     - clock tree
+     - -75.0
+     - -17,369
+     - -2.2 (FF)
+     - not run
+     - not run
+     - not read

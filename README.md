@@ -19,29 +19,41 @@ them.
 
 The design is at the trial netlist stage and is **not signed off**. The RTL,
 testbench, protocol models, constraints and the flow through placement exist
-at full size for every level. Clock trees, routing, scan stitching, spare
-cells, GDS and a whole sign-off run have not been done yet. Open items are
-listed in `signoff/pending` with their figures.
+at full size for every level, with scan chains stitched and spare cells
+placed, and every level meets setup at SS after placement within 5% of the
+period, with the head-advance loop keeping its 300 ps. Revision A carries the
+hooks that revision B needs. The flow's clock
+tree, routing, finishing and view stages are written, but no level has been
+routed in detail yet: the lane's global route overflows at the corner of its
+cell buffer column (run `backend-1`). A whole sign-off run, GDS and the
+revision B trial ECO have not been done. Open items are listed in
+`signoff/pending` with their figures.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane throughput | 1000 words per 1000 cycles or more | 1000 | bench `test=workload`, `bench-1` |
-| West-to-east latency | 12 cycles or less | 11 | bench `test=workload`, `bench-1` |
-| Core clock | 1.06 GHz at SS, setup | after placement: lane WNS -39 ps, intake -1 ps, top -1060 ps | `place-2` |
-| Head-advance loop | 300 ps of setup slack at SS | 172 ps from `head_valid` | `place-1` |
-| Lane cells | about 21,000 | 40,159 after synthesis | `place-1` |
-| Intake cells | about 24,000 | 30,025 after synthesis | `place-1` |
-| Top cells (own logic) | about 9,000 | 7,266 after synthesis | `place-1` |
-| Outline | north-south 1.5 times east-west | 362.0 x 544.3 um, ratio 1.504 | `place-2` |
-| Channels | 12 um at most | 11.7 um | `place-2` |
-| Lane utilization | 52% | 53.2% after placement | `place-1` |
-| Intake utilization | 50% | 53.1% after placement | `place-1` |
-| SLVT share | 32% of cells at most | lane 6.5%, intake 3.2%, top 4.6% after placement | `place-1` |
-| RTL coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | `bench-1` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `bench-2` in `runs/bench-1.rst` |
-| Hold, IR drop, spares, DRC, LVS | see the specification | not run yet | |
+| Lane throughput | 1000 words per 1000 cycles or more | 1000 | bench `test=workload`, `bench-1`; again at `b7bdae1` |
+| West-to-east latency | 12 cycles or less | 11 | bench `test=workload`, `bench-1`; again at `b7bdae1` |
+| Core clock | 1.06 GHz at SS, setup | after placement: lane WNS -41 ps, intake -15 ps, top -22 ps | `place-5`, `place-7` |
+| Head-advance loop | 300 ps of setup slack at SS | 307.5 ps after placement, 310.6 ps after the clock tree | `place-5`, `backend-1` |
+| Hold | met at FF | lane after the clock tree: -2.2 ps at FF (estimated wires) | `backend-1` |
+| Lane cells | about 21,000 | 41,762 after synthesis, 49,330 placed | `place-5` |
+| Intake cells | about 24,000 | 30,025 after synthesis, 38,320 placed | `place-5` |
+| Top cells (own logic) | about 9,000 | 7,367 after synthesis; 41,893 placed, most of them repeaters | `place-7` |
+| Placed cells, whole design | about 117,000 | 277,533 (4 x 49,330 + 38,320 + 41,893) | `place-5`, `place-7` |
+| Outline | north-south 1.5 times east-west | 365.5 x 548.6 um, ratio 1.501 | `place-7` |
+| Channels | 12 um at most | 11.7 um | `place-7` |
+| Top-level wires | 250 um at most unbuffered | 248 um | `top-repeaters` |
+| Lane utilization | 52% | 53.7% after placement | `place-5` |
+| Intake utilization | 50% | 54.3% after placement | `place-5` |
+| SLVT share | 32% of cells at most | lane 7.2%, intake 3.0%, top 1.1% after placement | `place-5`, `place-7` |
+| Spare cells | 2 to 3% of cell area, within 25 um | lane 2.86%, worst 8.6 um; top 1.30%, worst 22.3 um | `place-5`, `place-7` |
+| Scan chains | 1,000 flops at most, one domain | lane 12 of 872 to 873, intake 20 of 808 to 809, top 4 + 2 | `place-5` |
+| RTL coverage | 90% of lines and branches | 748 of 748 lines, 316 of 318 branches | `b7bdae1` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `b7bdae1` |
+| Revision B gates | under 30 per change | 2 and 5 generic gates in the lane, none at the top | `eco/count_gates.sh` at `b7bdae1` |
+| IR drop, DRC, LVS, antennas | see the specification | not run yet | |
 
 Runs are recorded in `runs/`, and each names its commit.
 
@@ -67,8 +79,14 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make place` | synthesis, floorplan and placement of every level |
-| `make place-erj_lane` | one level (also `synth-LEVEL`, `floorplan-LEVEL`) |
+| `make place-erj_lane` | one level through placement (also `synth-LEVEL`, `floorplan-LEVEL`) |
+| `make cts-LEVEL`, `route-LEVEL`, `final-LEVEL`, `views-LEVEL` | the back end of one level; `final` builds the GDS |
+| `make place`, `route`, `final`, `views` | the same for every level; the top reads the partitions' views from their final databases |
+| `make signoff` | every level to its GDS and views, then `signoff run` on each |
+| `make scan-LEVEL`, `scan-cases` | the scan shift simulation through every chain of a level, and its bad cases |
+| `make four-state` | the Icarus four-state simulation of all levels' netlists, and its bad cases |
+| `make flat-sta` | flat timing across the levels at SS and FF, and its bad cases |
+| `make check-targets` | SLVT share, placed cells, the head-advance loop and the clock at the partitions' pins |
 | `make bench` | the testbench's twelve runs through `signoff` |
 | `make mutants`, `make coverage` | those sign-off checks alone |
 | `make model` | both Murphi models (`model-faults`, `model-test` and `model-reference` too) |
@@ -76,7 +94,9 @@ Other targets:
 | `make check-floorplan` | the floorplan check on the placed lane, and on the bad case |
 
 Each stage writes its database under `build/LEVEL/` and is redone only when
-the content of its inputs changes.
+the content of its inputs changes. The clock tree, routing, finishing and
+view stages, and with them `make signoff`, have run no further than global
+routing of the lane and the intake.
 
 ## Layout of the repository
 
@@ -86,7 +106,7 @@ the content of its inputs changes.
 | `tb/` | the top-level testbench, and models of the kit's RAM and clock gate |
 | `model/` | Murphi models and the Python reference model |
 | `constraints/` | SDC for the `func` and `shift` modes of every level |
-| `flow/` | the Tcl flow: synthesis, scan flop swap, floorplan, placement |
+| `flow/` | the Tcl flow: synthesis, scan flops, floorplan, placement with spares and chains, clock tree, routing, finishing, views |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks |
 | `doc/` | the plan, the interface specification and the design review record |
