@@ -3,7 +3,6 @@
   "files": [
     "rtl/erj_pkg.sv",
     "rtl/erj_clock_gate.sv",
-    "rtl/erj_tie_low.sv",
     "rtl/erj_sram_64x256.sv",
     "rtl/erj_lane_cell_buffer.sv",
     "rtl/erj_lane_counter.sv",

@@ -497,6 +497,9 @@ repeaters.
    * - lane ``enable``, ``credit_limit``, ``spare_in``, ``reset`` in
      - 90 + 160 + 24
      - 280
+   * - lane ``skip_select`` in
+     - revision B's flops and gate inside the lane
+     - 100
    * - lane ``status_*``, ``spare_out`` out
      - 160 + 24 + 45
      - 230
@@ -596,15 +599,18 @@ head's packet then comes from the read at head + 2 and the next entry's
 registers from the read at head + 3. The passed entry is cleared through the
 table's second clear port, its store bank's read row moves on by the skip
 that a dropped head entry uses, and it is counted in ``DROPPED_HEADERS``. A
-``TIELOx1`` cell holds the select between the steps low in revision A, which
-keeps the long step through synthesis. Revision B drives the select with
-``next_valid``, ``next_drop`` and the inverse of ``head_drop``, all of them
-flops, so its gates lie beside the loop and the loop's decision still reaches
-each register only in its last multiplexer. Two dropped entries in a row
-still cost one idle cycle in revision B. Note that static timing propagates
-the tie's constant, so the timing of revision A leaves the long step out. Its
-paths run through the same table reads and bypass multiplexers as the normal
-step's, and the trial ECO must time them.
+select between the steps is the lane's ``skip_select`` input, which the top
+holds low in revision A with a ``TIELOx1`` cell beside each lane. Inside the
+lane it is a live input, so the lane's timing covers the long step's paths
+and its repair buffers the select's fanout of about 130 loads; a tie cell
+inside the lane left the long step untimed and the select unbuffered (1,372 ps
+of slew after the lane's clock tree). The lane's constraints give the input
+100 ps, for the flops and gate that drive it in revision B. Revision B drives
+the select with ``next_valid``, ``next_drop`` and the inverse of
+``head_drop``, all of them flops, from a spare gate that takes over the root
+of the select's buffer tree, so its gates lie beside the loop and the loop's
+decision still reaches each register only in its last multiplexer. Two
+dropped entries in a row still cost one idle cycle in revision B.
 
 For the second change, each lane's ``spare_out`` rides in the status snapshot
 to bit 0 of ``OUT_OF_WINDOW``, and a write of 1 to that bit rides in the next

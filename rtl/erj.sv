@@ -153,6 +153,7 @@ module erj
   logic [3:0][31:0]             lane_status_dropped_cells;
   logic [3:0]                   lane_spare_in;
   logic [3:0]                   lane_spare_out;
+  logic [3:0]                   lane_skip_select;
   logic [3:0][STATUS_WIDTH-1:0] lane_status;
   logic [3:0][STATUS_WIDTH-1:0] status_snapshot;
   logic                         status_request;
@@ -338,7 +339,8 @@ module erj
     .status_dropped_headers (lane_status_dropped_headers[0]),
     .status_dropped_cells   (lane_status_dropped_cells[0]),
     .spare_in               (lane_spare_in[0]),
-    .spare_out              (lane_spare_out[0])
+    .spare_out              (lane_spare_out[0]),
+    .skip_select            (lane_skip_select[0])
   );
 
   erj_lane u_lane1 (
@@ -377,7 +379,8 @@ module erj
     .status_dropped_headers (lane_status_dropped_headers[1]),
     .status_dropped_cells   (lane_status_dropped_cells[1]),
     .spare_in               (lane_spare_in[1]),
-    .spare_out              (lane_spare_out[1])
+    .spare_out              (lane_spare_out[1]),
+    .skip_select            (lane_skip_select[1])
   );
 
   erj_lane u_lane2 (
@@ -416,7 +419,8 @@ module erj
     .status_dropped_headers (lane_status_dropped_headers[2]),
     .status_dropped_cells   (lane_status_dropped_cells[2]),
     .spare_in               (lane_spare_in[2]),
-    .spare_out              (lane_spare_out[2])
+    .spare_out              (lane_spare_out[2]),
+    .skip_select            (lane_skip_select[2])
   );
 
   erj_lane u_lane3 (
@@ -455,7 +459,8 @@ module erj
     .status_dropped_headers (lane_status_dropped_headers[3]),
     .status_dropped_cells   (lane_status_dropped_cells[3]),
     .spare_in               (lane_spare_in[3]),
-    .spare_out              (lane_spare_out[3])
+    .spare_out              (lane_spare_out[3]),
+    .skip_select            (lane_skip_select[3])
   );
 
   // east output and credit registers
@@ -530,6 +535,14 @@ module erj
 
   // top chains are stitched after synthesis
   assign scan_out[SCAN_CHAINS-1:4*LANE_SCAN_CHAINS+INTAKE_SCAN_CHAINS] = '0;
+
+  // Revision A holds each lane's long-step select low, from a tie cell of its own so that no
+  // constant net runs between lanes. Revision B rewires the select inside the lane.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_skip_tie
+    erj_tie_low u_tie (
+      .low (lane_skip_select[lane])
+    );
+  end
 
   // status, clk to hclk
   for (genvar lane = 0; lane < 4; lane++) begin : g_status

@@ -46,7 +46,10 @@ module erj_lane
   output logic [31:0]                 status_dropped_headers,
   output logic [31:0]                 status_dropped_cells,
   input  logic                        spare_in,
-  output logic                        spare_out
+  output logic                        spare_out,
+
+  // select of revision B's long step, held low by the top in revision A
+  input  logic                        skip_select
 );
 
   localparam int ENTRY_BITS = $clog2(WINDOW_DEPTH);
@@ -289,6 +292,7 @@ module erj_lane
     .credit_ok         (credit_ok),
     .cell_arrived      (cell_accepted),
     .parked            (parked),
+    .skip_select       (skip_select),
     .issue             (issue),
     .issue_need_cell   (issue_need_cell),
     .issue_first       (issue_first),

@@ -52,6 +52,7 @@ module erj_lane_head #(
   input  logic                       credit_ok,
   input  logic                       cell_arrived,
   input  logic                       parked,
+  input  logic                       skip_select,
 
   // word issued to the splicer
   output logic                       issue,
@@ -178,12 +179,11 @@ module erj_lane_head #(
   assign advance = drop_retire | (go & word_last);
   assign claim = go & word_need_cell;
 
-  // Revision A ties this select low. Revision B drives it from next_valid, next_drop and head_drop,
-  // all flops, so that an advance also steps over a dropped next entry. The tie cell keeps the
-  // paths that it selects through synthesis.
-  erj_tie_low u_skip_next_tie (
-    .low (skip_next)
-  );
+  // Revision A takes this select from the lane's skip_select input, which the top ties low, so
+  // that the lane's timing and repair see the long step and the select's fanout as live logic.
+  // Revision B drives it from next_valid, next_drop and head_drop, all flops, so that an advance
+  // also steps over a dropped next entry.
+  assign skip_next = skip_select;
 
   // lookahead descriptors
   assign write_descriptor = {write_drop, write_two_beats, write_rotation, write_first_cell, write_flush,

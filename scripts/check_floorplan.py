@@ -18,7 +18,7 @@ LEVELS = {
         "routing_layers": ("M2", "M5"),
         "pin_sides": {
             "south": ["header_*", "head_tag", "clk", "reset", "enable", "credit_limit", "status_*",
-                      "spare_in", "spare_out", "scan_*", "test_mode"],
+                      "spare_in", "spare_out", "skip_select", "scan_*", "test_mode"],
             "north": ["payload_*", "fetch_*", "stream_*", "credit_return"],
         },
         "macro_columns": {"west": "MY", "east": "R0"},

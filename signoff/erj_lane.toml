@@ -76,6 +76,11 @@ modes = ["func"]
 input_ns = [0.0, 0.280]
 
 [[timing.port]]
+name = "skip_select"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+
+[[timing.port]]
 name = "status_*"
 modes = ["func"]
 output_ns = [0.0, 0.230]
