@@ -60,7 +60,13 @@ build/$(1)/stamps/cts: build/$(1)/3_place.odb FORCE
 build/$(1)/4_cts.odb: build/$(1)/stamps/cts
 	$$(call run,$(1),4_cts,LEVEL=$(1) $(OPENROAD) flow/cts.tcl)
 
-build/$(1)/stamps/route: build/$(1)/4_cts.odb FORCE
+build/$(1)/stamps/global_route: build/$(1)/4_cts.odb FORCE
+	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/global_route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(SETTINGS))
+
+build/$(1)/5_1_global_route.odb: build/$(1)/stamps/global_route
+	$$(call run,$(1),5_1_global_route,LEVEL=$(1) $(OPENROAD) flow/global_route.tcl)
+
+build/$(1)/stamps/route: build/$(1)/5_1_global_route.odb FORCE
 	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(SETTINGS))
 
 build/$(1)/5_route.odb: build/$(1)/stamps/route
@@ -88,11 +94,12 @@ $(call views_of,$(1)) &: build/$(1)/stamps/views
 	$$(call run,$(1),views_TT,LEVEL=$(1) CORNER=TT $(OPENROAD) flow/views.tcl)
 	$$(call run,$(1),views_FF,LEVEL=$(1) CORNER=FF $(OPENROAD) flow/views.tcl)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) views-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1)
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 place-$(1): build/$(1)/3_place.odb
 cts-$(1): build/$(1)/4_cts.odb
+grt-$(1): build/$(1)/5_1_global_route.odb
 route-$(1): build/$(1)/5_route.odb
 final-$(1): build/$(1)/6_final.gds
 views-$(1): build/$(1)/views/$(1).lef
@@ -113,7 +120,11 @@ PARTITION_VIEWS := $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(
 PARTITION_GDS := $(foreach partition,$(PARTITIONS),build/$(partition)/6_final.gds)
 PARTITION_LEFS := $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).lef)
 $(eval $(call level_rules,erj_lane,,,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef))
-$(eval $(call level_rules,erj_intake,build/erj_lane/2_floorplan.odb))
+$(eval $(call level_rules,erj_intake,build/erj_lane/outline.txt))
+
+# the intake takes its height from the lane's outline alone
+build/erj_lane/outline.txt: build/erj_lane/2_floorplan.odb
+	LEVEL=erj_lane $(OPENROAD) flow/lib/write_outline.tcl
 $(eval $(call level_rules,erj,$(PARTITION_VIEWS),$(PARTITION_GDS),$(PARTITION_LEFS)))
 
 synth: $(addprefix synth-,$(LEVELS))

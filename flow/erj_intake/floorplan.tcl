@@ -17,11 +17,12 @@ set dbu [$block getDefUnits]
 lassign [site_size] site_width row_height
 
 # the middle row of the top's outline, from the lane's size
-set lane_db [odb::dbDatabase_create]
-odb::read_db $lane_db $lane_database
-set lane_die [[[$lane_db getChip] getBlock] getDieArea]
-set lane_width [expr {double([$lane_die dx]) / $dbu}]
-set lane_height [expr {double([$lane_die dy]) / $dbu}]
+set channel [open $lane_outline]
+lassign [read $channel] lane_width lane_height
+close $channel
+if {![string is double -strict $lane_height]} {
+  error "floorplan: $lane_outline holds no lane width and height"
+}
 set core_height [dict get [top_outline $lane_width $lane_height $row_height] middle_height]
 set core_width [expr {[area_with_scan] / $utilization / ($core_height - 2 * $row_height)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]

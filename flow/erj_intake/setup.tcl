@@ -15,7 +15,7 @@ set utilization 0.50
 set pin_layer M5
 set side_pin_layer M4
 set data_width 512
-set lane_database build/erj_lane/2_floorplan.odb
+set lane_outline build/erj_lane/outline.txt
 
 # routing: M1 stays free for revision B
 set signal_layers M2-M5

@@ -58,6 +58,36 @@ foreach ram $rams {
 }
 
 cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+
+# No rows above the west column: the top cell buffer RAM's pins fill every M4 track of its east
+# edge, and with cells in the band above it the north-west corner overflowed at global route
+# (1,834 overflows, nearly all within 40 um of that corner).
+set keep_out_x [expr {round(($ram_width + $macro_row_halo) * $dbu)}]
+set keep_out_y [expr {round(($band + 4 * $ram_height) * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $keep_out_y || [$box xMin] >= $keep_out_x} {
+    continue
+  }
+  set site_master [$row getSite]
+  set step [$row getSpacing]
+  set first [expr {int(ceil(double($keep_out_x - [$box xMin]) / $step))}]
+  set sites [expr {[$row getSiteCount] - $first}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set origin_y [$box yMin]
+  set origin_x [expr {[$box xMin] + $first * $step}]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site_master $origin_x $origin_y $orient HORIZONTAL $sites $step
+  }
+  incr cut
+}
+puts "floorplan: $cut rows cut back to [expr {$keep_out_x / double($dbu)}] um above the west column"
+if {$cut == 0} {
+  error "floorplan: no row above the west column to cut"
+}
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
 # supply grid, RAMs joined by their M4 rails
@@ -72,7 +102,7 @@ set centre_high [expr {$core_width - $ram_width - $macro_row_halo}]
 place_edge_pins [ports_in_order {
   header_data header_valid header_ready header_last header_tag header_length header_drop header_pointer
   header_payload_length head_tag enable credit_limit status_enabled status_occupancy status_cell_level
-  status_packets status_dropped_headers status_dropped_cells spare_in spare_out
+  status_packets status_dropped_headers status_dropped_cells spare_in spare_out skip_select
   scan_en test_mode scan_in scan_out reset clk
 }] south $pin_layer $centre_low $centre_high
 place_edge_pins [ports_in_order {

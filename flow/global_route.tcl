@@ -1,0 +1,70 @@
+source flow/lib/platform.tcl
+source flow/lib/design.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+source flow/backend.tcl
+source flow/$::env(LEVEL)/setup.tcl
+source flow/$::env(LEVEL)/clock.tcl
+set_thread_count $::env(NUM_THREADS)
+
+read_backend_stage $build_dir/4_cts.odb
+set_dont_use $dont_use_cells
+set reports $build_dir/reports
+file mkdir $reports
+log_elapsed start
+
+# global route; overflow left after the set iterations is reported and
+# handed to the detailed router rather than stopping the run
+file delete -force $reports/route_congestion.rpt
+set_global_routing_layer_adjustment $signal_layers 0.15
+global_route -congestion_iterations 8 -congestion_report_file $reports/route_congestion.rpt \
+  -allow_congestion -verbose
+estimate_parasitics -global_routing
+puts "route: at global route"
+foreach corner $backend_corners {
+  puts [slack_line $corner]
+}
+report_checks -path_delay max -scenes SS -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+  > $reports/route_global_setup_SS.rpt
+log_elapsed global_route
+
+# what the routed wires broke; only the legalisation runs with the guides
+# open, since every repair in incremental mode reroutes its nets at once.
+# With overflow left, each such reroute redoes the congested regions and the
+# repair stalls for hours, so the run then goes to the detailed router as is.
+set congested 0
+if {[file exists $reports/route_congestion.rpt]} {
+  set channel [open $reports/route_congestion.rpt]
+  set congested [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+puts "route: $congested congested global routing cells"
+if {$congested == 0} {
+  repair_design
+  global_route -start_incremental
+  detailed_placement -max_displacement $max_displacement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  bound_reserved_paths
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+  release_reserved_paths
+  repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent $hold_buffer_percent
+  global_route -start_incremental
+  detailed_placement -max_displacement $max_displacement
+  check_placement
+  global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt -allow_congestion
+  estimate_parasitics -global_routing
+  puts "route: after repair at global route"
+  foreach corner $backend_corners {
+    puts [slack_line $corner]
+  }
+}
+log_elapsed repair_global_route
+
+# the kit's LEF states no antenna rules, so this finds nothing unless it changes
+check_antennas -report_file $reports/route_antenna.rpt
+log_elapsed antennas
+
+write_db $build_dir/5_1_global_route.odb
+write_backend_reports global_route
+log_elapsed reports
