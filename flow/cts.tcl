@@ -45,8 +45,15 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $held_flops] dont_touch flops released"
 
+# a level's clock.tcl may add steps on either side of the tree builder
+if {[llength [info procs before_clock_tree]]} {
+  before_clock_tree
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
+if {[llength [info procs after_clock_tree]]} {
+  after_clock_tree
+}
 log_elapsed clock_tree_synthesis
 
 foreach inst $held_flops {

@@ -8,7 +8,8 @@ set_thread_count $::env(NUM_THREADS)
 set corner $::env(CORNER)
 set views $build_dir/views
 read_views $corner
-read_db $build_dir/6_final.odb
+# VIEW_SOURCE names an earlier database for early views of a partition
+read_db [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "$build_dir/6_final.odb"}]
 file mkdir $views
 
 # the SDC's port drivers would enter every arc of the view, the clock's most
