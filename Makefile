@@ -18,12 +18,12 @@ SETTINGS := $(FLOW_HOME) $(NUM_THREADS)
 all: place
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
-# hash changes, so a stage reruns on new content and never on a new date.
+# hash changes, so a stage reruns on new content and never on a new date. Each
+# check writes a file of its own, since runs of two levels share the lane's stamps.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) >$@.new
-	@echo '$(2)' >>$@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+	@new=$$(mktemp $@.XXXXXX); sha256sum $(1) >$$new; echo '$(2)' >>$$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@ changed"; fi
 endef
 
 # run one stage, keep its log, and note its time
@@ -171,7 +171,7 @@ check-floorplan: build/erj_lane/3_place.odb
 
 # the function checks and the lane's layout run side by side
 ci-function:
-	signoff run signoff/erj.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/erj_ci
+	signoff run signoff/erj.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/erj_ci
 
 ci-layout:
 	$(MAKE) place-erj_lane

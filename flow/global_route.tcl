@@ -30,8 +30,8 @@ log_elapsed global_route
 
 # what the routed wires broke; only the legalisation runs with the guides
 # open, since every repair in incremental mode reroutes its nets at once.
-# With overflow left, each such reroute redoes the congested regions and the
-# repair stalls for hours, so the run then goes to the detailed router as is.
+# With much overflow left, each such reroute redoes the congested regions and
+# the repair stalls for hours, so the run then goes to the detailed router as is.
 set congested 0
 if {[file exists $reports/route_congestion.rpt]} {
   set channel [open $reports/route_congestion.rpt]
@@ -39,7 +39,7 @@ if {[file exists $reports/route_congestion.rpt]} {
   close $channel
 }
 puts "route: $congested congested global routing cells"
-if {$congested == 0} {
+if {$congested <= 50} {
   repair_design
   global_route -start_incremental
   detailed_placement -max_displacement $max_displacement
@@ -48,7 +48,10 @@ if {$congested == 0} {
   bound_reserved_paths
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
   release_reserved_paths
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent $hold_buffer_percent
+  set_dont_use $delay_cells
   global_route -start_incremental
   detailed_placement -max_displacement $max_displacement
   check_placement
