@@ -155,12 +155,7 @@ bound_reserved_paths
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 release_reserved_paths
 log_elapsed repair_setup
-# the kit's delay cells, which the dont-use list bars with the other xp cells, serve hold
-# repair alone: one HB4xp67 gives about the delay of three BUFx2
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent $hold_buffer_percent
-set_dont_use $delay_cells
 log_elapsed repair_hold
 
 detailed_placement -max_displacement $max_displacement

@@ -48,10 +48,7 @@ if {$congested <= 50} {
   bound_reserved_paths
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
   release_reserved_paths
-  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent $hold_buffer_percent
-  set_dont_use $delay_cells
   global_route -start_incremental
   detailed_placement -max_displacement $max_displacement
   check_placement

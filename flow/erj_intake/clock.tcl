@@ -5,5 +5,7 @@ set clock_wire_layer M5
 set detached_clock_pins {}
 set hold_margin_ps 10
 
-# hold repair may add this share of the cell count in buffers
-set hold_buffer_percent 40
+# hold repair may add this share of the cell count in buffers; the intake's
+# first tree left 5,676 hold misses at SS, 4,213 of them on short paths between
+# flops whose clocks differ by up to 55 ps, and stopped at 40% still 43.7 ps short
+set hold_buffer_percent 60

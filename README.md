@@ -69,7 +69,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/erj.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/erj.toml --only lock,design,bench,mutants,coverage`,
 takes the lane partition through placement, runs `signoff run --early` on
 every level, and holds the placed lane to the floorplan and scan targets
 with `scripts/check_floorplan.py`, which must also reject the bad case in
