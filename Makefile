@@ -72,7 +72,13 @@ build/$(1)/stamps/route: build/$(1)/5_1_global_route.odb FORCE
 build/$(1)/5_route.odb: build/$(1)/stamps/route
 	$$(call run,$(1),5_route,LEVEL=$(1) $(OPENROAD) flow/route.tcl)
 
-build/$(1)/stamps/final: build/$(1)/5_route.odb FORCE
+build/$(1)/stamps/route_eco: build/$(1)/5_route.odb FORCE
+	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/route_eco.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(SETTINGS))
+
+build/$(1)/5_2_route_eco.odb: build/$(1)/stamps/route_eco
+	$$(call run,$(1),5_2_route_eco,LEVEL=$(1) $(OPENROAD) flow/route_eco.tcl)
+
+build/$(1)/stamps/final: build/$(1)/5_2_route_eco.odb FORCE
 	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/finish.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(SETTINGS))
 
 build/$(1)/6_final.odb build/$(1)/6_final.def &: build/$(1)/stamps/final
@@ -94,13 +100,14 @@ $(call views_of,$(1)) &: build/$(1)/stamps/views
 	$$(call run,$(1),views_TT,LEVEL=$(1) CORNER=TT $(OPENROAD) flow/views.tcl)
 	$$(call run,$(1),views_FF,LEVEL=$(1) CORNER=FF $(OPENROAD) flow/views.tcl)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) views-$(1)
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 place-$(1): build/$(1)/3_place.odb
 cts-$(1): build/$(1)/4_cts.odb
 grt-$(1): build/$(1)/5_1_global_route.odb
 route-$(1): build/$(1)/5_route.odb
+eco-$(1): build/$(1)/5_2_route_eco.odb
 final-$(1): build/$(1)/6_final.gds
 views-$(1): build/$(1)/views/$(1).lef
 endef

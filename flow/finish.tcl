@@ -7,7 +7,7 @@ source flow/$::env(LEVEL)/setup.tcl
 source flow/$::env(LEVEL)/clock.tcl
 set_thread_count $::env(NUM_THREADS)
 
-read_backend_stage $build_dir/5_route.odb
+read_backend_stage $build_dir/5_2_route_eco.odb
 log_elapsed start
 
 # every row filled, each gap with the fillers of its neighbours' Vt; plain
