@@ -42,9 +42,16 @@ foreach inst [$block getInsts] {
 # the last slew, setup and hold misses, with the routed wires as they are
 global_route -start_incremental
 repair_design
+
+# the scan flops are barred from repair with the other SDF cells, and a port
+# register such as the lane's fetch_pointer has no other stage to gain; the
+# SLVT twin of SDFHx1 has the same footprint, so setup repair may swap to it
+set fast_flops [get_lib_cells */SDFHx1_ASAP7_75t_SL]
+unset_dont_use $fast_flops
 bound_reserved_paths
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 release_reserved_paths
+set_dont_use $fast_flops
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent $hold_buffer_percent
 
 # hold repair can leave a few endpoints, such as a chain's first flop behind
