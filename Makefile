@@ -1,4 +1,4 @@
-NUM_THREADS ?= 8
+NUM_THREADS ?= 6
 FLOW_HOME ?= /opt/orfs/flow
 RTL_DIR ?= rtl
 SDC_DIR ?= constraints

@@ -25,6 +25,11 @@ the centre, against 1,834::
     M4              715823        316651           44.24%             1 /  0 /  2
     M5              683800        365011           53.38%             2 /  2 / 14
 
+.. image:: img/erj_lane_grt_2.png
+
+The lane after repair at global route. The band above the west column
+(top left) holds no cells.
+
 Long-step select
 ----------------
 

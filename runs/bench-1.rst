@@ -95,3 +95,38 @@ that leaves the behaviour open:
 The first two need a snapshot timing in the specification before a test can
 hold the design to it. The settle delays guard against a snapshot being
 loaded while it is replaced, which no simulation shows.
+
+Follow-up, long-step select
+---------------------------
+
+With the long step's select moved to the lane input ``skip_select``
+(commit ``45d221a``), the mutants were drawn again. The function checks at
+commit ``9ca6545`` gave::
+
+    PASS  bench        16 of 16 items passed, 181 s
+    PASS  coverage     3 of 3 items passed, 317 s
+            lines 100 % (at least 90), 748 of 748 covered
+            branches 99.371 % (at least 90), 316 of 318 covered
+    PASS  mutants      2 of 2 items passed, 618 s
+            all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+            control 95 % (at least 70), 19 of 20 caught
+
+The three survivors above remain, and one is new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Seen at the pins
+   * - ``u_west_reset_synchronizer.sync_stage1`` stuck at 1
+     - Nothing. The west synchronizer then releases its gate of
+       ``header*_ready`` and ``fetch*_valid`` one ``clk`` cycle early, but
+       the partitions hold those outputs low for longer after reset, so no
+       pin changes. What the mutant removes is the second flop against
+       metastability, which no simulation shows.
+
+It stays open as a weakness of the bench, since no run at the pins can
+catch it.
+
+Revision B's bench, run by ``eco/revb_bench.sh`` on a copy with both changes
+and the bench's revision B checks, passed 16 of 16 at the same commit.

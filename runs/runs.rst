@@ -188,3 +188,23 @@ measures them.
      - not run
      - not run
      - not read
+   * - ``backend-2``
+     - ``dd36e1a``
+     - ``erj_lane``
+     - global route, repaired
+     - -90.4
+     - -11,922
+     - -4.0 (FF)
+     - 16 before repair
+     - not run
+     - 67,523 cells
+   * - ``backend-2``
+     - ``dd36e1a``
+     - ``erj_intake``
+     - global route, repaired
+     - -46.5
+     - -763
+     - +8.1 (FF)
+     - 0
+     - see the record
+     - 63,926 cells after the clock tree
