@@ -215,4 +215,16 @@ scan-erj: build/erj/3_place.odb build/erj_lane/3_place.odb build/erj_intake/3_pl
 scan-cases:
 	sh scripts/scan_shift_fails.sh
 
+# revision B's trial ECO on the lane's final database, with its functional check and bad cases.
+# It never rebuilds the lane, whose final stage must have run.
+.PHONY: revb-trial
+REVB_DIR := build/erj_lane_revb
+revb-trial:
+	@test -f build/erj_lane/6_final.odb || { echo "revb-trial: no build/erj_lane/6_final.odb, run make final-erj_lane first"; exit 1; }
+	$(call run,erj_lane_revb,revb_trial,LEVEL=erj_lane REVB_SOURCE=build/erj_lane/6_final.odb REVB_OUT=$(REVB_DIR) $(OPENROAD) eco/revb_trial.tcl)
+	cat $(REVB_DIR)/reports/revb_eco.rpt
+	python3 scripts/revb_lane_sim.py $(REVB_DIR)/6_final.v --out build/revb_lane_sim
+	sh scripts/revb_lane_sim_fails.sh $(REVB_DIR)/6_final.v $(REVB_DIR)/6_final_revision_a.v
+	sh scripts/revb_trial_fails.sh build/erj_lane/6_final.odb
+
 include model/model.mk

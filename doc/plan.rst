@@ -642,3 +642,124 @@ One-word packets and packets of two or three words, each pair with a dropped
 header between them, leave without an idle cycle once their lane is enabled.
 Stale tags set the lane's out-of-window bit, which a write of 0 leaves and a
 write of 1 clears.
+
+Revision B trial
+~~~~~~~~~~~~~~~~
+
+``eco/revb_trial.tcl`` makes both changes on the lane's routed database with
+spare cells alone and routes the changed nets again. No cell is added,
+removed, moved or resized. A spare cell is free while its inputs hang on its
+set's tie cell, and each change takes the free cells nearest the logic it
+serves. ``make revb-trial`` runs it on ``build/erj_lane/6_final.odb`` and
+writes ``build/erj_lane_revb/6_final.odb``, its DEF, SPEF and netlist, the
+revision A netlist of the same database, and the reports. It needs the
+lane's final stage and never reruns it.
+
+The long step's select is built from the QN pins of the three flops, once
+for each group of up to five branches of the select's tree (``N`` counts the
+groups):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Spare cell
+     - Function
+   * - ``revb_skip_pair_N``
+     - ``NOR2``
+     - ``next_valid & next_drop``
+   * - ``revb_skip_N``
+     - ``AO22``, second pair tied low
+     - ``skip = next_valid & next_drop & ~head_drop``
+   * - ``revb_skip_n_N``
+     - ``INV``
+     - ``~skip``, where the group has branches of the inverse
+   * - each branch
+     - ``BUFx2`` beside the branch's loads
+     - ``skip`` or ``~skip``
+
+Placement repair built the select's tree from the ``skip_select`` port on
+the south edge, with up to five buffers and inverters in series, and the new
+gates lie in the head tracker. A gate that only took over the tree's root
+missed SS on the long step (``revb-trial``). A branch is a net of the tree
+with logic loads, and each is driven by its own spare buffer, while the
+tree's cells are set aside with their inputs tied low. A spare ``INVx1``
+alone broke the slew limit on a branch of the inverse with 24 loads, so the
+inverse has a buffer as well. ``skip_select`` keeps no load inside the
+lane.
+
+The out-of-window flag takes a spare flop that holds the flag's inverse, so
+that its QN is the flag. The flop keeps its place in its scan chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Spare cell
+     - Function
+   * - ``revb_front_valid``
+     - ``NAND2``
+     - ``count[0] | count[1]`` of the write port's skid buffer
+   * - ``revb_outside_header_n``
+     - ``NAND2``
+     - ``~(out_of_window & front_valid)``
+   * - ``revb_outside_flag_n``
+     - ``INV``
+     - ``~flag``
+   * - ``revb_outside_keep_n``
+     - ``AO22``
+     - ``header_n & (flag_n | spare_in)``
+   * - ``revb_outside_next_n``
+     - ``AO22``, both pairs doubled
+     - ``reset | keep_n``, the flop's D
+   * - ``spare_out``
+     - ``BUFx2``
+     - ``flag``
+
+``reset`` is taken from the net of the lane's reset tree nearest the flop.
+The tie cell that drives ``spare_out`` in revision A is left without a load,
+and the port's net keeps its name, which the netlist gives the port.
+
+The script stops when a change takes as many spare cells as its limit, when
+an instance changes master, location or orientation, when a scan chain changes
+its order, or when a branch of the select or the flop's D does not give the
+patched RTL's function for every value of its sources. It then destroys the
+wires of every net whose pins changed, routes them with the incremental
+global router and the detailed router, and extracts the parasitics. The
+reports give setup and hold at SS and FF, the head-advance loop from the
+reserved startpoints (which now include the long step's path through
+``head_drop``), the worst paths through the new select gates and the flag's
+next state, and the slew and capacitance violations on the rewired nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``REVB_SOURCE``
+     - ``build/erj_lane/6_final.odb``
+     - database to change; from ``4_cts.odb`` on, with placement or
+       global-route estimates before the detailed route
+   * - ``REVB_OUT``
+     - ``build/erj_lane_revb``
+     - folder for the results, each named after the source
+   * - ``REVB_GATE_LIMIT``
+     - 30
+     - spare cells that no change may reach
+   * - ``REVB_ROUTE_ITERATIONS``
+     - the router's own
+     - last pass of the detailed route, for a source with many violations
+       left; the first pass (0) routes only the nets without wires, and
+       later passes repair violations anywhere
+
+``scripts/revb_lane_sim.py`` simulates the changed netlist beside the lane's
+RTL with both patches in Icarus, with the same random traffic (in-order tags
+with 45% dropped headers, stale tags, payload cells, credits and clears on
+``spare_in``, and ``skip_select`` toggling), and fails when an output other
+than ``scan_out`` differs after reset or when the traffic never took the long
+step or set the flag. ``make revb-trial`` also shows that the simulation
+rejects the revision A netlist and the changed netlist with ``spare_in`` cut
+from the flag's gate (``scripts/revb_lane_sim_fails.sh``), and that the trial
+stops at a limit of one spare cell and on a database without spare gates
+(``scripts/revb_trial_fails.sh``).

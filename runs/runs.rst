@@ -188,3 +188,13 @@ measures them.
      - not run
      - not run
      - not read
+   * - ``revb-trial``
+     - ``6a46312``
+     - ``erj_lane``
+     - global route, revision B by spare cells
+     - -90.4
+     - -11,944
+     - -3.7 (FF)
+     - not read
+     - not run
+     - 67,531 cells

@@ -1,0 +1,765 @@
+source flow/lib/platform.tcl
+source flow/lib/design.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+source flow/backend.tcl
+source flow/$::env(LEVEL)/setup.tcl
+source flow/$::env(LEVEL)/clock.tcl
+set_thread_count $::env(NUM_THREADS)
+
+set source_db [expr {[info exists ::env(REVB_SOURCE)] ? $::env(REVB_SOURCE) : "$build_dir/6_final.odb"}]
+set out_dir [expr {[info exists ::env(REVB_OUT)] ? $::env(REVB_OUT) : "build/erj_lane_revb"}]
+set gate_limit [expr {[info exists ::env(REVB_GATE_LIMIT)] ? $::env(REVB_GATE_LIMIT) : 30}]
+if {![file exists $source_db]} {
+  error "revb: no database $source_db"
+}
+read_backend_stage $source_db
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set reports $out_dir/reports
+file mkdir $reports
+set summary $reports/revb_eco.rpt
+set channel [open $summary w]
+puts $channel "revision B trial on $source_db"
+close $channel
+log_elapsed start
+
+# the SDC's budgets and the chains' clocks assume a built tree
+set clock_net [[$block findBTerm clk] getNet]
+if {[llength [$clock_net getITerms]] > 100} {
+  error "revb: $source_db has no clock tree, start from 4_cts.odb or later"
+}
+
+# what the database holds decides how the wires are judged
+set wired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    incr wired
+  }
+}
+set guided [grt::have_routes]
+set stage [expr {$wired > 0 ? "routed" : ($guided ? "global route" : "placement")}]
+puts "revb: $source_db is at $stage, $wired nets with wires"
+if {$wired > 0 && !$guided} {
+  error "revb: $source_db is routed but holds no global route guides"
+}
+
+proc summary_line {text} {
+  set channel [open $::summary a]
+  puts $channel $text
+  close $channel
+  puts "revb: $text"
+}
+
+# placement and scan chains of the input, to compare at the end
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
+}
+
+proc chain_members {} {
+  global scan_chains
+  set block [ord::get_db_block]
+  set chains {}
+  foreach {domain ports} $scan_chains {
+    lassign $ports first_port last_port
+    for {set port $first_port} {$port <= $last_port} {incr port} {
+      set members {}
+      set net [[$block findBTerm scan_in\[$port\]] getNet]
+      while {[llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne "scan_out\[$port\]"} {
+        set next ""
+        set pending [list $net]
+        while {$next eq "" && [llength $pending] > 0} {
+          set current [lindex $pending 0]
+          set pending [lrange $pending 1 end]
+          foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI" && [$inst findITerm SE] ne "NULL"} {
+              set next $inst
+            } elseif {$pin eq "A" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+              lappend pending [[$inst findITerm Y] getNet]
+            }
+          }
+          if {[llength [$current getBTerms]] > 0 && [[lindex [$current getBTerms] 0] getName] eq "scan_out\[$port\]"} {
+            set net $current
+            break
+          }
+        }
+        if {$next eq ""} {
+          break
+        }
+        lappend members [$next getName]
+        set net [[$next findITerm QN] getNet]
+        if {[llength $members] > 5000} {
+          error "revb: scan chain $port does not end"
+        }
+      }
+      if {[llength [$net getBTerms]] == 0} {
+        error "revb: scan chain $port stops after [llength $members] flops"
+      }
+      lappend chains $port $members
+    }
+  }
+  return $chains
+}
+
+set placed_before [placement_snapshot]
+set chains_before [chain_members]
+set out_name [file rootname [file tail $source_db]]
+write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/${out_name}_revision_a.v
+
+# the global router follows the edits from here, and keeps the routes of the other nets
+if {$guided} {
+  global_route -start_incremental
+}
+
+# a spare cell (spare_<set>_<kind>) is free while its inputs hang on a tie cell
+proc tie_net {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spare_free {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {[$inst findITerm SE] ne "NULL"} {
+      if {$pin eq "D" && ![tie_net [$iterm getNet]]} {
+        return 0
+      }
+      # a chain end's output is a scan port as well
+      if {$pin eq "QN" && [llength [[$iterm getNet] getBTerms]] > 0} {
+        return 0
+      }
+    } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    } elseif {[$iterm isInputSignal] && ![tie_net [$iterm getNet]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d+_(flop|nand|nor|ao22|inv|buf)$} [$inst getName] -> kind] && [spare_free $inst]} {
+    dict lappend spares $kind $inst
+  }
+}
+foreach kind {flop nand nor ao22 inv buf} {
+  if {![dict exists $spares $kind]} {
+    error "revb: no free spare $kind in $source_db"
+  }
+}
+summary_line "free spares: [join [lmap kind [dict keys $spares] {format "%s %d" $kind [llength [dict get $spares $kind]]}] {, }]"
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc mean_point {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  return [list [expr {round($sum_x / [llength $points])}] [expr {round($sum_y / [llength $points])}]]
+}
+
+proc take_spare {kind point change} {
+  global spares used
+  set best ""
+  set best_distance inf
+  foreach inst [dict get $spares $kind] {
+    lassign [centre $inst] x y
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "revb: no free spare $kind left for $change"
+  }
+  dict set spares $kind [lsearch -all -inline -not -exact [dict get $spares $kind] $best]
+  dict lappend used $change $best
+  return $best
+}
+
+# spare gates and tie nets are dont_touch, so each edit releases them and holds them again
+proc rewire {iterm net change} {
+  global touched
+  set inst [$iterm getInst]
+  set old [$iterm getNet]
+  set held {}
+  foreach object [list $inst $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  if {$old ne "NULL"} {
+    dict lappend touched $change [$old getName]
+    $iterm disconnect
+  }
+  if {$net ne "NULL"} {
+    dict lappend touched $change [$net getName]
+    $iterm connect $net
+  }
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+}
+
+proc find_flop {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]] && [$inst findITerm QN] ne "NULL"} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "revb: [llength $found] flops match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+proc output_net {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    error "revb: [$inst getName] drives nothing"
+  }
+  return $net
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    error "revb: net $name exists"
+  }
+  return $net
+}
+
+# nets that a net reaches through buffers, without inversion
+proc buffered_nets {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || $net in $found} {
+      continue
+    }
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc driver_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [centre [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  error "revb: [$net getName] has no driver"
+}
+
+set used [dict create]
+set touched [dict create]
+
+# The flops hold the true value and give it inverted on QN, so each QN below is the
+# complement of its register. The next entry's drop mark is the top bit (24) of its
+# descriptor, and odb keeps the netlist's escaped brackets in instance names.
+set next_valid_flop [find_flop {u_head.next_valid*}]
+set next_drop_flop [find_flop {u_head.next_descriptor\\\[24\\\]*}]
+set head_drop_flop [find_flop {u_head.head_drop*}]
+set count_flops [list [find_flop {u_write_port.u_skid.count\\\[0\\\]*}] [find_flop {u_write_port.u_skid.count\\\[1\\\]*}]]
+
+# Long step select, and the tree of buffers and inverters that placement repair built from
+# its port. A branch is a net of the tree with logic loads, and its polarity is 0 behind an
+# odd number of inverters.
+set select_port [$block findBTerm skip_select]
+if {$select_port eq "NULL" || [$select_port getNet] eq "NULL"} {
+  error "revb: no skip_select input in $source_db"
+}
+set port_net [$select_port getNet]
+set tree_cells {}
+set branches {}
+set select_loads 0
+set pending [list $port_net 1]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net polarity]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend tree_cells $inst
+      lappend pending [[$inst findITerm Y] getNet] [expr {[string match INV* $master] ? !$polarity : $polarity}]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] > 0} {
+    dict set branches $net [list $polarity $loads]
+    incr select_loads [llength $loads]
+  }
+}
+if {$select_loads == 0} {
+  error "revb: skip_select drives nothing in $source_db"
+}
+
+proc load_centre {loads} {
+  return [mean_point [lmap iterm $loads {centre [$iterm getInst]}]]
+}
+
+# branches in groups of at most five by place, halving the longer side of their spread
+proc branch_groups {nets} {
+  global branches
+  if {[llength $nets] <= 5} {
+    return [list $nets]
+  }
+  set points [lmap net $nets {load_centre [lindex [dict get $branches $net] 1]}]
+  set spread_x [expr {[tcl::mathfunc::max {*}[lmap point $points {lindex $point 0}]] - \
+    [tcl::mathfunc::min {*}[lmap point $points {lindex $point 0}]]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}[lmap point $points {lindex $point 1}]] - \
+    [tcl::mathfunc::min {*}[lmap point $points {lindex $point 1}]]}]
+  set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
+  set order [lmap entry [lsort -integer -index 0 [lmap net $nets point $points {list [lindex $point $axis] $net}]] {
+    lindex $entry 1}]
+  set half [expr {[llength $order] / 2}]
+  return [concat [branch_groups [lrange $order 0 [expr {$half - 1}]]] [branch_groups [lrange $order $half end]]]
+}
+
+proc nearest_tie {inst} {
+  set tie ""
+  set tie_distance inf
+  lassign [centre $inst] inst_x inst_y
+  foreach candidate [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_\d+_tie$} [$candidate getName]]} {
+      lassign [centre $candidate] x y
+      set distance [expr {abs($x - $inst_x) + abs($y - $inst_y)}]
+      if {$distance < $tie_distance} {
+        set tie $candidate
+        set tie_distance $distance
+      }
+    }
+  }
+  if {$tie eq ""} {
+    error "revb: no tie cell near [$inst getName]"
+  }
+  return [[$tie findITerm L] getNet]
+}
+
+# Each branch gets a spare buffer beside its loads, and the tree's own cells are set aside
+# with their inputs tied low. The repair had hung the tree from the port on the south edge
+# with up to five cells in series, which left the long step 137 ps short at SS at global
+# route when one gate drove the tree's root.
+foreach inst [lsort -unique $tree_cells] {
+  rewire [$inst findITerm Y] NULL select
+  rewire [$inst findITerm A] [nearest_tie $inst] select
+}
+if {[dict exists $branches $port_net]} {
+  set net [new_net revb_skip_port_loads]
+  foreach iterm [lindex [dict get $branches $port_net] 1] {
+    rewire $iterm $net select
+  }
+  dict set branches $net [dict get $branches $port_net]
+  dict unset branches $port_net
+}
+
+# skip = next_valid & next_drop & ~head_drop = nor(~next_valid, ~next_drop) & ~head_drop,
+# with the AND2 an AO22 whose second pair stays tied low. Each group of branches has its
+# own pair of gates, so that none drives more than five branch buffers, and an inverter
+# for the branches of the inverse, since a spare INVx1 alone gave 437 ps of slew on 24 loads.
+set sources [list $next_valid_flop $next_drop_flop $head_drop_flop]
+set source_point [mean_point [lmap inst $sources {centre $inst}]]
+set select_gates {}
+set group_index 0
+foreach group [branch_groups [dict keys $branches]] {
+  set group_point [mean_point [lmap net $group {load_centre [lindex [dict get $branches $net] 1]}]]
+  set target [mean_point [list $source_point $group_point]]
+  set pair_gate [take_spare nor $target select]
+  set select_gate [take_spare ao22 $target select]
+  lappend select_gates $select_gate
+  set pair_net [new_net revb_skip_pair_$group_index]
+  set select_net [new_net revb_skip_$group_index]
+  rewire [$pair_gate findITerm A] [output_net $next_valid_flop] select
+  rewire [$pair_gate findITerm B] [output_net $next_drop_flop] select
+  rewire [$pair_gate findITerm Y] $pair_net select
+  rewire [$select_gate findITerm A1] $pair_net select
+  rewire [$select_gate findITerm A2] [output_net $head_drop_flop] select
+  rewire [$select_gate findITerm Y] $select_net select
+  set inverse_net ""
+  foreach net $group {
+    lassign [dict get $branches $net] polarity loads
+    if {!$polarity && $inverse_net eq ""} {
+      set inverter [take_spare inv $target select]
+      set inverse_net [new_net revb_skip_n_$group_index]
+      rewire [$inverter findITerm A] $select_net select
+      rewire [$inverter findITerm Y] $inverse_net select
+    }
+    set driver [take_spare buf [load_centre $loads] select]
+    rewire [$driver findITerm A] [expr {$polarity ? $select_net : $inverse_net}] select
+    rewire [$driver findITerm Y] $net select
+  }
+  incr group_index
+}
+if {[llength [$port_net getITerms]] > 0} {
+  error "revb: skip_select still has loads inside"
+}
+
+# out-of-window flag: the spare flop holds its inverse, so that QN is the flag itself
+#   front_valid = nand(~count[0], ~count[1])
+#   keep_n      = nand(out_of_window, front_valid) & (~flag | spare_in)
+#   D           = reset | keep_n
+set window_net [$block findNet u_write_port.out_of_window]
+if {$window_net eq "NULL"} {
+  error "revb: no net u_write_port.out_of_window in $source_db"
+}
+set spare_in_port [$block findBTerm spare_in]
+set spare_out_port [$block findBTerm spare_out]
+if {$spare_in_port eq "NULL" || $spare_out_port eq "NULL"} {
+  error "revb: spare_in or spare_out missing in $source_db"
+}
+set spare_in_net [$spare_in_port getNet]
+if {$spare_in_net eq "NULL"} {
+  set spare_in_net [new_net spare_in]
+  $spare_in_port connect $spare_in_net
+}
+set target [mean_point [concat [lmap inst $count_flops {centre $inst}] [list [driver_point $window_net]]]]
+set flag_flop [take_spare flop $target window]
+set flag_point [centre $flag_flop]
+set valid_gate [take_spare nand $flag_point window]
+set window_gate [take_spare nand $flag_point window]
+set flag_inverter [take_spare inv $flag_point window]
+set keep_gate [take_spare ao22 $flag_point window]
+set next_gate [take_spare ao22 $flag_point window]
+
+set reset_net ""
+set reset_distance inf
+foreach net [buffered_nets [[$block findBTerm reset] getNet]] {
+  lassign [driver_point $net] x y
+  set distance [expr {abs($x - [lindex $flag_point 0]) + abs($y - [lindex $flag_point 1])}]
+  if {$distance < $reset_distance} {
+    set reset_net $net
+    set reset_distance $distance
+  }
+}
+
+set flag_net [output_net $flag_flop]
+set valid_net [new_net revb_front_valid]
+set window_n_net [new_net revb_outside_header_n]
+set flag_n_net [new_net revb_outside_flag_n]
+set keep_n_net [new_net revb_outside_keep_n]
+set next_net [new_net revb_outside_next_n]
+rewire [$valid_gate findITerm A] [output_net [lindex $count_flops 0]] window
+rewire [$valid_gate findITerm B] [output_net [lindex $count_flops 1]] window
+rewire [$valid_gate findITerm Y] $valid_net window
+rewire [$window_gate findITerm A] $window_net window
+rewire [$window_gate findITerm B] $valid_net window
+rewire [$window_gate findITerm Y] $window_n_net window
+rewire [$flag_inverter findITerm A] $flag_net window
+rewire [$flag_inverter findITerm Y] $flag_n_net window
+rewire [$keep_gate findITerm A1] $window_n_net window
+rewire [$keep_gate findITerm A2] $flag_n_net window
+rewire [$keep_gate findITerm B1] $window_n_net window
+rewire [$keep_gate findITerm B2] $spare_in_net window
+rewire [$keep_gate findITerm Y] $keep_n_net window
+rewire [$next_gate findITerm A1] $reset_net window
+rewire [$next_gate findITerm A2] $reset_net window
+rewire [$next_gate findITerm B1] $keep_n_net window
+rewire [$next_gate findITerm B2] $keep_n_net window
+rewire [$next_gate findITerm Y] $next_net window
+rewire [$flag_flop findITerm D] $next_net window
+
+# spare_out leaves its tie cell for a spare buffer on the flag. The port's net keeps its
+# name, since the netlist gives that name to the port.
+set out_buffer [take_spare buf $flag_point window]
+set out_net [$spare_out_port getNet]
+if {$out_net eq "NULL"} {
+  set out_net [new_net revb_spare_out]
+  $spare_out_port connect $out_net
+}
+foreach iterm [$out_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    rewire $iterm NULL window
+  }
+}
+rewire [$out_buffer findITerm A] $flag_net window
+rewire [$out_buffer findITerm Y] $out_net window
+log_elapsed edits
+
+# the new gates evaluated over every value of their sources, against the patched RTL
+proc net_value {net values} {
+  if {[dict exists $values [$net getName]]} {
+    return [dict get $values [$net getName]]
+  }
+  if {[tie_net $net]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pins [dict create]
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        dict set pins [[$input getMTerm] getName] [net_value [$input getNet] $values]
+      }
+    }
+    set master [[$inst getMaster] getName]
+    switch -regexp -- $master {
+      {^NAND2} {return [expr {!([dict get $pins A] && [dict get $pins B])}]}
+      {^NOR2} {return [expr {!([dict get $pins A] || [dict get $pins B])}]}
+      {^AO22} {return [expr {[dict get $pins A1] && [dict get $pins A2] || [dict get $pins B1] && [dict get $pins B2]}]}
+      {^INV} {return [expr {![dict get $pins A]}]}
+      {^(BUF|HB)} {return [dict get $pins A]}
+    }
+    error "revb: [$net getName] is driven by $master [$inst getName], outside the new logic"
+  }
+  error "revb: [$net getName] has no driver"
+}
+
+set sources [lmap inst [list $next_valid_flop $next_drop_flop $head_drop_flop] {[output_net $inst] getName}]
+for {set code 0} {$code < 8} {incr code} {
+  lassign [lmap bit {0 1 2} {expr {($code >> $bit) & 1}}] next_valid next_drop head_drop
+  set values [dict create {*}[concat {*}[lmap name $sources value [list $next_valid $next_drop $head_drop] {
+    list $name [expr {!$value}]}]]]
+  dict for {net branch} $branches {
+    if {[net_value $net $values] != ([lindex $branch 0] == ($next_valid && $next_drop && !$head_drop))} {
+      error "revb: the select on [$net getName] is wrong at next_valid $next_valid next_drop $next_drop\
+        head_drop $head_drop"
+    }
+  }
+}
+set sources [concat [lmap inst $count_flops {[output_net $inst] getName}] \
+  [list [$window_net getName] [$flag_net getName] [$spare_in_net getName] [$reset_net getName]]]
+for {set code 0} {$code < 64} {incr code} {
+  lassign [lmap bit {0 1 2 3 4 5} {expr {($code >> $bit) & 1}}] count_0 count_1 outside flag clear reset
+  set values [dict create [lindex $sources 0] [expr {!$count_0}] [lindex $sources 1] [expr {!$count_1}] \
+    [lindex $sources 2] $outside [lindex $sources 3] $flag [lindex $sources 4] $clear [lindex $sources 5] $reset]
+  set flag_next [expr {!$reset && (($count_0 || $count_1) && $outside || $flag && !$clear)}]
+  if {[net_value $next_net $values] != !$flag_next} {
+    error "revb: the flag's next state is wrong at count $count_1$count_0 out_of_window $outside flag $flag\
+      spare_in $clear reset $reset"
+  }
+}
+foreach flag {0 1} {
+  if {[net_value $out_net [dict create [$flag_net getName] $flag]] != $flag} {
+    error "revb: spare_out does not follow the flag"
+  }
+}
+
+# spare cells and nets per change
+set over 0
+foreach change {select window} {
+  set cells [dict get $used $change]
+  set nets [lsort -unique [dict get $touched $change]]
+  dict set touched $change $nets
+  summary_line [format "%-6s %2d spare cells (%s), %2d nets rewired" $change [llength $cells] \
+    [join [lmap inst $cells {format "%s %s" [$inst getName] [[$inst getMaster] getName]}] {, }] [llength $nets]]
+  if {[llength $cells] >= $gate_limit} {
+    summary_line "$change needs [llength $cells] spare cells, limit $gate_limit"
+    incr over
+  }
+}
+if {$over > 0} {
+  error "revb: a change needs more spare cells than the limit of $gate_limit"
+}
+summary_line "select tree: [llength [lsort -unique $tree_cells]] cells set aside, [dict size $branches] branches with\
+  $select_loads loads in [llength $select_gates] groups, skip_select left with [llength [$port_net getITerms]] loads"
+summary_line "flag reset from [$reset_net getName], [format %.1f [expr {$reset_distance / double($dbu)}]] um from the flag"
+
+# nothing placed moves, and the chains keep their order
+check_placement
+summary_line "check_placement: no violations"
+set placed_after [placement_snapshot]
+set changed 0
+dict for {name record} $placed_before {
+  if {![dict exists $placed_after $name] || [dict get $placed_after $name] ne $record} {
+    incr changed
+  }
+}
+summary_line "instances: [dict size $placed_before] before, [dict size $placed_after] after,\
+  $changed changed master, location or orientation or went missing"
+if {$changed > 0 || [dict size $placed_after] != [dict size $placed_before]} {
+  error "revb: the edits changed the placement"
+}
+set chains_after [chain_members]
+set chained 0
+dict for {port members} $chains_before {
+  incr chained [llength $members]
+  if {[dict get $chains_after $port] ne $members} {
+    error "revb: scan chain $port changed"
+  }
+}
+summary_line "scan chains: [dict size $chains_before] chains of $chained flops unchanged"
+write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/$out_name.v
+log_elapsed checks
+
+# routing: the touched nets lose their wires and the routers redo only them
+set rewired [lsort -unique [concat {*}[dict values $touched]]]
+set destroyed 0
+foreach name $rewired {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+if {$guided} {
+  global_route -end_incremental -allow_congestion
+  log_elapsed global_route
+}
+if {$stage eq "routed"} {
+  summary_line "[llength $rewired] nets rewired, $destroyed of them had wires, which were destroyed"
+
+  # On a routed block the router can stop on pins of untouched nets that have lost their
+  # access points (DRT-1231). Those nets then lose their wires too, and the router runs again.
+  # The router's first pass routes only the nets without wires, and later passes repair every
+  # violation left, the source's too. A source routed with many can stop early.
+  set route_options {}
+  if {[info exists ::env(REVB_ROUTE_ITERATIONS)]} {
+    lappend route_options -droute_end_iter $::env(REVB_ROUTE_ITERATIONS)
+  }
+  file delete -force $reports/revb_drc.rpt
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/revb_drc.rpt -verbose 1 {*}$route_options} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt > 2 || [llength $pins] == 0} {
+      error "revb: detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]}]
+      if {$net eq "NULL"} {
+        error "revb: detailed route failed on $pin, which has no net"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      summary_line "detailed route stopped on $pin, net [$net getName] rerouted"
+    }
+  }
+  set violations 0
+  if {[file exists $reports/revb_drc.rpt]} {
+    set channel [open $reports/revb_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+  }
+  summary_line "detailed route violations: $violations"
+  log_elapsed detailed_route
+}
+global_connect
+
+# the database and DEF go out before extraction, as in the final stage
+write_db $out_dir/$out_name.odb
+write_def $out_dir/$out_name.def
+log_elapsed write
+
+# parasitics
+if {$stage eq "routed"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/$out_name.spef
+  foreach corner $backend_corners {
+    read_spef -corner $corner $out_dir/$out_name.spef
+  }
+  summary_line "parasitics extracted"
+} elseif {$stage eq "global route"} {
+  estimate_parasitics -global_routing
+  summary_line "parasitics estimated from the global route, no extraction"
+} else {
+  estimate_parasitics -placement
+  summary_line "parasitics estimated from placement, no extraction"
+}
+log_elapsed parasitics
+
+# timing: both corners, the loop from its reserved startpoints, and the new select path
+foreach corner $backend_corners {
+  summary_line [slack_line $corner]
+}
+report_reserved_paths $summary
+proc worst_through {pins corner check} {
+  set paths [find_timing_paths -through [get_pins $pins] -path_delay $check -scenes $corner -group_path_count 1 \
+    -sort_by_slack]
+  if {[llength $paths] == 0} {
+    error "revb: no timing path through $pins"
+  }
+  set path [lindex $paths 0]
+  return [format "%.1f ps, from %s to %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+set select_pins [lmap gate $select_gates {format %s/Y [$gate getName]}]
+foreach {label pins} [list select $select_pins flag [list [$next_gate getName]/Y]] {
+  summary_line "$label path: worst setup slack at SS [worst_through $pins SS max]"
+  foreach corner $backend_corners {
+    summary_line "$label path: worst hold slack at $corner [worst_through $pins $corner min]"
+  }
+  report_checks -path_delay max -scenes SS -through [get_pins $pins] -group_path_count 5 -fields {slew cap fanout} \
+    -digits 1 > $reports/revb_${label}_setup_SS.rpt
+  foreach corner $backend_corners {
+    report_checks -path_delay min -scenes $corner -through [get_pins $pins] -digits 1 \
+      > $reports/revb_${label}_hold_$corner.rpt
+  }
+}
+# slew and capacitance on the nets that the changes drive
+set eco_pins {}
+foreach name $rewired {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      lappend eco_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+report_check_types -max_slew -max_capacitance -violators > $reports/revb_electrical.rpt
+set channel [open $reports/revb_electrical.rpt]
+set electrical 0
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin] && $pin in $eco_pins} {
+    summary_line "electrical: $line"
+    incr electrical
+  }
+}
+close $channel
+summary_line "electrical: $electrical slew or capacitance violations on the [llength $rewired] rewired nets"
+
+set build_dir $out_dir
+write_backend_reports revb
+log_elapsed reports
