@@ -208,3 +208,13 @@ measures them.
      - 0
      - see the record
      - 63,926 cells after the clock tree
+   * - ``revb-trial``
+     - ``6a46312``
+     - ``erj_lane``
+     - global route, revision B by spare cells
+     - -90.4
+     - -11,944
+     - -3.7 (FF)
+     - not read
+     - not run
+     - 67,531 cells
