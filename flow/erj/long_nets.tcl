@@ -49,7 +49,17 @@ foreach net [$block getNets] {
   foreach load $loads {
     set longest [expr {max($longest, abs([lindex $load 0] - [lindex $driver 0]) + abs([lindex $load 1] - [lindex $driver 1]))}]
   }
-  lappend lengths [list $longest [$net getName] [llength $loads]]
+  # once routed, a single load's wire is its path; a branching net's total
+  # wire bounds its longest path from above
+  set routed 0.0
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set routed [expr {[$wire getLength] / $dbu}]
+    if {[llength $loads] == 1} {
+      set longest [expr {max($longest, $routed)}]
+    }
+  }
+  lappend lengths [list $longest [$net getName] [llength $loads] $routed]
 }
 if {[llength $lengths] == 0} {
   error "no signal nets in $odb"
@@ -79,23 +89,28 @@ foreach inst [$block getInsts] {
 }
 
 set over [lmap entry $lengths {expr {[lindex $entry 0] > $max_unbuffered_um ? $entry : [continue]}}]
-set report $build_dir/reports/place_long_nets.rpt
+set branching [lmap entry $lengths {
+  expr {[lindex $entry 0] <= $max_unbuffered_um && [lindex $entry 3] > $max_unbuffered_um ? $entry : [continue]}
+}]
+regexp {^[0-9_]*(.*)\.odb$} [file tail $odb] -> stage
+set report $build_dir/reports/${stage}_long_nets.rpt
 file mkdir [file dirname $report]
 set channel [open $report w]
 puts $channel "database $odb"
-puts $channel [format "signal nets %d, longest %.1f um, over %.0f um %d, cells over partitions %d" [llength $lengths] \
-  [lindex $lengths 0 0] $max_unbuffered_um [llength $over] [llength $covered]]
-puts $channel "\nlongest nets, driver to farthest load (um), loads"
-foreach entry [lrange $lengths 0 29] {
-  lassign $entry length name loads
-  puts $channel [format "%8.1f  %5d  %s" $length $loads $name]
+puts $channel [format "signal nets %d, longest %.1f um, over %.0f um %d, branching with more wire %d, cells over partitions %d" \
+  [llength $lengths] [lindex $lengths 0 0] $max_unbuffered_um [llength $over] [llength $branching] [llength $covered]]
+puts $channel "\nlongest nets, driver to farthest load (um), loads, routed wire (um)"
+foreach entry [concat [lrange $lengths 0 29] $branching] {
+  lassign $entry length name loads routed
+  puts $channel [format "%8.1f  %5d  %8.1f  %s" $length $loads $routed $name]
 }
 foreach name [lrange $covered 0 29] {
   puts $channel "over a partition: $name"
 }
 close $channel
-puts [format "long nets: longest %.1f um, %d over %.0f um, %d cells over partitions, see %s" [lindex $lengths 0 0] \
-  [llength $over] $max_unbuffered_um [llength $covered] $report]
-if {[llength $over] > 0 || [llength $covered] > 0} {
-  error "[llength $over] nets longer than $max_unbuffered_um um unbuffered, [llength $covered] cells over partitions"
+puts [format "long nets: longest %.1f um, %d over %.0f um, %d branching with more wire, %d cells over partitions, see %s" \
+  [lindex $lengths 0 0] [llength $over] $max_unbuffered_um [llength $branching] [llength $covered] $report]
+if {[llength $over] > 0 || [llength $branching] > 0 || [llength $covered] > 0} {
+  error "[llength $over] nets longer than $max_unbuffered_um um unbuffered, [llength $branching] branching nets with more\
+    wire than that, [llength $covered] cells over partitions"
 }

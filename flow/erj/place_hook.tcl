@@ -602,6 +602,182 @@ set site_offsets [lsort -real -index 2 [lmap offset $site_offsets {
 set repeater_count 0
 plant_all
 
+# the first sets were sized from the cells before the repeaters, about a
+# third of the final area, so sets are added until the share holds, each at
+# the cell farthest from any set
+set cell_area 0.0
+set spare_area 0.0
+set cell_points {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  } elseif {[$master getMTermCount] > 2} {
+    lappend cell_points [centre_of $inst]
+  }
+}
+set share [expr {$spare_area_percent / 100.0}]
+set added_sets [expr {max(0, int(ceil(($share * $cell_area - $spare_area) / (1.0 - $share) / $set_area)))}]
+
+# distance from each cell to its nearest set, in buckets of the reach;
+# a cell with no set in the buckets around it counts as two buckets away
+set reach_bucket [expr {$spare_reach_um * $dbu}]
+proc bucket_of {x y} {
+  global reach_bucket
+  return "[expr {int(floor($x / $reach_bucket))}],[expr {int(floor($y / $reach_bucket))}]"
+}
+proc around {x y} {
+  global reach_bucket
+  set column [expr {int(floor($x / $reach_bucket))}]
+  set row [expr {int(floor($y / $reach_bucket))}]
+  set keys {}
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      lappend keys [expr {$column + $dx}],[expr {$row + $dy}]
+    }
+  }
+  return $keys
+}
+set set_buckets [dict create]
+foreach entry $sets {
+  dict lappend set_buckets [bucket_of {*}[lrange $entry 0 1]] [lrange $entry 0 1]
+}
+set cell_buckets [dict create]
+set index 0
+foreach point $cell_points {
+  lassign $point x y
+  set nearest [expr {2.0 * $reach_bucket}]
+  foreach key [around $x $y] {
+    if {[dict exists $set_buckets $key]} {
+      foreach centre [dict get $set_buckets $key] {
+        set nearest [expr {min($nearest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+      }
+    }
+  }
+  set cell_distance($index) $nearest
+  dict lappend cell_buckets [bucket_of $x $y] $index
+  incr index
+}
+
+set first_new [llength $sets]
+for {set count 0} {$count < $added_sets} {incr count} {
+  set farthest 0
+  for {set index 1} {$index < [llength $cell_points]} {incr index} {
+    if {$cell_distance($index) > $cell_distance($farthest)} {
+      set farthest $index
+    }
+  }
+  lassign [place_set {*}[lindex $cell_points $farthest] plain {}] centre_x centre_y
+  foreach key [around $centre_x $centre_y] {
+    if {[dict exists $cell_buckets $key]} {
+      foreach index [dict get $cell_buckets $key] {
+        lassign [lindex $cell_points $index] x y
+        set cell_distance($index) [expr {min($cell_distance($index), hypot($centre_x - $x, $centre_y - $y))}]
+      }
+    }
+  }
+}
+
+# new flops take the clock of the nearest flop where it stands now
+set flop_buckets [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isBlock] && [$inst findITerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
+    lassign [centre_of $inst] x y
+    dict lappend flop_buckets [expr {int($x / $bucket_size)}],[expr {int($y / $bucket_size)}] [list $x $y $inst]
+  }
+}
+set clock_ports [dict create]
+set held_inputs {}
+for {set index $first_new} {$index < [llength $sets]} {incr index} {
+  lassign [lindex $sets $index] centre_x centre_y kind domain parts
+  set name spare_$index
+  if {[$block findInst ${name}_flop] ne "NULL"} {
+    error "spare set $name exists already"
+  }
+  set tie_net [odb::dbNet_create $block ${name}_low]
+  foreach part $parts {
+    lassign $part kind master left bottom orient
+    set inst [odb::dbInst_create $block $master ${name}_$kind]
+    $inst setOrient $orient
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus FIRM
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        $iterm connect [dict get $supplies [$iterm getSigType]]
+      } elseif {$kind eq "flop" && $pin eq "SE"} {
+        $iterm connect $scan_enable
+      } elseif {$kind eq "flop" && $pin in {CLK SI}} {
+        continue
+      } elseif {$kind eq "tie" || [$iterm isInputSignal]} {
+        $iterm connect $tie_net
+      }
+    }
+    if {$kind eq "flop"} {
+      set port [clock_root [[nearest_flop $centre_x $centre_y] findITerm CLK]]
+      if {![dict exists $clock_ports $port]} {
+        dict set clock_ports $port [[$block findBTerm $port] getNet]
+      }
+      [$inst findITerm CLK] connect [dict get $clock_ports $port]
+      lappend held_inputs ${name}_flop/D
+    } elseif {$kind ne "tie"} {
+      $inst setDoNotTouch 1
+    }
+  }
+  $tie_net setDoNotTouch 1
+}
+
+# the timer misses the constant of a tie cell added once timing has been
+# updated, so the new flops' data inputs are held low for this session
+if {[llength $held_inputs] > 0} {
+  set_case_analysis 0 [get_pins $held_inputs]
+}
+
+# chains again with the new flops; the stitcher refuses a flop that already
+# drives a port, so the top's own scan outputs are freed first
+if {$added_sets > 0} {
+  foreach {domain ports} $scan_chains {
+    lassign $ports first_port last_port
+    for {set port $first_port} {$port <= $last_port} {incr port} {
+      [$block findBTerm scan_out\[$port\]] disconnect
+    }
+  }
+  source flow/scan_stitch.tcl
+
+  # repeaters that served the old chain order now drive nothing
+  set swept 0
+  set sweeping 1
+  while {$sweeping} {
+    set sweeping 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set output_net [[$inst findITerm Y] getNet]
+      if {$output_net ne "NULL" && ([llength [$output_net getBTerms]] > 0 || [llength [$output_net getITerms]] > 1)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output_net ne "NULL"} {
+        odb::dbNet_destroy $output_net
+      }
+      incr swept
+      set sweeping 1
+    }
+  }
+  puts "placement: $swept buffers without loads removed"
+  plant_all
+}
+set spare_area [expr {$spare_area + $added_sets * $set_area}]
+puts [format "spares: %d sets added after the repeaters, %d in all, %.1f um2, %.2f%% of %.0f um2 of cells" $added_sets \
+  [llength $sets] $spare_area [expr {100.0 * $spare_area / ($cell_area + $added_sets * $set_area)}] \
+  [expr {$cell_area + $added_sets * $set_area}]]
+
 # fanout trees and slew repair, then repeaters again on what they left
 # long; the repair runs twice since cells it leaves over a partition move
 for {set pass 0} {$pass < 2} {incr pass} {
