@@ -218,3 +218,13 @@ measures them.
      - not read
      - not run
      - 67,531 cells
+   * - ``top-backend``
+     - ``6a46312``
+     - ``erj``
+     - global route on early views
+     - -538.6
+     - not read
+     - -51.8 (FF)
+     - 1,115,818
+     - not run
+     - not read
