@@ -35,10 +35,10 @@ revision B trial ECO have not been done. Open items are listed in
 |---|---|---|---|
 | Lane throughput | 1000 words per 1000 cycles or more | 1000 | bench `test=workload`, `bench-1`; again at `b7bdae1` |
 | West-to-east latency | 12 cycles or less | 11 | bench `test=workload`, `bench-1`; again at `b7bdae1` |
-| Core clock | 1.06 GHz at SS, setup | after placement: lane WNS -41 ps, intake -15 ps, top -22 ps | `place-5`, `place-7` |
-| Head-advance loop | 300 ps of setup slack at SS | 307.5 ps after placement, 310.6 ps after the clock tree | `place-5`, `backend-1` |
-| Hold | met at FF | lane after the clock tree: -2.2 ps at FF (estimated wires) | `backend-1` |
-| Lane cells | about 21,000 | 41,762 after synthesis, 49,330 placed | `place-5` |
+| Core clock | 1.06 GHz at SS, setup | after placement: lane WNS -71.6 ps, intake -15 ps, top -22 ps; after repair at global route: lane -90.4 ps, intake -46.5 ps | `backend-2`, `place-5`, `place-7` |
+| Head-advance loop | 300 ps of setup slack at SS | 299.3 ps after placement, 306.3 ps after the clock tree, 303.3 ps at global route; 159.9 ps with revision B's long step | `backend-2`, `revb-trial` |
+| Hold | met at FF | at global route after repair: lane -4.0 ps, intake +8.1 ps (estimated wires) | `backend-2` |
+| Lane cells | about 21,000 | 49,450 placed, 67,523 at global route with 12,973 hold buffers | `backend-2` |
 | Intake cells | about 24,000 | 30,025 after synthesis, 38,320 placed | `place-5` |
 | Top cells (own logic) | about 9,000 | 7,367 after synthesis; 41,893 placed, most of them repeaters | `place-7` |
 | Placed cells, whole design | about 117,000 | 277,533 (4 x 49,330 + 38,320 + 41,893) | `place-5`, `place-7` |
@@ -48,11 +48,11 @@ revision B trial ECO have not been done. Open items are listed in
 | Lane utilization | 52% | 53.7% after placement | `place-5` |
 | Intake utilization | 50% | 54.3% after placement | `place-5` |
 | SLVT share | 32% of cells at most | lane 7.2%, intake 3.0%, top 1.1% after placement | `place-5`, `place-7` |
-| Spare cells | 2 to 3% of cell area, within 25 um | lane 2.86%, worst 8.6 um; top 1.30%, worst 22.3 um | `place-5`, `place-7` |
+| Spare cells | 2 to 3% of cell area, within 25 um | lane 3.04% after placement, worst 8.3 um; top 2.47%, worst 21.2 um after the clock tree on early views | `backend-2`, `top-backend` |
 | Scan chains | 1,000 flops at most, one domain | lane 12 of 872 to 873, intake 20 of 808 to 809, top 4 + 2 | `place-5` |
-| RTL coverage | 90% of lines and branches | 748 of 748 lines, 316 of 318 branches | `b7bdae1` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `b7bdae1` |
-| Revision B gates | under 30 per change | 2 and 5 generic gates in the lane, none at the top | `eco/count_gates.sh` at `b7bdae1` |
+| RTL coverage | 90% of lines and branches | 748 of 748 lines, 316 of 318 branches | `9ca6545` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `9ca6545` |
+| Revision B gates | under 30 per change | 16 and 7 spare cells in the lane by metal-only ECO on its global route, none at the top | `revb-trial` |
 | IR drop, DRC, LVS, antennas | see the specification | not run yet | |
 
 Runs are recorded in `runs/`, and each names its commit.
@@ -80,7 +80,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place-erj_lane` | one level through placement (also `synth-LEVEL`, `floorplan-LEVEL`) |
-| `make cts-LEVEL`, `route-LEVEL`, `final-LEVEL`, `views-LEVEL` | the back end of one level; `final` builds the GDS |
+| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `views-LEVEL` | the back end of one level: clock tree, global route with repair, detailed route, the last repairs on the routed database, fill with extraction and GDS, and the views |
 | `make place`, `route`, `final`, `views` | the same for every level; the top reads the partitions' views from their final databases |
 | `make signoff` | every level to its GDS and views, then `signoff run` on each |
 | `make scan-LEVEL`, `scan-cases` | the scan shift simulation through every chain of a level, and its bad cases |
@@ -89,12 +89,16 @@ Other targets:
 | `make check-targets` | SLVT share, placed cells, the head-advance loop and the clock at the partitions' pins |
 | `make bench` | the testbench's twelve runs through `signoff` |
 | `make mutants`, `make coverage` | those sign-off checks alone |
+| `make revb-trial` | revision B's two changes as a metal-only ECO with spare cells on the lane's final database, with a simulation against the patched RTL and the bad cases |
+| `eco/revb_bench.sh` | the bench through `signoff` on a copy with both revision B changes |
 | `make model` | both Murphi models (`model-faults`, `model-test` and `model-reference` too) |
 | `make early` | `signoff run --early` on every level |
 | `make check-floorplan` | the floorplan check on the placed lane, and on the bad case |
 
 Each stage writes its database under `build/LEVEL/` and is redone only when
-the content of its inputs changes. The clock tree, routing, finishing and
+the content of its inputs changes. Every stage runs on six threads
+(`NUM_THREADS`), since placement and routing repeat exactly only at the same
+count, and the count is among each stage's inputs. The clock tree, routing, finishing and
 view stages, and with them `make signoff`, have run no further than global
 routing of the lane and the intake.
 
