@@ -18,16 +18,21 @@ them.
 ## Status
 
 The design is at the trial netlist stage and is **not signed off**. The RTL,
-testbench, protocol models, constraints and the flow through placement exist
-at full size for every level, with scan chains stitched and spare cells
-placed, and every level meets setup at SS after placement within 5% of the
-period, with the head-advance loop keeping its 300 ps. Revision A carries the
-hooks that revision B needs. The flow's clock
-tree, routing, finishing and view stages are written, but no level has been
-routed in detail yet: the lane's global route overflows at the corner of its
-cell buffer column (run `backend-1`). A whole sign-off run, GDS and the
-revision B trial ECO have not been done. Open items are listed in
-`signoff/pending` with their figures.
+testbench, protocol models, constraints and the flow exist at full size for
+every level, with scan chains stitched and spare cells placed, and revision A
+carries the hooks that revision B needs. The lane's global route leaves 16
+overflows before repair and some congestion after it, the intake's none (run
+`backend-2`). The lane misses setup
+there by 90.4 ps on its `payload_data` inputs, and the intake by 46.5 ps.
+Neither partition has finished detailed routing. Hold repair adds 13,000
+buffers to the lane and 21,000 to the intake, which takes the intake to 70%
+utilization and slows its detailed routing. The top has run through its clock
+tree and global route on early partition views only, and its global route
+overflows in the channels near the die edge (run `top-backend`). Revision B's
+trial ECO has run on the lane's global route (run `revb-trial`). No GDS,
+extraction of a final database, final views or whole sign-off run exists yet,
+and the RTL is not frozen. Open items are listed in `signoff/pending` with
+their figures.
 
 ## Targets and results
 
@@ -98,9 +103,9 @@ Other targets:
 Each stage writes its database under `build/LEVEL/` and is redone only when
 the content of its inputs changes. Every stage runs on six threads
 (`NUM_THREADS`), since placement and routing repeat exactly only at the same
-count, and the count is among each stage's inputs. The clock tree, routing, finishing and
-view stages, and with them `make signoff`, have run no further than global
-routing of the lane and the intake.
+count, and the count is among each stage's inputs. The finishing, GDS and
+view stages, and with them `make signoff`, have not yet run on a routed
+database.
 
 ## Layout of the repository
 
