@@ -91,3 +91,39 @@ repair may now add 60% of its cells.
      - +14.0
      - +52.9 / +8.1
      - overflow 0
+
+Detailed routing
+----------------
+
+The intake's detailed route started from its repaired global route at
+04:50 on six threads. Pin access took 15 minutes, and the router then held
+about 20 GB. The violations after each pass were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+   * - 0
+     - 22,220
+   * - 1
+     - 4,796
+   * - 2
+     - 3,794
+
+Each pass took 30 to 50 minutes at 70% utilization, so the route had not
+ended when this record was written. The lane's detailed route was started as
+well, and stopped at 35% of its first pass (12,431 violations, 19.6 GB and
+growing), because two routes of this size do not fit in the machine's 47 GB
+together. The two routes must run one after the other.
+
+A trial split each clock gate of the intake that drives more than 64 flops
+into copies beside groups of its flops (28 gates, 420 copies), to shorten the
+gated branches that the rest of the tree is delayed to match. After the
+clock tree it took 19,099 hold buffers against 20,836, with flop clock
+arrivals from 152 to 343 ps against 161 to 378 ps and setup at SS of -81.3 ps
+against -35.1 ps, so it was not kept. Most of the arrival lies ahead of the
+registers' own tree, in the root and the delay buffers that balance it.
+
+Not run: the routed ECO stage, fill, extraction of a final database, GDS,
+views and the sign-off runs.
