@@ -81,7 +81,7 @@ module erj_intake_staging #(
   assign out_data = read_pointer ? entry1_data : entry0_data;
 
   // checks start once reset has been seen, since the partition's reset is registered
-  logic reset_seen;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset) begin

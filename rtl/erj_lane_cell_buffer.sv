@@ -33,7 +33,7 @@ module erj_lane_cell_buffer (
   logic [1:0][511:0]   holding_data;
   logic [1:0][511:0]   array_data;
   logic [1:0]          bank_read;
-  logic                reset_seen;
+  logic                reset_seen = 1'b0;
 
   // payload input register
   always_ff @(posedge clk) begin

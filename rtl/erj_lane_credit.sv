@@ -62,7 +62,7 @@ module erj_lane_credit (
   assign enabled = enable_output[OUTPUT_DELAY-1];
 
   // checks start once reset has been seen, since the partition's reset is registered
-  logic reset_seen;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -136,7 +136,7 @@ module erj_lane_fetch #(
   assign requests_pending = (outstanding != 8'd0);
 
   // checks start once reset has been seen, since the partition's reset is registered
-  logic reset_seen;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset) begin

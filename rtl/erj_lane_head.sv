@@ -380,7 +380,7 @@ module erj_lane_head #(
   assign issue_empty = word_last ? packet_empty : 6'd0;
 
   // checks start once reset has been seen, since the partition's reset is registered
-  logic reset_seen;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -145,7 +145,7 @@ module erj_lane_window #(
           fetch_body, unused_fetch_empty, fetch_pointer} = fetch_fields;
 
   // checks start once reset has been seen, since the partition's reset is registered
-  logic reset_seen;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset) begin

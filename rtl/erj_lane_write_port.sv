@@ -138,7 +138,7 @@ module erj_lane_write_port #(
   assign header_discarded = discard & front_last;
 
   // checks start once reset has been seen, since the partition's reset is registered
-  logic reset_seen;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
