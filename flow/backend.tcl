@@ -25,6 +25,9 @@ proc read_backend_stage {odb} {
   set ::clock_tree_built 1
   read_sdc_strict [sdc_file]
   set_propagated_clock [all_clocks]
+  # the fanout bound of placement holds in the later repairs too; without it
+  # a repeater of the intake's global route drove 71 loads at 555 ps of slew
+  set_max_fanout $::max_fanout [current_design]
   set_routing_layers -signal $signal_layers -clock $clock_layers
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer

@@ -49,7 +49,8 @@ puts "clock: [llength $held_flops] dont_touch flops released"
 if {[llength [info procs before_clock_tree]]} {
   before_clock_tree
 }
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable -repair_clock_nets \
+  {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 if {[llength [info procs after_clock_tree]]} {
   after_clock_tree
@@ -146,7 +147,43 @@ if {[info exists scan_chains]} {
     }
   }
   set scan_order_by_leaf 1
+  # where a level's clock steps have estimated wires (the top's do), the
+  # stitch's netlist edits leave the estimator with stale nets, and the
+  # resizer refuses the stitch's buffer removal (EST-0104); the wires are
+  # estimated again before each removal there
+  rename remove_buffers resizer_remove_buffers
+  proc remove_buffers {args} {
+    if {[est::have_estimated_parasitics]} {
+      estimate_parasitics -placement
+    }
+    resizer_remove_buffers {*}$args
+  }
   source flow/scan_stitch.tcl
+  rename remove_buffers {}
+  rename resizer_remove_buffers remove_buffers
+
+  # the stitch joins each chain's last flop to its port, so each scan output
+  # gets a buffer of its own again beside its pin, as placement gave every port
+  set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set buffered 0
+  foreach {domain ports} $scan_chains {
+    lassign $ports first_port last_port
+    for {set port $first_port} {$port <= $last_port} {incr port} {
+      set bterm [$block findBTerm scan_out\[$port\]]
+      set chain_net [$bterm getNet]
+      set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+      set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$port]
+      set port_net [odb::dbNet_create $block scan_out_port_$port]
+      $bterm disconnect
+      $bterm connect $port_net
+      [$buffer findITerm A] connect $chain_net
+      [$buffer findITerm Y] connect $port_net
+      $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      $buffer setPlacementStatus PLACED
+      incr buffered
+    }
+  }
+  puts "clock: $buffered scan output ports buffered"
   log_elapsed scan_stitch
 }
 
@@ -162,6 +199,7 @@ foreach corner $backend_corners {
 
 # slew and capacitance that placement repair left or the tree's wires added;
 # scan_en is freed for the step, as in placement, so that its tree is repaired
+set_max_fanout $max_fanout [current_design]
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -58,8 +58,11 @@ if {[file exists $reports/route_congestion.rpt]} {
   close $channel
 }
 puts "route: $congested congested global routing cells"
+# the routed wires of backend-3 gave up to 555 ps of slew where the global
+# route's estimate kept under the 320 ps limit, so repair keeps a margin
+set route_slew_margin 20
 if {$congested == 0} {
-  repair_design
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
   global_route -start_incremental
   detailed_placement -max_displacement $max_displacement
   global_route -end_incremental -allow_congestion
@@ -68,6 +71,9 @@ if {$congested == 0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
   release_reserved_paths
   repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent $hold_buffer_percent
+  # the repairs above load nets with new cells, so slew and capacitance are
+  # repaired once more before the last legalization, with the margins
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
   global_route -start_incremental
   detailed_placement -max_displacement $max_displacement
   check_placement
@@ -83,13 +89,15 @@ if {$congested == 0} {
   # repair estimates wires from placement and the whole design is routed
   # again after; the incremental router loses track of the new nets then
   estimate_parasitics -placement
-  repair_design
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
   detailed_placement -max_displacement $max_displacement
   estimate_parasitics -placement
   bound_reserved_paths
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
   release_reserved_paths
   repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent $hold_buffer_percent
+  estimate_parasitics -placement
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
   detailed_placement -max_displacement $max_displacement
   check_placement
   global_route -congestion_iterations 8 -congestion_report_file $reports/route_congestion_repair.rpt \

@@ -170,3 +170,6 @@ proc after_clock_tree {} {
   }
   report_partition_clocks "after $delay_count delay buffers"
 }
+
+# further options of the tree builder
+set clock_tree_options {}

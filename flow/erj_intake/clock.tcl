@@ -9,3 +9,6 @@ set hold_margin_ps 10
 # first tree left 5,676 hold misses at SS, 4,213 of them on short paths between
 # flops whose clocks differ by up to 55 ps, and stopped at 40% still 43.7 ps short
 set hold_buffer_percent 60
+
+# further options of the tree builder
+set clock_tree_options {}
