@@ -31,9 +31,12 @@ set_output_delay {*}$core -min 0 [get_ports header_ready]
 set_output_delay {*}$core -max 610 [get_ports head_tag]
 set_output_delay {*}$core -min 0 [get_ports head_tag]
 
-# payload return and fetch requests
+# payload return and fetch requests; the top passes the payload from its
+# input ports through a port buffer and its channel wires, which take at least
+# 24.9 ps at FF to the nearest lane (the top's clock tree stage, backend-4),
+# so the lane counts 20 ps of that as its minimum
 set_input_delay {*}$core -max 720 [get_ports {payload_valid payload_data}]
-set_input_delay {*}$core -min 0 [get_ports {payload_valid payload_data}]
+set_input_delay {*}$core -min 20 [get_ports {payload_valid payload_data}]
 set_output_delay {*}$core -max 780 [get_ports {fetch_valid fetch_pointer}]
 set_output_delay {*}$core -min 0 [get_ports {fetch_valid fetch_pointer}]
 

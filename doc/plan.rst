@@ -518,8 +518,11 @@ repeaters.
 
 The lane's fetch output keeps 133 ps and its payload input 193 ps, so both
 need their flop at the pin. In shift mode every partition port has 3,250 ps
-in and 3,310 ps out. Minimum delays are 0 at the partitions, and hold across
-the levels is checked by flat timing. These figures rest on the route lengths
+in and 3,310 ps out. Minimum delays are 0 at the partitions, except the
+lane's ``payload`` inputs in functional mode, which count 20 ps: the top's
+port buffer and channel wires take at least 24.9 ps at FF to the nearest lane
+(the top's clock tree stage on the partitions' routed views, run backend-4).
+Hold across the levels is checked by flat timing. These figures rest on the route lengths
 of the first outline and are redone from the placed top.
 
 Sizes

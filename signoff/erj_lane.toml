@@ -42,10 +42,12 @@ name = "head_tag"
 modes = ["func"]
 output_ns = [0.0, 0.610]
 
+# the top's port buffer and channel wires give the payload at least 24.9 ps at
+# FF before the nearest lane (backend-4), of which the lane counts 20
 [[timing.port]]
 name = "payload_*"
 modes = ["func"]
-input_ns = [0.0, 0.720]
+input_ns = [0.020, 0.720]
 
 [[timing.port]]
 name = "fetch_*"

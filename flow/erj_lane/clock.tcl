@@ -1,6 +1,9 @@
-# clock tree settings for the lane
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
+# clock tree settings for the lane: SLVT buffers, since every picosecond of
+# insertion delay costs hold margin through the 5% derates on the branches
+# that two registers do not share (backend-4: 3,270 fewer cells after the
+# tree's hold repair than with LVT buffers)
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_wire_layer M5
 
 # the RAMs' clock pins come off the macro tree and hang on the register
@@ -10,3 +13,8 @@ set hold_margin_ps 10
 
 # hold repair may add this share of the cell count in buffers
 set hold_buffer_percent 40
+
+# further options of the tree builder: no dummy loads, which the builder
+# adds to balance its branches and which only add delay; levels balanced; and
+# leaves of at most 12 registers within 30 um, for the 60 ps clock slew at TT
+set clock_tree_options {-dont_use_dummy_load -balance_levels -sink_clustering_size 12 -sink_clustering_max_diameter 30}
