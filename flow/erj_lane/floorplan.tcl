@@ -90,13 +90,6 @@ if {$cut == 0} {
 }
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
-# No cells below the west column either: they reach the rest of the lane only past the bottom
-# RAM's pins, and the first gcell column east of the column's halo overflowed from y 0 to 16 um
-# (85 overflows in backend-4's first global route). Cutting these rows as above left the south
-# rows' rails unconnected in the grid check, so a placement blockage keeps the rows and their taps.
-set south_keep_out [odb::dbBlockage_create $block 0 0 $keep_out_x [expr {round($band * $dbu)}]]
-puts "floorplan: placement blockage below the west column, [expr {$keep_out_x / double($dbu)}] x $band um"
-
 # supply grid, RAMs joined by their M4 rails
 partition_grid
 define_pdn_grid -name rams -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {2 2 2 2}
