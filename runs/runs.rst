@@ -268,3 +268,33 @@ given once the run reaches the stage that measures them.
      - not run
      - not run
      - 34,714 cells
+   * - ``backend-4``
+     - ``5221a57``
+     - ``erj_intake``
+     - GDS, views, sign-off run with ``--record``
+     - -53.5
+     - -311
+     - -0.8 (SS), -0.4 (FF)
+     - 37 after repair
+     - 945 after routing
+     - 9,425 cells, 14,520 core
+   * - ``backend-4``
+     - ``5221a57``
+     - ``erj_lane``
+     - global route on ``backend-3``'s placement
+     - -152.2 (global route)
+     - -39,891
+     - -34.7 (FF)
+     - 86
+     - not run
+     - 20,811 cells, 36,423 core
+   * - ``backend-4``
+     - ``5221a57``
+     - ``erj``
+     - global route on ``backend-3``'s views
+     - -357.7 (global route)
+     - -42,572
+     - -84.6 (FF)
+     - 395,803
+     - not run
+     - 165,815 with the partitions, 200,315 core

@@ -22,26 +22,29 @@ testbench, protocol models, constraints and the flow exist at full size for
 every level, with scan chains stitched and spare cells placed, and revision A
 carries the hooks that revision B needs.
 
-Both partitions have been taken once through detailed routing, the routed
-ECO, fill, GDS and views, and `signoff run` has run whole on each (run
-`backend-3`). The intake routes with 1,050 violations left, misses setup
-at SS by 56.8 ps in sign-off and meets hold in every corner; its
-gate-level runs stop on an assertion guard in the lane's RTL. The lane's
-global route overflows, so its repair ran on placement wires, and its
-detailed route, stopped after two passes, leaves 23,312 violations; it
-misses setup at SS by 186.7 ps on its `payload_data` inputs and hold at FF
-by 48.0 ps. Hold repair after the clock tree adds 10,529 buffers to the
-intake and 13,341 to the lane.
+Both partitions have been taken through detailed routing, the routed
+ECO, fill, GDS and views, and `signoff run` has run whole on each (runs
+`backend-3` and, for the intake, `backend-4`). The intake routes with 945
+violations left, misses setup at SS by 53.5 ps on one input to a clock
+gate's enable, and hold by under 1 ps on two endpoints; its gate-level
+runs, scan port buffers and IR drop pass, and its figures stand in
+`runs/signoff.csv`, which `signoff run --record` writes. The lane now has
+an SLVT clock tree with small leaves and a 20 ps minimum delay on its
+payload inputs, which took 4,131 cells out of it after the clock tree and
+the overflow at its north edge out of its global route (`backend-4`).
+Its global route still overflows by 86 beside the west RAM column, and
+setup at SS misses there by 152.2 ps. The lane's sign-off figures are
+those of `backend-3`.
 
-The top's repeater chains now run over the partitions, which cut its
-overflow on a one-iteration global route from 1,117,157 to 529,964 (run
-`top-route`). On the partitions' final views the top has been placed, and
-its clock tree stage balanced the partitions and then stopped in the scan
-stitch. The top has not been routed, so no flat timing, top GDS or top
-sign-off run exists yet. Revision B's trial ECO has run on the lane's
-global route (run `revb-trial`), and its edits on the lane's final
-database, whose detailed route did not finish. The RTL is not frozen.
-Open items are listed in `signoff/pending` with their figures.
+The top's clock tree stage now runs through its scan stitch, and its
+global route stage has run once on the partitions' views of `backend-3`:
+it leaves 395,803 overflows, most of them on M6 over the partitions
+(`backend-4`). The top has not been routed in detail, so no top GDS, top
+sign-off run or flat timing on extracted wires exists yet. Revision B's
+trial ECO has run on the lane's global route (run `revb-trial`), and its
+edits on the lane's final database of `backend-3`, whose detailed route
+did not finish. The RTL is not frozen. Open items are listed in
+`signoff/pending` with their figures.
 
 ## Targets and results
 
@@ -49,25 +52,25 @@ Open items are listed in `signoff/pending` with their figures.
 |---|---|---|---|
 | Lane throughput | 1000 words per 1000 cycles or more | 1000 | bench `test=workload`, `bench-1`; again at `b7bdae1` |
 | West-to-east latency | 12 cycles or less | 11 | bench `test=workload`, `bench-1`; again at `b7bdae1` |
-| Core clock | 1.06 GHz at SS, setup | after placement: lane WNS -65.7 ps, intake -15.2 ps, top met with ideal clocks; sign-off on the routed partitions: intake -56.8 ps, lane -186.7 ps | `backend-3` |
-| Head-advance loop | 300 ps of setup slack at SS | 300.7 ps after placement, 300.1 ps after the clock tree, 276.3 ps at global route, 270.3 ps routed; 159.9 ps with revision B's long step | `backend-3`, `revb-trial` |
-| Hold | met at FF | sign-off on the routed partitions: intake met in every corner, lane -48.0 ps at FF | `backend-3` |
-| Lane cells | about 21,000 | 49,180 placed, 65,705 after the clock tree with 13,341 hold buffers | `backend-3` |
-| Intake cells | about 24,000 | 38,320 placed, 53,614 after the clock tree with 10,529 hold buffers, 54,232 routed | `backend-3` |
-| Top cells (own logic) | about 9,000 | 7,367 after synthesis; 34,714 placed with taps and ties, most of them repeaters | `backend-3` |
-| Placed cells, whole design | about 117,000 | 330,959 standard cells (4 x 64,127 + 52,631 + 21,820) on the routed partitions and the top's placement | `backend-3` |
+| Core clock | 1.06 GHz at SS, setup | sign-off on the routed partitions: intake -53.5 ps (`backend-4`), lane -186.7 ps (`backend-3`); the lane's new tree -152.2 ps at global route (`backend-4`) | `backend-3`, `backend-4` |
+| Head-advance loop | 300 ps of setup slack at SS | 300.7 ps after placement, 300.1 ps after the clock tree, 276.3 ps at global route, 270.3 ps routed (`backend-3`); 301.2 ps after the SLVT tree and 274.7 ps at global route (`backend-4`); 159.9 ps with revision B's long step | `backend-3`, `backend-4`, `revb-trial` |
+| Hold | met at FF | sign-off on the routed partitions: intake -0.8 ps at SS and -0.4 ps at FF on 2 endpoints (`backend-4`), lane -48.0 ps at FF (`backend-3`) | `backend-3`, `backend-4` |
+| Lane cells | about 21,000 | 49,180 placed (`backend-3`); 61,574 after the clock tree and 63,486 at global route on the SLVT tree | `backend-3`, `backend-4` |
+| Intake cells | about 24,000 | 38,320 placed, 53,643 after the clock tree, 53,928 routed | `backend-4` |
+| Top cells (own logic) | about 9,000 | 7,367 after synthesis; 37,228 with taps and ties after the clock tree on the partitions' views of `backend-3`, most of them repeaters | `backend-4` |
+| Placed cells, whole design | about 117,000 | 333,473 standard cells (4 x 64,127 + 52,631 + 24,334) on the routed partitions of `backend-3` and the top's clock tree database | `backend-4` |
 | Outline | north-south 1.5 times east-west | 365.5 x 548.6 um, ratio 1.501 | `place-7` |
 | Channels | 12 um at most | 11.7 um | `place-7` |
 | Top-level wires | 250 um at most unbuffered | 248 um | `top-repeaters` |
-| Lane utilization | 52% | 53.7% after placement, 57.7% after the clock tree | `backend-3` |
-| Intake utilization | 50% | 54.3% after placement, 65.0% routed | `backend-3` |
-| SLVT share | 32% of cells at most | lane 14.7% and intake 3.4% routed after Vt swaps, top 2.3% after placement | `backend-3` |
+| Lane utilization | 52% | 53.7% after placement (`backend-3`), 56.6% after the clock tree, 57.1% at global route | `backend-3`, `backend-4` |
+| Intake utilization | 50% | 54.3% after placement, 64.9% routed | `backend-4` |
+| SLVT share | 32% of cells at most | lane 14.7% routed (`backend-3`), 7.9% at global route on the new tree; intake 3.5% routed; top 2.6% after the clock tree | `backend-3`, `backend-4` |
 | Spare cells | 2 to 3% of cell area, within 25 um | lane 2.63% after placement, worst 8.6 um; top 2.47%, worst 21.2 um after the clock tree on early views | `backend-3`, `top-backend` |
-| Scan chains | 1,000 flops at most, one domain | lane 12 of 870 to 871, intake 20 of 808 to 809, top 4 + 2; shift simulation passes through every chain of both partitions' final netlists | `backend-3`, `place-5` |
+| Scan chains | 1,000 flops at most, one domain | lane 12 of 870 to 871, intake 20 of 808 to 809, top 4 + 2; shift simulation passes through every chain of both partitions' final netlists, the intake's again in `backend-4` | `backend-3`, `backend-4`, `place-5` |
 | RTL coverage | 90% of lines and branches | 748 of 748 lines, 316 of 318 branches | `9ca6545` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `9ca6545` |
 | Revision B gates | under 30 per change | 16 and 7 spare cells in the lane by metal-only ECO, on its global route and again on its final database, none at the top | `revb-trial`, `backend-3` |
-| IR drop, DRC, LVS, antennas | see the specification | IR drop and power pass in both partitions; DRC 35 markers in the intake and 1,194 in the lane on the windows checked; LVS 10 and 806 shorts; no antenna rules in the kit | `backend-3` |
+| IR drop, DRC, LVS, antennas | see the specification | IR drop and power pass in both partitions; DRC 40 markers in the intake (`backend-4`) and 1,194 in the lane (`backend-3`) on the windows checked; LVS 9 and 806 shorts; no antenna rules in the kit | `backend-3`, `backend-4` |
 
 Runs are recorded in `runs/`, and each names its commit.
 
