@@ -2,7 +2,7 @@ backend-4: the lane's clock tree, the payload's minimum delay, and the top's tre
 ================================================================================================
 
 The partitions went from their clock trees through detailed routing again,
-and the intake through a whole sign-off run with ``--record``. The top's
+and through a whole sign-off run each with ``--record``. The top's
 clock tree stage, which had stopped in the scan stitch, ran through on the
 views of ``backend-3``, and so did its global route stage. The flow changed
 from ``e6bf47f`` to ``5221a57``, and each change is named below. Stages ran
@@ -198,7 +198,25 @@ multiplexers to ``u_head.next_descriptor``. The head-advance loop keeps
 274.7 ps at global route. The north-edge congestion is gone; 21 of the 27
 congested cells are in the south band's column as before.
 
-The lane's detailed route from this database is not part of this record.
+The lane's detailed route ran two passes on seven threads, beside the
+intake's sign-off run, in 96 minutes, and held up to 27.0 GB. It left
+16,794 violations of 43,754 after the first pass (``backend-3``: 23,312
+of 48,082)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0    552      0    292      0
+    EOL                  0    692      0    680      0    355      0     46
+    Metal Spacing        8    359      0   2124      0    459      0     94
+    Recheck              7    253      0    186      0     23      0      1
+    Short                0   1062    150   1267     27    948     28     75
+    eolKeepOut           0   2752      0   2083      0   2037      0    234
+
+On its extracted wires setup at SS missed by 315.7 ps (TNS -128,504), and
+4,033 swaps to a faster Vt took it to -215.4 ps (TNS -21,942), against
+-172.4 ps after 5,231 swaps in ``backend-3``. Hold at FF missed by
+49.2 ps on 6,512 ps of TNS. The head-advance loop keeps 267.9 ps on the
+extracted wires (``scripts/check_targets.py`` with the lane's SPEF).
+Routed cells: 60,548 standard cells and 63,486 with taps and ties.
 
 .. image:: img/erj_lane_grt_4.png
 
@@ -290,6 +308,69 @@ that kills them. The scan shift simulation passed on the new netlist::
 
 The intake's final database, with the supply nets hidden.
 
+The lane's sign-off run
+-----------------------
+
+``signoff run signoff/erj_lane.toml --record`` ran whole, in both modes, on
+eight cores, in 44 minutes, and wrote the lane's 17 figures to
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``backend-3``
+     - ``backend-4``
+   * - setup at SS (worst, endpoints missing)
+     - -186.7 ps, 1,192
+     - -215.5 ps, 1,091
+   * - setup at TT
+     - met
+     - -4.7 ps, 1
+   * - output budgets at SS
+     - -68.8 ps
+     - -61.5 ps
+   * - hold at FF (worst, endpoints missing)
+     - -48.0 ps, 807
+     - -49.2 ps, 641
+   * - port registers' clock spread at SS
+     - 63.9 ps, 780 over
+     - 50.4 ps, 129 over (47.2 ps allowed)
+   * - clock slew at TT
+     - 194.6 ps, 1,168 pins over
+     - 183.2 ps, 1,061 pins over (60 ps allowed)
+   * - slew over 320 ps (SS / TT / FF pins)
+     - 2,369 / 925 / 504
+     - 1,359 / 407 / 262
+   * - capacitance
+     - pass
+     - 1 pin, 23.33 fF against 23.04 fF at SS
+   * - scan port buffers
+     - 12 missing
+     - pass
+   * - DRC markers (rules, windows)
+     - 1,194 (9, 75 of 374)
+     - 1,107 (9, 75 of 374)
+   * - LVS shorts
+     - 806
+     - 922
+   * - gate-level bench, IR drop, power, grid, equivalence, crossings, bench, coverage, mutants
+     - pass
+     - pass
+
+The worst setup path now runs from the head tracker's lookahead register
+``u_head.head_plus3[5]`` through the window's read multiplexers to
+``u_head.next_descriptor[22]``; no path from the payload inputs is among
+the worst that sign-off reports. The worst hold misses run from spare
+flops to the store queues' scan inputs. The scan shift simulation passed
+on the new netlist::
+
+    scan_shift: PASS 12 chains, 10450 flops checked over 1758 cycles
+
+.. image:: img/erj_lane_final_4.png
+
+The lane's final database, with the supply nets hidden.
+
 The top's clock tree and global route
 -------------------------------------
 
@@ -355,5 +436,7 @@ lane.
 Not run
 -------
 
-The top's detailed route, GDS, views and sign-off run; flat timing with
-extracted wires at every level; revision B's trial on the new lane.
+The top's detailed route, GDS, views and sign-off run; the top on the
+partitions' views of this run; flat timing with extracted wires at every
+level; revision B's trial on the new lane. The lane's placement was not
+redone, and its detailed route ran two passes only.

@@ -281,12 +281,12 @@ given once the run reaches the stage that measures them.
    * - ``backend-4``
      - ``5221a57``
      - ``erj_lane``
-     - global route on ``backend-3``'s placement
-     - -152.2 (global route)
-     - -39,891
-     - -34.7 (FF)
+     - GDS, views, sign-off run with ``--record``, on ``backend-3``'s placement
+     - -215.5
+     - -36,070
+     - -49.2 (FF)
      - 86
-     - not run
+     - 16,794 after routing
      - 20,811 cells, 36,423 core
    * - ``backend-4``
      - ``5221a57``

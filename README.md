@@ -23,18 +23,18 @@ every level, with scan chains stitched and spare cells placed, and revision A
 carries the hooks that revision B needs.
 
 Both partitions have been taken through detailed routing, the routed
-ECO, fill, GDS and views, and `signoff run` has run whole on each (runs
-`backend-3` and, for the intake, `backend-4`). The intake routes with 945
-violations left, misses setup at SS by 53.5 ps on one input to a clock
-gate's enable, and hold by under 1 ps on two endpoints; its gate-level
-runs, scan port buffers and IR drop pass, and its figures stand in
-`runs/signoff.csv`, which `signoff run --record` writes. The lane now has
-an SLVT clock tree with small leaves and a 20 ps minimum delay on its
-payload inputs, which took 4,131 cells out of it after the clock tree and
-the overflow at its north edge out of its global route (`backend-4`).
-Its global route still overflows by 86 beside the west RAM column, and
-setup at SS misses there by 152.2 ps. The lane's sign-off figures are
-those of `backend-3`.
+ECO, fill, GDS and views, and `signoff run` has run whole on each with
+`--record`, which writes `runs/signoff.csv` (run `backend-4`). The intake
+routes with 945 violations left, misses setup at SS by 53.5 ps on one
+input to a clock gate's enable, and hold by under 1 ps on two endpoints.
+The lane now has an SLVT clock tree with small leaves and a 20 ps minimum
+delay on its payload inputs, which took 4,131 cells out of it after the
+clock tree and the overflow at its north edge out of its global route.
+Its global route still overflows by 86 beside the west RAM column, its
+detailed route, stopped after two passes, leaves 16,794 violations, and it
+misses setup at SS by 215.5 ps in the head tracker and hold at FF by
+49.2 ps. Both partitions' gate-level runs, scan port buffers, IR drop and
+scan shift simulations pass.
 
 The top's clock tree stage now runs through its scan stitch, and its
 global route stage has run once on the partitions' views of `backend-3`:
@@ -52,25 +52,25 @@ did not finish. The RTL is not frozen. Open items are listed in
 |---|---|---|---|
 | Lane throughput | 1000 words per 1000 cycles or more | 1000 | bench `test=workload`, `bench-1`; again at `b7bdae1` |
 | West-to-east latency | 12 cycles or less | 11 | bench `test=workload`, `bench-1`; again at `b7bdae1` |
-| Core clock | 1.06 GHz at SS, setup | sign-off on the routed partitions: intake -53.5 ps (`backend-4`), lane -186.7 ps (`backend-3`); the lane's new tree -152.2 ps at global route (`backend-4`) | `backend-3`, `backend-4` |
-| Head-advance loop | 300 ps of setup slack at SS | 300.7 ps after placement, 300.1 ps after the clock tree, 276.3 ps at global route, 270.3 ps routed (`backend-3`); 301.2 ps after the SLVT tree and 274.7 ps at global route (`backend-4`); 159.9 ps with revision B's long step | `backend-3`, `backend-4`, `revb-trial` |
-| Hold | met at FF | sign-off on the routed partitions: intake -0.8 ps at SS and -0.4 ps at FF on 2 endpoints (`backend-4`), lane -48.0 ps at FF (`backend-3`) | `backend-3`, `backend-4` |
-| Lane cells | about 21,000 | 49,180 placed (`backend-3`); 61,574 after the clock tree and 63,486 at global route on the SLVT tree | `backend-3`, `backend-4` |
+| Core clock | 1.06 GHz at SS, setup | sign-off on the routed partitions: intake -53.5 ps, lane -215.5 ps | `backend-4` |
+| Head-advance loop | 300 ps of setup slack at SS | 300.7 ps after placement, 300.1 ps after the clock tree, 276.3 ps at global route, 270.3 ps routed (`backend-3`); 301.2 ps after the SLVT tree, 274.7 ps at global route, 267.9 ps routed (`backend-4`); 159.9 ps with revision B's long step | `backend-3`, `backend-4`, `revb-trial` |
+| Hold | met at FF | sign-off on the routed partitions: intake -0.8 ps at SS and -0.4 ps at FF on 2 endpoints, lane -49.2 ps at FF | `backend-4` |
+| Lane cells | about 21,000 | 49,180 placed (`backend-3`); 61,574 after the clock tree and 63,486 routed on the SLVT tree | `backend-3`, `backend-4` |
 | Intake cells | about 24,000 | 38,320 placed, 53,643 after the clock tree, 53,928 routed | `backend-4` |
 | Top cells (own logic) | about 9,000 | 7,367 after synthesis; 37,228 with taps and ties after the clock tree on the partitions' views of `backend-3`, most of them repeaters | `backend-4` |
-| Placed cells, whole design | about 117,000 | 333,473 standard cells (4 x 64,127 + 52,631 + 24,334) on the routed partitions of `backend-3` and the top's clock tree database | `backend-4` |
+| Placed cells, whole design | about 117,000 | 318,853 standard cells (4 x 60,548 + 52,327 + 24,334) on the routed partitions and the top's clock tree database on `backend-3`'s views | `backend-4` |
 | Outline | north-south 1.5 times east-west | 365.5 x 548.6 um, ratio 1.501 | `place-7` |
 | Channels | 12 um at most | 11.7 um | `place-7` |
 | Top-level wires | 250 um at most unbuffered | 248 um | `top-repeaters` |
 | Lane utilization | 52% | 53.7% after placement (`backend-3`), 56.6% after the clock tree, 57.1% at global route | `backend-3`, `backend-4` |
 | Intake utilization | 50% | 54.3% after placement, 64.9% routed | `backend-4` |
-| SLVT share | 32% of cells at most | lane 14.7% routed (`backend-3`), 7.9% at global route on the new tree; intake 3.5% routed; top 2.6% after the clock tree | `backend-3`, `backend-4` |
+| SLVT share | 32% of cells at most | lane 15.0% and intake 3.6% routed after Vt swaps, top 2.6% after the clock tree | `backend-4` |
 | Spare cells | 2 to 3% of cell area, within 25 um | lane 2.63% after placement, worst 8.6 um; top 2.47%, worst 21.2 um after the clock tree on early views | `backend-3`, `top-backend` |
-| Scan chains | 1,000 flops at most, one domain | lane 12 of 870 to 871, intake 20 of 808 to 809, top 4 + 2; shift simulation passes through every chain of both partitions' final netlists, the intake's again in `backend-4` | `backend-3`, `backend-4`, `place-5` |
+| Scan chains | 1,000 flops at most, one domain | lane 12 of 870 to 871, intake 20 of 808 to 809, top 4 + 2; shift simulation passes through every chain of both partitions' final netlists | `backend-4`, `place-5` |
 | RTL coverage | 90% of lines and branches | 748 of 748 lines, 316 of 318 branches | `9ca6545` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `9ca6545` |
 | Revision B gates | under 30 per change | 16 and 7 spare cells in the lane by metal-only ECO, on its global route and again on its final database, none at the top | `revb-trial`, `backend-3` |
-| IR drop, DRC, LVS, antennas | see the specification | IR drop and power pass in both partitions; DRC 40 markers in the intake (`backend-4`) and 1,194 in the lane (`backend-3`) on the windows checked; LVS 9 and 806 shorts; no antenna rules in the kit | `backend-3`, `backend-4` |
+| IR drop, DRC, LVS, antennas | see the specification | IR drop and power pass in both partitions; DRC 40 markers in the intake and 1,107 in the lane on the windows checked; LVS 9 and 922 shorts; no antenna rules in the kit | `backend-4` |
 
 Runs are recorded in `runs/`, and each names its commit.
 
