@@ -63,12 +63,15 @@ lane. Two trees were built by hand from ``backend-3``'s placement with
      - -68.6 / -7,864
      - +19.6 SS, +6.8 FF
 
-The second is the lane's tree now (``flow/erj_lane/clock.tcl``). The
+The last is the lane's tree now (``flow/erj_lane/clock.tcl``). The
 registers' clock-pin slew at SS reaches 101.5 ps with placement wires
 (104.6 ps before), and 472 pins are over 60 ps at SS against 584.
 
 Global route of the new tree on ``backend-3``'s placement
 ----------------------------------------------------------
+
+The lane's global route stage ran on the last tree's database, built again
+on six threads, with the payload's minimum delay still at 0:
 
 .. list-table::
    :header-rows: 1
