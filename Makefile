@@ -18,11 +18,14 @@ SETTINGS := $(FLOW_HOME) $(NUM_THREADS)
 # capped and what is left is listed as open.
 ROUTE_THREADS ?= 7
 ROUTE_END_ITER ?= 3
+# the top routes alone once its partitions are done
+ROUTE_THREADS_erj ?= 14
+route_threads = $(or $(ROUTE_THREADS_$(1)),$(ROUTE_THREADS))
 # the lane has more cells and congestion than the intake, and its detailed
 # route stops after two passes
 ROUTE_END_ITER_erj_lane ?= 1
 route_end_iter = $(or $(ROUTE_END_ITER_$(1)),$(ROUTE_END_ITER))
-route_settings = $(FLOW_HOME) $(ROUTE_THREADS) $(call route_end_iter,$(1))
+route_settings = $(FLOW_HOME) $(call route_threads,$(1)) $(call route_end_iter,$(1))
 
 .PHONY: all place synth floorplan route final views signoff FORCE
 .DELETE_ON_ERROR:
@@ -81,15 +84,15 @@ build/$(1)/stamps/route: build/$(1)/5_1_global_route.odb FORCE
 	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(call route_settings,$(1)))
 
 build/$(1)/5_route.odb: build/$(1)/stamps/route
-	$$(call run,$(1),5_route,LEVEL=$(1) NUM_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(call route_end_iter,$(1)) \
-	  openroad -no_init -exit -threads $(ROUTE_THREADS) flow/route.tcl)
+	$$(call run,$(1),5_route,LEVEL=$(1) NUM_THREADS=$(call route_threads,$(1)) ROUTE_END_ITER=$(call route_end_iter,$(1)) \
+	  openroad -no_init -exit -threads $(call route_threads,$(1)) flow/route.tcl)
 
 build/$(1)/stamps/route_eco: build/$(1)/5_route.odb FORCE
 	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/route_eco.tcl flow/eco_apply.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(call route_settings,$(1)))
 
 build/$(1)/5_2_route_eco.odb: build/$(1)/stamps/route_eco
-	$$(call run,$(1),5_2_route_eco,LEVEL=$(1) NUM_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(call route_end_iter,$(1)) \
-	  openroad -no_init -exit -threads $(ROUTE_THREADS) flow/route_eco.tcl)
+	$$(call run,$(1),5_2_route_eco,LEVEL=$(1) NUM_THREADS=$(call route_threads,$(1)) ROUTE_END_ITER=$(call route_end_iter,$(1)) \
+	  openroad -no_init -exit -threads $(call route_threads,$(1)) flow/route_eco.tcl)
 	$$(call run,$(1),5_2_eco_apply,LEVEL=$(1) openroad -no_init -exit -threads 1 flow/eco_apply.tcl)
 
 build/$(1)/stamps/final: build/$(1)/5_2_route_eco.odb FORCE
@@ -138,6 +141,8 @@ views_of = build/$(1)/views/$(1).lef build/$(1)/views/$(1).v \
 PARTITIONS := erj_lane erj_intake
 PARTITION_VIEWS := $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).lef \
   $(foreach corner,SS TT FF,build/$(partition)/views/$(partition)_$(corner).lib))
+# the top's own copies of the partitions' views, see flow/erj/setup.tcl
+PARTITION_ROUTE_VIEWS := $(foreach partition,$(PARTITIONS),build/erj/partitions/$(partition).lef)
 PARTITION_GDS := $(foreach partition,$(PARTITIONS),build/$(partition)/6_final.gds)
 PARTITION_LEFS := $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).lef)
 $(eval $(call level_rules,erj_lane,,,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef))
@@ -146,7 +151,10 @@ $(eval $(call level_rules,erj_intake,build/erj_lane/outline.txt))
 # the intake takes its height from the lane's outline alone
 build/erj_lane/outline.txt: build/erj_lane/2_floorplan.odb
 	LEVEL=erj_lane $(OPENROAD) flow/lib/write_outline.tcl
-$(eval $(call level_rules,erj,$(PARTITION_VIEWS),$(PARTITION_GDS),$(PARTITION_LEFS)))
+$(foreach partition,$(PARTITIONS),$(eval build/erj/partitions/$(partition).lef: build/$(partition)/views/$(partition).lef \
+  flow/route_view.py flow/erj/setup.tcl ; @mkdir -p $$(@D) && python3 flow/route_view.py $$< $$@ M5 \
+  $$$$(sed -n 's/^set partition_obstruction_band //p' flow/erj/setup.tcl)))
+$(eval $(call level_rules,erj,$(PARTITION_VIEWS) $(PARTITION_ROUTE_VIEWS),$(PARTITION_GDS),$(PARTITION_LEFS)))
 
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))

@@ -434,6 +434,20 @@ lane's payload and fetch pins face that lane's row, and the header links and
 AHB-Lite face the middle row. The top keeps its M6 straps out of the first
 20 um from the west edge so that M6 tracks stay free for the pins.
 
+Routing over the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions' abstracts obstruct M1 to M5 over their whole area, so over
+them the top routes on M6 and M7 alone. The top reads its own copy of each
+abstract, in which the M5 obstruction covers only a 0.5 um band along the
+edges, and its floorplan closes the rest of M5 over each partition with a
+routing blockage that overlaps the band. Both routers see the same layout
+either way. The global router, however, halves the tracks of a layer above
+any block's obstruction on the layer below, to leave room for wide vias
+into the block, and a partition takes vias only at its edge pins. With the
+whole-area obstruction the router counted half of M6's tracks over 80% of
+the die. The hand-off abstract keeps its whole-area obstruction.
+
 Power grid
 ~~~~~~~~~~
 

@@ -127,6 +127,21 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# M5 over the partitions, closed by blockages that overlap the band the
+# views keep. The global router halves the tracks of M6 above any block's
+# obstruction on M5, to leave room for wide vias into it; the partitions take
+# vias only along their edges, and over them the top has M6 and M7 alone.
+set inset [expr {round(0.8 * $partition_obstruction_band * $dbu)}]
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $partitions} {
+    continue
+  }
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m5 [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+    [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+}
+
 # the grid also leaves supply pins where its rails and M6 straps meet the die
 # edge; only the M8 and M9 straps are the top's supply pins
 foreach net_name {VDD VSS} {

@@ -3,7 +3,10 @@ set build_dir build/erj
 
 # views: partitions by their abstracts and timing models
 set partitions {erj_lane erj_intake}
-set extra_lefs [lmap partition $partitions {string cat build/$partition/views/$partition.lef}]
+# the partitions' views with their M5 obstruction cut back to a band along
+# the edges; the floorplan closes the rest of their M5 with routing blockages
+set extra_lefs [lmap partition $partitions {string cat build/erj/partitions/$partition.lef}]
+set partition_obstruction_band 0.5
 set extra_libs [dict create]
 foreach corner_name {SS TT FF} {
   dict set extra_libs $corner_name [lmap partition $partitions {string cat build/$partition/views/${partition}_$corner_name.lib}]
