@@ -96,19 +96,41 @@ define_pdn_grid -name rams -voltage_domains CORE -macro -cells fakeram7_64x256 -
 add_pdn_connect -grid rams -layers {M4 M5}
 pdngen
 
-# pins: headers, control, status and test south, payload, fetch, stream and credit north
+# pins spread evenly over the free tracks between low and high, in order
+proc spread_edge_pins {pins edge layer_name low high} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set tracks [free_tracks $layer_name $low $high [edge_position $edge]]
+  set count [llength $pins]
+  if {$count > [llength $tracks]} {
+    error "$count pins for [llength $tracks] free $layer_name tracks on the $edge edge"
+  }
+  set step [expr {double([llength $tracks]) / $count}]
+  set across [edge_position $edge]
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {double([lindex $tracks [expr {int(($index + 0.5) * $step)}]]) / $dbu}]
+    place_pin_at [lindex $pins $index] $layer_name $along $across 1
+  }
+}
+
+# pins: headers, control, status and test south, payload, fetch, stream and
+# credit north, spread over the centre column. Packed on consecutive tracks,
+# the north edge's 1,056 pins took 54 um, from which the top's wires over the
+# lane could not all leave on M7. The north pins stop 15 um short of the
+# east column: spread to it, the stream pins beside the store RAMs' pins
+# overflowed the lane's north-east corner by about 3,000 at global route.
 set centre_low [expr {$ram_width + $macro_row_halo}]
 set centre_high [expr {$core_width - $ram_width - $macro_row_halo}]
-place_edge_pins [ports_in_order {
+set north_pin_setback 15.0
+spread_edge_pins [ports_in_order {
   header_data header_valid header_ready header_last header_tag header_length header_drop header_pointer
   header_payload_length head_tag enable credit_limit status_enabled status_occupancy status_cell_level
   status_packets status_dropped_headers status_dropped_cells spare_in spare_out skip_select
   scan_en test_mode scan_in scan_out reset clk
 }] south $pin_layer $centre_low $centre_high
-place_edge_pins [ports_in_order {
+spread_edge_pins [ports_in_order {
   fetch_valid fetch_pointer payload_valid payload_data
   stream_valid stream_first stream_last stream_empty stream_data credit_return
-}] north $pin_layer $centre_low $centre_high
+}] north $pin_layer $centre_low [expr {$centre_high - $north_pin_setback}]
 
 source flow/scan_swap.tcl
 global_connect
