@@ -392,7 +392,9 @@ All of the lane's logic sits in the centre column between them. The lane's
 header input, clock, reset, control, status and scan pins are on its south
 edge, which faces the middle row in every instance because the south lanes
 are mirrored (MX). Payload, fetch, stream and credit pins are on its north
-edge.
+edge. The pins of both edges are spread evenly over the free M5 tracks of
+the centre column, and the north edge's stop 15 um short of the east column,
+where the stream outputs would meet the store RAMs' pins.
 
 Channels
 ~~~~~~~~

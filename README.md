@@ -36,14 +36,20 @@ misses setup at SS by 215.5 ps in the head tracker and hold at FF by
 49.2 ps. Both partitions' gate-level runs, scan port buffers, IR drop and
 scan shift simulations pass.
 
-The top's clock tree stage now runs through its scan stitch, and its
-global route stage has run once on the partitions' views of `backend-3`:
-it leaves 395,803 overflows, most of them on M6 over the partitions
-(`backend-4`). The top has not been routed in detail, so no top GDS, top
-sign-off run or flat timing on extracted wires exists yet. Revision B's
-trial ECO has run on the lane's global route (run `revb-trial`), and its
-edits on the lane's final database of `backend-3`, whose detailed route
-did not finish. The RTL is not frozen. Open items are listed in
+The top now routes against copies of the partitions' abstracts whose M5
+obstruction is a band along their edges, with the rest of M5 closed by
+blockages, since the global router halved M6 above the whole-area
+obstruction. On the partitions' views of `backend-4` its global route
+leaves 56,826 overflows against 395,803, and its detailed route 5,182
+violations after four passes, most of them beside the south lanes' packed
+outer pins. Routed and extracted, the top misses setup at SS by 184.7 ps
+after Vt swaps and hold at FF by 76.6 ps (`backend-5`). The lane's edge
+pins are now spread over its centre column, which took its global route
+from 74 overflows to 31 in a run to detailed routing that had not ended
+(`backend-5`). No whole sign-off run of the top and no flat timing on
+extracted wires exist yet. Revision B's trial ECO has run on the lane's
+global route (run `revb-trial`), and its edits on the lane's final database
+of `backend-3`, whose detailed route did not finish. The RTL is not frozen. Open items are listed in
 `signoff/pending` with their figures.
 
 ## Targets and results
@@ -52,12 +58,12 @@ did not finish. The RTL is not frozen. Open items are listed in
 |---|---|---|---|
 | Lane throughput | 1000 words per 1000 cycles or more | 1000 | bench `test=workload`, `bench-1`; again at `b7bdae1` |
 | West-to-east latency | 12 cycles or less | 11 | bench `test=workload`, `bench-1`; again at `b7bdae1` |
-| Core clock | 1.06 GHz at SS, setup | sign-off on the routed partitions: intake -53.5 ps, lane -215.5 ps | `backend-4` |
+| Core clock | 1.06 GHz at SS, setup | sign-off on the routed partitions: intake -53.5 ps, lane -215.5 ps (`backend-4`); the routed top on its extracted wires -184.7 ps (`backend-5`) | `backend-4`, `backend-5` |
 | Head-advance loop | 300 ps of setup slack at SS | 300.7 ps after placement, 300.1 ps after the clock tree, 276.3 ps at global route, 270.3 ps routed (`backend-3`); 301.2 ps after the SLVT tree, 274.7 ps at global route, 267.9 ps routed (`backend-4`); 159.9 ps with revision B's long step | `backend-3`, `backend-4`, `revb-trial` |
-| Hold | met at FF | sign-off on the routed partitions: intake -0.8 ps at SS and -0.4 ps at FF on 2 endpoints, lane -49.2 ps at FF | `backend-4` |
+| Hold | met at FF | sign-off on the routed partitions: intake -0.8 ps at SS and -0.4 ps at FF on 2 endpoints, lane -49.2 ps at FF (`backend-4`); the routed top -76.6 ps at FF on its extracted wires (`backend-5`) | `backend-4`, `backend-5` |
 | Lane cells | about 21,000 | 49,180 placed (`backend-3`); 61,574 after the clock tree and 63,486 routed on the SLVT tree | `backend-3`, `backend-4` |
 | Intake cells | about 24,000 | 38,320 placed, 53,643 after the clock tree, 53,928 routed | `backend-4` |
-| Top cells (own logic) | about 9,000 | 7,367 after synthesis; 37,228 with taps and ties after the clock tree on the partitions' views of `backend-3`, most of them repeaters | `backend-4` |
+| Top cells (own logic) | about 9,000 | 7,367 after synthesis; 37,889 with taps and ties after the clock tree on the partitions' views of `backend-4`, most of them repeaters | `backend-5` |
 | Placed cells, whole design | about 117,000 | 318,853 standard cells (4 x 60,548 + 52,327 + 24,334) on the routed partitions and the top's clock tree database on `backend-3`'s views | `backend-4` |
 | Outline | north-south 1.5 times east-west | 365.5 x 548.6 um, ratio 1.501 | `place-7` |
 | Channels | 12 um at most | 11.7 um | `place-7` |
@@ -70,7 +76,7 @@ did not finish. The RTL is not frozen. Open items are listed in
 | RTL coverage | 90% of lines and branches | 748 of 748 lines, 316 of 318 branches | `9ca6545` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `9ca6545` |
 | Revision B gates | under 30 per change | 16 and 7 spare cells in the lane by metal-only ECO, on its global route and again on its final database, none at the top | `revb-trial`, `backend-3` |
-| IR drop, DRC, LVS, antennas | see the specification | IR drop and power pass in both partitions; DRC 40 markers in the intake and 1,107 in the lane on the windows checked; LVS 9 and 922 shorts; no antenna rules in the kit | `backend-4` |
+| IR drop, DRC, LVS, antennas | see the specification | IR drop and power pass in both partitions; DRC 40 markers in the intake and 1,107 in the lane on the windows checked; LVS 9 and 922 shorts; no antenna rules in the kit; the top's detailed route leaves 5,182 violations | `backend-4`, `backend-5` |
 
 Runs are recorded in `runs/`, and each names its commit.
 
@@ -114,8 +120,8 @@ Other targets:
 
 Each stage writes its database under `build/LEVEL/` and is redone only when
 the content of its inputs changes. Every stage runs on six threads
-(`NUM_THREADS`), and detailed routing on seven (`ROUTE_THREADS`), and the
-count is among each stage's inputs. Even so, the lane's placement does not
+(`NUM_THREADS`), the partitions' detailed routes on seven (`ROUTE_THREADS`)
+and the top's on fourteen, and the count is among each stage's inputs. Even so, the lane's placement does not
 repeat exactly: three placements from the same floorplan database differed
 by a few cells. The partitions' detailed routes hold up to 20
 and 27 GB.
