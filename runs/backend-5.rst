@@ -175,17 +175,68 @@ swapped 2,252 cells to a faster Vt, which left -184.7 ps at SS; it adds no
 hold buffers.
 
 The lane's detailed route on trial D's global route (two passes, seven
-threads, run beside the top's) left 41,185 violations after its first pass,
-against 43,754 for ``backend-4``, so the packed pins were not the main
-cause of the lane's routing violations. Its second pass had not ended when
-this record was written.
+threads, run beside the top's in 2 h 32 min) left 15,135 violations,
+against 16,794 for ``backend-4``. Of them 14,402 lie in the centre column,
+mostly on M3 (5,875) and M2 (4,732), and only 585 in the north and south
+bands where the pins are. So the packed pins were not the main cause of
+the lane's routing violations. The centre column holds all of the lane's
+logic: with 12,448 um\ :sup:`2` of the 36,423 um\ :sup:`2` core in RAMs,
+20,606 um\ :sup:`2` of cells after the tree fill most of what is left,
+although the core as a whole stands at 56.6%.
+
+The top after its final stage
+-----------------------------
+
+Fill, GDS and the top's views ran (``make final-erj views-erj``). Flat
+timing could not run: the lane's SPEF of ``backend-4`` puts the node of
+``fetch_pointer[10]`` into the net ``fetch_pointer[0]``, one of the lane's
+routing shorts::
+
+    FAIL read   the SPEFs could not be stitched (exit 2): FAIL read   build/erj_lane/views/erj_lane_SS.spef:
+                node fetch_pointer[10] of net fetch_pointer[0]
+
+``scripts/check_targets.py`` on the three final databases with their
+extracted SPEFs put the partitions' registers within +43.9 ps of the top's
+2,760 registers (pin skew 64.5 ps, 42.8 ps between partitions), inside the
+47 ps bound, which the clock tree database had missed by 60 ps. It counted
+319,514 placed cells (4 x 60,548 + 52,327 + 24,995).
+
+``signoff run signoff/erj.toml --record`` on the routed top found, among
+the checks that had ended when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - setup at SS
+     - -194.3 ps from ``payload1_data[364]`` into lane 1, 838 of 13,358 endpoints
+   * - output budgets at SS
+     - -112.9 ps at ``fetch1_valid``, 28 endpoints
+   * - hold at FF
+     - -76.6 ps from a status register to a spare flop's scan input, 31 endpoints
+   * - slew
+     - 1,634 pins over at SS, worst 768 ps at ``repeater_1215/A``
+   * - port buffers
+     - ``scan_in[73]`` meets logic without a buffer
+   * - structure
+     - ``ahb_hreadyout`` and ``scan_out[73]`` have drivers that can fight
+   * - supply pins, IR drop
+     - the 21 clock delay buffers of the top's tree have no supply, so IR drop could not run
+   * - equivalence, crossings, bench, gate-level runs, coverage, mutants, power, placement
+     - pass
+
+The clock delay buffers are dont_touch, which global connection skips.
+``flow/erj/clock.tcl`` now joins their supplies before it sets that; the
+top's stages from the clock tree on have not been run with the change.
 
 Not run or not checked
 ----------------------
 
-- the top's fill, GDS, views, flat timing on its extracted wires and its
-  sign-off run were still running when this record was written;
-- the lane's detailed route on trial D, and everything after it;
+- the top's sign-off checks that had not ended when this record was
+  written (routing, DRC, LVS and the rest), and the scan shift simulation
+  of the top;
+- the lane's routed ECO, final stage, views and sign-off run on trial D;
 - the intake was not run again, and the top used the partitions' views of
   ``backend-4``, whose lanes still have packed pins;
 - trials A to C did not go beyond the global route stage, and ran on

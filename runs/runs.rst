@@ -301,9 +301,9 @@ given once the run reaches the stage that measures them.
    * - ``backend-5``
      - ``84f7990``
      - ``erj``
-     - detailed route and routed ECO on ``backend-4``'s views, M5 of the partitions as blockages
-     - -184.7 (routed, after Vt swaps)
-     - -29,238
+     - GDS, views, sign-off run on ``backend-4``'s views, M5 of the partitions as blockages
+     - -194.3
+     - -29,238 (routed, after Vt swaps)
      - -76.6 (FF)
      - 56,826
      - 5,182 after routing
@@ -311,10 +311,10 @@ given once the run reaches the stage that measures them.
    * - ``backend-5``
      - ``645a54e``
      - ``erj_lane``
-     - global route stage, trial D of spread pins
+     - detailed route, trial D of spread pins
      - -123.0 (global route)
      - -37,633
      - -18.7 (FF)
      - 36 after repair
-     - 41,185 after the first pass
+     - 15,135 after routing
      - 36,423 core

@@ -124,6 +124,8 @@ proc insert_delay {inst_name pin_name} {
   insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $inst_name/$pin_name] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name clock_delay_$delay_count -net_name clock_delay_net_$delay_count
+  # global connection skips dont_touch cells, so the supplies are joined first
+  global_connect
   [[[$iterm getNet] getFirstOutput] getInst] setDoNotTouch 1
 }
 

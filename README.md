@@ -46,8 +46,15 @@ outer pins. Routed and extracted, the top misses setup at SS by 184.7 ps
 after Vt swaps and hold at FF by 76.6 ps (`backend-5`). The lane's edge
 pins are now spread over its centre column, which took its global route
 from 74 overflows to 31 in a run to detailed routing that had not ended
-(`backend-5`). No whole sign-off run of the top and no flat timing on
-extracted wires exist yet. Revision B's trial ECO has run on the lane's
+(`backend-5`). The top has its GDS and views, and `signoff run` has run on
+it: sign-off's timing misses setup at SS by 194.3 ps on a payload input
+into lane 1 and hold at FF by 76.6 ps, and IR drop could not run because
+the top's 21 clock delay buffers had no supply, which the flow now
+connects. The partitions' registers stand within 43.9 ps of the top's
+clock on the extracted wires. Flat timing could not run, since the lane's
+SPEF of `backend-4` joins two of its ports through a routing short. The
+lane's routing violations lie in its centre column, whose logic fills
+most of the room beside the RAMs. Revision B's trial ECO has run on the lane's
 global route (run `revb-trial`), and its edits on the lane's final database
 of `backend-3`, whose detailed route did not finish. The RTL is not frozen. Open items are listed in
 `signoff/pending` with their figures.
@@ -64,7 +71,7 @@ of `backend-3`, whose detailed route did not finish. The RTL is not frozen. Open
 | Lane cells | about 21,000 | 49,180 placed (`backend-3`); 61,574 after the clock tree and 63,486 routed on the SLVT tree | `backend-3`, `backend-4` |
 | Intake cells | about 24,000 | 38,320 placed, 53,643 after the clock tree, 53,928 routed | `backend-4` |
 | Top cells (own logic) | about 9,000 | 7,367 after synthesis; 37,889 with taps and ties after the clock tree on the partitions' views of `backend-4`, most of them repeaters | `backend-5` |
-| Placed cells, whole design | about 117,000 | 318,853 standard cells (4 x 60,548 + 52,327 + 24,334) on the routed partitions and the top's clock tree database on `backend-3`'s views | `backend-4` |
+| Placed cells, whole design | about 117,000 | 319,514 standard cells (4 x 60,548 + 52,327 + 24,995) on the routed databases | `backend-4`, `backend-5` |
 | Outline | north-south 1.5 times east-west | 365.5 x 548.6 um, ratio 1.501 | `place-7` |
 | Channels | 12 um at most | 11.7 um | `place-7` |
 | Top-level wires | 250 um at most unbuffered | 248 um | `top-repeaters` |
