@@ -12,18 +12,18 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 RTL_FILES := $(RTL_DIR)/erj_pkg.sv $(filter-out $(RTL_DIR)/erj_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 SETTINGS := $(FLOW_HOME) $(NUM_THREADS)
-# the two partitions' detailed routes run side by side on seven threads each,
-# pinned like the rest; each holds about 20 GB. A pass takes 20 to 40
-# minutes and the last few hundred violations hardly fall, so the passes are
-# capped and what is left is listed as open.
+# detailed routes are pinned like the rest. The lane's holds 28 GB, so the
+# partitions route one after the other. The passes are capped and what is
+# left is listed as open: the intake's last few hundred violations hardly
+# fall after four, and the lane's first passes take 5 to 10 minutes each
+# on twelve threads, so it gets ten
 ROUTE_THREADS ?= 7
 ROUTE_END_ITER ?= 3
 # the top routes alone once its partitions are done
 ROUTE_THREADS_erj ?= 14
+ROUTE_THREADS_erj_lane ?= 12
+ROUTE_END_ITER_erj_lane ?= 9
 route_threads = $(or $(ROUTE_THREADS_$(1)),$(ROUTE_THREADS))
-# the lane has more cells and congestion than the intake, and its detailed
-# route stops after two passes
-ROUTE_END_ITER_erj_lane ?= 1
 route_end_iter = $(or $(ROUTE_END_ITER_$(1)),$(ROUTE_END_ITER))
 route_settings = $(FLOW_HOME) $(call route_threads,$(1)) $(call route_end_iter,$(1))
 

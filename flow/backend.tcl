@@ -74,3 +74,30 @@ proc write_backend_reports {stage} {
 
   save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/$stage.png
 }
+
+# detailed placement within the level's displacement limit. A cell that finds
+# no site within it, such as a repair buffer on a Steiner point in a crowded
+# corner, is named with its position, and the step runs again once with the
+# limit doubled
+proc legalize {displacement} {
+  utl::teeStringBegin
+  set failed [catch {detailed_placement -max_displacement $displacement} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  foreach {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)$} $log] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "legalize: $name is not in the design"
+    }
+    lassign [$inst getLocation] x y
+    puts [format "legalize: %s (%s) found no site near %.2f %.2f" $name [[$inst getMaster] getName] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set wider [lmap value $displacement {expr {2 * $value}}]
+  puts "legalize: $message, placing again within $wider um"
+  detailed_placement -max_displacement $wider
+}

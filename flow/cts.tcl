@@ -212,7 +212,7 @@ log_elapsed repair_setup
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent $hold_buffer_percent
 log_elapsed repair_hold
 
-detailed_placement -max_displacement $max_displacement
+legalize $max_displacement
 optimize_mirroring
 check_placement
 log_elapsed detailed_placement

@@ -64,7 +64,7 @@ set route_slew_margin 20
 if {$congested == 0} {
   repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
   global_route -start_incremental
-  detailed_placement -max_displacement $max_displacement
+  legalize $max_displacement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   bound_reserved_paths
@@ -75,7 +75,7 @@ if {$congested == 0} {
   # repaired once more before the last legalization, with the margins
   repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
   global_route -start_incremental
-  detailed_placement -max_displacement $max_displacement
+  legalize $max_displacement
   check_placement
   global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt -allow_congestion
   estimate_parasitics -global_routing
@@ -90,7 +90,7 @@ if {$congested == 0} {
   # again after; the incremental router loses track of the new nets then
   estimate_parasitics -placement
   repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
-  detailed_placement -max_displacement $max_displacement
+  legalize $max_displacement
   estimate_parasitics -placement
   bound_reserved_paths
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
@@ -98,7 +98,7 @@ if {$congested == 0} {
   repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent $hold_buffer_percent
   estimate_parasitics -placement
   repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
-  detailed_placement -max_displacement $max_displacement
+  legalize $max_displacement
   check_placement
   global_route -congestion_iterations 8 -congestion_report_file $reports/route_congestion_repair.rpt \
     -allow_congestion -verbose
