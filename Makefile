@@ -13,16 +13,14 @@ RTL_FILES := $(RTL_DIR)/erj_pkg.sv $(filter-out $(RTL_DIR)/erj_pkg.sv,$(sort $(w
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 SETTINGS := $(FLOW_HOME) $(NUM_THREADS)
 # detailed routes are pinned like the rest. The lane's holds 28 GB, so the
-# partitions route one after the other. The passes are capped and what is
-# left is listed as open: the intake's last few hundred violations hardly
-# fall after four, and the lane's first passes take 5 to 10 minutes each
-# on twelve threads, so it gets ten
+# partitions route one after the other. Ten passes took the lane from 41,379
+# violations after the first to 109 in 40 minutes on twelve threads, where
+# two had left 15,135, so every level gets ten and what is left is listed
 ROUTE_THREADS ?= 7
-ROUTE_END_ITER ?= 3
+ROUTE_END_ITER ?= 9
 # the top routes alone once its partitions are done
 ROUTE_THREADS_erj ?= 14
 ROUTE_THREADS_erj_lane ?= 12
-ROUTE_END_ITER_erj_lane ?= 9
 route_threads = $(or $(ROUTE_THREADS_$(1)),$(ROUTE_THREADS))
 route_end_iter = $(or $(ROUTE_END_ITER_$(1)),$(ROUTE_END_ITER))
 route_settings = $(FLOW_HOME) $(call route_threads,$(1)) $(call route_end_iter,$(1))
