@@ -162,28 +162,45 @@ if {[info exists scan_chains]} {
   rename remove_buffers {}
   rename resizer_remove_buffers remove_buffers
 
-  # the stitch joins each chain's last flop to its port, so each scan output
-  # gets a buffer of its own again beside its pin, as placement gave every port
+  # the stitch joins each chain's end flops straight to their ports, so each
+  # scan port gets a buffer of its own again beside its pin, as placement
+  # gave every other port
   set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   set buffered 0
+  set port_buffers {}
   foreach {domain ports} $scan_chains {
     lassign $ports first_port last_port
     for {set port $first_port} {$port <= $last_port} {incr port} {
+      set bterm [$block findBTerm scan_in\[$port\]]
+      set port_net [$bterm getNet]
+      set chain_net [odb::dbNet_create $block scan_in_chain_$port]
+      foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $chain_net
+      }
+      set buffer [odb::dbInst_create $block $port_buffer scan_in_buffer_$port]
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $chain_net
+      lappend port_buffers $bterm $buffer
+
       set bterm [$block findBTerm scan_out\[$port\]]
       set chain_net [$bterm getNet]
-      set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-      set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$port]
       set port_net [odb::dbNet_create $block scan_out_port_$port]
       $bterm disconnect
       $bterm connect $port_net
+      set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$port]
       [$buffer findITerm A] connect $chain_net
       [$buffer findITerm Y] connect $port_net
-      $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-      $buffer setPlacementStatus PLACED
-      incr buffered
+      lappend port_buffers $bterm $buffer
     }
   }
-  puts "clock: $buffered scan output ports buffered"
+  foreach {bterm buffer} $port_buffers {
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    incr buffered
+  }
+  puts "clock: $buffered scan ports buffered"
   log_elapsed scan_stitch
 }
 
