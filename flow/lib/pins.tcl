@@ -17,13 +17,14 @@ proc ports_in_order {names} {
 
 # track centres of a layer between two coordinates across its direction,
 # without those beside a supply strap on that layer; with at, only straps
-# that reach within a micron of that point along the layer count
+# that reach within a micron of that point along the layer count. A strap
+# wider than a track keeps the spacing that the layer's table gives its
+# width (72 nm on ASAP7's M5, three times the minimum)
 proc free_tracks {layer_name low high {at {}}} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set dbu [$block getDefUnits]
   set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
-  set clearance [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
   set reach [expr {1.0 * $dbu}]
   set straps {}
   foreach net [$block getNets] {
@@ -42,6 +43,9 @@ proc free_tracks {layer_name low high {at {}}} {
             continue
           }
         }
+        set width [expr {$vertical ? [$box getDX] : [$box getDY]}]
+        set length [expr {$vertical ? [$box getDY] : [$box getDX]}]
+        set clearance [expr {[$layer getSpacing $width $length] + [$layer getWidth] / 2}]
         if {$vertical} {
           lappend straps [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]
         } else {
