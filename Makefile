@@ -16,11 +16,10 @@ SETTINGS := $(FLOW_HOME) $(NUM_THREADS)
 # partitions route one after the other. Ten passes took the lane from 41,379
 # violations after the first to 109 in 40 minutes on twelve threads, where
 # two had left 15,135, so every level gets ten and what is left is listed
-ROUTE_THREADS ?= 7
+ROUTE_THREADS ?= 12
 ROUTE_END_ITER ?= 9
 # the top routes alone once its partitions are done
 ROUTE_THREADS_erj ?= 14
-ROUTE_THREADS_erj_lane ?= 12
 route_threads = $(or $(ROUTE_THREADS_$(1)),$(ROUTE_THREADS))
 route_end_iter = $(or $(ROUTE_END_ITER_$(1)),$(ROUTE_END_ITER))
 route_settings = $(FLOW_HOME) $(call route_threads,$(1)) $(call route_end_iter,$(1))

@@ -127,9 +127,9 @@ Other targets:
 
 Each stage writes its database under `build/LEVEL/` and is redone only when
 the content of its inputs changes. Every stage runs on six threads
-(`NUM_THREADS`), the detailed routes of the intake on seven
-(`ROUTE_THREADS`), the lane on twelve and the top on fourteen, and the
-count is among each stage's inputs. Even so, the lane's placement does not
+(`NUM_THREADS`), the partitions' detailed routes on twelve
+(`ROUTE_THREADS`) and the top's on fourteen, and the count is among each
+stage's inputs. Even so, the lane's placement does not
 repeat exactly: three placements from the same floorplan database differed
 by a few cells. The partitions' detailed routes hold up to 20 and 27 GB, so
 they run one after the other.
