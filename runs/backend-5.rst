@@ -180,9 +180,10 @@ against 16,794 for ``backend-4``. Of them 14,402 lie in the centre column,
 mostly on M3 (5,875) and M2 (4,732), and only 585 in the north and south
 bands where the pins are. So the packed pins were not the main cause of
 the lane's routing violations. The centre column holds all of the lane's
-logic: with 12,448 um\ :sup:`2` of the 36,423 um\ :sup:`2` core in RAMs,
-20,606 um\ :sup:`2` of cells after the tree fill most of what is left,
-although the core as a whole stands at 56.6%.
+logic. This record first read the 20,606 um\ :sup:`2` of cells after the
+tree as logic alone, but the figure includes the RAMs, and the logic fills
+34% of the core beside them (``backend-6``, where ten passes left 109
+violations).
 
 The top after its final stage
 -----------------------------

@@ -318,3 +318,33 @@ given once the run reaches the stage that measures them.
      - 36 after repair
      - 15,135 after routing
      - 36,423 core
+   * - ``backend-6``
+     - ``f10034a``
+     - ``erj_lane``
+     - GDS, views, sign-off run with ``--record``, ten routing passes
+     - -220.8
+     - -33,980
+     - -41.0 (FF)
+     - 52 after repair
+     - 109 after routing
+     - 8,226 cells, 36,423 core
+   * - ``backend-6``
+     - ``f10034a``
+     - ``erj_lane``
+     - revision B's trial on the routed lane
+     - -659.1
+     - -31,819
+     - -40.6 (FF)
+     -
+     - 375 after the ECO's route
+     - 13 and 7 spare cells
+   * - ``backend-6``
+     - ``67b95ba``
+     - ``erj_lane``
+     - GDS, views, sign-off run with ``--record``, second pass
+     - -121.5
+     - -10,890
+     - -31.0 (FF)
+     - 30 after repair
+     - 44 after routing
+     - 36,423 core

@@ -21,15 +21,15 @@ erj_lane,bench_intake_words_per_kcycle,740
 erj_lane,bench_latency_cycles,11
 erj_lane,bench_out_of_order_words_per_kcycle,1000
 erj_lane,bench_words_per_kcycle,1000
-erj_lane,cell_area_um2,8276.53
+erj_lane,cell_area_um2,8296.62
 erj_lane,core_area_um2,36422.8
 erj_lane,die_area_um2,36513.5
 erj_lane,excepted_endpoints,0
 erj_lane,exceptions,2
-erj_lane,hold_slack_ns,-0.049215
+erj_lane,hold_slack_ns,-0.031034
 erj_lane,period_ns,0.943
-erj_lane,power_mw,59.9364
-erj_lane,setup_slack_ns,-0.215447
+erj_lane,power_mw,59.858
+erj_lane,setup_slack_ns,-0.121482
 erj_lane,synth_cells,41856
-erj_lane,timed_endpoints,47044
-erj_lane,wire_length_um,1.03177e+06
+erj_lane,timed_endpoints,47038
+erj_lane,wire_length_um,1.02824e+06
