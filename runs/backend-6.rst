@@ -270,3 +270,82 @@ The two passes placed the lane differently, since their pins differ and
 the lane's placement does not repeat exactly in any case
 (``repeat.erj_lane.placement`` in the pending list), and their worst setup
 differs by 99 ps.
+
+The intake's ten passes left 144 violations in 26 minutes on twelve
+threads, with a peak of 21.3 GB (16,775, 2,993, 2,470, 350, 256, 214, 179,
+167, 144 and 144), against 945 after four passes in ``backend-4``. Most of
+those left lie at the west edge between y = 39 and 48 um, where header
+inputs on M3 and M4 meet the supply rails; the clearance above covers
+straps on the pin's own layer only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Intake, second pass
+     - SS setup WNS / TNS (ps)
+     - FF hold (ps)
+   * - clock tree
+     - -51.0 / -1,405
+     - +3.0
+   * - global route, after repair (45 overflows)
+     - -90.4 / -6,730
+     - -14.9
+   * - routed and extracted
+     - -91.5 / -16,907
+     - -10.6
+   * - after 182 Vt swaps
+     - -91.5 / -490
+     - -10.6
+
+``signoff run signoff/erj_intake.toml --only`` ran the structure,
+equivalence, layout, DRC, LVS and timing checks, since the whole run took
+84 minutes in ``backend-4``, 58 of them in the constraint audit. The bench,
+gate-level runs, RTL match, crossings, coverage, mutants and the
+constraint checks (sdc, constrained, exceptions) did not run on the intake
+here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Intake check
+     - ``backend-4``
+     - this run
+   * - setup at SS (worst, endpoints missing)
+     - -53.5 ps, 15
+     - -86.1 ps, 10, from ``lane1_ready`` to a queue's clock gate enable
+   * - output budgets at SS
+     - -8.2 ps
+     - -15.5 ps, from a spare flop to ``scan_out[19]``
+   * - hold at FF (worst, endpoints missing)
+     - -0.4 ps, 2
+     - -10.6 ps, 13, into a queue's scan input
+   * - slew over 320 ps at SS
+     - 42 pins, 402 ps
+     - 9 pins, 331 ps
+   * - routing violations
+     - 945
+     - 144
+   * - DRC markers in judged rules
+     - 40 in 3 rules
+     - 2 (M4.AUX.3, at the west edge)
+   * - LVS shorts
+     - 9
+     - 9
+   * - structure, equivalence, placement, grid, power, IR drop
+     - pass
+     - pass
+
+The clock checks (port register spread and clock slew) had not ended when
+this record was written, held by the timing audit at SS.
+
+Not run or not checked
+----------------------
+
+- the top, which still stands on the partitions' views of ``backend-4``
+  (``backend-5``); with it, flat timing across the levels, the top's scan
+  shift simulation and ``scripts/check_targets.py``;
+- the intake's function and constraint checks, listed above;
+- the scan shift simulation and the four-state simulation on the new
+  partitions' final netlists;
+- the cause of the select path's miss was read from the trial's reports and
+  the branch nets' extent; no change of revision A was tried.

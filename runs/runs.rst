@@ -347,4 +347,14 @@ given once the run reaches the stage that measures them.
      - -31.0 (FF)
      - 30 after repair
      - 44 after routing
-     - 36,423 core
+     - 8,297 cells, 36,423 core
+   * - ``backend-6``
+     - ``67b95ba``
+     - ``erj_intake``
+     - GDS, views, layout and timing checks of sign-off
+     - -86.1
+     - -425
+     - -10.6 (FF)
+     - 45
+     - 144 after routing
+     - 14,520 core

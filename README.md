@@ -30,7 +30,10 @@ lane: it misses setup at SS by 121.5 ps in the fetch engine's lookup of the
 window table and by 114.4 ps on the `fetch_pointer` outputs, hold at FF by
 31.0 ps, and the slew, clock slew and port register spread limits, and finds
 7 LVS shorts where the route left violations. Its bench, gate-level runs,
-equivalence, coverage, mutants, grid, IR drop and power pass.
+equivalence, coverage, mutants, grid, IR drop and power pass. On the
+intake the layout and timing checks ran: it misses setup at SS by 86.1 ps
+on one input to a clock gate's enable and hold at FF by 10.6 ps, with 9
+LVS shorts at the west edge's header inputs.
 
 Revision B's trial ECO has run on the routed lane (`backend-6`). Its
 netlist matches the patched RTL, but the new select path misses setup at
@@ -52,25 +55,25 @@ on routed databases.
 |---|---|---|---|
 | Lane throughput | 1000 words per 1000 cycles or more | 1000 | bench `test=workload`, `bench-1`; again at `b7bdae1` |
 | West-to-east latency | 12 cycles or less | 11 | bench `test=workload`, `bench-1`; again at `b7bdae1` |
-| Core clock | 1.06 GHz at SS, setup | sign-off on the routed lane -121.5 ps (`backend-6`), on the routed intake -53.5 ps (`backend-4`); the routed top on its extracted wires -184.7 ps (`backend-5`) | `backend-4`, `backend-5`, `backend-6` |
+| Core clock | 1.06 GHz at SS, setup | sign-off on the routed lane -121.5 ps and on the routed intake -86.1 ps (`backend-6`); the routed top on its extracted wires -184.7 ps (`backend-5`) | `backend-5`, `backend-6` |
 | Head-advance loop | 300 ps of setup slack at SS | 301.6 ps after the clock tree, 273.7 ps at global route, 289.3 ps routed after Vt swaps (`backend-6`, second pass); 292.0 ps routed in the first pass, and -604.0 ps there with revision B's select | `backend-6` |
-| Hold | met at FF | sign-off on the routed lane -31.0 ps at FF on 140 endpoints (`backend-6`), on the routed intake -0.8 ps at SS and -0.4 ps at FF on 2 endpoints (`backend-4`); the routed top -76.6 ps at FF on its extracted wires (`backend-5`) | `backend-4`, `backend-5`, `backend-6` |
+| Hold | met at FF | sign-off on the routed lane -31.0 ps at FF on 140 endpoints and on the routed intake -10.6 ps at FF on 13 (`backend-6`); the routed top -76.6 ps at FF on its extracted wires (`backend-5`) | `backend-5`, `backend-6` |
 | Lane cells | about 21,000 | 41,856 after synthesis; 62,176 after the clock tree, 11,283 of them hold buffers, and 63,635 routed, with taps and ties | `backend-6` |
-| Intake cells | about 24,000 | 38,320 placed, 53,643 after the clock tree, 53,928 routed | `backend-4` |
+| Intake cells | about 24,000 | 38,331 placed and 53,786 routed, with taps and ties | `backend-6` |
 | Top cells (own logic) | about 9,000 | 7,367 after synthesis; 37,889 with taps and ties after the clock tree on the partitions' views of `backend-4`, most of them repeaters | `backend-5` |
 | Placed cells, whole design | about 117,000 | 319,514 standard cells (4 x 60,548 + 52,327 + 24,995) on the routed databases | `backend-4`, `backend-5` |
 | Outline | north-south 1.5 times east-west | 365.5 x 548.6 um, ratio 1.501 | `place-7` |
 | Channels | 12 um at most | 11.7 um | `place-7` |
 | Top-level wires | 250 um at most unbuffered | 248 um | `top-repeaters` |
 | Lane utilization | 52% | 53.8% after placement, 56.8% after the clock tree, 57.2% routed | `backend-6` |
-| Intake utilization | 50% | 54.3% after placement, 64.9% routed | `backend-4` |
+| Intake utilization | 50% | 54.3% after placement, 64.9% routed | `backend-6` |
 | SLVT share | 32% of cells at most | lane 15.0% and intake 3.6% routed after Vt swaps, top 2.6% after the clock tree | `backend-4` |
 | Spare cells | 2 to 3% of cell area, within 25 um | lane 2.63% after placement, worst 8.6 um; top 2.47%, worst 21.2 um after the clock tree on early views | `backend-3`, `top-backend` |
 | Scan chains | 1,000 flops at most, one domain | lane 12 of 870 to 871, intake 20 of 808 to 809, top 4 + 2; shift simulation passes through every chain of both partitions' final netlists | `backend-4`, `place-5` |
 | RTL coverage | 90% of lines and branches | 748 of 748 lines, 316 of 318 branches | `9ca6545` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `9ca6545` |
 | Revision B gates | under 30 per change | 13 and 7 spare cells in the lane by metal-only ECO on its routed database, none at the top; the select path then misses SS by 659.1 ps | `backend-6` |
-| IR drop, DRC, LVS, antennas | see the specification | IR drop and power pass in both partitions; DRC 40 markers in the intake and 1,107 in the lane on the windows checked; LVS 9 and 922 shorts; no antenna rules in the kit; the top's detailed route leaves 5,182 violations | `backend-4`, `backend-5` |
+| IR drop, DRC, LVS, antennas | see the specification | IR drop and power pass in both partitions; DRC 2 markers in the intake and 1 in the lane on the windows checked; LVS 9 and 7 shorts; no antenna rules in the kit; the top's detailed route leaves 5,182 violations | `backend-5`, `backend-6` |
 
 Runs are recorded in `runs/`, and each names its commit.
 
