@@ -4,7 +4,7 @@ backend-6: ten routing passes, the lane's sign-off on a clean route, and revisio
 The build folder was empty at the start of this run, so every level was
 synthesized again and the partitions were taken through the flow from their
 floorplans. The lane's detailed route had been stopped after two passes
-since ``backend-3``, on the belief that its centre column was too crowded to
+since ``backend-3``, because its centre column was thought too crowded to
 route. This run gives the router ten passes, which leaves 109 violations,
 and then runs the lane's sign-off, revision B's trial on the routed lane,
 and a second pass of both partitions with the fixes that the sign-off
@@ -41,7 +41,7 @@ an edge pin on the next free track. A 120 nm strap needs 72 nm on M5,
 which the layer's spacing table gives for any wire wider than 24 nm, and
 ``free_tracks`` had kept only the minimum 24 nm. It now takes the
 clearance from the table for each strap's width (commit ``64352c8``).
-Most of the rest are 24 shorts on M4 beside the west RAMs' pins.
+Of the rest, 23 are M4 shorts at x = 33 um, along the west RAMs' pins.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +133,6 @@ the lane's 17 figures to ``runs/signoff.csv``.
 The verdict was FAIL only because the pending row for capacitance matched
 nothing, and that row is gone.
 
-
 Revision B on the routed lane
 -----------------------------
 
@@ -165,9 +164,9 @@ lost its access point (DRT-1231), rerouted that net and ran again, and left
      - +308.8 setup, -14.1 hold at FF from ``spare_in``
 
 Revision B's select path misses by 659.1 ps, where the same trial on the
-lane's global route of ``revb-trial`` kept 123.2 ps. Every spare that the
-trial took for the select is LVT here, and one branch buffer, ``spare_48_buf``, drives 21
-loads spread over 43 by 85 um, 125.7 fF with 556 to 790 ps of slew::
+lane's global route of ``revb-trial`` kept 123.2 ps. One branch buffer,
+``spare_48_buf``, drives 21 loads spread over 43 by 85 um, 125.7 fF with
+556 to 790 ps of slew::
 
      1    0.6   44.6   31.5  516.1 ^ spare_117_nor/Y (NOR2xp33_ASAP7_75t_L)
      4   26.2  330.5  160.1  676.2 ^ spare_117_ao22/Y (AO22x1_ASAP7_75t_L)
@@ -181,18 +180,19 @@ On this placement one branch's loads lie over 43 by 85 um, beyond what a
 So revision B does not fit revision A as it stands, and A must change
 before freeze (see the pending list).
 
-In function the changed netlist is right: ``scripts/revb_lane_sim.py`` ran
+The changed netlist is right in function. ``scripts/revb_lane_sim.py`` ran
 it beside the lane's RTL with both patches for 3,982 cycles (570 long
 steps, 2,220 cycles with the flag set) with no mismatch and no unknown,
 and rejected revision A's netlist and the bad case without the flag's
-clear, as the trial script rejected a limit of one spare cell.
+clear. The trial script rejected its own bad case, a limit of one spare
+cell.
 
 The second pass of the partitions
 ---------------------------------
 
 Both partitions then ran again from their floorplans on commit
 ``67b95ba``, with the pin clearance above, a buffer beside each scan input
-pin (the top's sign-off had found ``scan_in[73]`` meeting a flop with no
+pin (the top's sign-off had found ``scan_in[73]`` meeting logic with no
 buffer) and twelve threads for every detailed route.
 
 The lane's ten passes left 44 violations, none of them at the edge pins
@@ -331,12 +331,26 @@ here:
    * - LVS shorts
      - 9
      - 9
-   * - structure, equivalence, placement, grid, power, IR drop
+   * - clocks, structure, equivalence, placement, grid, power, IR drop
      - pass
      - pass
 
-The clock checks (port register spread and clock slew) had not ended when
-this record was written, held by the timing audit at SS.
+The run took 28 minutes and gave SIGNOFF PARTIAL, every miss on the
+pending list.
+
+The top's scan ports
+--------------------
+
+The top was taken through its floorplan, placement, clock tree and global
+route in a scratch copy, on views that ``flow/erj/early_views.tcl`` wrote
+from the first pass's clock tree databases, to find where ``backend-5``'s
+structure and port buffer findings arise. After the clock tree
+``scan_in[73]`` drove ``spare_54_flop/SI`` directly, since the stitch
+joins a chain's first flop to its port. With the new buffers it drives
+``scan_in_buffer_73``, and setup and hold after the tree were unchanged
+(+96.2 ps and +4.7 ps at FF). No net had several drivers in any of these
+databases, and ``ahb_hreadyout`` stayed on its tie cell, so the fight that
+sign-off found arises after global route.
 
 Not run or not checked
 ----------------------
