@@ -55,9 +55,9 @@ set_input_delay {*}$core -min 0 $control_inputs
 set_output_delay {*}$core -max 230 $status_outputs
 set_output_delay {*}$core -min 0 $status_outputs
 
-# revision B's long-step select: the top ties it low in revision A, and revision B drives it
-# inside the lane from flops through one gate, for which the 100 ps stand
-set_input_delay {*}$core -max 100 [get_ports skip_select]
+# long-step enable, tied low by the top in revision A and held high inside the lane in
+# revision B, so its timing only has to stay ahead of the select's flops
+set_input_delay {*}$core -max 0 [get_ports skip_select]
 set_input_delay {*}$core -min 0 [get_ports skip_select]
 
 # reset

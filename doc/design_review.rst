@@ -3,7 +3,8 @@ Design review record
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second reading of the plan found four
-more cases (S1 to S4). Each row gives the failing case, its severity, the fix
+more cases (S1 to S4), and the revision B trial on the routed lane a fifth
+(S5), after which the plan was read again for that change. Each row gives the failing case, its severity, the fix
 now in the specification, and the testbench run or flow run that covers it.
 Bench runs are named by their plusargs (``test=window`` and so on).
 
@@ -161,3 +162,16 @@ Bench runs are named by their plusargs (``test=window`` and so on).
      - A two-beat staging queue per pipe whose registered not-full is the
        ready.
      - ``test=fixed_lanes``
+   * - S5
+     - Revision B's select from spare gates, with a spare buffer on each
+       branch of the select's tree, missed setup at SS by 659.1 ps on the
+       routed lane. One buffer drove 21 loads over 43 by 85 um (125.7 fF),
+       and the tree's routed branches need stronger drivers than the spare
+       sets hold.
+     - high
+     - Revision A builds the select from ``next_valid``, ``next_drop`` and
+       ``head_drop`` behind the ``skip_select`` enable, which the top ties
+       low. Revision B holds the enable high with one spare inverter, so the
+       loop with revision B's select is timed and repaired in revision A, and
+       the loop keeps no reserve.
+     - ``make revb-trial``, the lane's loop slack in ``scripts/check_targets.py``

@@ -514,8 +514,8 @@ repeaters.
      - 90 + 160 + 24
      - 280
    * - lane ``skip_select`` in
-     - revision B's flops and gate inside the lane
-     - 100
+     - tied low in the top, ahead of the flops that it gates
+     - 0
    * - lane ``status_*``, ``spare_out`` out
      - 160 + 24 + 45
      - 230
@@ -599,20 +599,22 @@ Revision B keeps every device layer and M1 of revision A and uses only spare
 cells. Its two changes are a dropped head entry that retires in the cycle its
 successor is read, and a sticky out-of-window bit per lane read and cleared
 over AHB-Lite. Revision A carries what they need, so that each change is a
-few gates from the spare sets: the head-advance loop keeps 300 ps of setup
-slack at the slow corner, each lane's window table keeps a drop mark beside
-each valid bit, the lookahead registers and the ``out_of_window`` net exist,
-and the crossings for the out-of-window bit are in place.
+few gates from the spare sets: the long step's select and its buffer tree
+are built and timed in revision A behind an enable that the top ties low,
+each lane's window table keeps a drop mark beside each valid bit, the
+lookahead registers and the ``out_of_window`` net exist, and the crossings
+for the out-of-window bit are in place.
 
-The sign-off constraints time the loop like any other path, so the flow
-keeps its reserve itself. Around each timing repair it bounds the paths from
-the flops that decide an advance (``head_valid``, ``head_drop``,
-``word_last``, ``word_header``, ``word_need_cell``,
-``word_needs_arrived_cell``, ``cells_positive``, ``cells_nonnegative``,
-``credit_ok`` and ``parked``) to 643 ps, the period less the reserve, with the
-clock uncertainty still applied. The bound is removed after repair and never
-reaches the sign-off SDC. Every stage report gives the worst slack of these
-paths, and ``scripts/check_targets.py`` holds it to 300 ps.
+Every stage report gives the worst slack of the paths from the flops that
+decide an advance (``head_valid``, ``head_drop``, ``word_last``,
+``word_header``, ``word_need_cell``, ``word_needs_arrived_cell``,
+``cells_positive``, ``cells_nonnegative``, ``credit_ok``, ``parked``,
+``next_valid`` and ``next_drop``), which is the head-advance loop, and ``scripts/check_targets.py`` holds it to
+0 ps at SS. Revision B adds no gate to the loop, so the loop needs no reserve
+beyond its setup check. An earlier plan kept 300 ps on the loop for spare
+gates that revision B would add to it. On the routed lane those gates missed
+by 659.1 ps, because the select drives about 145 loads spread over the centre
+column and spare buffers cannot drive its routed branches (``backend-6``).
 
 For the first change, every register behind the head-advance loop takes its
 value on an advance from one of two steps. The normal step moves the head by
@@ -620,19 +622,22 @@ one entry. The long step moves it by two, over a dropped next entry: the
 head's packet then comes from the read at head + 2 and the next entry's
 registers from the read at head + 3. The passed entry is cleared through the
 table's second clear port, its store bank's read row moves on by the skip
-that a dropped head entry uses, and it is counted in ``DROPPED_HEADERS``. A
-select between the steps is the lane's ``skip_select`` input, which the top
-holds low in revision A with a ``TIELOx1`` cell beside each lane. Inside the
-lane it is a live input, so the lane's timing covers the long step's paths
-and its repair buffers the select's fanout of about 130 loads; a tie cell
-inside the lane left the long step untimed and the select unbuffered (1,372 ps
-of slew after the lane's clock tree). The lane's constraints give the input
-100 ps, for the flops and gate that drive it in revision B. Revision B drives
-the select with ``next_valid``, ``next_drop`` and the inverse of
-``head_drop``, all of them flops, from a spare gate that takes over the root
-of the select's buffer tree, so its gates lie beside the loop and the loop's
-decision still reaches each register only in its last multiplexer. Two
-dropped entries in a row still cost one idle cycle in revision B.
+that a dropped head entry uses, and it is counted in ``DROPPED_HEADERS``. The
+long step is taken when ``skip_select & next_valid & next_drop & ~head_drop``,
+all but the first of them flops. ``skip_select`` is a lane input, which the
+top holds low with a ``TIELOx1`` cell beside each lane, so revision A keeps
+the idle cycle. Inside the lane it is a live input, so the lane's timing
+covers the long step's paths from the three flops and its repair buffers the
+select's fanout of about 145 loads; a tie cell inside the lane would leave
+the long step untimed and the select unbuffered (1,372 ps of slew after the
+lane's clock tree, when the select was the input alone). The lane's
+constraints give the input 0 ps, since it is constant in both revisions and
+only has to stay ahead of the flops. Revision B holds the enable high inside the lane with a spare
+inverter whose input stays on its tie cell, so its select is the gate and
+tree that revision A built and timed. Revision B still spends one idle
+cycle on two dropped entries in a row, on a dropped next entry whose valid
+bit is set only in the cycle of the head's last word, and on a dropped
+first tag after a core reset, since each of them becomes the head.
 
 For the second change, each lane's ``spare_out`` rides in the status snapshot
 to bit 0 of ``OUT_OF_WINDOW``, and a write of 1 to that bit rides in the next
@@ -653,7 +658,7 @@ change adds before technology mapping.
      - Lane
      - Top
    * - Dropped head entry retired with its predecessor
-     - 2
+     - -1, the enable's input of an AND
      - 0
    * - Out-of-window bit
      - 5, one of them a flop
@@ -671,44 +676,16 @@ Revision B trial
 ``eco/revb_trial.tcl`` makes both changes on the lane's routed database with
 spare cells alone and routes the changed nets again. No cell is added,
 removed, moved or resized. A spare cell is free while its inputs hang on its
-set's tie cell, and each change takes the free cells nearest the logic it
+set's tie cell and its output drives nothing, and each change takes the free cells nearest the logic it
 serves. ``make revb-trial`` runs it on ``build/erj_lane/6_final.odb`` and
 writes ``build/erj_lane_revb/6_final.odb``, its DEF, SPEF and netlist, the
 revision A netlist of the same database, and the reports. It needs the
 lane's final stage and never reruns it.
 
-The long step's select is built from the QN pins of the three flops, once
-for each group of up to five branches of the select's tree (``N`` counts the
-groups):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Spare cell
-     - Function
-   * - ``revb_skip_pair_N``
-     - ``NOR2``
-     - ``next_valid & next_drop``
-   * - ``revb_skip_N``
-     - ``AO22``, second pair tied low
-     - ``skip = next_valid & next_drop & ~head_drop``
-   * - ``revb_skip_n_N``
-     - ``INV``
-     - ``~skip``, where the group has branches of the inverse
-   * - each branch
-     - ``BUFx2`` beside the branch's loads
-     - ``skip`` or ``~skip``
-
-Placement repair built the select's tree from the ``skip_select`` port on
-the south edge, with up to five buffers and inverters in series, and the new
-gates lie in the head tracker. A gate that only took over the tree's root
-missed SS on the long step (``revb-trial``). A branch is a net of the tree
-with logic loads, and each is driven by its own spare buffer, while the
-tree's cells are set aside with their inputs tied low. A spare ``INVx1``
-alone broke the slew limit on a branch of the inverse with 24 loads, so the
-inverse has a buffer as well. ``skip_select`` keeps no load inside the
-lane.
+The long step's enable moves from the ``skip_select`` port to
+``revb_skip_enable``, driven by the spare ``INVx1`` nearest the port's loads,
+whose input stays on its set's tie cell. ``skip_select`` keeps no load inside
+the lane, and the top's tie cell stays as it is.
 
 The out-of-window flag takes a spare flop that holds the flag's inverse, so
 that its QN is the flag. The flop keeps its place in its scan chain:
@@ -728,6 +705,9 @@ that its QN is the flag. The flop keeps its place in its scan chain:
    * - ``revb_outside_flag_n``
      - ``INV``
      - ``~flag``
+   * - ``revb_clear_N``
+     - ``BUFx2``, two in series
+     - ``spare_in``, delayed for hold at FF
    * - ``revb_outside_keep_n``
      - ``AO22``
      - ``header_n & (flag_n | spare_in)``
@@ -744,14 +724,14 @@ and the port's net keeps its name, which the netlist gives the port.
 
 The script stops when a change takes as many spare cells as its limit, when
 an instance changes master, location or orientation, when a scan chain changes
-its order, or when a branch of the select or the flop's D does not give the
-patched RTL's function for every value of its sources. It then destroys the
+its order, or when the enable is not held high or the flop's D does not give
+the patched RTL's function for every value of its sources. It then destroys the
 wires of every net whose pins changed, routes them with the incremental
 global router and the detailed router, and extracts the parasitics. The
 reports give setup and hold at SS and FF, the head-advance loop from the
-reserved startpoints (which now include the long step's path through
-``head_drop``), the worst paths through the new select gates and the flag's
-next state, and the slew and capacitance violations on the rewired nets.
+reserved startpoints, the worst paths from the three flops of the select and
+through the flag's next state, and the slew and capacitance violations on
+the rewired nets.
 
 .. list-table::
    :header-rows: 1
@@ -769,6 +749,9 @@ next state, and the slew and capacitance violations on the rewired nets.
    * - ``REVB_GATE_LIMIT``
      - 30
      - spare cells that no change may reach
+   * - ``REVB_HOLD_BUFFERS``
+     - 2
+     - spare buffers in series on ``spare_in`` ahead of the flag's gates
    * - ``REVB_ROUTE_ITERATIONS``
      - the router's own
      - last pass of the detailed route, for a source with many violations

@@ -300,138 +300,28 @@ set next_drop_flop [find_flop {u_head.next_descriptor\\\[24\\\]*}]
 set head_drop_flop [find_flop {u_head.head_drop*}]
 set count_flops [list [find_flop {u_write_port.u_skid.count\\\[0\\\]*}] [find_flop {u_write_port.u_skid.count\\\[1\\\]*}]]
 
-# Long step select, and the tree of buffers and inverters that placement repair built from
-# its port. A branch is a net of the tree with logic loads, and its polarity is 0 behind an
-# odd number of inverters.
+# Long-step enable. Revision A computes the select from these flops behind the lane's
+# skip_select input, which the top ties low. Revision B holds the enable high with a spare
+# inverter whose input stays on its tie cell, so the select's gate and buffer tree are those
+# that revision A's repair built and timed.
 set select_port [$block findBTerm skip_select]
 if {$select_port eq "NULL" || [$select_port getNet] eq "NULL"} {
   error "revb: no skip_select input in $source_db"
 }
 set port_net [$select_port getNet]
-set tree_cells {}
-set branches {}
-set select_loads 0
-set pending [list $port_net 1]
-while {[llength $pending] > 0} {
-  set pending [lassign $pending net polarity]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB|INV)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
-      lappend tree_cells $inst
-      lappend pending [[$inst findITerm Y] getNet] [expr {[string match INV* $master] ? !$polarity : $polarity}]
-    } else {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] > 0} {
-    dict set branches $net [list $polarity $loads]
-    incr select_loads [llength $loads]
-  }
-}
-if {$select_loads == 0} {
+set enable_loads [lsearch -all -inline -not -exact [lmap iterm [$port_net getITerms] {
+  expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+if {[llength $enable_loads] == 0} {
   error "revb: skip_select drives nothing in $source_db"
 }
-
-proc load_centre {loads} {
-  return [mean_point [lmap iterm $loads {centre [$iterm getInst]}]]
+set enable_gate [take_spare inv [mean_point [lmap iterm $enable_loads {centre [$iterm getInst]}]] select]
+if {![tie_net [[$enable_gate findITerm A] getNet]]} {
+  error "revb: [$enable_gate getName] has no tied input"
 }
-
-# branches in groups of at most five by place, halving the longer side of their spread
-proc branch_groups {nets} {
-  global branches
-  if {[llength $nets] <= 5} {
-    return [list $nets]
-  }
-  set points [lmap net $nets {load_centre [lindex [dict get $branches $net] 1]}]
-  set spread_x [expr {[tcl::mathfunc::max {*}[lmap point $points {lindex $point 0}]] - \
-    [tcl::mathfunc::min {*}[lmap point $points {lindex $point 0}]]}]
-  set spread_y [expr {[tcl::mathfunc::max {*}[lmap point $points {lindex $point 1}]] - \
-    [tcl::mathfunc::min {*}[lmap point $points {lindex $point 1}]]}]
-  set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
-  set order [lmap entry [lsort -integer -index 0 [lmap net $nets point $points {list [lindex $point $axis] $net}]] {
-    lindex $entry 1}]
-  set half [expr {[llength $order] / 2}]
-  return [concat [branch_groups [lrange $order 0 [expr {$half - 1}]]] [branch_groups [lrange $order $half end]]]
-}
-
-proc nearest_tie {inst} {
-  set tie ""
-  set tie_distance inf
-  lassign [centre $inst] inst_x inst_y
-  foreach candidate [[ord::get_db_block] getInsts] {
-    if {[regexp {^spare_\d+_tie$} [$candidate getName]]} {
-      lassign [centre $candidate] x y
-      set distance [expr {abs($x - $inst_x) + abs($y - $inst_y)}]
-      if {$distance < $tie_distance} {
-        set tie $candidate
-        set tie_distance $distance
-      }
-    }
-  }
-  if {$tie eq ""} {
-    error "revb: no tie cell near [$inst getName]"
-  }
-  return [[$tie findITerm L] getNet]
-}
-
-# Each branch gets a spare buffer beside its loads, and the tree's own cells are set aside
-# with their inputs tied low. The repair had hung the tree from the port on the south edge
-# with up to five cells in series, which left the long step 137 ps short at SS at global
-# route when one gate drove the tree's root.
-foreach inst [lsort -unique $tree_cells] {
-  rewire [$inst findITerm Y] NULL select
-  rewire [$inst findITerm A] [nearest_tie $inst] select
-}
-if {[dict exists $branches $port_net]} {
-  set net [new_net revb_skip_port_loads]
-  foreach iterm [lindex [dict get $branches $port_net] 1] {
-    rewire $iterm $net select
-  }
-  dict set branches $net [dict get $branches $port_net]
-  dict unset branches $port_net
-}
-
-# skip = next_valid & next_drop & ~head_drop = nor(~next_valid, ~next_drop) & ~head_drop,
-# with the AND2 an AO22 whose second pair stays tied low. Each group of branches has its
-# own pair of gates, so that none drives more than five branch buffers, and an inverter
-# for the branches of the inverse, since a spare INVx1 alone gave 437 ps of slew on 24 loads.
-set sources [list $next_valid_flop $next_drop_flop $head_drop_flop]
-set source_point [mean_point [lmap inst $sources {centre $inst}]]
-set select_gates {}
-set group_index 0
-foreach group [branch_groups [dict keys $branches]] {
-  set group_point [mean_point [lmap net $group {load_centre [lindex [dict get $branches $net] 1]}]]
-  set target [mean_point [list $source_point $group_point]]
-  set pair_gate [take_spare nor $target select]
-  set select_gate [take_spare ao22 $target select]
-  lappend select_gates $select_gate
-  set pair_net [new_net revb_skip_pair_$group_index]
-  set select_net [new_net revb_skip_$group_index]
-  rewire [$pair_gate findITerm A] [output_net $next_valid_flop] select
-  rewire [$pair_gate findITerm B] [output_net $next_drop_flop] select
-  rewire [$pair_gate findITerm Y] $pair_net select
-  rewire [$select_gate findITerm A1] $pair_net select
-  rewire [$select_gate findITerm A2] [output_net $head_drop_flop] select
-  rewire [$select_gate findITerm Y] $select_net select
-  set inverse_net ""
-  foreach net $group {
-    lassign [dict get $branches $net] polarity loads
-    if {!$polarity && $inverse_net eq ""} {
-      set inverter [take_spare inv $target select]
-      set inverse_net [new_net revb_skip_n_$group_index]
-      rewire [$inverter findITerm A] $select_net select
-      rewire [$inverter findITerm Y] $inverse_net select
-    }
-    set driver [take_spare buf [load_centre $loads] select]
-    rewire [$driver findITerm A] [expr {$polarity ? $select_net : $inverse_net}] select
-    rewire [$driver findITerm Y] $net select
-  }
-  incr group_index
+set enable_net [new_net revb_skip_enable]
+rewire [$enable_gate findITerm Y] $enable_net select
+foreach iterm $enable_loads {
+  rewire $iterm $enable_net select
 }
 if {[llength [$port_net getITerms]] > 0} {
   error "revb: skip_select still has loads inside"
@@ -492,7 +382,18 @@ rewire [$flag_inverter findITerm Y] $flag_n_net window
 rewire [$keep_gate findITerm A1] $window_n_net window
 rewire [$keep_gate findITerm A2] $flag_n_net window
 rewire [$keep_gate findITerm B1] $window_n_net window
-rewire [$keep_gate findITerm B2] $spare_in_net window
+# spare_in has a minimum input delay of 0, so the clear passes spare buffers before the
+# flag's gates to meet hold at FF, as repair does for the other control inputs in revision A
+set hold_buffers [expr {[info exists ::env(REVB_HOLD_BUFFERS)] ? $::env(REVB_HOLD_BUFFERS) : 2}]
+set clear_net $spare_in_net
+for {set index 0} {$index < $hold_buffers} {incr index} {
+  set hold_buffer [take_spare buf $flag_point window]
+  set delayed_net [new_net revb_clear_$index]
+  rewire [$hold_buffer findITerm A] $clear_net window
+  rewire [$hold_buffer findITerm Y] $delayed_net window
+  set clear_net $delayed_net
+}
+rewire [$keep_gate findITerm B2] $clear_net window
 rewire [$keep_gate findITerm Y] $keep_n_net window
 rewire [$next_gate findITerm A1] $reset_net window
 rewire [$next_gate findITerm A2] $reset_net window
@@ -524,7 +425,11 @@ proc net_value {net values} {
     return [dict get $values [$net getName]]
   }
   if {[tie_net $net]} {
-    return 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [string match TIEHI* [[[$iterm getInst] getMaster] getName]]
+      }
+    }
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -550,17 +455,8 @@ proc net_value {net values} {
   error "revb: [$net getName] has no driver"
 }
 
-set sources [lmap inst [list $next_valid_flop $next_drop_flop $head_drop_flop] {[output_net $inst] getName}]
-for {set code 0} {$code < 8} {incr code} {
-  lassign [lmap bit {0 1 2} {expr {($code >> $bit) & 1}}] next_valid next_drop head_drop
-  set values [dict create {*}[concat {*}[lmap name $sources value [list $next_valid $next_drop $head_drop] {
-    list $name [expr {!$value}]}]]]
-  dict for {net branch} $branches {
-    if {[net_value $net $values] != ([lindex $branch 0] == ($next_valid && $next_drop && !$head_drop))} {
-      error "revb: the select on [$net getName] is wrong at next_valid $next_valid next_drop $next_drop\
-        head_drop $head_drop"
-    }
-  }
+if {[net_value $enable_net {}] != 1} {
+  error "revb: the long-step enable is not held high"
 }
 set sources [concat [lmap inst $count_flops {[output_net $inst] getName}] \
   [list [$window_net getName] [$flag_net getName] [$spare_in_net getName] [$reset_net getName]]]
@@ -596,8 +492,8 @@ foreach change {select window} {
 if {$over > 0} {
   error "revb: a change needs more spare cells than the limit of $gate_limit"
 }
-summary_line "select tree: [llength [lsort -unique $tree_cells]] cells set aside, [dict size $branches] branches with\
-  $select_loads loads in [llength $select_gates] groups, skip_select left with [llength [$port_net getITerms]] loads"
+summary_line "select: [llength $enable_loads] loads of skip_select on [$enable_net getName] from\
+  [$enable_gate getName], skip_select left with [llength [$port_net getITerms]] loads"
 summary_line "flag reset from [$reset_net getName], [format %.1f [expr {$reset_distance / double($dbu)}]] um from the flag"
 
 # nothing placed moves, and the chains keep their order
@@ -725,7 +621,9 @@ proc worst_through {pins corner check} {
   return [format "%.1f ps, from %s to %s" [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
-set select_pins [lmap gate $select_gates {format %s/Y [$gate getName]}]
+# revision B's select is live from these flops, so every path from them is the loop with it
+set select_pins [lmap inst [list $next_valid_flop $next_drop_flop $head_drop_flop] {
+  format %s/QN [string map {\\ {}} [$inst getName]]}]
 foreach {label pins} [list select $select_pins flag [list [$next_gate getName]/Y]] {
   summary_line "$label path: worst setup slack at SS [worst_through $pins SS max]"
   foreach corner $backend_corners {

@@ -13,7 +13,7 @@ PARTITIONS = {"u_intake": "erj_intake", "u_lane0": "erj_lane", "u_lane1": "erj_l
 SLVT_SHARE_PCT = 32.0
 PLANNED_CELLS = 117000
 CELLS_TOLERANCE_PCT = 10.0
-LOOP_SLACK_PS = 300.0
+LOOP_SLACK_PS = 0.0
 # 5% of the 943 ps core period, the sign-off's bound for ASAP7 registers around the mean arrival
 CLOCK_TOLERANCE_PS = 47.0
 

@@ -75,7 +75,7 @@ proc arrival_ps {pin side} {
 if {$design eq "erj_lane"} {
   foreach register {u_head.head_valid u_head.head_drop u_head.word_last u_head.word_header u_head.word_need_cell
                     u_head.word_needs_arrived_cell u_head.cells_positive u_head.cells_nonnegative
-                    u_credit.credit_ok u_splicer.parked} {
+                    u_credit.credit_ok u_splicer.parked u_head.next_valid {u_head.next_descriptor[24]}} {
     set flops [get_cells -quiet "$register\$*"]
     if {[llength $flops] != 1} {
       error "[llength $flops] flops for $register"

@@ -1,6 +1,6 @@
 #!/bin/sh
-# the lane simulation must reject the revision A netlist, whose long step still follows
-# skip_select, and the changed netlist with spare_in cut from the flag's gate, which never
+# the lane simulation must reject the revision A netlist, whose long step still waits on
+# skip_select, and the changed netlist with spare_in cut from the flag's clear, which never
 # clears the flag
 netlist=${1:-build/erj_lane_revb/6_final.v}
 revision_a=${2:-build/erj_lane_revb/6_final_revision_a.v}
@@ -12,11 +12,11 @@ if [ ! -f "$netlist" ] || [ ! -f "$revision_a" ]; then
   exit 2
 fi
 
-if [ "$(grep -c '\.B2(spare_in)' $netlist)" -ne 1 ]; then
-  echo "revb_lane_sim_fails: $netlist does not feed spare_in to exactly one B2 pin"
+if [ "$(grep -c '\.A(spare_in)' $netlist)" -ne 1 ]; then
+  echo "revb_lane_sim_fails: $netlist does not feed spare_in to exactly one buffer"
   exit 2
 fi
-sed 's/\.B2(spare_in)/.B2(revb_outside_flag_n)/' $netlist > $work/no_clear.v
+sed 's/\.A(spare_in)/.A(revb_outside_flag_n)/' $netlist > $work/no_clear.v
 
 # netlist, and a line the output must hold
 while read -r case message; do

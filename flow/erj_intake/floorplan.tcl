@@ -33,7 +33,10 @@ initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
 source $platform_dir/openRoad/make_tracks.tcl
 
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
-partition_grid
+# The header inputs take every M4 track of the west edge. A strap pair 0.3 um from the
+# edge left them one M3 track to leave by past its via stacks, and the router shorted
+# them to the stacks, so the first pair stands half a pitch in.
+partition_grid 2.7
 pdngen
 
 # one column a data bit across the width: lane 0 leaves north and lane 2 south

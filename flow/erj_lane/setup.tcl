@@ -32,14 +32,15 @@ set setup_margin 0
 set repair_tns_percent 100
 set max_displacement {27 27}
 
-# The head-advance loop keeps 300 ps of setup slack for revision B. Repair sees it as a bound
-# of 943 - 300 ps from the flops that decide an advance, to which the clock uncertainty still applies.
+# The head-advance loop, from the flops that decide an advance and revision B's select. Repair
+# sees it as a bound 50 ps inside the period, because it lost 105 ps from placement to global
+# route, where it missed by 24 ps; the clock uncertainty still applies.
 set reserved_startpoints {
   u_head.head_valid* u_head.head_drop* u_head.cells_positive* u_head.cells_nonnegative*
   u_head.word_last* u_head.word_header* u_head.word_need_cell* u_head.word_needs_arrived_cell*
-  u_credit.credit_ok* u_splicer.parked*
+  u_credit.credit_ok* u_splicer.parked* u_head.next_valid* {u_head.next_descriptor[24]*}
 }
-set reserved_delay_ps 643
+set reserved_delay_ps 893
 
 # scan: chains per clock domain on scan_in and scan_out bits, first to last
 set scan_chains {clk {0 11}}
