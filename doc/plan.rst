@@ -610,8 +610,12 @@ decide an advance (``head_valid``, ``head_drop``, ``word_last``,
 ``word_header``, ``word_need_cell``, ``word_needs_arrived_cell``,
 ``cells_positive``, ``cells_nonnegative``, ``credit_ok``, ``parked``,
 ``next_valid`` and ``next_drop``), which is the head-advance loop, and ``scripts/check_targets.py`` holds it to
-0 ps at SS. Revision B adds no gate to the loop, so the loop needs no reserve
-beyond its setup check. An earlier plan kept 300 ps on the loop for spare
+0 ps at SS. Revision B adds no gate to the loop, so the loop keeps no
+reserve for it. Around each timing repair the flow bounds these paths to
+893 ps, 50 ps inside the period with the clock uncertainty still applied,
+because the loop lost about 105 ps from placement to global route without
+it. The bound is removed after repair and never reaches the sign-off SDC. An
+earlier plan kept 300 ps on the loop for spare
 gates that revision B would add to it. On the routed lane those gates missed
 by 659.1 ps, because the select drives about 145 loads spread over the centre
 column and spare buffers cannot drive its routed branches (``backend-6``).
