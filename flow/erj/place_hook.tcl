@@ -476,8 +476,17 @@ proc better {score other} {
 }
 
 proc reconnect {object net} {
+  set old [$object getNet]
   $object disconnect
   $object connect $net
+
+  # A port leaves its name with the net it left, and the netlist writer then drove the
+  # port from both nets (ahb_hreadyout from two tie cells), so the name moves with it.
+  if {[string match "*dbBTerm*" $object] && $old ne "NULL" && [$old getName] eq [$object getName]} {
+    set name [$old getName]
+    $old rename "[$net getName]_source"
+    $net rename $name
+  }
 }
 
 # a repeater at a point that takes over the given loads of a net
