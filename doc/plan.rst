@@ -668,6 +668,9 @@ change adds before technology mapping.
      - 5, one of them a flop
      - 0
 
+In the lane's netlist the first change takes one spare inverter and the
+second nine spare cells (``backend-7``).
+
 ``eco/revb_bench.patch`` adds the checks of revision B to the testbench.
 One-word packets and packets of two or three words, each pair with a dropped
 header between them, leave without an idle cycle once their lane is enabled.

@@ -358,3 +358,63 @@ given once the run reaches the stage that measures them.
      - 45
      - 144 after routing
      - 14,520 core
+   * - ``backend-7``
+     - ``8528b1b``
+     - ``erj_lane``
+     - global route, revision B's select in revision A, no loop bound
+     - -145.9
+     - -34,306
+     - -24.9 (FF)
+     - not read
+     -
+     - 36,423 core
+   * - ``backend-7``
+     - ``8528b1b``
+     - ``erj_lane``
+     - GDS and views, loop bound 50 ps inside the period
+     - -174.1
+     - -26,400
+     - -76.1 (FF)
+     - 56 after repair
+     - 28 after routing
+     - 20,731 cells, 36,423 core
+   * - ``backend-7``
+     - ``8528b1b``
+     - ``erj_intake``
+     - global route, first straps 2.7 um from the west edge
+     - -60.7
+     - -437
+     - +0.8 (FF)
+     - 0 after repair
+     - not run
+     -
+   * - ``backend-7``
+     - ``522291f``
+     - ``erj``
+     - GDS, views, sign-off run with ``--record`` (SIGNOFF FAIL)
+     - -198.3
+     - -23,610
+     - -66.2 (FF)
+     - 44,361
+     - 3,101 after routing
+     - 200,315 core
+   * - ``backend-7``
+     - ``8528b1b``
+     - ``erj_lane``
+     - sign-off run with ``--record`` (SIGNOFF FAIL, the ``skip_select`` budget)
+     - -174.1
+     - -29,410
+     - -76.1 (FF)
+     -
+     - 28 after routing
+     - 20,731 cells, 36,423 core
+   * - ``backend-7``
+     - ``8528b1b``
+     - ``erj_lane``
+     - revision B's trial on the routed lane
+     - -174.1
+     - -26,419
+     - -76.1 (FF)
+     -
+     - 14 after the ECO's route
+     - 1 and 9 spare cells

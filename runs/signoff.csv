@@ -1,4 +1,22 @@
 name,figure,value
+erj,bench_fixed_lanes_words_per_kcycle,1000
+erj,bench_intake_words_per_kcycle,740
+erj,bench_latency_cycles,11
+erj,bench_out_of_order_words_per_kcycle,1000
+erj,bench_words_per_kcycle,1000
+erj,cell_area_um2,4722.2
+erj,core_area_um2,200315
+erj,die_area_um2,200513
+erj,excepted_endpoints,2118
+erj,exceptions,16
+erj,hold_slack_ns,-0.066163
+erj,max_delays_ns,2.65916
+erj,period_ns,0.943
+erj,power_mw,301.205
+erj,setup_slack_ns,-0.198302
+erj,synth_cells,7380
+erj,timed_endpoints,31275
+erj,wire_length_um,2.17792e+06
 erj_intake,bench_fixed_lanes_words_per_kcycle,1000
 erj_intake,bench_intake_words_per_kcycle,740
 erj_intake,bench_latency_cycles,11
@@ -21,15 +39,15 @@ erj_lane,bench_intake_words_per_kcycle,740
 erj_lane,bench_latency_cycles,11
 erj_lane,bench_out_of_order_words_per_kcycle,1000
 erj_lane,bench_words_per_kcycle,1000
-erj_lane,cell_area_um2,8296.62
+erj_lane,cell_area_um2,8196.72
 erj_lane,core_area_um2,36422.8
 erj_lane,die_area_um2,36513.5
 erj_lane,excepted_endpoints,0
 erj_lane,exceptions,2
-erj_lane,hold_slack_ns,-0.031034
+erj_lane,hold_slack_ns,-0.076124
 erj_lane,period_ns,0.943
-erj_lane,power_mw,59.858
-erj_lane,setup_slack_ns,-0.121482
-erj_lane,synth_cells,41856
-erj_lane,timed_endpoints,47038
-erj_lane,wire_length_um,1.02824e+06
+erj_lane,power_mw,59.9977
+erj_lane,setup_slack_ns,-0.174134
+erj_lane,synth_cells,41843
+erj_lane,timed_endpoints,47050
+erj_lane,wire_length_um,1.04385e+06

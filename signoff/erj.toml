@@ -19,15 +19,18 @@ sdc = ["constraints/erj_shift.sdc"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# The top is routed against copies of the partitions' abstracts whose M5 obstruction is a
+# band at the edges, with routing blockages over the rest (flow/route_view.py), so those
+# copies are the LEFs that its layout was made with.
 [[macro]]
 name = "erj_intake"
-lef = "build/erj_intake/views/erj_intake.lef"
+lef = "build/erj/partitions/erj_intake.lef"
 gds = "build/erj_intake/6_final.gds"
 lib = { slow = "build/erj_intake/views/erj_intake_SS.lib", typical = "build/erj_intake/views/erj_intake_TT.lib", fast = "build/erj_intake/views/erj_intake_FF.lib" }
 
 [[macro]]
 name = "erj_lane"
-lef = "build/erj_lane/views/erj_lane.lef"
+lef = "build/erj/partitions/erj_lane.lef"
 gds = "build/erj_lane/6_final.gds"
 lib = { slow = "build/erj_lane/views/erj_lane_SS.lib", typical = "build/erj_lane/views/erj_lane_TT.lib", fast = "build/erj_lane/views/erj_lane_FF.lib" }
 

@@ -23,31 +23,29 @@ every level, with scan chains stitched and spare cells placed, and revision A
 carries the hooks that revision B needs. The RTL is not frozen. Open items
 are listed in `signoff/pending` with their figures.
 
-Both partitions now run ten detailed routing passes. In run `backend-6` the
-lane routes with 44 violations and the intake with 144, where the earlier
-capped runs had left 16,794 and 945. `signoff run` ran whole on the routed
-lane: it misses setup at SS by 121.5 ps in the fetch engine's lookup of the
-window table and by 114.4 ps on the `fetch_pointer` outputs, hold at FF by
-31.0 ps, and the slew, clock slew and port register spread limits, and finds
-7 LVS shorts where the route left violations. Its bench, gate-level runs,
-equivalence, coverage, mutants, grid, IR drop and power pass. On the
-intake the layout and timing checks ran: it misses setup at SS by 86.1 ps
-on one input to a clock gate's enable and hold at FF by 10.6 ps, with 9
-LVS shorts at the west edge's header inputs.
+Revision A now computes revision B's long-step select itself, behind the
+`skip_select` enable that the top ties low, because revision B's trial on
+the routed lane of `backend-6` missed setup at SS by 659.1 ps with a select
+made of spare gates. Revision B holds the enable high with one spare
+inverter. In `backend-7` the lane was routed with the change (28
+violations); its head-advance loop with the select keeps 80.9 ps at SS in
+the final stage's report, and the lane misses setup at SS by 174.1 ps in
+the fetch engine's lookup and hold at FF by 76.1 ps. Its whole sign-off run
+gave SIGNOFF FAIL, on the new zero budget of `skip_select` alone, with the
+other misses on the pending list. Revision B's trial on this routed lane
+takes one spare cell for the select and nine for the out-of-window flag,
+keeps 80.9 ps on the loop at SS and 35.8 ps of hold at FF on the flag, and
+matches the patched RTL in simulation.
 
-Revision B's trial ECO has run on the routed lane (`backend-6`). Its
-netlist matches the patched RTL, but the new select path misses setup at
-SS by 659.1 ps, because its spare cells are LVT and one branch buffer
-drives 21 loads over 43 by 85 um. Revision A must change before freeze so
-that B fits.
-
-The top was last built in `backend-5`, on the partitions' views of
-`backend-4`. Its global route left 56,826 overflows and its detailed route
-5,182 violations, and sign-off found setup at SS missed by 194.3 ps and hold
-at FF by 76.6 ps. Its clock delay buffers' supply, its scan input buffers
-and the pin clearance at supply straps have been fixed in the flow since
-then and not yet run on the top. Flat timing across the levels has not run
-on routed databases.
+The top ran through every stage on the partitions' views of `backend-6`.
+Its detailed route left 3,101 violations, most along the die's south edge,
+and its first whole `signoff run` gave SIGNOFF FAIL: setup at SS misses by
+198.3 ps and hold at FF by 66.2 ps, with 128 LVS shorts and DRC markers of
+19 rules, most of them V6 spacing. Its `ahb_hreadyout` was driven twice in
+the netlist, which the flow now avoids. The intake's west-edge shorts were
+traced to the first supply strap's via stacks, which now stand 2.7 um in,
+and the intake has run to its global route with them. Flat timing across
+the levels has not run on routed databases.
 
 ## Targets and results
 
@@ -55,12 +53,12 @@ on routed databases.
 |---|---|---|---|
 | Lane throughput | 1000 words per 1000 cycles or more | 1000 | bench `test=workload`, `bench-1`; again at `b7bdae1` |
 | West-to-east latency | 12 cycles or less | 11 | bench `test=workload`, `bench-1`; again at `b7bdae1` |
-| Core clock | 1.06 GHz at SS, setup | sign-off on the routed lane -121.5 ps and on the routed intake -86.1 ps (`backend-6`); the routed top on its extracted wires -184.7 ps (`backend-5`) | `backend-5`, `backend-6` |
-| Head-advance loop | 300 ps of setup slack at SS | 301.6 ps after the clock tree, 273.7 ps at global route, 289.3 ps routed after Vt swaps (`backend-6`, second pass); 292.0 ps routed in the first pass, and -604.0 ps there with revision B's select | `backend-6` |
-| Hold | met at FF | sign-off on the routed lane -31.0 ps at FF on 140 endpoints and on the routed intake -10.6 ps at FF on 13 (`backend-6`); the routed top -76.6 ps at FF on its extracted wires (`backend-5`) | `backend-5`, `backend-6` |
-| Lane cells | about 21,000 | 41,856 after synthesis; 62,176 after the clock tree, 11,283 of them hold buffers, and 63,635 routed, with taps and ties | `backend-6` |
+| Core clock | 1.06 GHz at SS, setup | sign-off on the routed lane -174.1 ps and on the routed top -198.3 ps (`backend-7`), on the routed intake -86.1 ps (`backend-6`) | `backend-6`, `backend-7` |
+| Head-advance loop | met at SS with revision B's select | 61.1 ps after placement, 35.6 ps at global route, 80.9 ps routed after Vt swaps, in the lane's stage reports | `backend-7` |
+| Hold | met at FF | sign-off on the routed lane -76.1 ps at FF on 399 endpoints and on the routed top -66.2 ps (`backend-7`), on the routed intake -10.6 ps on 13 (`backend-6`) | `backend-6`, `backend-7` |
+| Lane cells | about 21,000 | 60,754 after the clock tree and 62,064 routed, with taps and ties (`backend-7`); 41,856 after synthesis (`backend-6`) | `backend-6`, `backend-7` |
 | Intake cells | about 24,000 | 38,331 placed and 53,786 routed, with taps and ties | `backend-6` |
-| Top cells (own logic) | about 9,000 | 7,367 after synthesis; 37,889 with taps and ties after the clock tree on the partitions' views of `backend-4`, most of them repeaters | `backend-5` |
+| Top cells (own logic) | about 9,000 | 7,380 after synthesis; 36,980 with taps and ties after the clock tree and routed, on the partitions' views of `backend-6`, most of them repeaters | `backend-7` |
 | Placed cells, whole design | about 117,000 | 319,514 standard cells (4 x 60,548 + 52,327 + 24,995) on the routed databases | `backend-4`, `backend-5` |
 | Outline | north-south 1.5 times east-west | 365.5 x 548.6 um, ratio 1.501 | `place-7` |
 | Channels | 12 um at most | 11.7 um | `place-7` |
@@ -70,10 +68,10 @@ on routed databases.
 | SLVT share | 32% of cells at most | lane 15.0% and intake 3.6% routed after Vt swaps, top 2.6% after the clock tree | `backend-4` |
 | Spare cells | 2 to 3% of cell area, within 25 um | lane 2.63% after placement, worst 8.6 um; top 2.47%, worst 21.2 um after the clock tree on early views | `backend-3`, `top-backend` |
 | Scan chains | 1,000 flops at most, one domain | lane 12 of 870 to 871, intake 20 of 808 to 809, top 4 + 2; shift simulation passes through every chain of both partitions' final netlists | `backend-4`, `place-5` |
-| RTL coverage | 90% of lines and branches | 748 of 748 lines, 316 of 318 branches | `9ca6545` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `9ca6545` |
-| Revision B gates | under 30 per change | 13 and 7 spare cells in the lane by metal-only ECO on its routed database, none at the top; the select path then misses SS by 659.1 ps | `backend-6` |
-| IR drop, DRC, LVS, antennas | see the specification | IR drop and power pass in both partitions; DRC 2 markers in the intake and 1 in the lane on the windows checked; LVS 9 and 7 shorts; no antenna rules in the kit; the top's detailed route leaves 5,182 violations | `backend-5`, `backend-6` |
+| RTL coverage | 90% of lines and branches | 763 of 763 lines, 316 of 318 branches | `backend-7` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the new survivor is in revision B's select, which no run at the top's pins can see while `skip_select` is tied low | `backend-7` |
+| Revision B gates | under 30 per change | 1 and 9 spare cells in the lane by metal-only ECO on its routed database, none at the top; the loop with revision B's select keeps 80.9 ps at SS and the flag 35.8 ps of hold at FF | `backend-7` |
+| IR drop, DRC, LVS, antennas | see the specification | IR drop and power pass in both partitions, the top's VSS drops 1.87% against its 1.5%; DRC 2 markers in the intake and 1 in the lane, markers of 19 rules at the top, on the windows checked; LVS 9, 7 and 128 shorts; no antenna rules in the kit | `backend-6`, `backend-7` |
 
 Runs are recorded in `runs/`, and each names its commit.
 
