@@ -206,7 +206,7 @@ The intake's first pair now stands half a pitch (2.7 um) in.
 
 The intake ran to its global route with the change: no overflow is left
 after repair, where ``backend-6`` left 45, and setup at SS reads -60.7 ps
-there against -90.4 ps. Its detailed route did not run in this session, so
+there against -90.4 ps. Its detailed route did not run to its end here, so
 whether the shorts are gone is not known.
 
 The top on the partitions' views of ``backend-6``
