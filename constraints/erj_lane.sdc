@@ -56,8 +56,9 @@ set_output_delay {*}$core -max 230 $status_outputs
 set_output_delay {*}$core -min 0 $status_outputs
 
 # long-step enable, tied low by the top in revision A and held high inside the lane in
-# revision B, so its timing only has to stay ahead of the select's flops
-set_input_delay {*}$core -max 0 [get_ports skip_select]
+# revision B, so its timing only has to stay ahead of the select's flops; the port
+# budget check wants a maximum above 0
+set_input_delay {*}$core -max 20 [get_ports skip_select]
 set_input_delay {*}$core -min 0 [get_ports skip_select]
 
 # reset

@@ -515,7 +515,7 @@ repeaters.
      - 280
    * - lane ``skip_select`` in
      - tied low in the top, ahead of the flops that it gates
-     - 0
+     - 20
    * - lane ``status_*``, ``spare_out`` out
      - 160 + 24 + 45
      - 230
@@ -635,7 +635,7 @@ covers the long step's paths from the three flops and its repair buffers the
 select's fanout of about 145 loads; a tie cell inside the lane would leave
 the long step untimed and the select unbuffered (1,372 ps of slew after the
 lane's clock tree, when the select was the input alone). The lane's
-constraints give the input 0 ps, since it is constant in both revisions and
+constraints give the input 20 ps, since it is constant in both revisions and
 only has to stay ahead of the flops. Revision B holds the enable high inside the lane with a spare
 inverter whose input stays on its tie cell, so its select is the gate and
 tree that revision A built and timed. Revision B still spends one idle

@@ -178,8 +178,8 @@ at a limit of one spare cell and on a copy without spare gates.
 ``signoff run signoff/erj_lane.toml --record`` on this database ran whole in
 both modes in 27 minutes, beside the trial, and gave SIGNOFF FAIL. Its only
 failure outside the pending list is the new budget of ``skip_select``,
-which the lane's SDC now gives a maximum of 0 ps while the check asks for
-more than 0. The routing check's rule pass was stopped by the kernel for
+which the lane's SDC gave a maximum of 0 ps while the check asks for more
+than 0. The budget is now 20 ps, and the lane has not been built with it. The routing check's rule pass was stopped by the kernel for
 memory (``openroad exited with -9``), so the router's rules were not read
 on this database; its shorts item ran and found 9. The rest stand on the
 pending list: setup at SS -174.1 ps (885 of 22,850 endpoints), output budgets

@@ -82,7 +82,7 @@ input_ns = [0.0, 0.280]
 [[timing.port]]
 name = "skip_select"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.020]
 
 [[timing.port]]
 name = "status_*"

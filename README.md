@@ -31,8 +31,8 @@ inverter. In `backend-7` the lane was routed with the change (28
 violations); its head-advance loop with the select keeps 80.9 ps at SS in
 the final stage's report, and the lane misses setup at SS by 174.1 ps in
 the fetch engine's lookup and hold at FF by 76.1 ps. Its whole sign-off run
-gave SIGNOFF FAIL, on the new zero budget of `skip_select` alone, with the
-other misses on the pending list. Revision B's trial on this routed lane
+gave SIGNOFF FAIL, on the zero budget that `skip_select` then had (now
+20 ps) alone, with the other misses on the pending list. Revision B's trial on this routed lane
 takes one spare cell for the select and nine for the out-of-window flag,
 keeps 80.9 ps on the loop at SS and 35.8 ps of hold at FF on the flag, and
 matches the patched RTL in simulation.
