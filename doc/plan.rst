@@ -436,6 +436,12 @@ lane's payload and fetch pins face that lane's row, and the header links and
 AHB-Lite face the middle row. The top keeps its M6 straps out of the first
 20 um from the west edge so that M6 tracks stay free for the pins.
 
+The clock, reset and test ports are on the east edge in the middle row,
+beside the top region that holds the clock root and joins the partitions'
+scan chains. At the south edge they shared the channel between lanes 2 and
+3 with the south lanes' outer pins, where the top's global route overflowed
+most (run backend-7).
+
 Routing over the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -455,7 +461,9 @@ Power grid
 
 The partitions have M1 and M2 rails and M5 straps, which are also their
 supply pins. The top has M6 and M7 straps joined to the partitions' M5
-straps, and M8 and M9 straps whose pins take the supply from the chip. Each
+straps, and M8 and M9 straps whose pins take the supply from the chip. In
+the west channel, where the M6 straps stop 20 um short of the edge, the
+rails reach the M7 straps through via stacks. Each
 level may drop 1.5% of the supply, so that the sum stays within the
 specification's 3% per rail. Every SRAM is counted at 1.5 mW.
 

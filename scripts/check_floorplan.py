@@ -35,8 +35,8 @@ LEVELS = {
         "routing_layers": ("M2", "M7"),
         "pin_sides": {
             "west": ["header*", "payload*", "fetch*", "ahb_*"],
-            "east": ["stream*", "credit*"],
-            "south": ["clk", "hclk", "rst_n", "hresetn", "scan_en", "test_mode", "scan_in", "scan_out"],
+            "east": ["stream*", "credit*", "clk", "hclk", "rst_n", "hresetn", "scan_en", "test_mode", "scan_in",
+                     "scan_out"],
         },
         "macro_orientations": {"u_lane0": "R0", "u_lane1": "R0", "u_lane2": "MX", "u_lane3": "MX"},
         "outline_ratio": 1.5,

@@ -70,12 +70,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 2.0
+# wide M8 and M9 shapes need 1 um between them
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M2 M7}
+# the default V6 arrays put their cuts 34 nm apart, where the rules want 45
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -97,6 +99,7 @@ proc via_centre {box} {
   return "[expr {([$box xMin] + [$box xMax]) / 2}],[expr {([$box yMin] + [$box yMax]) / 2}]"
 }
 set keepout [expr {round($west_strap_keepout * $dbu)}]
+set m6_layer [[ord::get_db_tech] findLayer M6]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     set stacks {}
@@ -242,11 +245,42 @@ foreach {lane high low} $east_spans {
     stream${lane}_empty stream${lane}_data credit${lane}_return]] $low $high
 }
 
-# clocks, resets and test ports south, at the channel between lanes 2 and 3,
-# which leads to the clock root in the top region
-set channel_centre [expr {$east_column - $outline_channel / 2}]
-place_edge_pins [ports_in_order {clk hclk rst_n hresetn scan_en test_mode scan_in scan_out}] south M5 \
-  [expr {$channel_centre - 20}] [expr {$channel_centre + 20}]
+# clocks, resets and test ports east in the middle row, beside the top
+# region that holds the clock root and joins the partitions' chains. At the
+# south edge they shared the channel between lanes 2 and 3 with the south
+# lanes' outer pins, where the top's route overflowed most.
+spread_side_pins east M6 [ports_in_order {clk hclk rst_n hresetn scan_en test_mode scan_in scan_out}] \
+  [expr {$south_row + $lane_height + 1}] [expr {$north_row - 1}]
+
+# the M6 pads of the west channel's stacks under V5 and V6 differ in shape,
+# and the rules read their union as a bent wire, so one rectangle covers
+# both. The pins are placed first, since the free tracks count only wires.
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set pads {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box xMin] >= $keepout || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      foreach shape [[$box getBlockVia] getBoxes] {
+        if {[[$shape getTechLayer] getName] eq "M6"} {
+          dict lappend pads [via_centre $box] [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+            [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+        }
+      }
+    }
+    dict for {centre shapes} $pads {
+      if {[llength $shapes] < 2} {
+        continue
+      }
+      set xs [concat {*}[lmap shape $shapes {list [lindex $shape 0] [lindex $shape 2]}]]
+      set ys [concat {*}[lmap shape $shapes {list [lindex $shape 1] [lindex $shape 3]}]]
+      odb::dbSBox_create $swire $m6_layer [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys] STRIPE
+    }
+  }
+}
 
 source flow/scan_swap.tcl
 global_connect
