@@ -225,8 +225,12 @@ flat-sta:
 	sh scripts/flat_sta_fails.sh || status=1; \
 	exit $$status
 
-check-targets: build/erj_lane/3_place.odb build/erj_intake/3_place.odb build/erj/3_place.odb
-	python3 scripts/check_targets.py --pending $(PENDING)
+# on the routed databases with their extracted SS wires, since the top's
+# clock at the partitions' pins needs its tree
+TARGET_INPUTS := $(foreach level,$(LEVELS),--database $(level) build/$(level)/6_final.odb \
+  --spef $(level) build/$(level)/views/$(level)_SS.spef)
+check-targets: $(foreach level,$(LEVELS),build/$(level)/views/$(level).lef)
+	python3 scripts/check_targets.py $(TARGET_INPUTS) --pending $(PENDING)
 	sh scripts/check_targets_fails.sh
 
 # scan shift simulation of each level's final netlist; the top's includes

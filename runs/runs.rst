@@ -418,3 +418,23 @@ given once the run reaches the stage that measures them.
      -
      - 14 after the ECO's route
      - 1 and 9 spare cells
+   * - ``backend-8``
+     - ``fb4f1d0``
+     - ``erj_intake``
+     - GDS, views, sign-off run with ``--record`` (SIGNOFF FAIL, rows with nothing under them)
+     - -67.7
+     - -368
+     - -1.0 (SS)
+     - 0 after repair
+     - 0 after routing
+     - 9,495 cells, 14,520 core
+   * - ``backend-8``
+     - ``fb4f1d0``
+     - ``erj_lane``
+     - GDS, views, sign-off run with ``--record`` (SIGNOFF FAIL, a row with nothing under it)
+     - -189.7
+     - -23,200
+     - -39.1 (FF)
+     - 36 after repair
+     - 51 after routing
+     - 20,782 cells and RAMs, 36,423 core
