@@ -231,7 +231,7 @@ TARGET_INPUTS := $(foreach level,$(LEVELS),--database $(level) build/$(level)/6_
   --spef $(level) build/$(level)/views/$(level)_SS.spef)
 check-targets: $(foreach level,$(LEVELS),build/$(level)/views/$(level).lef)
 	python3 scripts/check_targets.py $(TARGET_INPUTS) --pending $(PENDING)
-	sh scripts/check_targets_fails.sh
+	sh scripts/check_targets_fails.sh $(TARGET_INPUTS)
 
 # scan shift simulation of each level's final netlist; the top's includes
 # its partitions' databases and takes about half an hour
@@ -249,9 +249,12 @@ scan-cases:
 # It never rebuilds the lane, whose final stage must have run.
 .PHONY: revb-trial
 REVB_DIR := build/erj_lane_revb
+# the router's default never ends on the lane's leftover violations, so the
+# ECO's route gets the same ten passes as the levels'
+REVB_ROUTE_ITERATIONS ?= $(ROUTE_END_ITER)
 revb-trial:
 	@test -f build/erj_lane/6_final.odb || { echo "revb-trial: no build/erj_lane/6_final.odb, run make final-erj_lane first"; exit 1; }
-	$(call run,erj_lane_revb,revb_trial,LEVEL=erj_lane REVB_SOURCE=build/erj_lane/6_final.odb REVB_OUT=$(REVB_DIR) $(OPENROAD) eco/revb_trial.tcl)
+	$(call run,erj_lane_revb,revb_trial,LEVEL=erj_lane REVB_ROUTE_ITERATIONS=$(REVB_ROUTE_ITERATIONS) REVB_SOURCE=build/erj_lane/6_final.odb REVB_OUT=$(REVB_DIR) $(OPENROAD) eco/revb_trial.tcl)
 	cat $(REVB_DIR)/reports/revb_eco.rpt
 	python3 scripts/revb_lane_sim.py $(REVB_DIR)/6_final.v --out build/revb_lane_sim
 	sh scripts/revb_lane_sim_fails.sh $(REVB_DIR)/6_final.v $(REVB_DIR)/6_final_revision_a.v

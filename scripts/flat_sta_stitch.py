@@ -187,7 +187,14 @@ def stitch(top, partitions, output):
                             conn.append(("*I", place(inner_node), inner_rest))
                     for inner_node, inner_rest in inside["nodes"]:
                         nodes.append((place(inner_node), inner_rest))
-                    caps += [[place(item) for item in line[:-1]] + [line[-1]] for line in inside["cap_lines"]]
+                    # a coupling cap to another port's node is grounded, as the timer
+                    # grounds every coupling cap, since that node lies on another top net
+                    port_names = {plain(port) for port, _ in partitions[instance].ports}
+                    for line in inside["cap_lines"]:
+                        items = [item for item in line[:-1]
+                                 if not (len(line) == 3 and ":" not in item and plain(item) != plain(pin)
+                                         and plain(item) in port_names)]
+                        caps.append([place(item) for item in items] + [line[-1]])
                     res += [(place(first), place(second), value) for first, second, value in inside["res"]]
                     total += inside["cap"]
                     merged.add((instance, plain(pin)))

@@ -5,6 +5,7 @@ foreach inst [$block getInsts] {
   if {[regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} {
     set twin [$db findMaster ${base}_ASAP7_75t_SL]
     if {$twin ne "NULL"} {
+      $inst setDoNotTouch 0
       $inst swapMaster $twin
     }
   }

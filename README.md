@@ -17,35 +17,30 @@ them.
 
 ## Status
 
-The design is at the trial netlist stage and is **not signed off**. The RTL,
-testbench, protocol models, constraints and the flow exist at full size for
-every level, with scan chains stitched and spare cells placed, and revision A
-carries the hooks that revision B needs. The RTL is not frozen. Open items
-are listed in `signoff/pending` with their figures.
+The design has been through its first full pass at every level and is
+**not signed off**. The RTL, testbench, protocol models, constraints and the
+flow exist at full size for every level, with scan chains stitched, spare
+cells placed and clock trees built, and revision A carries the hooks that
+revision B needs. Open items are listed in `signoff/pending` with their
+figures.
 
-Revision A now computes revision B's long-step select itself, behind the
-`skip_select` enable that the top ties low, because revision B's trial on
-the routed lane of `backend-6` missed setup at SS by 659.1 ps with a select
-made of spare gates. Revision B holds the enable high with one spare
-inverter. In `backend-7` the lane was routed with the change (28
-violations); its head-advance loop with the select keeps 80.9 ps at SS in
-the final stage's report, and the lane misses setup at SS by 174.1 ps in
-the fetch engine's lookup and hold at FF by 76.1 ps. Its whole sign-off run
-gave SIGNOFF FAIL, on the zero budget that `skip_select` then had (now
-20 ps) alone, with the other misses on the pending list. Revision B's trial on this routed lane
-takes one spare cell for the select and nine for the out-of-window flag,
-keeps 80.9 ps on the loop at SS and 35.8 ps of hold at FF on the flag, and
-matches the patched RTL in simulation.
+**RTL freeze.** The RTL is frozen as it stands at commit `8528b1b`, the last
+commit that changed `rtl/`. A later change to the RTL needs a reason from a
+report, a review or a failing test, named in its commit message.
 
-The top ran through every stage on the partitions' views of `backend-6`.
-Its detailed route left 3,101 violations, most along the die's south edge,
-and its first whole `signoff run` gave SIGNOFF FAIL: setup at SS misses by
-198.3 ps and hold at FF by 66.2 ps, with 128 LVS shorts and DRC markers of
-19 rules, most of them V6 spacing. Its `ahb_hreadyout` was driven twice in
-the netlist, which the flow now avoids. The intake's west-edge shorts were
-traced to the first supply strap's via stacks, which now stand 2.7 um in,
-and the intake has run to its global route with them. Flat timing across
-the levels has not run on routed databases.
+In run `backend-8` all three levels were built from synthesis to GDS and
+views on one flow, and `signoff run` ran whole in both modes on each. The
+intake now routes without a violation and misses only a few paths (setup
+-67.7 ps on 10 endpoints, hold -1.0 ps on one) and 12 slew pins. The lane
+misses setup at SS by 189.7 ps in the fetch engine's lookup and hold at FF
+by 39.1 ps, and its route leaves 51 violations at the cell buffer RAMs'
+pins. The top's detailed route left 261 violations, where the previous run
+left 3,101, after its clock, reset and test ports moved from the south edge
+to the east edge and its grid vias were changed to meet the DRC deck. Flat
+timing across the levels, the scan shift simulation of every level, the
+four-state simulation and the target check have run on these databases.
+Revision B's trial ran on the lane of `backend-7` (one spare cell and
+nine), not yet on this one.
 
 ## Targets and results
 
@@ -133,7 +128,7 @@ they run one after the other.
 | `flow/` | the Tcl flow: synthesis, scan flops, floorplan, placement with spares and chains, clock tree, routing, finishing, views |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks |
-| `doc/` | the plan, the interface specification and the design review record |
+| `doc/` | the plan, the interface specification, the integration notes and the design review record |
 | `eco/` | revision B as RTL patches |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | test inputs written here |
