@@ -99,3 +99,166 @@ intake's through all 20 (16,172 flops).
 .. image:: img/erj_lane_final_8.png
 
 The routed lane.
+
+Top
+---
+
+The top's clock, reset and test ports stood in a 40 um window of the south
+edge, at the channel between lanes 2 and 3, which the south lanes' outer
+pins also use. They now stand on the east edge in the middle row, beside
+the top region that holds the clock root and joins the partitions' chains.
+A global route of the new floorplan on the partitions' views of
+``backend-6`` left 34,672 overflows, against 44,361 in ``backend-7``, and
+the south edge's extra hot spot was gone.
+
+The DRC markers of ``backend-7`` were read at the same time. The rails'
+stacked vias to M7 had V6 arrays with cuts 34 nm apart against the deck's
+45 nm (32,133 markers of ``V6.S.1-2-3`` over the whole die). In the west
+channel, where the M6 straps stop short of the edge, each stack's V5 and V6
+arrays left M6 pads of two shapes whose union the deck reads as a bent wire
+(4,628 of the 4,739 ``M6.AUX.3`` markers, at x = 1.0 and 1.7 um on every
+rail). The M8 and M9 straps stood 0.8 um apart against the 1 um that wide
+shapes need (43 markers). The stacks now take the cut pitch of the M6 to M7
+vias, each west stack's M6 pads are covered by one rectangle, and the wide
+straps stand 1 um apart (commit ``54b92c5``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS setup WNS / TNS (ps)
+     - FF hold (ps)
+     - Overflow or violations
+   * - clock tree
+     - -59.9 / -73
+     - +2.0
+     -
+   * - global route
+     - -238.9 / -40,204
+     - -41.0
+     - 33,400 overflows (M6 29,675), 44,361 in ``backend-7``
+   * - detailed route, extracted, after 2,550 Vt swaps
+     - -226.3 / -56,319
+     - -46.9
+     - 261 violations, 3,101 in ``backend-7``
+
+Ten detailed routing passes on fourteen threads took 46 minutes, where
+``backend-7`` took 82::
+
+    [INFO DRT-0195] Start 9th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 261.
+
+Of the 261, 149 lie within 20 um of the south edge, 30 within 20 um of the
+north edge and 82 in the middle row; 154 are on M5, 41 on M7 and 33 on M6
+(130 shorts, 97 metal spacing). The global route's overflow still lies
+along the north and south edges between the lane columns (map, overflow per
+2 um bin), where each lane's 1,056 north edge pins drop from M6 to M5:
+
+.. image:: img/erj_grt_8.png
+
+.. image:: img/erj_final_8.png
+
+The routed top, with the five partitions as blocks (35,577 cells with taps
+and ties).
+
+``signoff run signoff/erj.toml --record`` ran whole in both modes in 42
+minutes on eight cores, on this top with the partitions' views and GDS of
+this run, and gave SIGNOFF FAIL on two pending rows that had nothing left
+under them (the double driver of ``ahb_hreadyout``, which the placement
+hook's port reconnect cured, and the macros' LEF mismatch). Its other
+misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``backend-7``
+     - ``backend-8``
+   * - setup at SS
+     - -198.3 ps, 555 endpoints
+     - -164.5 ps from ``payload1_data[391]`` into lane 1, 364 of 13,356
+   * - output budgets at SS
+     - -111.2 ps at ``fetch3_valid``
+     - -162.4 ps at ``fetch3_valid``, 31 of 2,278
+   * - hold
+     - -66.2 ps at FF
+     - -46.9 ps at FF from the status snapshot to a spare flop's scan
+       input, 27 endpoints
+   * - removal, shift mode
+     - pass
+     - -36.5 ps at SS from ``rst_n`` to the west reset synchronizer
+   * - slew
+     - 1,491 pins at SS, worst 779.8 ps
+     - 1,434 pins at SS, worst 648.1 ps
+   * - clocks
+     - ``clk`` port registers spread 148.8 ps, ``hclk`` 152.5 ps
+     - ``clk`` 110.4 ps against 47.2 ps, ``hclk`` passes
+   * - routing
+     - 3,128 violations
+     - 263 violations, 82 shorts
+   * - DRC
+     - 19 rules, 37,000 markers
+     - 7 rules, 67 markers, all at the router's leftover violations
+   * - LVS
+     - 128 shorts
+     - 24 shorts
+   * - IR drop
+     - VSS 1.87%
+     - VSS 1.87%, VDD 1.50%, against 1.5%
+   * - structure, macros
+     - fail
+     - pass
+   * - levels
+     - the partitions' runs older than the RTL
+     - both partitions' runs of this pass, neither signed off
+
+Function checks, coverage (763 of 763 lines, 316 of 318 branches), mutants
+(27 of 30, 18 of 20 in control), equivalence, crossings, constraints and
+power pass.
+
+Own checks
+----------
+
+``make flat-sta`` first stopped at the lane's SPEF, as in ``backend-5``::
+
+    FAIL read   the SPEFs could not be stitched (exit 2): ...erj_lane_SS.spef:
+                node fetch_pointer[1] of net fetch_pointer[0]
+
+Earlier records took this for a routing short. It is a coupling cap between
+the port nodes of two adjacent pins, which lie on two different top nets.
+The timer grounds every coupling cap, so the stitch now grounds that one
+too. Flat timing then ran on all five partition instances and the top, each
+net annotated, in about ten minutes a corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - WNS (ps)
+     - TNS (ps)
+     - Worst path
+   * - SS, setup
+     - -207.8
+     - -133,491
+     - ``payload1_data[391]`` to lane 1's cell buffer input register
+   * - FF, hold
+     - -46.9
+     - -14,376
+     - the top's status snapshot to ``spare_118_flop/SI``
+
+Flat setup reads 43 ps worse than the top's run on the lane's timing view,
+and flat hold equals it.
+
+``make check-targets`` now reads the routed databases with their SS
+parasitics. SLVT share is 13.9% in the lane, 3.4% in the intake and 13.9%
+in the top; the head-advance loop keeps 47.8 ps at SS; the partitions'
+registers are clocked 17.8 ps from the top's at worst. The whole design
+holds 314,925 standard cells without taps and fill (4 x 59,792 + 53,074 +
+22,683), against about 117,000. The check's bad case had stopped on a
+dont_touch spare; it now clears the flag before its swaps, and is rejected
+on the same routed databases.
+
+The scan shift simulation passes through all 74 chains of the top's final
+netlist with its partitions (61,372 flops), the four-state simulation finds
+none of 26 control outputs unknown after reset, and the floorplan check
+passes at every level but for the pending utilization and outline rows.

@@ -438,3 +438,23 @@ given once the run reaches the stage that measures them.
      - 36 after repair
      - 51 after routing
      - 20,782 cells and RAMs, 36,423 core
+   * - ``backend-8``
+     - ``54b92c5``
+     - ``erj``
+     - GDS, views, sign-off run with ``--record`` (SIGNOFF FAIL, rows with nothing under them)
+     - -164.5
+     - -15,180
+     - -46.9 (FF)
+     - 33,400
+     - 261 after routing
+     - 200,315 core
+   * - ``backend-8``
+     - ``8ac779c``
+     - all
+     - flat timing across the levels on the routed databases
+     - -207.8
+     - -133,491
+     - -46.9 (FF)
+     -
+     -
+     -

@@ -4,19 +4,19 @@ erj,bench_intake_words_per_kcycle,740
 erj,bench_latency_cycles,11
 erj,bench_out_of_order_words_per_kcycle,1000
 erj,bench_words_per_kcycle,1000
-erj,cell_area_um2,4722.2
+erj,cell_area_um2,4550.53
 erj,core_area_um2,200315
 erj,die_area_um2,200513
 erj,excepted_endpoints,2118
 erj,exceptions,16
-erj,hold_slack_ns,-0.066163
-erj,max_delays_ns,2.65916
+erj,hold_slack_ns,-0.046914
+erj,max_delays_ns,2.58351
 erj,period_ns,0.943
-erj,power_mw,301.205
-erj,setup_slack_ns,-0.198302
+erj,power_mw,301.218
+erj,setup_slack_ns,-0.164466
 erj,synth_cells,7380
-erj,timed_endpoints,31275
-erj,wire_length_um,2.17792e+06
+erj,timed_endpoints,31271
+erj,wire_length_um,2.14797e+06
 erj_intake,bench_fixed_lanes_words_per_kcycle,1000
 erj_intake,bench_intake_words_per_kcycle,740
 erj_intake,bench_latency_cycles,11

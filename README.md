@@ -9,11 +9,11 @@ stream. The block is built on ASAP7 at 1.06 GHz in three levels: the top
 `erj`, the intake partition `erj_intake`, and the lane partition `erj_lane`,
 placed four times with eight `fakeram7_64x256` each.
 
-![Lane partition after placement](runs/img/erj_lane_place.png)
+![The routed top](runs/img/erj_final_8.png)
 
-The lane partition after placement (run `place-1`): the cell buffer SRAMs on
-the west in MY, the reorder store on the east in R0, and the logic between
-them.
+The routed top (run `backend-8`): lanes 0 and 1 in the north row, the
+intake and the top region in the middle row, lanes 2 and 3 in the south
+row, with the west edge's input pins and the east edge's stream pins.
 
 ## Status
 
@@ -46,27 +46,29 @@ nine), not yet on this one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane throughput | 1000 words per 1000 cycles or more | 1000 | bench `test=workload`, `bench-1`; again at `b7bdae1` |
-| West-to-east latency | 12 cycles or less | 11 | bench `test=workload`, `bench-1`; again at `b7bdae1` |
-| Core clock | 1.06 GHz at SS, setup | sign-off on the routed lane -174.1 ps and on the routed top -198.3 ps (`backend-7`), on the routed intake -86.1 ps (`backend-6`) | `backend-6`, `backend-7` |
-| Head-advance loop | met at SS with revision B's select | 61.1 ps after placement, 35.6 ps at global route, 80.9 ps routed after Vt swaps, in the lane's stage reports | `backend-7` |
-| Hold | met at FF | sign-off on the routed lane -76.1 ps at FF on 399 endpoints and on the routed top -66.2 ps (`backend-7`), on the routed intake -10.6 ps on 13 (`backend-6`) | `backend-6`, `backend-7` |
-| Lane cells | about 21,000 | 60,754 after the clock tree and 62,064 routed, with taps and ties (`backend-7`); 41,856 after synthesis (`backend-6`) | `backend-6`, `backend-7` |
-| Intake cells | about 24,000 | 38,331 placed and 53,786 routed, with taps and ties | `backend-6` |
-| Top cells (own logic) | about 9,000 | 7,380 after synthesis; 36,980 with taps and ties after the clock tree and routed, on the partitions' views of `backend-6`, most of them repeaters | `backend-7` |
-| Placed cells, whole design | about 117,000 | 319,514 standard cells (4 x 60,548 + 52,327 + 24,995) on the routed databases | `backend-4`, `backend-5` |
-| Outline | north-south 1.5 times east-west | 365.5 x 548.6 um, ratio 1.501 | `place-7` |
-| Channels | 12 um at most | 11.7 um | `place-7` |
+| Lane throughput | 1000 words per 1000 cycles or more | 1000 | bench `test=workload`, `bench-1`; again in the sign-off runs of `backend-8` |
+| West-to-east latency | 12 cycles or less | 11 | bench `test=workload`, `bench-1`; again in the sign-off runs of `backend-8` |
+| Core clock | 1.06 GHz at SS, setup | sign-off on the routed lane -189.7 ps, intake -67.7 ps, top -164.5 ps; flat across the levels -207.8 ps | `backend-8` |
+| Head-advance loop | met at SS with revision B's select | 47.8 ps on the routed lane with extracted wires | `backend-8` |
+| Hold | met at FF | sign-off on the routed lane -39.1 ps at FF on 416 endpoints, intake -1.0 ps at SS on one (FF passes), top -46.9 ps at FF on 27; flat -46.9 ps | `backend-8` |
+| Lane cells | about 21,000 | 41,843 after synthesis, 61,056 after the clock tree and 62,730 routed with taps and ties; 59,792 standard cells routed | `backend-8` |
+| Intake cells | about 24,000 | 38,317 placed and 54,675 routed with taps and ties; 53,074 standard cells routed | `backend-8` |
+| Top cells (own logic) | about 9,000 | 7,380 after synthesis; 35,577 routed with taps and ties, most of them repeaters and port buffers | `backend-8` |
+| Placed cells, whole design | about 117,000 | 314,925 standard cells without taps and fill (4 x 59,792 + 53,074 + 22,683) on the routed databases | `backend-8` |
+| Outline | north-south 1.5 times east-west | 365.5 x 548.6 um, ratio 1.501 | `place-7`, again in `backend-8` |
+| Channels | 12 um at most | 11.7 um | `place-7`, again in `backend-8` |
 | Top-level wires | 250 um at most unbuffered | 248 um | `top-repeaters` |
-| Lane utilization | 52% | 53.8% after placement, 56.8% after the clock tree, 57.2% routed | `backend-6` |
-| Intake utilization | 50% | 54.3% after placement, 64.9% routed | `backend-6` |
-| SLVT share | 32% of cells at most | lane 15.0% and intake 3.6% routed after Vt swaps, top 2.6% after the clock tree | `backend-4` |
-| Spare cells | 2 to 3% of cell area, within 25 um | lane 2.63% after placement, worst 8.6 um; top 2.47%, worst 21.2 um after the clock tree on early views | `backend-3`, `top-backend` |
-| Scan chains | 1,000 flops at most, one domain | lane 12 of 870 to 871, intake 20 of 808 to 809, top 4 + 2; shift simulation passes through every chain of both partitions' final netlists | `backend-4`, `place-5` |
-| RTL coverage | 90% of lines and branches | 763 of 763 lines, 316 of 318 branches | `backend-7` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the new survivor is in revision B's select, which no run at the top's pins can see while `skip_select` is tied low | `backend-7` |
+| Lane utilization | 52% | 53.8% after placement, 56.6% after the clock tree, 57.1% routed | `backend-8` |
+| Intake utilization | 50% | 54.3% after placement, 65.4% routed | `backend-8` |
+| SLVT share | 32% of cells at most | lane 13.9%, intake 3.4%, top 13.9%, routed after Vt swaps | `backend-8` |
+| Spare cells | 2 to 3% of cell area, within 25 um | lane 2.64%, worst 8.6 um; intake 2.78%, worst 5.8 um; top 2.35%, worst 21.0 um; after placement | `backend-8` |
+| Scan chains | 1,000 flops at most, one domain | lane 12 of 871 to 872, intake 20 of 808 to 809, top 4 + 2 and 68 through the partitions; the shift simulation passes through all 74 chains of the top's final netlist | `backend-8` |
+| Clock at the partitions' pins | skew within 47 ps | partition registers 17.8 ps from the top's at worst | `backend-8` |
+| RTL coverage | 90% of lines and branches | 763 of 763 lines, 316 of 318 branches | `backend-8` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the survivors are listed in `runs/bench-1.rst` and `runs/backend-7.rst` | `backend-8` |
 | Revision B gates | under 30 per change | 1 and 9 spare cells in the lane by metal-only ECO on its routed database, none at the top; the loop with revision B's select keeps 80.9 ps at SS and the flag 35.8 ps of hold at FF | `backend-7` |
-| IR drop, DRC, LVS, antennas | see the specification | IR drop and power pass in both partitions, the top's VSS drops 1.87% against its 1.5%; DRC 2 markers in the intake and 1 in the lane, markers of 19 rules at the top, on the windows checked; LVS 9, 7 and 128 shorts; no antenna rules in the kit | `backend-6`, `backend-7` |
+| IR drop | 3% per rail, 1.5% per level | lane and intake pass; the top's VSS drops 1.87% and its VDD 1.50% | `backend-8` |
+| DRC, LVS | no class of error beyond a stock block's | intake clean; lane DRC clean with 9 LVS shorts; top 7 rules with 67 markers and 24 LVS shorts, all at the detailed route's leftover violations; on the windows checked | `backend-8` |
 
 Runs are recorded in `runs/`, and each names its commit.
 
@@ -99,7 +101,7 @@ Other targets:
 | `make scan-LEVEL`, `scan-cases` | the scan shift simulation through every chain of a level, and its bad cases |
 | `make four-state` | the Icarus four-state simulation of all levels' netlists, and its bad cases |
 | `make flat-sta` | flat timing across the levels at SS and FF, and its bad cases |
-| `make check-targets` | SLVT share, placed cells, the head-advance loop and the clock at the partitions' pins |
+| `make check-targets` | SLVT share, placed cells, the head-advance loop and the clock at the partitions' pins, on the routed databases, and its bad case |
 | `make bench` | the testbench's twelve runs through `signoff` |
 | `make mutants`, `make coverage` | those sign-off checks alone |
 | `make revb-trial` | revision B's two changes as a metal-only ECO with spare cells on the lane's final database, with a simulation against the patched RTL and the bad cases |
