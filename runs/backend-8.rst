@@ -262,3 +262,11 @@ The scan shift simulation passes through all 74 chains of the top's final
 netlist with its partitions (61,372 flops), the four-state simulation finds
 none of 26 control outputs unknown after reset, and the floorplan check
 passes at every level but for the pending utilization and outline rows.
+
+The lane's payload inputs count a minimum input delay of 20 ps, on the
+strength of the top's shortest payload path at its clock tree stage
+(``backend-4``). A report of the worst hold paths through the lanes'
+payload pins, added to a run of the flat timing script at FF on the same
+stitched SPEF, gave the payload inputs at least +1.6 ps of hold, from
+``payload0_data[118]`` to lane 0's cell buffer input register. The budget
+holds on the routed top, and its pending row is removed.
