@@ -270,3 +270,33 @@ payload pins, added to a run of the flat timing script at FF on the same
 stitched SPEF, gave the payload inputs at least +1.6 ps of hold, from
 ``payload0_data[118]`` to lane 0's cell buffer input register. The budget
 holds on the routed top, and its pending row is removed.
+
+Revision B's trial
+------------------
+
+``make revb-trial`` ran on the routed lane of this pass, now with the
+levels' ten routing passes set for the ECO's router (without a count the
+router's own default had not ended in ``backend-7``). It took 44 minutes,
+with 29.5 GB at the router's peak::
+
+    select  1 spare cells (spare_31_inv INVx1_ASAP7_75t_SL),  2 nets rewired
+    window  9 spare cells (spare_106_flop SDFHx1_ASAP7_75t_L, ...), 17 nets rewired
+    instances: 559696 before, 559696 after, 0 changed master, location or orientation or went missing
+    detailed route violations: 215
+    select path: worst setup slack at SS 48.0 ps, from u_head.head_drop$_SDFFE_PP0P_/QN to u_head.next_descriptor[6]$_DFFE_PP_/D
+    select path: worst hold slack at FF 16.8 ps
+    flag path: worst hold slack at FF 19.8 ps, from spare_in to spare_106_flop/D
+    electrical: 0 slew or capacitance violations on the 19 rewired nets
+
+The patched netlist matches the patched RTL over 3,982 cycles with 570 long
+steps and 108 stale headers, and revision A's netlist and a flag without
+its clear are rejected.
+
+.. image:: img/erj_lane_revb_8.png
+
+The lane after revision B's trial.
+ Both changes still fit in spare cells with
+positive slack. The router, however, stopped twice on scan enable pins of
+untouched flops (DRT-1231), the trial rerouted those nets, and the route
+ended with 215 violations where the source had 51. That is listed as
+``revb.trial_route`` and must be mended before revision B's sign-off.

@@ -458,3 +458,13 @@ given once the run reaches the stage that measures them.
      -
      -
      -
+   * - ``backend-8``
+     - ``8ac779c``
+     - ``erj_lane``
+     - revision B's trial on the routed lane
+     - -189.7
+     - -18,686
+     - -39.1 (FF)
+     -
+     - 215 after the ECO's route
+     - 1 and 9 spare cells

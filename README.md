@@ -39,8 +39,9 @@ left 3,101, after its clock, reset and test ports moved from the south edge
 to the east edge and its grid vias were changed to meet the DRC deck. Flat
 timing across the levels, the scan shift simulation of every level, the
 four-state simulation and the target check have run on these databases.
-Revision B's trial ran on the lane of `backend-7` (one spare cell and
-nine), not yet on this one.
+Revision B's trial on the routed lane takes one spare cell and nine, keeps
+48.0 ps on the head-advance loop at SS and matches the patched RTL, but its
+route leaves 215 violations where the lane had 51.
 
 ## Targets and results
 
@@ -66,7 +67,7 @@ nine), not yet on this one.
 | Clock at the partitions' pins | skew within 47 ps | partition registers 17.8 ps from the top's at worst | `backend-8` |
 | RTL coverage | 90% of lines and branches | 763 of 763 lines, 316 of 318 branches | `backend-8` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the survivors are listed in `runs/bench-1.rst` and `runs/backend-7.rst` | `backend-8` |
-| Revision B gates | under 30 per change | 1 and 9 spare cells in the lane by metal-only ECO on its routed database, none at the top; the loop with revision B's select keeps 80.9 ps at SS and the flag 35.8 ps of hold at FF | `backend-7` |
+| Revision B gates | under 30 per change | 1 and 9 spare cells in the lane by metal-only ECO on its routed database, none at the top; the loop with revision B's select keeps 48.0 ps at SS and the flag 19.8 ps of hold at FF; the ECO's route leaves 215 violations against the source's 51 | `backend-8` |
 | IR drop | 3% per rail, 1.5% per level | lane and intake pass; the top's VSS drops 1.87% and its VDD 1.50% | `backend-8` |
 | DRC, LVS | no class of error beyond a stock block's | intake clean; lane DRC clean with 9 LVS shorts; top 7 rules with 67 markers and 24 LVS shorts, all at the detailed route's leftover violations; on the windows checked | `backend-8` |
 
