@@ -1,8 +1,8 @@
 backend-8: every level on the frozen RTL, and the top's ports and grid vias moved
 ==================================================================================
 
-This run takes all three levels from synthesis to their views on one
-commit's flow and RTL, the first time since revision A took in revision B's
+This run takes all three levels from synthesis to their views on the same
+flow and RTL, the first time since revision A took in revision B's
 select, and runs ``signoff`` whole on each. The partitions ran on commit
 ``fb4f1d0`` (the lane's ``skip_select`` budget of 20 ps) and the top on
 commit ``54b92c5``, which moves the top's clock, reset and test ports and
@@ -300,3 +300,12 @@ positive slack. The router, however, stopped twice on scan enable pins of
 untouched flops (DRT-1231), the trial rerouted those nets, and the route
 ended with 215 violations where the source had 51. That is listed as
 ``revb.trial_route`` and must be mended before revision B's sign-off.
+
+Not done
+--------
+
+No level is signed off. The routed ECO still swaps Vt only, so the intake's
+last ten setup endpoints, its one hold endpoint and its twelve slew pins
+wait for an ECO that adds cells on the routed database. Revision B has no
+sign-off configuration of its own yet. DRC ran on the windows that
+``signoff`` draws, not on the whole die.
