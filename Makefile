@@ -245,19 +245,103 @@ scan-erj: build/erj/6_final.odb build/erj_lane/6_final.odb build/erj_intake/6_fi
 scan-cases:
 	sh scripts/scan_shift_fails.sh
 
-# revision B's trial ECO on the lane's final database, with its functional check and bad cases.
-# It never rebuilds the lane, whose final stage must have run.
-.PHONY: revb-trial
+# Revision B: the patched RTL and its synthesis, both changes as spare cells on the lane's final
+# database, routed alone and spliced into revision A's wires, then extraction, GDS and views.
+# It reads the lane's final stage and never reruns it. The top's database does not change, and
+# revb-top streams it again with revision B's lanes.
+.PHONY: revb revb-rtl revb-synth revb-top
 REVB_DIR := build/erj_lane_revb
-# the router's default never ends on the lane's leftover violations, so the
-# ECO's route gets the same ten passes as the levels'
-REVB_ROUTE_ITERATIONS ?= $(ROUTE_END_ITER)
-revb-trial:
-	@test -f build/erj_lane/6_final.odb || { echo "revb-trial: no build/erj_lane/6_final.odb, run make final-erj_lane first"; exit 1; }
-	$(call run,erj_lane_revb,revb_trial,LEVEL=erj_lane REVB_ROUTE_ITERATIONS=$(REVB_ROUTE_ITERATIONS) REVB_SOURCE=build/erj_lane/6_final.odb REVB_OUT=$(REVB_DIR) $(OPENROAD) eco/revb_trial.tcl)
+REVB_WORK := build/revb
+REVB_SOURCE := build/erj_lane
+REVB_PATCHES := $(sort $(wildcard eco/*.patch))
+REVB_RTL_FILES := $(patsubst $(RTL_DIR)/%,$(REVB_WORK)/rtl/%,$(RTL_FILES))
+REVB_GATE_LIMIT ?= 30
+REVB_SCRIPTS := eco/revb_edit.tcl eco/revb_access.py eco/revb_route.tcl eco/revb_splice.py eco/revb_database.tcl \
+  eco/revb_report.tcl
+REVB_ENV := LEVEL=erj_lane REVB_OUT=$(REVB_DIR)
+
+# patched copies of the RTL and the testbench
+$(REVB_WORK)/stamps/rtl: FORCE
+	$(call stamp,$(RTL_DIR)/*.sv tb/erj_tb.sv $(REVB_PATCHES),)
+
+$(REVB_WORK)/rtl/erj_lane.sv: $(REVB_WORK)/stamps/rtl
+	rm -rf $(REVB_WORK)/rtl $(REVB_WORK)/tb
+	mkdir -p $(REVB_WORK)/tb
+	cp -r $(RTL_DIR) $(REVB_WORK)/rtl
+	cp tb/erj_tb.sv $(REVB_WORK)/tb/
+	for patch in $(REVB_PATCHES); do patch -s -p1 -d $(REVB_WORK) <$$patch || exit 1; done
+
+# The flow's own synthesis and views run in a tree whose build/erj_lane is revision B's folder.
+$(REVB_WORK)/root/build/erj_lane:
+	mkdir -p $(REVB_DIR) $(REVB_WORK)/root/build
+	ln -sfn $(CURDIR)/flow $(REVB_WORK)/root/flow
+	ln -sfn $(CURDIR)/$(SDC_DIR) $(REVB_WORK)/root/constraints
+	ln -sfn $(CURDIR)/$(REVB_DIR) $@
+
+$(REVB_DIR)/stamps/synth: $(REVB_WORK)/rtl/erj_lane.sv FORCE
+	$(call stamp,$(REVB_WORK)/rtl/*.sv flow/synth.tcl flow/lib/platform.tcl flow/erj_lane/setup.tcl,$(SETTINGS))
+
+$(REVB_DIR)/1_synth.v: $(REVB_DIR)/stamps/synth | $(REVB_WORK)/root/build/erj_lane
+	$(call run,erj_lane_revb,1_synth,(cd $(REVB_WORK)/root && LEVEL=erj_lane \
+	  RTL_FILES="$(addprefix $(CURDIR)/,$(REVB_RTL_FILES))" yosys -c flow/synth.tcl))
+
+# the ECO: edits, the scratch route of the changed nets, the splice, the database and reports
+$(REVB_DIR)/stamps/eco: FORCE
+	@test -f $(REVB_SOURCE)/6_final.odb || { echo "revb: no $(REVB_SOURCE)/6_final.odb, run make final-erj_lane first"; exit 1; }
+	$(call stamp,$(REVB_SOURCE)/6_final.odb $(REVB_SOURCE)/6_final.def $(SDC_DIR)/erj_lane.sdc $(FLOW_LIB) $(BACKEND) \
+	  flow/erj_lane/setup.tcl flow/erj_lane/clock.tcl $(REVB_SCRIPTS),$(SETTINGS) $(REVB_GATE_LIMIT))
+
+$(REVB_DIR)/6_final.odb $(REVB_DIR)/6_final.def $(REVB_DIR)/6_final.v $(REVB_DIR)/6_final.spef &: $(REVB_DIR)/stamps/eco
+	$(call run,erj_lane_revb,revb_edit,$(REVB_ENV) REVB_SOURCE=$(REVB_SOURCE)/6_final.odb REVB_GATE_LIMIT=$(REVB_GATE_LIMIT) \
+	  $(OPENROAD) eco/revb_edit.tcl)
+	$(call run,erj_lane_revb,revb_access,python3 eco/revb_access.py $(REVB_DIR)/revb_edit.def $(REVB_DIR)/revb_access.txt \
+	  $(REVB_DIR)/revb_nets.txt $(REVB_DIR)/revb_scratch.def $(REVB_DIR)/revb_scratch.lef $(PLATFORM_LEFS))
+	$(call run,erj_lane_revb,revb_route,$(REVB_ENV) $(OPENROAD) eco/revb_route.tcl)
+	$(call run,erj_lane_revb,revb_splice,python3 eco/revb_splice.py $(REVB_DIR)/revb_edit.def $(REVB_DIR)/revb_route.def \
+	  $(REVB_DIR)/revb_nets.txt $(REVB_SOURCE)/6_final.def $(REVB_DIR)/6_final.def)
+	$(call run,erj_lane_revb,revb_database,$(REVB_ENV) $(OPENROAD) eco/revb_database.tcl)
+	$(call run,erj_lane_revb,revb_report,$(REVB_ENV) $(OPENROAD) eco/revb_report.tcl)
+
+$(REVB_DIR)/stamps/gds: $(REVB_DIR)/6_final.def FORCE
+	$(call stamp,$< flow/gds.py,$(SETTINGS))
+
+$(REVB_DIR)/6_final.gds: $(REVB_DIR)/stamps/gds
+	$(call run,erj_lane_revb,6_gds,klayout -b -zz -r flow/gds.py -rd design=erj_lane -rd source=$(REVB_DIR)/6_final.def \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(PLATFORM_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef)" \
+	  -rd cells="$(CELL_GDS)" -rd blocks="" -rd empty="fakeram7_.*" -rd out=$@)
+
+$(REVB_DIR)/stamps/views: $(REVB_DIR)/6_final.odb FORCE
+	$(call stamp,$< $(SDC_DIR)/erj_lane.sdc $(FLOW_LIB) flow/views.tcl flow/erj_lane/setup.tcl,$(SETTINGS))
+
+REVB_VIEWS := $(REVB_DIR)/views/erj_lane.lef $(REVB_DIR)/views/erj_lane.v \
+  $(foreach corner,SS TT FF,$(REVB_DIR)/views/erj_lane_$(corner).lib $(REVB_DIR)/views/erj_lane_$(corner).spef)
+$(REVB_VIEWS) &: $(REVB_DIR)/stamps/views | $(REVB_WORK)/root/build/erj_lane
+	$(call run,erj_lane_revb,views_SS,(cd $(REVB_WORK)/root && LEVEL=erj_lane CORNER=SS $(OPENROAD) flow/views.tcl))
+	$(call run,erj_lane_revb,views_TT,(cd $(REVB_WORK)/root && LEVEL=erj_lane CORNER=TT $(OPENROAD) flow/views.tcl))
+	$(call run,erj_lane_revb,views_FF,(cd $(REVB_WORK)/root && LEVEL=erj_lane CORNER=FF $(OPENROAD) flow/views.tcl))
+
+# the top's stream with revision B's lanes and revision A's intake
+REVB_TOP_DIR := build/erj_revb
+$(REVB_TOP_DIR)/stamps/gds: $(REVB_DIR)/6_final.gds $(REVB_DIR)/views/erj_lane.lef FORCE
+	@test -f build/erj/6_final.def || { echo "revb-top: no build/erj/6_final.def, run make final-erj first"; exit 1; }
+	$(call stamp,build/erj/6_final.def $(REVB_DIR)/6_final.gds $(REVB_DIR)/views/erj_lane.lef build/erj_intake/6_final.gds \
+	  build/erj_intake/views/erj_intake.lef flow/gds.py,$(SETTINGS))
+
+$(REVB_TOP_DIR)/6_final.gds: $(REVB_TOP_DIR)/stamps/gds
+	$(call run,erj_revb,6_gds,klayout -b -zz -r flow/gds.py -rd design=erj -rd source=build/erj/6_final.def \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(abspath $(PLATFORM_LEFS) $(REVB_DIR)/views/erj_lane.lef build/erj_intake/views/erj_intake.lef)" \
+	  -rd cells="$(CELL_GDS)" -rd blocks="$(REVB_DIR)/6_final.gds build/erj_intake/6_final.gds" -rd empty="fakeram7_.*" -rd out=$@)
+
+revb-top: $(REVB_TOP_DIR)/6_final.gds
+
+revb-rtl: $(REVB_WORK)/rtl/erj_lane.sv
+revb-synth: $(REVB_DIR)/1_synth.v
+
+revb: $(REVB_DIR)/1_synth.v $(REVB_DIR)/6_final.gds $(REVB_VIEWS)
 	cat $(REVB_DIR)/reports/revb_eco.rpt
 	python3 scripts/revb_lane_sim.py $(REVB_DIR)/6_final.v --out build/revb_lane_sim
 	sh scripts/revb_lane_sim_fails.sh $(REVB_DIR)/6_final.v $(REVB_DIR)/6_final_revision_a.v
-	sh scripts/revb_trial_fails.sh build/erj_lane/6_final.odb
+	sh scripts/revb_fails.sh $(REVB_SOURCE)/6_final.odb
 
 include model/model.mk

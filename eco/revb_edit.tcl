@@ -20,28 +20,23 @@ set reports $out_dir/reports
 file mkdir $reports
 set summary $reports/revb_eco.rpt
 set channel [open $summary w]
-puts $channel "revision B trial on $source_db"
+puts $channel "revision B on $source_db"
 close $channel
 log_elapsed start
 
-# the SDC's budgets and the chains' clocks assume a built tree
+# the spare cells are wired into a routed block, whose other wires stay as they are
 set clock_net [[$block findBTerm clk] getNet]
 if {[llength [$clock_net getITerms]] > 100} {
-  error "revb: $source_db has no clock tree, start from 4_cts.odb or later"
+  error "revb: $source_db has no clock tree"
 }
-
-# what the database holds decides how the wires are judged
 set wired 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     incr wired
   }
 }
-set guided [grt::have_routes]
-set stage [expr {$wired > 0 ? "routed" : ($guided ? "global route" : "placement")}]
-puts "revb: $source_db is at $stage, $wired nets with wires"
-if {$wired > 0 && !$guided} {
-  error "revb: $source_db is routed but holds no global route guides"
+if {$wired == 0} {
+  error "revb: $source_db is not routed"
 }
 
 proc summary_line {text} {
@@ -109,13 +104,7 @@ proc chain_members {} {
 
 set placed_before [placement_snapshot]
 set chains_before [chain_members]
-set out_name [file rootname [file tail $source_db]]
-write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/${out_name}_revision_a.v
-
-# the global router follows the edits from here, and keeps the routes of the other nets
-if {$guided} {
-  global_route -start_incremental
-}
+write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/6_final_revision_a.v
 
 # a spare cell (spare_<set>_<kind>) is free while its inputs hang on a tie cell
 proc tie_net {net} {
@@ -494,6 +483,35 @@ if {$over > 0} {
 }
 summary_line "select: [llength $enable_loads] loads of skip_select on [$enable_net getName] from\
   [$enable_gate getName], skip_select left with [llength [$port_net getITerms]] loads"
+# the flag's flop hangs on an ungated leaf of the lane's clock and stays in its chain
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  set leaf [expr {$net eq "NULL" ? "" : [$net getName]}]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return "[[lindex [$net getBTerms] 0] getName] after $depth cells, leaf $leaf"
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set flag_clock [clock_source [$flag_flop findITerm CLK]]
+if {![string match "clk after *" $flag_clock]} {
+  error "revb: [$flag_flop getName] is not on an ungated leaf of clk"
+}
+summary_line "flag flop [$flag_flop getName] clocked from $flag_clock"
 summary_line "flag reset from [$reset_net getName], [format %.1f [expr {$reset_distance / double($dbu)}]] um from the flag"
 
 # nothing placed moves, and the chains keep their order
@@ -519,145 +537,60 @@ dict for {port members} $chains_before {
     error "revb: scan chain $port changed"
   }
 }
-summary_line "scan chains: [dict size $chains_before] chains of $chained flops unchanged"
-write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/$out_name.v
+set flag_chain ""
+dict for {port members} $chains_after {
+  if {[$flag_flop getName] in $members} {
+    set flag_chain $port
+  }
+}
+if {$flag_chain eq ""} {
+  error "revb: [$flag_flop getName] is in no scan chain"
+}
+summary_line "scan chains: [dict size $chains_before] chains of $chained flops unchanged, the flag's flop in chain $flag_chain"
 log_elapsed checks
 
-# routing: the touched nets lose their wires and the routers redo only them
+# Every net whose pins changed loses its wires, the tie nets of the spare sets too, since
+# their stubs still reach the pins that left them. The scratch route redoes only these.
+# The M1 vias of these wires go to a file first: the scratch route lands on the same access
+# points, so that M1 keeps its shapes.
+proc first_metal_vias {wire} {
+  set points {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia] && [$shape getTechVia] ne "NULL" && [[[$shape getTechVia] getBottomLayer] getName] eq "M1"} {
+        lappend points [$shape getViaXY]
+      }
+    }
+  }
+  return $points
+}
+
 set rewired [lsort -unique [concat {*}[dict values $touched]]]
+set channel [open $out_dir/revb_nets.txt w]
+set access [open $out_dir/revb_access.txt w]
 set destroyed 0
 foreach name $rewired {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  if {$net eq "NULL"} {
+    error "revb: rewired net $name is gone"
+  }
+  puts $channel $name
+  if {[$net getWire] ne "NULL"} {
+    foreach point [lsort -unique [first_metal_vias [$net getWire]]] {
+      puts $access "$point $name"
+    }
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-if {$guided} {
-  global_route -end_incremental -allow_congestion
-  log_elapsed global_route
-}
-if {$stage eq "routed"} {
-  summary_line "[llength $rewired] nets rewired, $destroyed of them had wires, which were destroyed"
-
-  # On a routed block the router can stop on pins of untouched nets that have lost their
-  # access points (DRT-1231). Those nets then lose their wires too, and the router runs again.
-  # The router's first pass routes only the nets without wires, and later passes repair every
-  # violation left, the source's too. A source routed with many can stop early.
-  set route_options {}
-  if {[info exists ::env(REVB_ROUTE_ITERATIONS)]} {
-    lappend route_options -droute_end_iter $::env(REVB_ROUTE_ITERATIONS)
-  }
-  file delete -force $reports/revb_drc.rpt
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/revb_drc.rpt -verbose 1 {*}$route_options} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$attempt > 2 || [llength $pins] == 0} {
-      error "revb: detailed route failed: $message"
-    }
-    foreach {line pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]}]
-      if {$net eq "NULL"} {
-        error "revb: detailed route failed on $pin, which has no net"
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      summary_line "detailed route stopped on $pin, net [$net getName] rerouted"
-    }
-  }
-  set violations 0
-  if {[file exists $reports/revb_drc.rpt]} {
-    set channel [open $reports/revb_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $channel]]
-    close $channel
-  }
-  summary_line "detailed route violations: $violations"
-  log_elapsed detailed_route
-}
-global_connect
-
-# the database and DEF go out before extraction, as in the final stage
-write_db $out_dir/$out_name.odb
-write_def $out_dir/$out_name.def
+close $channel
+close $access
+summary_line "[llength $rewired] nets rewired, $destroyed of them had wires, which were destroyed"
+write_def $out_dir/revb_edit.def
 log_elapsed write
 
-# parasitics
-if {$stage eq "routed"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out_dir/$out_name.spef
-  foreach corner $backend_corners {
-    read_spef -corner $corner $out_dir/$out_name.spef
-  }
-  summary_line "parasitics extracted"
-} elseif {$stage eq "global route"} {
-  estimate_parasitics -global_routing
-  summary_line "parasitics estimated from the global route, no extraction"
-} else {
-  estimate_parasitics -placement
-  summary_line "parasitics estimated from placement, no extraction"
-}
-log_elapsed parasitics
-
-# timing: both corners, the loop from its reserved startpoints, and the new select path
-foreach corner $backend_corners {
-  summary_line [slack_line $corner]
-}
-report_reserved_paths $summary
-proc worst_through {pins corner check} {
-  set paths [find_timing_paths -through [get_pins $pins] -path_delay $check -scenes $corner -group_path_count 1 \
-    -sort_by_slack]
-  if {[llength $paths] == 0} {
-    error "revb: no timing path through $pins"
-  }
-  set path [lindex $paths 0]
-  return [format "%.1f ps, from %s to %s" [get_property $path slack] \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-}
-# revision B's select is live from these flops, so every path from them is the loop with it
-set select_pins [lmap inst [list $next_valid_flop $next_drop_flop $head_drop_flop] {
-  format %s/QN [string map {\\ {}} [$inst getName]]}]
-foreach {label pins} [list select $select_pins flag [list [$next_gate getName]/Y]] {
-  summary_line "$label path: worst setup slack at SS [worst_through $pins SS max]"
-  foreach corner $backend_corners {
-    summary_line "$label path: worst hold slack at $corner [worst_through $pins $corner min]"
-  }
-  report_checks -path_delay max -scenes SS -through [get_pins $pins] -group_path_count 5 -fields {slew cap fanout} \
-    -digits 1 > $reports/revb_${label}_setup_SS.rpt
-  foreach corner $backend_corners {
-    report_checks -path_delay min -scenes $corner -through [get_pins $pins] -digits 1 \
-      > $reports/revb_${label}_hold_$corner.rpt
-  }
-}
-# slew and capacitance on the nets that the changes drive
-set eco_pins {}
-foreach name $rewired {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      lappend eco_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-    }
-  }
-}
-report_check_types -max_slew -max_capacitance -violators > $reports/revb_electrical.rpt
-set channel [open $reports/revb_electrical.rpt]
-set electrical 0
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin] && $pin in $eco_pins} {
-    summary_line "electrical: $line"
-    incr electrical
-  }
-}
-close $channel
-summary_line "electrical: $electrical slew or capacitance violations on the [llength $rewired] rewired nets"
-
-set build_dir $out_dir
-write_backend_reports revb
-log_elapsed reports

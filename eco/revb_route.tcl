@@ -1,0 +1,96 @@
+source flow/lib/platform.tcl
+source flow/lib/design.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set_thread_count $::env(NUM_THREADS)
+
+set out_dir [expr {[info exists ::env(REVB_OUT)] ? $::env(REVB_OUT) : "build/erj_lane_revb"}]
+set reports $out_dir/reports
+file mkdir $reports
+
+# A scratch session from the edited DEF, since the router crashed on nets made special in a
+# session read from the database. Its cells on rerouted nets stand on masters whose pins are
+# cut down to the landings that the wires must keep (eco/revb_access.py).
+suppress_message ODB 227
+foreach lef [concat [platform_lefs] $extra_lefs [list $out_dir/revb_scratch.lef]] {
+  read_lef $lef
+}
+read_def $out_dir/revb_scratch.def
+set block [ord::get_db_block]
+log_elapsed start
+
+set channel [open $out_dir/revb_nets.txt]
+set changed [split [string trim [read $channel]] "\n"]
+close $channel
+foreach name $changed {
+  if {[$block findNet $name] eq "NULL"} {
+    error "revb route: no net $name in $out_dir/revb_scratch.def"
+  }
+}
+
+# Every other net is held: it becomes special and its wires, vias and patches become
+# special shapes, which both routers take as fixed.
+proc hold_net {net} {
+  set wire [$net getWire]
+  $net setSpecial
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set count 0
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr count
+    }
+  }
+  odb::dbWire_destroy $wire
+  return $count
+}
+
+set held 0
+set shapes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getName] in $changed} {
+    continue
+  }
+  incr shapes [hold_net $net]
+  incr held
+}
+puts "revb route: $held nets held with $shapes shapes, [llength $changed] to route"
+log_elapsed hold
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -allow_congestion -verbose
+log_elapsed global_route
+
+set route_options {}
+if {[info exists ::env(REVB_ROUTE_ITERATIONS)]} {
+  lappend route_options -droute_end_iter $::env(REVB_ROUTE_ITERATIONS)
+}
+file delete -force $reports/revb_route_drc.rpt
+detailed_route -output_drc $reports/revb_route_drc.rpt -verbose 1 {*}$route_options
+log_elapsed detailed_route
+
+set violations 0
+if {[file exists $reports/revb_route_drc.rpt]} {
+  set channel [open $reports/revb_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+puts "revb route: $violations violations left by the router"
+write_def $out_dir/revb_route.def
+log_elapsed write
