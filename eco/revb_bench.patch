@@ -1,7 +1,7 @@
 diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
 --- a/tb/erj_tb.sv
 +++ b/tb/erj_tb.sv
-@@ -188,6 +188,12 @@
+@@ -188,6 +188,13 @@
    int          packets_done [LANES];
    int          last_done_cycle [LANES];
  
@@ -10,11 +10,12 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
 +  int          burst_first [LANES];
 +  int          burst_last [LANES];
 +  int          burst_words [LANES];
++  int          drop_idle_cycles;
 +
    // pipe senders
    int          pipe_queue [PIPES][$];
    int          pipe_release [PIPES][$];
-@@ -750,6 +756,12 @@
+@@ -750,6 +757,12 @@
        fail($sformatf("lane %0d receiver overrun: %0d words held, credit limit %0d", lane, held[lane], capacity[lane]));
      held[lane]++;
      received[lane]++;
@@ -27,7 +28,16 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
      if (cycle >= window_start && cycle < window_end) begin
        if (window_words[lane] < cycle - window_start && window_gap[lane] < 0)
          window_gap[lane] = window_start + window_words[lane];
-@@ -1495,6 +1507,27 @@
+@@ -1345,6 +1358,8 @@
+     int late;
+     int ahead;
+     logic [31:0] status;
++    int flag_lanes;
++    bit alone;
+     int head;
+     int base;
+     int taken;
+@@ -1495,6 +1510,50 @@
      check_counters(2, packets_done[2], 4, 0, "stale tags");
      check_register(lane_register(2, 4), {24'h80_0000, 8'(base + 120)}, 32'h80ff_ffff, "stale tags STATUS");
  
@@ -52,16 +62,40 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
 +    settle_status();
 +    check_register(lane_register(2, 20), 0, '1, "OUT_OF_WINDOW cleared again");
 +
++    // a stale tag in each lane sets that lane's flag alone
++    flag_lanes = 0;
++    for (int lane = 0; lane < LANES; lane++) begin
++      send(PIPES - 1 - lane, new_stale(lane, 8'(lane_order[lane].size() + 200), random_range(1, 128), 0));
++      wait_cycles(40);
++      if (!pipes_idle())
++        fail($sformatf("stale tag of lane %0d not accepted", lane));
++      settle_status();
++      alone = 1'b1;
++      for (int k = 0; k < LANES; k++) begin
++        ahb_read(lane_register(k, 20), status);
++        if (status != 32'(k == lane)) begin
++          fail($sformatf("OUT_OF_WINDOW of lane %0d reads 0x%08h after a stale tag in lane %0d", k, status, lane));
++          alone = 1'b0;
++        end
++      end
++      ahb_write(lane_register(lane, 20), 32'h0000_0001);
++      settle_status();
++      check_register(lane_register(lane, 20), 0, '1, "OUT_OF_WINDOW cleared in each lane");
++      flag_lanes += alone;
++    end
++    $display("FIGURE flag_lanes %0d", flag_lanes);
++
      // a trickle of credit moves the head past two-beat headers at the window edge
      set_control(3, 1'b1, 20);
      consume_percent[3] = 0;
-@@ -1565,6 +1598,41 @@
+@@ -1565,6 +1624,45 @@
      check_counters(0, packets_done[0], dropped + 1, 0, "one below the behind boundary");
    endtask
  
 +  // Packets with a dropped header between each pair, held with their cells until the lane is
-+  // enabled, must leave without an idle cycle. A one-word packet may carry a cell.
-+  task automatic dropped_between(input int lane, input int count, input bit one_word, input string label);
++  // enabled, must leave without an idle cycle. A one-word packet may carry a cell, and a minimum
++  // packet is one header byte without payload.
++  task automatic dropped_between(input int lane, input int count, input int kind, input string label);
 +    int id;
 +    int length;
 +    int words;
@@ -69,14 +103,16 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
 +    words = 0;
 +    for (int i = 0; i < count; i++) begin
 +      length = random_range(1, 60);
-+      if (one_word)
++      if (kind == 2)
++        id = new_packet(lane, 1, 0, 1'b0);
++      else if (kind == 1)
 +        id = new_packet(lane, length, chance(50) ? random_range(1, 64 - length) : 0, 1'b0);
 +      else
 +        id = new_packet(lane, length, random_range(70, 120), 1'b0);
 +      words += words_of(id);
 +      send(lane, id);
 +      if (i < count - 1)
-+        send(lane, new_packet(lane, random_range(1, 128), random_range(0, 300), 1'b1));
++        send(lane, new_packet(lane, kind == 2 ? 1 : random_range(1, 128), kind == 2 ? 0 : random_range(0, 300), 1'b1));
 +    end
 +    while (!pipes_idle())
 +      @(negedge clk);
@@ -89,6 +125,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
 +    burst_watch[lane] = 1'b0;
 +    $display("drop: lane %0d sent %0d words in %0d cycles, %s", lane, burst_words[lane],
 +             burst_last[lane] - burst_first[lane] + 1, label);
++    drop_idle_cycles += burst_last[lane] - burst_first[lane] + 1 - burst_words[lane];
 +    if (burst_words[lane] != words || burst_last[lane] - burst_first[lane] + 1 != words)
 +      fail($sformatf("%s: %0d words of %0d over %0d cycles", label, burst_words[lane], words,
 +                     burst_last[lane] - burst_first[lane] + 1));
@@ -97,18 +134,87 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
    // dropped headers retire without output or fetches
    task automatic test_drop();
      longint keyed[$];
-@@ -1613,6 +1681,10 @@
+@@ -1613,6 +1711,13 @@
      for (int i = 0; i < 5; i++)
        send(1, random_packet(1, 128, 200, 0));
      wait_drained(1000, "drop run");
 +
 +    // a dropped header between packets costs no idle cycle
-+    dropped_between(2, 24, 1'b1, "one-word packets with dropped heads between");
-+    dropped_between(2, 17, 1'b0, "longer packets with dropped heads between");
++    drop_idle_cycles = 0;
++    dropped_between(3, 32, 2, "minimum packets with dropped heads between");
++    dropped_between(2, 24, 1, "one-word packets with dropped heads between");
++    dropped_between(2, 17, 0, "longer packets with dropped heads between");
++    $display("FIGURE drop_idle_cycles %0d", drop_idle_cycles);
      settle_status();
      for (int k = 0; k < LANES; k++) begin
        check_counters(k, packets_done[k], dropped_in_order(k), 0, "drop");
-@@ -2099,8 +2171,13 @@
+@@ -1908,6 +2013,26 @@
+         check_counters(k, k == lane ? 1 : 0, 0, k == lane ? 1 : 0, $sformatf("one-cycle reset of lane %0d", lane));
+       latency_low[lane] = 1;
+     end
++
++    // a core reset clears lane 1's out-of-window flag, and a stale tag taken in the first cycle
++    // after it sets lane 3's
++    send(1, new_stale(1, 8'(lane_order[1].size() + 200), random_range(1, 128), 0));
++    wait_cycles(40);
++    settle_status();
++    check_register(lane_register(1, 20), 1, '1, "OUT_OF_WINDOW before a core reset");
++    core_reset(1);
++    send(3, new_stale(3, 8'd200, random_range(1, 128), 0));
++    drive_header(3);
++    wait_cycles(40);
++    if (!pipes_idle())
++      fail("core reset: stale tag not accepted after the release");
++    settle_status();
++    for (int k = 0; k < LANES; k++)
++      check_register(lane_register(k, 20), k == 3, '1, "OUT_OF_WINDOW after a core reset");
++    check_register(lane_register(3, 12), 1, '1, "DROPPED_HEADERS after a stale tag in the first cycle");
++    ahb_write(lane_register(3, 20), 32'h0000_0001);
++    settle_status();
++    check_register(lane_register(3, 20), 0, '1, "OUT_OF_WINDOW cleared after a core reset");
+   endtask
+ 
+   // hresetn alone in mid-traffic
+@@ -1965,6 +2090,38 @@
+     settle_status();
+     for (int k = 0; k < LANES; k++)
+       check_counters(k, packets_done[k], dropped_in_order(k), 0, "after fabric reset");
++
++    // hresetn alone keeps lane 2's out-of-window flag, which reads 0 in the first cycle after
++    // the release and 1 again from the first snapshot
++    send(2, new_stale(2, 8'(lane_order[2].size() + 200), random_range(1, 128), 0));
++    wait_cycles(40);
++    settle_status();
++    check_register(lane_register(2, 20), 1, '1, "OUT_OF_WINDOW before hresetn");
++    for (int round = 0; round < 2; round++) begin
++      @(negedge hclk);
++      hresetn = 1'b0;
++      repeat (3) @(negedge hclk);
++      hresetn = 1'b1;
++      ahb_address(1'b1, 2'b10, round == 1, lane_register(2, 20), 3'd2);
++      @(negedge hclk);
++      ahb_idle();
++      ahb_hwdata = 32'h0000_0001;
++      @(posedge hclk);
++      value = ahb_hrdata;
++      #0.1;
++      ahb_hwdata = $urandom;
++      for (int k = 0; k < LANES; k++) begin
++        control_enable[k] = 1'b0;
++        control_limit[k] = 0;
++        words_allowed[k] = 1'b0;
++        disable_deadline[k] = cycle + 64;
++      end
++      if (round == 0 && value != 0)
++        fail($sformatf("OUT_OF_WINDOW reads 0x%08h in the first cycle after hresetn", value));
++      settle_status();
++      check_register(lane_register(2, 20), round == 0, '1,
++                     round == 0 ? "OUT_OF_WINDOW kept across hresetn" : "OUT_OF_WINDOW cleared in the first cycle after hresetn");
++    end
+   endtask
+ 
+   // every register
+@@ -2099,8 +2256,13 @@
      check_register(lane_register(1, 4), 32'h8000_000b, '1, "lane 1 STATUS after release");
      check_register(lane_register(3, 4), 32'h8000_0000, '1, "lane 3 STATUS enabled");
  

@@ -1,0 +1,105 @@
+{
+  "top": "erj",
+  "files": [
+    "build/revb/rtl/erj_pkg.sv",
+    "build/revb/rtl/erj_clock_gate.sv",
+    "build/revb/rtl/erj_tie_low.sv",
+    "build/revb/rtl/erj_synchronizer.sv",
+    "build/revb/rtl/erj_ahb_control_sender.sv",
+    "build/revb/rtl/erj_ahb_slave.sv",
+    "build/revb/rtl/erj_ahb_status_receiver.sv",
+    "build/revb/rtl/erj_intake_crossbar.sv",
+    "build/revb/rtl/erj_intake_matcher.sv",
+    "build/revb/rtl/erj_intake_output.sv",
+    "build/revb/rtl/erj_intake_queue.sv",
+    "build/revb/rtl/erj_intake_staging.sv",
+    "build/revb/rtl/erj_intake.sv",
+    "build/revb/rtl/erj_sram_64x256.sv",
+    "build/revb/rtl/erj_lane_cell_buffer.sv",
+    "build/revb/rtl/erj_lane_counter.sv",
+    "build/revb/rtl/erj_lane_credit.sv",
+    "build/revb/rtl/erj_lane_fetch.sv",
+    "build/revb/rtl/erj_lane_head.sv",
+    "build/revb/rtl/erj_lane_splicer.sv",
+    "build/revb/rtl/erj_lane_write_queue.sv",
+    "build/revb/rtl/erj_lane_store.sv",
+    "build/revb/rtl/erj_lane_window.sv",
+    "build/revb/rtl/erj_lane_skid.sv",
+    "build/revb/rtl/erj_lane_write_port.sv",
+    "build/revb/rtl/erj_lane.sv",
+    "build/revb/rtl/erj_reset_synchronizer.sv",
+    "build/revb/rtl/erj_top_control_receiver.sv",
+    "build/revb/rtl/erj_top_east_register.sv",
+    "build/revb/rtl/erj_top_status_sender.sv",
+    "build/revb/rtl/erj.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "erj_tb",
+    "files": [
+      "build/revb/tb/erj_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random_lanes",
+      "+test=fixed_lanes",
+      "+test=out_of_order",
+      "+test=bank_conflict",
+      "+test=window",
+      "+test=drop",
+      "+test=credits",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=registers",
+      "+test=reference"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/erj_ref.py",
+  "macros": [
+    "fakeram7_64x256",
+    "erj_intake",
+    "erj_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/erj/setup.tcl",
+    "sdc": [
+      "constraints/erj.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
