@@ -252,7 +252,7 @@ scan-cases:
 .PHONY: revb revb-rtl revb-synth revb-top
 REVB_DIR := build/erj_lane_revb
 REVB_WORK := build/revb
-REVB_SOURCE := build/erj_lane
+REVB_BASE := build/erj_lane
 REVB_PATCHES := $(sort $(wildcard eco/*.patch))
 REVB_RTL_FILES := $(patsubst $(RTL_DIR)/%,$(REVB_WORK)/rtl/%,$(RTL_FILES))
 REVB_GATE_LIMIT ?= 30
@@ -287,18 +287,17 @@ $(REVB_DIR)/1_synth.v: $(REVB_DIR)/stamps/synth | $(REVB_WORK)/root/build/erj_la
 
 # the ECO: edits, the scratch route of the changed nets, the splice, the database and reports
 $(REVB_DIR)/stamps/eco: FORCE
-	@test -f $(REVB_SOURCE)/6_final.odb || { echo "revb: no $(REVB_SOURCE)/6_final.odb, run make final-erj_lane first"; exit 1; }
-	$(call stamp,$(REVB_SOURCE)/6_final.odb $(REVB_SOURCE)/6_final.def $(SDC_DIR)/erj_lane.sdc $(FLOW_LIB) $(BACKEND) \
+	@test -f $(REVB_BASE)/6_final.odb || { echo "revb: no $(REVB_BASE)/6_final.odb, run make final-erj_lane first"; exit 1; }
+	$(call stamp,$(REVB_BASE)/6_final.odb $(REVB_BASE)/6_final.def $(SDC_DIR)/erj_lane.sdc $(FLOW_LIB) $(BACKEND) \
 	  flow/erj_lane/setup.tcl flow/erj_lane/clock.tcl $(REVB_SCRIPTS),$(SETTINGS) $(REVB_GATE_LIMIT))
 
 $(REVB_DIR)/6_final.odb $(REVB_DIR)/6_final.def $(REVB_DIR)/6_final.v $(REVB_DIR)/6_final.spef &: $(REVB_DIR)/stamps/eco
-	$(call run,erj_lane_revb,revb_edit,$(REVB_ENV) REVB_SOURCE=$(REVB_SOURCE)/6_final.odb REVB_GATE_LIMIT=$(REVB_GATE_LIMIT) \
+	$(call run,erj_lane_revb,revb_edit,$(REVB_ENV) REVB_SOURCE=$(REVB_BASE)/6_final.odb REVB_GATE_LIMIT=$(REVB_GATE_LIMIT) \
 	  $(OPENROAD) eco/revb_edit.tcl)
-	$(call run,erj_lane_revb,revb_access,python3 eco/revb_access.py $(REVB_DIR)/revb_edit.def $(REVB_DIR)/revb_access.txt \
-	  $(REVB_DIR)/revb_nets.txt $(REVB_DIR)/revb_scratch.def $(REVB_DIR)/revb_scratch.lef $(PLATFORM_LEFS))
+	$(call run,erj_lane_revb,revb_access,python3 eco/revb_access.py $(REVB_DIR) $(REVB_BASE)/6_final.def $(PLATFORM_LEFS))
 	$(call run,erj_lane_revb,revb_route,$(REVB_ENV) $(OPENROAD) eco/revb_route.tcl)
-	$(call run,erj_lane_revb,revb_splice,python3 eco/revb_splice.py $(REVB_DIR)/revb_edit.def $(REVB_DIR)/revb_route.def \
-	  $(REVB_DIR)/revb_nets.txt $(REVB_SOURCE)/6_final.def $(REVB_DIR)/6_final.def)
+	$(call run,erj_lane_revb,revb_splice,python3 eco/revb_splice.py $(REVB_DIR)/revb_base.def $(REVB_DIR)/revb_route.def \
+	  $(REVB_DIR)/revb_nets.txt $(REVB_BASE)/6_final.def $(REVB_DIR)/6_final.def $(REVB_DIR)/revb_kept.txt)
 	$(call run,erj_lane_revb,revb_database,$(REVB_ENV) $(OPENROAD) eco/revb_database.tcl)
 	$(call run,erj_lane_revb,revb_report,$(REVB_ENV) $(OPENROAD) eco/revb_report.tcl)
 
@@ -342,6 +341,6 @@ revb: $(REVB_DIR)/1_synth.v $(REVB_DIR)/6_final.gds $(REVB_VIEWS)
 	cat $(REVB_DIR)/reports/revb_eco.rpt
 	python3 scripts/revb_lane_sim.py $(REVB_DIR)/6_final.v --out build/revb_lane_sim
 	sh scripts/revb_lane_sim_fails.sh $(REVB_DIR)/6_final.v $(REVB_DIR)/6_final_revision_a.v
-	sh scripts/revb_fails.sh $(REVB_SOURCE)/6_final.odb
+	sh scripts/revb_fails.sh $(REVB_BASE)/6_final.odb
 
 include model/model.mk

@@ -174,4 +174,4 @@ Bench runs are named by their plusargs (``test=window`` and so on).
        low. Revision B holds the enable high with one spare inverter, so the
        loop with revision B's select is timed and repaired in revision A, and
        the loop keeps no reserve for revision B.
-     - ``make revb-trial``, the lane's loop slack in ``scripts/check_targets.py``
+     - ``make revb``, the lane's loop slack in ``scripts/check_targets.py``

@@ -121,3 +121,10 @@ GDS replaces revision A's with the same outline, pins, device layers and
 M1. Each lane has a spare input and output, which revision A ties off and
 routes to the AHB-Lite block in the top, and the ``skip_select`` enable of
 revision B's long step, which revision A holds low.
+
+Only the lane changes. The top's RTL, netlist and routed database are
+revision A's, since the crossings of the flag, the ``OUT_OF_WINDOW``
+register and the ``skip_select`` tie are all in revision A, and the lanes
+keep their pins. The top's GDS is streamed again with revision B's lanes. In
+revision B the lane leaves ``skip_select`` unread, so the top's tie cell
+beside each lane drives a port with no load.

@@ -248,9 +248,16 @@ Under the sender rule a live header never lies more than
 that the intake and the lane's skid buffer hold), which is 148 at a
 ``WINDOW_DEPTH`` of 64. The behind range therefore starts at 192.
 
-A dropped header (``_drop`` at 1) is stored like any other and retires from
-the head without output, which costs the lane one idle output cycle. It is
-counted in ``DROPPED_HEADERS``.
+A dropped header (``_drop`` at 1) is stored like any other, retires from the
+head without output and is counted in ``DROPPED_HEADERS``. In revision A each
+dropped header costs the lane one idle output cycle. In revision B a dropped
+header retires together with the packet before it, so that the last word of
+that packet and the first word of the packet after it leave in consecutive
+cycles, for one-word packets too, when the lane is enabled and has credit. A
+dropped header still costs one idle cycle in revision B, because it becomes the
+head itself, when it follows another dropped header in tag order, when its
+entry becomes valid only in the cycle in which the last word of the packet
+before it is scheduled, and when its tag is the first after a core reset.
 
 Registers
 ---------
@@ -276,7 +283,7 @@ written value. ``ahb_hburst`` and ``ahb_hprot`` are ignored.
      - ``ID``
      - RO
      - 0x45524A01
-     - Block identity and revision.
+     - Block identity and revision. Revision B reads the same value.
    * - 0x004
      - ``CONFIG``
      - RO
@@ -314,9 +321,8 @@ written value. ``ahb_hburst`` and ``ahb_hprot`` are ignored.
      - ``OUT_OF_WINDOW``
      - W1C
      - 0
-     - [0] ``FLAG``. Reads 0 in revision A. In revision B it is set when a
-       header whose tag lies ``WINDOW_DEPTH`` or more after the head reaches
-       the lane, and cleared by a write of 1. Other bits read 0.
+     - [0] ``FLAG``, revision B's sticky out-of-window bit of lane k (see
+       *Out-of-window flag*). Reads 0 in revision A. Other bits read 0.
 
 k is the lane, 0 to 3.
 
@@ -329,11 +335,49 @@ few ``hclk`` cycles, so a read returns a recent value. The fields of one
 lane's registers come from one snapshot, but two reads may see different
 snapshots.
 
-A write of 1 to ``FLAG`` crosses to ``clk`` in the next control handshake,
-which also resends every lane's ``CONTROL`` value unchanged. The flag itself
-returns with the snapshots, so it may still read 1 for a few ``hclk`` cycles
-after the clear. A header that arrives in the cycle of the clear sets it
-again.
+Out-of-window flag
+~~~~~~~~~~~~~~~~~~
+
+In revision B each lane keeps a sticky flag in the ``clk`` domain, which
+``FLAG`` shows. It is set in every cycle in which a beat of a header with
+offset d >= ``WINDOW_DEPTH`` (see *Window rule*) stands at the lane's input.
+Under the sender rule only a header behind the head (d >= 192) reaches the
+lane so, and it is discarded. A write to ``OUT_OF_WINDOW`` that selects byte 0
+with bit 0 at 1 clears the flag. The clear crosses to ``clk`` in the next
+control handshake, which also resends every lane's ``CONTROL`` value
+unchanged, and reaches the lane as a pulse one ``clk`` cycle wide. The flag
+returns to ``hclk`` with the snapshots, so a read shows a change a few
+``hclk`` cycles after it happens in the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Flag in the lane (``clk``)
+     - ``FLAG`` as read (``hclk``)
+   * - A header with d >= ``WINDOW_DEPTH`` at the lane's input
+     - Set in that cycle, and stays set
+     - 1 from the next snapshot
+   * - A write of 0 to bit 0, or a write that leaves byte 0 out
+     - Unchanged
+     - Unchanged
+   * - A write of 1 to bit 0
+     - Cleared by the pulse
+     - 0 from the next snapshot after the pulse
+   * - A set and the clear pulse in the same ``clk`` cycle
+     - Set
+     - 1
+   * - ``rst_n`` low, ``hresetn`` high
+     - Cleared, and 0 until the release. A clear in flight is lost. A header
+       with d >= ``WINDOW_DEPTH`` taken in the first cycle after the release
+       sets it.
+     - 0 from the next snapshot
+   * - ``hresetn`` low, ``rst_n`` high
+     - Kept, and still set by headers
+     - 0 from the reset until the first snapshot after the release, then the
+       lane's flag. A write of 1 in the first ``hclk`` cycle after the release
+       is taken, and its clear follows the reset control word in the next
+       handshake.
 
 To start a lane, software writes ``CREDIT_LIMIT`` with ``ENABLE`` at 1 in one
 write, or the limit first and then the enable. To stop it, software clears
@@ -441,7 +485,8 @@ credit, and with nothing else in flight for that lane, it is at most 12
 cycles: 11 on the header path and 6 on the cell path.
 
 Each lane sends one word per cycle while it has packets ready and credit,
-including one-word packets back to back. Four pipes that each send to their
+including one-word packets back to back, and in revision B across a dropped
+header between two packets (see *Window rule*). Four pipes that each send to their
 own lane deliver one header beat per cycle to every lane. With uniformly
 random lanes the intake's rate falls, as with any input-queued switch with
 one queue per lane and one matching iteration per cycle. The testbench

@@ -679,23 +679,39 @@ change adds before technology mapping.
 In the lane's netlist the first change takes one spare inverter and the
 second nine spare cells (``backend-7``).
 
-``eco/revb_bench.patch`` adds the checks of revision B to the testbench.
-One-word packets and packets of two or three words, each pair with a dropped
-header between them, leave without an idle cycle once their lane is enabled.
-Stale tags set the lane's out-of-window bit, which a write of 0 leaves and a
-write of 1 clears.
+``eco/revb_bench.patch`` adds the checks of revision B to the testbench, in
+runs that revision A's bench already has, since the bench holds twelve runs
+at most. In ``test=drop``, minimum packets (one header byte, no payload),
+one-word packets and packets of two or three words, each pair with a dropped
+header between them, leave without an idle cycle once their lane is enabled,
+and the run prints the idle cycles as ``FIGURE drop_idle_cycles``. In
+``test=window`` a stale tag in each lane sets that lane's out-of-window bit
+alone, which a write of 1 clears, and the run prints the lanes that passed as
+``FIGURE flag_lanes``. ``test=registers`` writes 0 and a byte outside bit 0
+before the clear. ``test=core_reset`` shows that ``rst_n`` alone clears the
+bit and that a stale tag taken in the first cycle after the release sets it,
+and ``test=fabric_reset`` that ``hresetn`` alone keeps it, that it reads 0 in
+the first ``hclk`` cycle after the release, and that a clear written in that
+cycle is taken. On revision A's RTL the window, drop, core_reset,
+fabric_reset and registers runs fail.
 
-Revision B trial
+Revision B stage
 ~~~~~~~~~~~~~~~~
 
-``eco/revb_trial.tcl`` makes both changes on the lane's routed database with
-spare cells alone and routes the changed nets again. No cell is added,
+``make revb`` builds revision B from revision A's final lane, whose stage must
+have run and which it never reruns. It applies ``eco/*.patch`` to a copy of
+``rtl/`` and ``tb/erj_tb.sv`` under ``build/revb``, synthesizes the patched
+lane with ``flow/synth.tcl`` as revision B's ``1_synth.v``, makes both changes
+on the routed database with spare cells alone, and writes the database, DEF,
+netlist, SPEF, GDS and views to ``build/erj_lane_revb``. No cell is added,
 removed, moved or resized. A spare cell is free while its inputs hang on its
-set's tie cell and its output drives nothing, and each change takes the free cells nearest the logic it
-serves. ``make revb-trial`` runs it on ``build/erj_lane/6_final.odb`` and
-writes ``build/erj_lane_revb/6_final.odb``, its DEF, SPEF and netlist, the
-revision A netlist of the same database, and the reports. It needs the
-lane's final stage and never reruns it.
+set's tie cell and its output drives nothing, and each change takes the free
+cells nearest the logic it serves.
+
+The top does not change. Its RTL has carried the flag's crossings, the
+``OUT_OF_WINDOW`` register and the ``skip_select`` tie since revision A, and
+the lanes keep their pins, so the top's netlist and database are revision
+A's. Only its stream takes revision B's lane (``make revb-top``).
 
 The long step's enable moves from the ``skip_select`` port to
 ``revb_skip_enable``, driven by the spare ``INVx1`` nearest the port's loads,
@@ -734,19 +750,43 @@ that its QN is the flag. The flop keeps its place in its scan chain:
      - ``flag``
 
 ``reset`` is taken from the net of the lane's reset tree nearest the flop.
-The tie cell that drives ``spare_out`` in revision A is left without a load,
-and the port's net keeps its name, which the netlist gives the port.
+The port's net keeps its name, which the netlist gives the port. The tie cell
+that drives ``spare_out`` in revision A moves to a net of its own,
+``revb_spare_out_tie``, which keeps only revision A's VIA12 on its pin and the
+M2 patch beside it, so that the VIA12's M1 stays where it was. Without it the
+VIA12, whose M1 reaches 11 nm beyond the pin, would go.
 
-The script stops when a change takes as many spare cells as its limit, when
-an instance changes master, location or orientation, when a scan chain changes
-its order, or when the enable is not held high or the flop's D does not give
-the patched RTL's function for every value of its sources. It then destroys the
-wires of every net whose pins changed, routes them with the incremental
-global router and the detailed router, and extracts the parasitics. The
-reports give setup and hold at SS and FF, the head-advance loop from the
-reserved startpoints, the worst paths from the three flops of the select and
-through the flag's next state, and the slew and capacitance violations on
-the rewired nets.
+``eco/revb_edit.tcl`` stops when a change takes as many spare cells as its
+limit, when an instance changes master, location or orientation, when a scan
+chain changes its order, when the flag's flop is not on an ungated leaf of
+``clk`` or in a chain, or when the enable is not held high or the flop's D does
+not give the patched RTL's function for every value of its sources. It then
+destroys the wires of every net whose pins changed, the tie nets of the spare
+sets among them, and writes the edited DEF with their names and the VIA12
+landings that revision A had on their pins.
+
+Only those nets are routed, and every other wire is held as it is.
+``eco/revb_route.tcl`` reads the edited DEF in a scratch session, makes every
+other net special with its wires, vias and patches as special shapes, and
+runs the global and detailed routers, which route the regular nets alone and
+take the special shapes as fixed. A scratch session read from the database
+instead is known to crash the router. The wires' path shapes leave out the
+router's patches (103,000 in the lane), so ``eco/revb_access.py`` lists them
+from the DEF for the scratch session. For that session alone it also puts
+every cell on a rerouted net on a master of its own whose pin keeps only
+revision A's VIA12 landings. A spare cell's pin that
+changed nets keeps instead the shapes of its pin that hold a VIA12 whole,
+because tied inputs that now go to several nets cannot all keep landings that
+share one M2 track. ``eco/revb_splice.py`` puts the routed nets' wiring into
+the edited DEF and fails unless every other net and every other section
+equals revision A's DEF. ``eco/revb_database.tcl`` reads the spliced DEF into
+revision B's database and checks that each VIA12 that moved has its M1 inside
+the M1 of a cell's pin, so that the M1 mask stays as it was. A VIA12 on a pin
+that the change leaves without a net is reported apart.
+``eco/revb_report.tcl`` extracts the SPEF as the final stage does and reports
+setup and hold at SS and FF, the head-advance loop from the reserved
+startpoints, the worst paths from the three flops of the select and into the
+flag's D, and the slew and capacitance on the rerouted nets.
 
 .. list-table::
    :header-rows: 1
@@ -754,13 +794,15 @@ the rewired nets.
    * - Variable
      - Default
      - Use
+   * - ``REVB_BASE``
+     - ``build/erj_lane``
+     - folder of revision A's final lane, for make
    * - ``REVB_SOURCE``
      - ``build/erj_lane/6_final.odb``
-     - database to change; from ``4_cts.odb`` on, with placement or
-       global-route estimates before the detailed route
+     - revision A's database, for ``eco/revb_edit.tcl``
    * - ``REVB_OUT``
      - ``build/erj_lane_revb``
-     - folder for the results, each named after the source
+     - folder for revision B's files
    * - ``REVB_GATE_LIMIT``
      - 30
      - spare cells that no change may reach
@@ -769,17 +811,28 @@ the rewired nets.
      - spare buffers in series on ``spare_in`` ahead of the flag's gates
    * - ``REVB_ROUTE_ITERATIONS``
      - the router's own
-     - last pass of the detailed route, for a source with many violations
-       left; the first pass (0) routes only the nets without wires, and
-       later passes repair violations anywhere
+     - last pass of the scratch session's detailed route
 
+``scripts/revb_targets.py`` holds the stage's report to revision B's
+targets: fewer than 30 spare cells for each change, no cell changed, the
+flag's flop on an ungated leaf and in a chain, the loop at SS with revision
+B's select, the select's hold and the flag's setup and hold at 0 ps or more,
+and no slew or capacitance miss on the rerouted nets.
 ``scripts/revb_lane_sim.py`` simulates the changed netlist beside the lane's
 RTL with both patches in Icarus, with the same random traffic (in-order tags
 with 45% dropped headers, stale tags, payload cells, credits and clears on
 ``spare_in``, and ``skip_select`` toggling), and fails when an output other
 than ``scan_out`` differs after reset or when the traffic never took the long
-step or set the flag. ``make revb-trial`` also shows that the simulation
-rejects the revision A netlist and the changed netlist with ``spare_in`` cut
-from the flag's gate (``scripts/revb_lane_sim_fails.sh``), and that the trial
-stops at a limit of one spare cell and on a database without spare gates
-(``scripts/revb_trial_fails.sh``).
+step or set the flag. ``make revb`` also shows that the simulation rejects
+the revision A netlist and the changed netlist with ``spare_in`` cut from the
+flag's gate (``scripts/revb_lane_sim_fails.sh``), and that the edits stop at a
+limit of one spare cell and on a database without spare gates, the splice on
+an edited DEF with one held wire moved by one unit, and the M1 check on a
+VIA12 moved off its pin (``scripts/revb_fails.sh``).
+
+``signoff/erj_lane_revb.toml`` and ``signoff/erj_revb.toml`` are revision B's
+sign-off configurations, on revision A's locked limits. The lane's freezes
+its ports, pins, pin order, outline, placement, base layers, clock tree, M1 and
+V0 against revision A's final lane, holds the directed runs to no idle cycle
+and four lanes, and runs ``scripts/revb_targets.py`` on the stage's report.
+The top's takes revision B's lanes and revision A's intake as its blocks.

@@ -2,12 +2,18 @@
 import re
 import sys
 
-USAGE = """usage: eco/revb_access.py EDITED ACCESS NETS OUT_DEF OUT_LEF TECH_LEF CELL_LEF...
-Pins the scratch route's M1 vias. Every cell pin on a net listed in NETS gets a master of its own
-in OUT_LEF whose pin is reduced to the VIA12 landings that revision A had on it (ACCESS, a point
-and its net a line), or to the pin's shapes that hold a VIA12's M1 whole, where A had no landing
-or where a spare cell's pin changed nets and A's landings lie wholly on the pin. OUT_DEF is
-EDITED with those cells on their new masters. Both are for the scratch route alone.
+USAGE = """usage: eco/revb_access.py FOLDER SOURCE TECH_LEF CELL_LEF...
+Prepares the scratch route from revision B's edits in FOLDER (revb_edit.def, revb_nets.txt,
+revb_access.txt and revb_kept.txt) and revision A's DEF, SOURCE.
+revb_base.def is the edited DEF in which each net of revb_kept.txt (a new net and a net of A a
+line) takes A's VIA12 on its pin with the M2 patches at the same point.
+revb_patches.txt lists the patches of every net that the route holds, which the scratch session
+cannot read from the wires.
+revb_scratch.lef and revb_scratch.def pin the scratch route's M1 vias. Every cell pin on a net of
+revb_nets.txt gets a master of its own whose pin is reduced to the VIA12 landings that A had on
+it (revb_access.txt, a point and its net a line), or to the pin's shapes that hold a VIA12's M1
+whole, where A had no landing or where a spare cell's pin changed nets and A's landings lie
+wholly on the pin. Both are for the scratch route alone.
 Exit status 2 when the files cannot be read."""
 
 ORIENTS = {"N", "FS", "FN", "S"}
@@ -73,6 +79,16 @@ def master_frame(rect, x, y, orient, width, height):
     return placed([rect[0] - x, rect[1] - y, rect[2] - x, rect[3] - y], 0, 0, orient, width, height)
 
 
+def statements(text):
+    """{net: its statement} of the NETS section."""
+    body = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)[1]
+    return {match[1]: match[0] for match in re.finditer(r"^    - (\S+) .*?;\n", body, re.M | re.S)}
+
+
+PATCH = re.compile(r"(?:ROUTED|NEW) (\S+) \( (\d+) (\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+VIA12 = re.compile(r"(?:ROUTED|NEW) M1 \( (\d+) (\d+) \) VIA12\b")
+
+
 def inside(point, rects):
     return any(x1 <= point[0] <= x2 and y1 <= point[1] <= y2 for x1, y1, x2, y2 in rects)
 
@@ -82,17 +98,20 @@ def covered(box, rects):
 
 
 def main(argv):
-    if len(argv) < 7 or argv[0] in ("-h", "--help"):
+    if len(argv) < 4 or argv[0] in ("-h", "--help"):
         print(USAGE)
         return 0 if argv[:1] in (["-h"], ["--help"]) else 2
-    edited_path, access_path, nets_path, def_out, lef_out, tech_path, *cell_paths = argv
+    folder, source_path, tech_path, *cell_paths = argv
     try:
-        edited = read(edited_path)
-        points = [(int(x), int(y), net) for x, y, net in (line.split() for line in read(access_path).split("\n") if line.strip())]
-        changed = set(read(nets_path).split())
+        edited = read(f"{folder}/revb_edit.def")
+        points = [(int(x), int(y), net) for x, y, net in
+                  (line.split() for line in read(f"{folder}/revb_access.txt").split("\n") if line.strip())]
+        changed = set(read(f"{folder}/revb_nets.txt").split())
+        kept = [line.split() for line in read(f"{folder}/revb_kept.txt").split("\n") if line.strip()]
+        source = statements(read(source_path))
         enclosure = via_enclosure(read(tech_path))
         library = macros(read(path) for path in cell_paths)
-    except (Unreadable, ValueError) as error:
+    except (Unreadable, ValueError, TypeError) as error:
         print(f"revb_access: cannot read the inputs: {error}")
         return 2
 
@@ -109,7 +128,44 @@ def main(argv):
                     pins.setdefault(inst, []).append(pin)
                     nets[inst, pin] = match[1]
 
-    lef, renamed, pinned, kept = ["VERSION 5.8 ;\nBUSBITCHARS \"[]\" ;\nDIVIDERCHAR \"/\" ;\n"], {}, 0, 0
+    # the kept nets take revision A's landing on their pin
+    nets_now = statements(edited)
+    for new_net, old_net in kept:
+        if new_net not in nets_now or old_net not in source:
+            print(f"revb_access: cannot read the inputs: no net {new_net} in the edits or {old_net} in {source_path}")
+            return 2
+        found = re.findall(r"\( (\S+) (\S+) \)", nets_now[new_net].split("+ ")[0])
+        cells = [(inst, pin) for inst, pin in found if inst != "PIN"]
+        rects = []
+        for inst, pin in cells:
+            master, x, y, orient = components[inst]
+            width, height = size(library[master])
+            rects += [placed(rect, x, y, orient, width, height) for rect in pin_rects(library[master], pin)]
+        landings = [(int(x), int(y)) for x, y in VIA12.findall(source[old_net]) if inside((int(x), int(y)), rects)]
+        if len(landings) != 1:
+            print(f"revb_access: {len(landings)} VIA12 of {old_net} land on the pin of {new_net}, one expected")
+            return 2
+        x, y = landings[0]
+        wiring = [f"ROUTED M1 ( {x} {y} ) VIA12"]
+        wiring += [f"NEW {layer} ( {px} {py} ) RECT ( {a} {b} {c} {d} )" for layer, px, py, a, b, c, d in PATCH.findall(source[old_net])
+                   if (int(px), int(py)) == (x, y) and layer == "M2"]
+        statement = nets_now[new_net].rstrip()[:-1].rstrip() + "\n      + " + "\n      ".join(wiring) + " ;\n"
+        edited = edited.replace(nets_now[new_net], statement, 1)
+        nets_now[new_net] = statement
+        print(f"revb_access: {new_net} keeps the VIA12 of {old_net} at {x} {y} with {len(wiring) - 1} M2 patches")
+    with open(f"{folder}/revb_base.def", "w") as out:
+        out.write(edited)
+
+    # patches of the held nets
+    patches = []
+    for net, statement in nets_now.items():
+        if net not in changed:
+            patches += [f"{net} {layer} {int(px) + int(a)} {int(py) + int(b)} {int(px) + int(c)} {int(py) + int(d)}\n"
+                        for layer, px, py, a, b, c, d in PATCH.findall(statement)]
+    with open(f"{folder}/revb_patches.txt", "w") as out:
+        out.writelines(patches)
+
+    lef, renamed, pinned, kept_pins = ["VERSION 5.8 ;\nBUSBITCHARS \"[]\" ;\nDIVIDERCHAR \"/\" ;\n"], {}, 0, 0
     for index, (inst, names) in enumerate(sorted(pins.items())):
         if inst not in components:
             print(f"revb_access: cannot read the inputs: no component {inst}")
@@ -134,7 +190,7 @@ def main(argv):
             else:
                 shapes = [rect for rect in rects if rect[2] - rect[0] >= enclosure[2] - enclosure[0]
                           and rect[3] - rect[1] >= enclosure[3] - enclosure[1]]
-                kept += 1
+                kept_pins += 1
             if not shapes:
                 print(f"revb_access: {inst}/{pin} has no shape that holds a VIA12")
                 return 2
@@ -152,11 +208,12 @@ def main(argv):
         return match[0].replace(f" {match[2]} ", f" {renamed[match[1]]} ", 1) if match[1] in renamed else match[0]
 
     scratch = re.sub(r"^    - (\S+) (\S+) ", rename, edited, flags=re.M)
-    with open(def_out, "w") as out:
+    with open(f"{folder}/revb_scratch.def", "w") as out:
         out.write(scratch)
-    with open(lef_out, "w") as out:
+    with open(f"{folder}/revb_scratch.lef", "w") as out:
         out.write("".join(lef))
-    print(f"revb_access: {pinned} pins held to revision A's VIA12 landings and {kept} reduced to shapes that hold"
+    print(f"revb_access: {len(patches)} patches of held nets listed")
+    print(f"revb_access: {pinned} pins held to revision A's VIA12 landings and {kept_pins} reduced to shapes that hold"
           f" a VIA12, on {len(renamed)} cells")
     return 0
 

@@ -392,16 +392,23 @@ rewire [$next_gate findITerm Y] $next_net window
 rewire [$flag_flop findITerm D] $next_net window
 
 # spare_out leaves its tie cell for a spare buffer on the flag. The port's net keeps its
-# name, since the netlist gives that name to the port.
+# name, since the netlist gives that name to the port. A routed tie cell moves to a net of its
+# own, which keeps revision A's landing on its pin (eco/revb_access.py), so that M1 stays.
 set out_buffer [take_spare buf $flag_point window]
 set out_net [$spare_out_port getNet]
 if {$out_net eq "NULL"} {
   set out_net [new_net revb_spare_out]
   $spare_out_port connect $out_net
 }
+set kept {}
 foreach iterm [$out_net getITerms] {
-  if {[$iterm isOutputSignal]} {
+  if {[$iterm isOutputSignal] && [$out_net getWire] eq "NULL"} {
     rewire $iterm NULL window
+  } elseif {[$iterm isOutputSignal]} {
+    set tie_net [new_net revb_spare_out_tie]
+    rewire $iterm $tie_net window
+    dict set touched window [lsearch -all -inline -not -exact [dict get $touched window] [$tie_net getName]]
+    lappend kept [list [$tie_net getName] [$out_net getName]]
   }
 }
 rewire [$out_buffer findITerm A] $flag_net window
@@ -591,6 +598,12 @@ foreach name $rewired {
 close $channel
 close $access
 summary_line "[llength $rewired] nets rewired, $destroyed of them had wires, which were destroyed"
+
+set channel [open $out_dir/revb_kept.txt w]
+foreach pair $kept {
+  puts $channel $pair
+}
+close $channel
 write_def $out_dir/revb_edit.def
 log_elapsed write
 

@@ -7,9 +7,9 @@ set out_dir [expr {[info exists ::env(REVB_OUT)] ? $::env(REVB_OUT) : "build/erj
 set reports $out_dir/reports
 file mkdir $reports
 
-# A scratch session from the edited DEF, since the router crashed on nets made special in a
-# session read from the database. Its cells on rerouted nets stand on masters whose pins are
-# cut down to the landings that the wires must keep (eco/revb_access.py).
+# A scratch session read from the edited DEF, since the router is known to crash on nets made
+# special in a session read from the database. Its cells on rerouted nets stand on masters whose
+# pins are cut down to the landings that the wires must keep (eco/revb_access.py).
 suppress_message ODB 227
 foreach lef [concat [platform_lefs] $extra_lefs [list $out_dir/revb_scratch.lef]] {
   read_lef $lef
@@ -70,7 +70,26 @@ foreach net [$block getNets] {
   incr shapes [hold_net $net]
   incr held
 }
-puts "revb route: $held nets held with $shapes shapes, [llength $changed] to route"
+
+# the patches, which the wires' path shapes leave out
+set tech [ord::get_db_tech]
+set channel [open $out_dir/revb_patches.txt]
+set patches 0
+while {[gets $channel line] >= 0} {
+  lassign [split $line] name layer x1 y1 x2 y2
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![$net isSpecial]} {
+    error "revb route: patch of $name, which is not a held net"
+  }
+  set swire [lindex [$net getSWires] 0]
+  if {$swire eq ""} {
+    set swire [odb::dbSWire_create $net ROUTED]
+  }
+  odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+  incr patches
+}
+close $channel
+puts "revb route: $held nets held with $shapes shapes and $patches patches, [llength $changed] to route"
 log_elapsed hold
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

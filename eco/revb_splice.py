@@ -2,10 +2,11 @@
 import re
 import sys
 
-USAGE = """usage: eco/revb_splice.py EDITED ROUTED NETS SOURCE OUT
+USAGE = """usage: eco/revb_splice.py EDITED ROUTED NETS SOURCE OUT [KEPT]
 Writes OUT, the DEF EDITED with the wiring of the nets listed in NETS taken from ROUTED, the
 scratch route. OUT must equal SOURCE, the DEF of revision A, in every line outside those nets'
-statements, and every net of SOURCE that is not listed must keep its statement exactly. The
+statements and those of the new nets listed in KEPT, which keep a piece of revision A's wiring,
+and every net of SOURCE that is not listed must keep its statement exactly. The
 M1 vias that OUT adds or drops against SOURCE go to OUT with the suffix .m1, for the database
 stage to find inside the pins they land on; an M1 wire or patch fails.
 Exit status 1 when it does not, 2 when the files cannot be read."""
@@ -87,7 +88,7 @@ def splice(edited, routed, changed):
     return via_head + joined("VIAS", vias, via_order) + via_tail
 
 
-def compare(source, spliced, changed):
+def compare(source, spliced, changed, kept):
     """Differences between revision A's DEF and the spliced one outside the changed nets."""
     found = []
     head, nets, order, tail = sections(source, "NETS")
@@ -109,7 +110,7 @@ def compare(source, spliced, changed):
             found.append(f"net {net} is gone")
         elif new_nets[net] != nets[net]:
             found.append(f"net {net} changed")
-    added = [net for net in new_order if net not in nets and net not in changed]
+    added = [net for net in new_order if net not in nets and net not in changed and net not in kept]
     found += [f"net {net} is new and not listed" for net in added]
     was, _ = first_metal(nets)
     now, other = first_metal(new_nets)
@@ -120,16 +121,17 @@ def compare(source, spliced, changed):
 
 
 def main(argv):
-    if len(argv) != 5 or argv[0] in ("-h", "--help"):
+    if len(argv) not in (5, 6) or argv[0] in ("-h", "--help"):
         print(USAGE)
         return 0 if argv[:1] in (["-h"], ["--help"]) else 2
-    edited_path, routed_path, nets_path, source_path, out_path = argv
+    edited_path, routed_path, nets_path, source_path, out_path = argv[:5]
     try:
         changed = set(read(nets_path).split())
+        kept = set(read(argv[5]).split()) if len(argv) == 6 else set()
         if not changed:
             raise Unreadable(f"{nets_path} lists no net")
         spliced = splice(read(edited_path), read(routed_path), changed)
-        found, held, moved = compare(read(source_path), spliced, changed)
+        found, held, moved = compare(read(source_path), spliced, changed, kept)
     except Unreadable as error:
         print(f"revb_splice: cannot splice: {error}")
         return 2

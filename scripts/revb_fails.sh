@@ -8,7 +8,7 @@ revb=${2:-build/erj_lane_revb}
 work=build/revb_cases
 mkdir -p $work/out/reports
 failed=0
-for file in "$source_db" $revb/revb_edit.def $revb/revb_route.def $revb/revb_nets.txt $revb/6_final.def; do
+for file in "$source_db" $revb/revb_base.def $revb/revb_route.def $revb/revb_nets.txt $revb/revb_kept.txt $revb/6_final.def; do
   if [ ! -f "$file" ]; then
     echo "revb_fails: no $file"
     exit 2
@@ -67,8 +67,8 @@ $source_db 1 needs [0-9]* spare cells, limit 1
 $work/no_spare_gates.odb 30 no free spare
 CASES
 
-# the first wired net that the change does not touch moves by one unit in the edited DEF
-held=$(awk '/^NETS /{nets=1; next} nets && /^    - / {name=$2} nets && /ROUTED/ {print name; exit}' $revb/revb_edit.def)
+# the first wired net that the change does not touch moves by one unit in the edits
+held=$(awk '/^NETS /{nets=1; next} nets && /^    - / {name=$2} nets && /ROUTED/ {print name; exit}' $revb/revb_base.def)
 if grep -qx "$held" $revb/revb_nets.txt; then
   echo "revb_fails: $held is a changed net"
   exit 2
@@ -83,9 +83,9 @@ awk -v net="$held" '
     $0 = head rest
     moved = 1
   }
-  {print}' $revb/revb_edit.def > $work/moved_wire.def
+  {print}' $revb/revb_base.def > $work/moved_wire.def
 python3 eco/revb_splice.py $work/moved_wire.def $revb/revb_route.def $revb/revb_nets.txt \
-  build/erj_lane/6_final.def $work/moved_wire_spliced.def > $work/moved_wire.log 2>&1
+  build/erj_lane/6_final.def $work/moved_wire_spliced.def $revb/revb_kept.txt > $work/moved_wire.log 2>&1
 result=$?
 if [ $result -ne 1 ] || ! grep -q "FAIL net $held changed" $work/moved_wire.log; then
   echo "revb_splice exited $result on a moved wire of $held, expected 1 with 'FAIL net $held changed'"

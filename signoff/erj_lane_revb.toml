@@ -139,17 +139,17 @@ names = ["test_mode", "skip_select"]
 reason = "test_mode has nothing to bypass in a partition, which has no asynchronous reset; revision B holds the long step's enable high inside the lane"
 
 # A metal-only change of revision A's final lane on spare cells. The nets whose pins changed are
-# routed again and land on the spare cells' pins at other points than the tie nets did, each
-# VIA12 wholly inside its pin's M1 (the stage's M1 check). The names are the nets of backend-8's
-# lane that the stage's report lists, and follow the lane's netlist. spare_out is not among them,
-# since its tie cell's VIA12 goes with the net and reached beyond the pin (signoff/pending).
+# routed again, and where they land on a spare cell's pin at another point than revision A's
+# wires did, the VIA12 lies wholly inside the pin's M1 (the stage's M1 check), so that the M1
+# mask stays. The names are those nets of backend-8's lane, as the stage's report lists them,
+# and follow the lane's netlist.
 [frozen]
 start = "build/erj_lane/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M1", "V0"]
-except = ["revb_*", "spare_25_low", "spare_104_low", "spare_106_low", "spare_106_flop_scan", "net17342",
+except = ["revb_*", "spare_out", "spare_25_low", "spare_104_low", "spare_106_low", "spare_106_flop_scan", "net17342",
           "u_write_port.out_of_window"]
-reason = "these nets were routed again by revision B's ECO and their VIA12s moved within the M1 of the spare cells' pins"
+reason = "revision B's ECO routed these nets again, and their VIA12s moved within the M1 of the spare cells' pins"
 
 [power]
 workload = "test=workload"
