@@ -356,7 +356,7 @@ returns to ``hclk`` with the snapshots, so a read shows a change a few
      - Flag in the lane (``clk``)
      - ``FLAG`` as read (``hclk``)
    * - A header with d >= ``WINDOW_DEPTH`` at the lane's input
-     - Set in that cycle, and stays set
+     - Set at the ``clk`` edge that ends that cycle, and stays set
      - 1 from the next snapshot
    * - A write of 0 to bit 0, or a write that leaves byte 0 out
      - Unchanged
@@ -365,7 +365,7 @@ returns to ``hclk`` with the snapshots, so a read shows a change a few
      - Cleared by the pulse
      - 0 from the next snapshot after the pulse
    * - A set and the clear pulse in the same ``clk`` cycle
-     - Set
+     - Set, since the set wins
      - 1
    * - ``rst_n`` low, ``hresetn`` high
      - Cleared, and 0 until the release. A clear in flight is lost. A header

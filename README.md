@@ -39,9 +39,10 @@ left 3,101, after its clock, reset and test ports moved from the south edge
 to the east edge and its grid vias were changed to meet the DRC deck. Flat
 timing across the levels, the scan shift simulation of every level, the
 four-state simulation and the target check have run on these databases.
-Revision B's trial on the routed lane takes one spare cell and nine, keeps
-48.0 ps on the head-advance loop at SS and matches the patched RTL, but its
-route leaves 215 violations where the lane had 51.
+Revision B is a stage of its own, `make revb`, on the routed lane: one spare
+cell and nine, 48.0 ps on the head-advance loop at SS, and a route of the
+changed nets alone that leaves every other wire of revision A as it was and
+no violation of its own (run `revb-stage`).
 
 ## Targets and results
 
@@ -67,7 +68,7 @@ route leaves 215 violations where the lane had 51.
 | Clock at the partitions' pins | skew within 47 ps | partition registers 17.8 ps from the top's at worst | `backend-8` |
 | RTL coverage | 90% of lines and branches | 763 of 763 lines, 316 of 318 branches | `backend-8` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the survivors are listed in `runs/bench-1.rst` and `runs/backend-7.rst` | `backend-8` |
-| Revision B gates | under 30 per change | 1 and 9 spare cells in the lane by metal-only ECO on its routed database, none at the top; the loop with revision B's select keeps 48.0 ps at SS and the flag 19.8 ps of hold at FF; the ECO's route leaves 215 violations against the source's 51 | `backend-8` |
+| Revision B gates | under 30 per change | 1 and 9 spare cells in the lane by metal-only ECO on its routed database, none at the top; the loop with revision B's select keeps 48.0 ps at SS and the flag 23.7 ps of hold at FF; the changed nets' route leaves no violation, and every other wire is revision A's | `revb-stage` |
 | IR drop | 3% per rail, 1.5% per level | lane and intake pass; the top's VSS drops 1.87% and its VDD 1.50% | `backend-8` |
 | DRC, LVS | no class of error beyond a stock block's | intake clean; lane DRC clean with 9 LVS shorts; top 7 rules with 67 markers and 24 LVS shorts, all at the detailed route's leftover violations; on the windows checked | `backend-8` |
 
@@ -105,8 +106,8 @@ Other targets:
 | `make check-targets` | SLVT share, placed cells, the head-advance loop and the clock at the partitions' pins, on the routed databases, and its bad case |
 | `make bench` | the testbench's twelve runs through `signoff` |
 | `make mutants`, `make coverage` | those sign-off checks alone |
-| `make revb-trial` | revision B's two changes as a metal-only ECO with spare cells on the lane's final database, with a simulation against the patched RTL and the bad cases |
-| `eco/revb_bench.sh` | the bench through `signoff` on a copy with both revision B changes |
+| `make revb` | revision B: the patched RTL and its synthesis, both changes as a metal-only ECO with spare cells on the lane's final database, the changed nets routed alone, GDS and views, with a simulation against the patched RTL and the bad cases |
+| `make revb-top` | the top's GDS with revision B's lanes |
 | `make model` | both Murphi models (`model-faults`, `model-test` and `model-reference` too) |
 | `make early` | `signoff run --early` on every level |
 | `make check-floorplan` | the floorplan check on the placed lane, and on the bad case |
@@ -132,6 +133,6 @@ they run one after the other.
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks |
 | `doc/` | the plan, the interface specification, the integration notes and the design review record |
-| `eco/` | revision B as RTL patches |
+| `eco/` | revision B as RTL patches, and its stage |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | test inputs written here |
