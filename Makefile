@@ -339,6 +339,7 @@ revb-synth: $(REVB_DIR)/1_synth.v
 
 revb: $(REVB_DIR)/1_synth.v $(REVB_DIR)/6_final.gds $(REVB_VIEWS)
 	cat $(REVB_DIR)/reports/revb_eco.rpt
+	python3 scripts/revb_targets.py $(REVB_DIR)/reports/revb_eco.rpt
 	python3 scripts/revb_lane_sim.py $(REVB_DIR)/6_final.v --out build/revb_lane_sim
 	sh scripts/revb_lane_sim_fails.sh $(REVB_DIR)/6_final.v $(REVB_DIR)/6_final_revision_a.v
 	sh scripts/revb_fails.sh $(REVB_BASE)/6_final.odb

@@ -468,3 +468,13 @@ given once the run reaches the stage that measures them.
      -
      - 215 after the ECO's route
      - 1 and 9 spare cells
+   * - ``revb-stage``
+     - ``ce5c260``
+     - ``erj_lane``
+     - revision B as a stage on the routed lane of ``backend-8``, sign-off groups one at a time
+     - -189.7
+     - -23,230
+     - -39.1 (FF)
+     -
+     - 51 held from revision A, 0 from the changed nets
+     - 1 and 9 spare cells
