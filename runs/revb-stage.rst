@@ -79,8 +79,10 @@ steps and 108 stale headers, and the simulation rejects revision A's netlist
 and the flag without its clear. The edits stop at a limit of one spare cell
 and on a database without spare gates, the splice rejects an edited DEF with
 one held wire moved by one unit, and the M1 check a VIA12 moved 1 um off its
-pin. ``make revb`` took about 22 minutes, of which the ECO is 5, the views 4
-and the simulation and its bad cases 12.
+pin. From empty folders ``make revb`` took 15 minutes at 4.7 GB: synthesis
+34 s, the ECO 5 minutes, the GDS and views 4, and the simulation with the
+bad cases 6. It wrote a DEF and a report equal, byte for byte, to those of
+the run before.
 
 The patched RTL synthesizes to 41,786 cells. The bench with revision B's
 directed runs passes its twelve runs on revision B's RTL, with 0 idle cycles
