@@ -55,10 +55,11 @@ signed off. What changed, and what is closed and open:
   net with two drivers at `scan_out[73]` are open.
 
 Every open item is listed in `signoff/pending` with its figure and cause,
-and `runs/backend-9.rst` has the record. Revision B's trial on the routed
-lane of `backend-8` takes one spare cell and nine, keeps
-48.0 ps on the head-advance loop at SS and matches the patched RTL, but its
-route left 215 violations where the lane had 51.
+and `runs/backend-9.rst` has the record. Revision B is a stage of its own,
+`make revb`, on the routed lane: on the lane of `backend-8` it took one spare
+cell and nine, kept 48.0 ps on the head-advance loop at SS, and routed the
+changed nets alone, leaving every other wire of revision A as it was and no
+violation of its own (run `revb-stage`).
 
 ## Targets and results
 
@@ -85,7 +86,7 @@ route left 215 violations where the lane had 51.
 | Clock at the partitions' pins | skew within 47 ps | partition registers 34.4 ps from the top's at worst, 48.5 ps between partitions | `backend-9` |
 | RTL coverage | 90% of lines and branches | 801 of 801 lines, 327 of 329 branches | `27dcbf8`, again in `backend-9` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20; the survivors are listed in `runs/bench-1.rst`, `runs/backend-7.rst` and `runs/backend-9.rst` | `27dcbf8`, again in `backend-9` |
-| Revision B gates | under 30 per change | 1 and 9 spare cells in the lane by metal-only ECO on its routed database, none at the top; the loop with revision B's select keeps 48.0 ps at SS and the flag 19.8 ps of hold at FF; the ECO's route leaves 215 violations against the source's 51 | `backend-8` |
+| Revision B gates | under 30 per change | 1 and 9 spare cells in the lane by metal-only ECO on its routed database, none at the top; the loop with revision B's select keeps 48.0 ps at SS and the flag 23.7 ps of hold at FF; the changed nets' route leaves no violation, and every other wire is revision A's | `revb-stage` |
 | IR drop | 3% per rail, 1.5% per level | lane and intake pass; the top's VDD drops 1.69% and its VSS 1.61% | `backend-9` |
 | DRC, LVS | no class of error beyond a stock block's | lane DRC clean with 6 LVS shorts; intake DRC clean with 2 LVS shorts; top 6 rules with 523 markers and 51 LVS shorts, all at the detailed route's leftover violations | `backend-9` |
 
@@ -123,10 +124,10 @@ Other targets:
 | `make check-targets` | SLVT share, placed cells, the head-advance loop and the clock at the partitions' pins, on the routed databases, and its bad case |
 | `make bench` | the testbench's twelve runs through `signoff` |
 | `make mutants`, `make coverage` | those sign-off checks alone |
-| `make revb-trial` | revision B's two changes as a metal-only ECO with spare cells on the lane's final database, with a simulation against the patched RTL and the bad cases |
+| `make revb` | revision B: the patched RTL and its synthesis, both changes as a metal-only ECO with spare cells on the lane's final database, the changed nets routed alone, GDS and views, with a simulation against the patched RTL and the bad cases |
+| `make revb-top` | the top's GDS with revision B's lanes |
 | `make compare-LEVEL` | revision B's GDS of one level (`build/LEVEL_revb/6_final.gds`, or the file that `REVB_GDS_LEVEL` names) against the level's final GDS on the kit's device layers, M1 and V0, run by `$PYTHON_EXE` (a Python with the `klayout` module), with a row per layer in `build/LEVEL/reports/compare_layers.rpt`. The top takes about three minutes. |
 | `make compare-fails` | the layer comparison on the lane's final GDS against two copies, a cell moved by one site, an added M1 wire and two inputs it cannot read |
-| `eco/revb_bench.sh` | the bench through `signoff` on a copy with both revision B changes |
 | `make model` | both Murphi models (`model-faults`, `model-test` and `model-reference` too) |
 | `make early` | `signoff run --early` on every level |
 | `make check-floorplan` | the floorplan check on the placed lane, and on the bad case |
@@ -153,6 +154,6 @@ they run one after the other.
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks |
 | `doc/` | the plan, the interface specification, the integration notes and the design review record |
-| `eco/` | revision B as RTL patches |
+| `eco/` | revision B as RTL patches, and its stage |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | test inputs written here |
