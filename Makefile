@@ -20,6 +20,8 @@ ROUTE_THREADS ?= 12
 ROUTE_END_ITER ?= 9
 # the top routes alone once its partitions are done
 ROUTE_THREADS_erj ?= 14
+# levels built side by side (make -j) take turns in the detailed router
+ROUTE_LOCK := build/route.lock
 route_threads = $(or $(ROUTE_THREADS_$(1)),$(ROUTE_THREADS))
 route_end_iter = $(or $(ROUTE_END_ITER_$(1)),$(ROUTE_END_ITER))
 route_settings = $(FLOW_HOME) $(call route_threads,$(1)) $(call route_end_iter,$(1))
@@ -82,7 +84,7 @@ build/$(1)/stamps/route: build/$(1)/5_1_global_route.odb FORCE
 
 build/$(1)/5_route.odb: build/$(1)/stamps/route
 	$$(call run,$(1),5_route,LEVEL=$(1) NUM_THREADS=$(call route_threads,$(1)) ROUTE_END_ITER=$(call route_end_iter,$(1)) \
-	  openroad -no_init -exit -threads $(call route_threads,$(1)) flow/route.tcl)
+	  flock $(ROUTE_LOCK) openroad -no_init -exit -threads $(call route_threads,$(1)) flow/route.tcl)
 
 build/$(1)/stamps/route_eco: build/$(1)/5_route.odb FORCE
 	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/route_eco.tcl flow/eco_apply.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(call route_settings,$(1)))

@@ -61,8 +61,17 @@ puts "route: $congested congested global routing cells"
 # the routed wires of backend-3 gave up to 555 ps of slew where the global
 # route's estimate kept under the 320 ps limit, so repair keeps a margin
 set route_slew_margin 20
+
+# scan_en is freed for slew repair, as after the tree: under case analysis its
+# nets were left alone here, and the intake's cloned clock gates' enable pins
+# reached 467 ps on routed wires in shift mode (backend-9)
+proc repair_slew {margin} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $margin -cap_margin $margin
+  set_case_analysis 0 [get_ports scan_en]
+}
 if {$congested == 0} {
-  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+  repair_slew $route_slew_margin
   global_route -start_incremental
   legalize $max_displacement
   global_route -end_incremental -allow_congestion
@@ -73,7 +82,7 @@ if {$congested == 0} {
   repair_timing -hold -hold_margin $route_hold_margin_ps -allow_setup_violations -max_buffer_percent $hold_buffer_percent
   # the repairs above load nets with new cells, so slew and capacitance are
   # repaired once more before the last legalization, with the margins
-  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+  repair_slew $route_slew_margin
   global_route -start_incremental
   legalize $max_displacement
   check_placement
@@ -89,7 +98,7 @@ if {$congested == 0} {
   # repair estimates wires from placement and the whole design is routed
   # again after; the incremental router loses track of the new nets then
   estimate_parasitics -placement
-  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+  repair_slew $route_slew_margin
   legalize $max_displacement
   estimate_parasitics -placement
   bound_reserved_paths
@@ -97,7 +106,7 @@ if {$congested == 0} {
   release_reserved_paths
   repair_timing -hold -hold_margin $route_hold_margin_ps -allow_setup_violations -max_buffer_percent $hold_buffer_percent
   estimate_parasitics -placement
-  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+  repair_slew $route_slew_margin
   legalize $max_displacement
   check_placement
   global_route -congestion_iterations 8 -congestion_report_file $reports/route_congestion_repair.rpt \
