@@ -49,8 +49,8 @@ log_elapsed global_route
 
 # what the routed wires broke; only the legalisation runs with the guides
 # open, since every repair in incremental mode reroutes its nets at once.
-# With much overflow left, each such reroute redoes the congested regions and
-# the repair stalls for hours, so the run then goes to the detailed router as is.
+# With overflow left, each such reroute redoes the congested regions and the
+# repair stalls for hours, so repair then works on placement wires.
 set congested 0
 if {[file exists $reports/route_congestion.rpt]} {
   set channel [open $reports/route_congestion.rpt]
@@ -92,11 +92,13 @@ if {$congested == 0} {
   foreach corner $backend_corners {
     puts [slack_line $corner]
   }
-} elseif {$congested <= 50} {
+} else {
   # with congestion left, each buffer that repair adds reroutes the congested
   # regions before the next is timed (seconds a buffer in the lane), so
   # repair estimates wires from placement and the whole design is routed
-  # again after; the incremental router loses track of the new nets then
+  # again after; the incremental router loses track of the new nets then.
+  # The top, with thousands of congested cells, had made no repair here and
+  # missed hold by 84.9 ps and slew at 863 pins (backend-9).
   estimate_parasitics -placement
   repair_slew $route_slew_margin
   legalize $max_displacement

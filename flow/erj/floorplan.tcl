@@ -132,6 +132,67 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# The intake's area pins are reached from M6 by a via onto each pin, so the
+# M6 straps are cut back over each row of them. The first row lay under a
+# strap once the middle row grew to 97.5 um, and the detailed route left
+# 1,071 violations there (backend-9).
+set area_pin_clearance [expr {round(1.0 * $dbu)}]
+set area_pin_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $partitions} {
+    continue
+  }
+  set outline [$inst getBBox]
+  set inside [expr {round(1.0 * $dbu)}]
+  foreach iterm [$inst getITerms] {
+    set box [$iterm getBBox]
+    if {[$box xMin] - [$outline xMin] < $inside || [$outline xMax] - [$box xMax] < $inside ||
+        [$box yMin] - [$outline yMin] < $inside || [$outline yMax] - [$box yMax] < $inside} {
+      continue
+    }
+    dict set area_pin_rows [list [$outline xMin] [$outline xMax] [$box yMin] [$box yMax]] 1
+  }
+}
+set cut_regions {}
+foreach row [dict keys $area_pin_rows] {
+  lassign $row x_low x_high y_low y_high
+  lappend cut_regions [list $x_low [expr {$y_low - $area_pin_clearance}] $x_high [expr {$y_high + $area_pin_clearance}]]
+}
+set cut_regions [lsort -unique $cut_regions]
+proc overlaps {box region} {
+  lassign $region x_low y_low x_high y_high
+  return [expr {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high}]
+}
+set cut_straps 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      foreach region $cut_regions {
+        if {![overlaps $box $region]} {
+          continue
+        }
+        if {[$box isVia]} {
+          if {[lsearch [via_layers $box] M6] >= 0} {
+            odb::dbSBox_destroy $box
+          }
+        } elseif {[[$box getTechLayer] getName] eq "M6"} {
+          lassign $region x_low y_low x_high y_high
+          if {[$box xMin] < $x_low} {
+            odb::dbSBox_create $swire $m6_layer [$box xMin] [$box yMin] $x_low [$box yMax] [$box getWireShapeType]
+          }
+          if {[$box xMax] > $x_high} {
+            odb::dbSBox_create $swire $m6_layer $x_high [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]
+          }
+          odb::dbSBox_destroy $box
+          incr cut_straps
+        }
+        break
+      }
+    }
+  }
+}
+puts "floorplan: [llength $cut_regions] rows of area pins, $cut_straps M6 straps cut back over them"
+
 # M5 over the partitions, closed by blockages that overlap the band the
 # views keep. The global router halves the tracks of M6 above any block's
 # obstruction on M5, to leave room for wide vias into it; the partitions take
