@@ -125,7 +125,15 @@ grt-$(1): build/$(1)/5_1_global_route.odb
 route-$(1): build/$(1)/5_route.odb
 eco-$(1): build/$(1)/5_2_route_eco.odb
 final-$(1): build/$(1)/6_final.gds
-views-$(1): build/$(1)/views/$(1).lef
+views-$(1): build/$(1)/views/$(1).lef build/$(1)/views/$(1)_func.sdc build/$(1)/views/$(1)_shift.sdc
+
+# constraints by mode, handed off beside the views
+build/$(1)/views/$(1)_func.sdc: $(SDC_DIR)/$(1).sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+build/$(1)/views/$(1)_shift.sdc: $(SDC_DIR)/$(1)_shift.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
 endef
 
 # kit files that the stream merge reads where they lie
@@ -161,15 +169,6 @@ place: $(addprefix place-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 final: $(addprefix final-,$(LEVELS))
 views: $(addprefix views-,$(LEVELS))
-
-# every level gets its sign-off run, whatever the verdict of the one before
-signoff:
-	@mkdir -p build/signoff
-	@for level in $(LEVELS); do \
-	  $(MAKE) final-$$level views-$$level || exit 1; \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level >build/signoff/$$level.log 2>&1; \
-	  echo "$$level: $$(tail -1 build/signoff/$$level.log)" | tee -a build/signoff/verdicts.txt; \
-	done
 
 FORCE:
 
@@ -339,7 +338,24 @@ revb-top: $(REVB_TOP_DIR)/6_final.gds
 revb-rtl: $(REVB_WORK)/rtl/erj_lane.sv
 revb-synth: $(REVB_DIR)/1_synth.v
 
-revb: $(REVB_DIR)/1_synth.v $(REVB_DIR)/6_final.gds $(REVB_VIEWS)
+$(REVB_DIR)/views/erj_lane_func.sdc: $(SDC_DIR)/erj_lane.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+$(REVB_DIR)/views/erj_lane_shift.sdc: $(SDC_DIR)/erj_lane_shift.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# revision B's lane configuration with this build's rerouted nets, see signoff/erj_lane_revb.toml
+$(REVB_DIR)/erj_lane_revb.toml: signoff/erj_lane_revb.toml $(REVB_DIR)/6_final.odb scripts/revb_config.py
+	python3 scripts/revb_config.py signoff/erj_lane_revb.toml $(REVB_DIR)/revb_nets.txt $@
+
+.PHONY: revb-build revb-checks
+revb-build: $(REVB_DIR)/1_synth.v $(REVB_DIR)/6_final.gds $(REVB_VIEWS) $(REVB_DIR)/views/erj_lane_func.sdc \
+  $(REVB_DIR)/views/erj_lane_shift.sdc $(REVB_DIR)/erj_lane_revb.toml
+
+revb: revb-build revb-checks
+
+revb-checks: revb-build
 	cat $(REVB_DIR)/reports/revb_eco.rpt
 	python3 scripts/revb_targets.py $(REVB_DIR)/reports/revb_eco.rpt
 	python3 scripts/revb_lane_sim.py $(REVB_DIR)/6_final.v --out build/revb_lane_sim
@@ -359,5 +375,58 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call compare_rule,$(level))))
 compare-fails:
 	PYTHON_EXE=$(PYTHON_EXE) sh scripts/compare_layers_fails.sh build/erj_lane/6_final.gds erj_lane
+
+# Every configuration gets its sign-off run, whatever the verdict of another, and the
+# project's own checks run beside them. Runs take turns in two slots, since a top's run and
+# a lane's routing check each hold over 12 GB. A run that passes is run again with the
+# release bars.
+SIGNOFF_CONFIGS := erj_lane erj_intake erj erj_lane_revb erj_revb
+SIGNOFF_JOBS ?= 4
+signoff_config = $(if $(filter erj_lane_revb,$(1)),$(REVB_DIR)/erj_lane_revb.toml,signoff/$(1).toml)
+signoff_cores = $(if $(filter erj erj_revb,$(1)),8,4)
+PROJECT_CHECKS := flat-sta check-targets four-state scan-erj_lane scan-erj_intake scan-erj scan-cases \
+  check-floorplan compare-erj_lane compare-erj compare-fails revb-checks
+.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) project-checks
+
+signoff:
+	@mkdir -p build/signoff
+	@rm -f build/signoff/verdicts.txt build/signoff/checks.txt
+	-$(MAKE) -k -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_CONFIGS)) project-checks
+	@echo "sign-off verdicts:"; cat build/signoff/verdicts.txt
+	@echo "project checks:"; cat build/signoff/checks.txt
+	@! grep -qv 'SIGNOFF PASS' build/signoff/verdicts.txt && ! grep -q 'FAIL' build/signoff/checks.txt
+
+define signoff_rule
+signoff-$(1): $(2)
+	@mkdir -p build/signoff
+	@echo "signoff $(1) waits for a slot"
+	@while :; do \
+	  for slot in 1 2; do \
+	    flock -n -E 200 build/signoff/slot$$$$slot.lock \
+	      signoff run $(call signoff_config,$(1)) -j $(call signoff_cores,$(1)) --record --out build/signoff/$(1) \
+	      >build/signoff/$(1).log 2>&1; \
+	    status=$$$$?; \
+	    if [ $$$$status -ne 200 ]; then break 2; fi; \
+	  done; \
+	  sleep 30; \
+	done; \
+	verdict=$$$$(tail -1 build/signoff/$(1).log); \
+	echo "$(1): $$$$verdict" | tee -a build/signoff/verdicts.txt; \
+	if [ "$$$$verdict" = "SIGNOFF PASS" ]; then \
+	  signoff run $(call signoff_config,$(1)) -j $(call signoff_cores,$(1)) --release --out build/signoff/$(1)_release \
+	    >build/signoff/$(1)_release.log 2>&1; \
+	  echo "$(1) release: $$$$(tail -1 build/signoff/$(1)_release.log)" | tee -a build/signoff/verdicts.txt; \
+	fi
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_rule,$(level),final-$(level) views-$(level))))
+$(eval $(call signoff_rule,erj_lane_revb,final-erj_lane revb-build))
+$(eval $(call signoff_rule,erj_revb,final-erj views-erj revb-build revb-top))
+
+# each project check notes its result, and a failing one stops no other
+project-checks: final-erj_lane final-erj_intake final-erj views-erj_lane views-erj_intake views-erj revb-build revb-top
+	@for check in $(PROJECT_CHECKS); do \
+	  if $(MAKE) $$check >build/signoff/check-$$check.log 2>&1; then result=pass; else result=FAIL; fi; \
+	  echo "$$check: $$result" | tee -a build/signoff/checks.txt; \
+	done
 
 include model/model.mk

@@ -1,4 +1,5 @@
 include = "signoff/erj_lane.limits.toml"
+name = "erj_lane_revb"
 design = "designs/erj_lane_revb.json"
 # about 60,000 cells after the clock tree, so every tool gets three times its usual time
 patience = 3
@@ -141,14 +142,14 @@ reason = "test_mode has nothing to bypass in a partition, which has no asynchron
 # A metal-only change of revision A's final lane on spare cells. The nets whose pins changed are
 # routed again, and where they land on a spare cell's pin at another point than revision A's
 # wires did, the VIA12 lies wholly inside the pin's M1 (the stage's M1 check), so that the M1
-# mask stays. The names are those nets of backend-8's lane, as the stage's report lists them,
-# and follow the lane's netlist.
+# mask stays. Their names follow revision A's netlist, so make revb writes this configuration
+# again as build/erj_lane_revb/erj_lane_revb.toml with the stage's list of rerouted nets in
+# place of the names below, which are those of backend-8's lane, and sign-off runs that copy.
 [frozen]
 start = "build/erj_lane/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M1", "V0"]
-except = ["revb_*", "spare_out", "spare_25_low", "spare_104_low", "spare_106_low", "spare_106_flop_scan", "net17342",
-          "u_write_port.out_of_window"]
+except = ["revb_*", "spare_out", "spare_25_low", "spare_104_low", "spare_106_low", "spare_106_flop_scan", "net17342", "u_write_port.out_of_window"]
 reason = "revision B's ECO routed these nets again, and their VIA12s moved within the M1 of the spare cells' pins"
 
 [power]
