@@ -419,11 +419,19 @@ signoff-$(1): $(2)
 	fi
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rule,$(level),final-$(level) views-$(level))))
-$(eval $(call signoff_rule,erj_lane_revb,final-erj_lane revb-build))
-$(eval $(call signoff_rule,erj_revb,final-erj views-erj revb-build revb-top))
+$(eval $(call signoff_rule,erj_lane_revb,revb-after-a))
+$(eval $(call signoff_rule,erj_revb,revb-top-after-a))
+
+# revision B's stage reads revision A's final lane and never builds it, so here it starts
+# once that is done, in a make of its own
+.PHONY: revb-after-a revb-top-after-a
+revb-after-a: final-erj_lane views-erj_lane
+	$(MAKE) revb-build
+revb-top-after-a: final-erj views-erj revb-after-a
+	$(MAKE) revb-top
 
 # each project check notes its result, and a failing one stops no other
-project-checks: final-erj_lane final-erj_intake final-erj views-erj_lane views-erj_intake views-erj revb-build revb-top
+project-checks: final-erj_lane final-erj_intake final-erj views-erj_lane views-erj_intake views-erj revb-top-after-a
 	@for check in $(PROJECT_CHECKS); do \
 	  if $(MAKE) $$check >build/signoff/check-$$check.log 2>&1; then result=pass; else result=FAIL; fi; \
 	  echo "$$check: $$result" | tee -a build/signoff/checks.txt; \
