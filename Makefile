@@ -384,14 +384,15 @@ SIGNOFF_CONFIGS := erj_lane erj_intake erj erj_lane_revb erj_revb
 SIGNOFF_JOBS ?= 4
 signoff_config = $(if $(filter erj_lane_revb,$(1)),$(REVB_DIR)/erj_lane_revb.toml,signoff/$(1).toml)
 signoff_cores = $(if $(filter erj erj_revb,$(1)),8,4)
-PROJECT_CHECKS := flat-sta check-targets four-state scan-erj_lane scan-erj_intake scan-erj scan-cases \
+# the top's scan simulation takes about half an hour, so it runs beside the other checks
+PROJECT_CHECKS := flat-sta check-targets four-state scan-erj_lane scan-erj_intake scan-cases \
   check-floorplan compare-erj_lane compare-erj compare-fails revb-checks
-.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) project-checks
+.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) project-checks project-checks-top-scan
 
 signoff:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/verdicts.txt build/signoff/checks.txt
-	-$(MAKE) -k -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_CONFIGS)) project-checks
+	-$(MAKE) -k -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_CONFIGS)) project-checks project-checks-top-scan
 	@echo "sign-off verdicts:"; cat build/signoff/verdicts.txt
 	@echo "project checks:"; cat build/signoff/checks.txt
 	@! grep -qv 'SIGNOFF PASS' build/signoff/verdicts.txt && ! grep -q 'FAIL' build/signoff/checks.txt
@@ -431,10 +432,11 @@ revb-top-after-a: final-erj views-erj revb-after-a
 	$(MAKE) revb-top
 
 # each project check notes its result, and a failing one stops no other
+project_check = if $(MAKE) $(1) >build/signoff/check-$(1).log 2>&1; then result=pass; else result=FAIL; fi; \
+  echo "$(1): $$result" | tee -a build/signoff/checks.txt
 project-checks: final-erj_lane final-erj_intake final-erj views-erj_lane views-erj_intake views-erj revb-top-after-a
-	@for check in $(PROJECT_CHECKS); do \
-	  if $(MAKE) $$check >build/signoff/check-$$check.log 2>&1; then result=pass; else result=FAIL; fi; \
-	  echo "$$check: $$result" | tee -a build/signoff/checks.txt; \
-	done
+	@$(foreach check,$(PROJECT_CHECKS),$(call project_check,$(check));)
+project-checks-top-scan: final-erj_lane final-erj_intake final-erj
+	@$(call project_check,scan-erj)
 
 include model/model.mk
