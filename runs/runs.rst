@@ -528,3 +528,13 @@ given once the run reaches the stage that measures them.
      -
      - 51 held from revision A, 0 from the changed nets
      - 1 and 9 spare cells
+   * - ``top-clock``
+     - ``e454517``
+     - ``erj``
+     - clock tree with the east registers on a trunk of their own, on backend-9's views (not merged)
+     - +3.1
+     - 0
+     - -1.0 (FF)
+     - not run
+     - not run
+     - 214,978 die
