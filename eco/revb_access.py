@@ -12,8 +12,7 @@ cannot read from the wires.
 revb_scratch.lef and revb_scratch.def pin the scratch route's M1 vias. Every cell pin on a net of
 revb_nets.txt gets a master of its own whose pin is reduced to the VIA12 landings that A had on
 it (revb_access.txt, a point and its net a line), or to the pin's shapes that hold a VIA12's M1
-whole, where A had no landing or where a spare cell's pin changed nets and A's landings lie
-wholly on the pin. Both are for the scratch route alone.
+whole, where A had no landing or where a spare cell's pin holds A's landings wholly. Both are for the scratch route alone.
 Exit status 2 when the files cannot be read."""
 
 ORIENTS = {"N", "FS", "FN", "S"}
@@ -180,10 +179,12 @@ def main(argv):
             rects = [placed(rect, x, y, orient, width, height) for rect in pin_rects(macro, pin)]
             found = [(px, py, net) for px, py, net in points if inside((px, py), rects)]
             landings = [[px + enclosure[0], py + enclosure[1], px + enclosure[2], py + enclosure[3]] for px, py, _ in found]
-            # tied inputs of a spare cell that now go to several nets cannot all keep their
-            # landings, which often share one M2 track, so they move within the pin where they can
-            free = (inst.startswith("spare_") and any(net != nets[inst, pin] for _, _, net in found)
-                    and all(covered(box, rects) for box in landings))
+            # A spare cell's tied inputs may keep no landing of their own. Where one of them now
+            # goes to another net, the landings often share one M2 track, and where all stay on
+            # the tie net that another spare left, the router's pin access rejects their VIA12s
+            # side by side (DRT-0085 on an AO22's four inputs 54 nm apart), so they move within
+            # the pin where they can.
+            free = inst.startswith("spare_") and all(covered(box, rects) for box in landings)
             if landings and not free:
                 shapes = landings
                 pinned += 1
