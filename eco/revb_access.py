@@ -11,8 +11,9 @@ revb_patches.txt lists the patches of every net that the route holds, which the 
 cannot read from the wires.
 revb_scratch.lef and revb_scratch.def pin the scratch route's M1 vias. Every cell pin on a net of
 revb_nets.txt gets a master of its own whose pin is reduced to the VIA12 landings that A had on
-it (revb_access.txt, a point and its net a line), or to the pin's shapes that hold a VIA12's M1
-whole, where A had no landing or where a spare cell's pin holds A's landings wholly. Both are for the scratch route alone.
+it (revb_access.txt, a point and its net a line), or to the points of the M2 track grid at which
+a VIA12's M1 lies wholly on the pin, where A had no landing or where a spare cell's pin holds A's
+landings wholly. Both are for the scratch route alone.
 Exit status 2 when the files cannot be read."""
 
 ORIENTS = {"N", "FS", "FN", "S"}
@@ -96,6 +97,22 @@ def covered(box, rects):
     return all(inside((x + 0.5, y + 0.5), rects) for x in range(box[0], box[2]) for y in range(box[1], box[3]))
 
 
+def m2_tracks(text):
+    """Track coordinates of M2 along x and along y, as the DEF's TRACKS give them."""
+    tracks = {"X": set(), "Y": set()}
+    for axis, start, count, step in re.findall(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER M2 ;", text, re.M):
+        tracks[axis].update(int(start) + index * int(step) for index in range(int(count)))
+    if not tracks["X"] or not tracks["Y"]:
+        raise Unreadable("no M2 tracks in the edited DEF")
+    return sorted(tracks["X"]), sorted(tracks["Y"])
+
+
+def grid_points(tracks, rects, axis):
+    low = min(rect[axis] for rect in rects)
+    high = max(rect[axis + 2] for rect in rects)
+    return [track for track in tracks if low <= track <= high]
+
+
 def main(argv):
     if len(argv) < 4 or argv[0] in ("-h", "--help"):
         print(USAGE)
@@ -110,6 +127,7 @@ def main(argv):
         source = statements(read(source_path))
         enclosure = via_enclosure(read(tech_path))
         library = macros(read(path) for path in cell_paths)
+        x_tracks, y_tracks = m2_tracks(edited)
     except (Unreadable, ValueError, TypeError) as error:
         print(f"revb_access: cannot read the inputs: {error}")
         return 2
@@ -189,8 +207,15 @@ def main(argv):
                 shapes = landings
                 pinned += 1
             else:
-                shapes = [rect for rect in rects if rect[2] - rect[0] >= enclosure[2] - enclosure[0]
-                          and rect[3] - rect[1] >= enclosure[3] - enclosure[1]]
+                # The router takes a landing on the M2 track grid and lets its M1 hang over a
+                # narrow pin (a new VIA12 on an OR2's output on backend-10's lane), so the pin
+                # offers only the grid points at which a VIA12's M1 lies wholly on it.
+                shapes = [[px + enclosure[0], py + enclosure[1], px + enclosure[2], py + enclosure[3]]
+                          for px in grid_points(x_tracks, rects, 0) for py in grid_points(y_tracks, rects, 1)]
+                shapes = [box for box in shapes if covered(box, rects)]
+                if not shapes:
+                    shapes = [rect for rect in rects if rect[2] - rect[0] >= enclosure[2] - enclosure[0]
+                              and rect[3] - rect[1] >= enclosure[3] - enclosure[1]]
                 kept_pins += 1
             if not shapes:
                 print(f"revb_access: {inst}/{pin} has no shape that holds a VIA12")
