@@ -538,3 +538,13 @@ given once the run reaches the stage that measures them.
      - not run
      - not run
      - 214,978 die
+   * - ``routed-eco``
+     - ``f52dcde``
+     - ``erj_lane``
+     - routed ECO with sizing, buffers and hold repair, touched nets routed again, on backend-9's routed lane (not merged)
+     - -260.7
+     - -30,879
+     - +0.2 (FF)
+     -
+     - 577 after the ECO route
+     - 758 cells added
