@@ -347,7 +347,7 @@ $(REVB_DIR)/views/erj_lane_shift.sdc: $(SDC_DIR)/erj_lane_shift.sdc
 
 # revision B's lane configuration with this build's rerouted nets, see signoff/erj_lane_revb.toml
 $(REVB_DIR)/erj_lane_revb.toml: signoff/erj_lane_revb.toml $(REVB_DIR)/6_final.odb scripts/revb_config.py
-	python3 scripts/revb_config.py signoff/erj_lane_revb.toml $(REVB_DIR)/revb_nets.txt $@
+	python3 scripts/revb_config.py signoff/erj_lane_revb.toml $(REVB_DIR)/reports/revb_eco.rpt $@
 
 .PHONY: revb-build revb-checks
 revb-build: $(REVB_DIR)/1_synth.v $(REVB_DIR)/6_final.gds $(REVB_VIEWS) $(REVB_DIR)/views/erj_lane_func.sdc \

@@ -142,9 +142,10 @@ reason = "test_mode has nothing to bypass in a partition, which has no asynchron
 # A metal-only change of revision A's final lane on spare cells. The nets whose pins changed are
 # routed again, and where they land on a spare cell's pin at another point than revision A's
 # wires did, the VIA12 lies wholly inside the pin's M1 (the stage's M1 check), so that the M1
-# mask stays. Their names follow revision A's netlist, so make revb writes this configuration
-# again as build/erj_lane_revb/erj_lane_revb.toml with the stage's list of rerouted nets in
-# place of the names below, which are those of backend-8's lane, and sign-off runs that copy.
+# mask stays. Those nets' names follow revision A's netlist, so make revb writes this
+# configuration again as build/erj_lane_revb/erj_lane_revb.toml, with the nets that the M1 line
+# of the stage's report names in place of those below, which are backend-8's, and sign-off runs
+# that copy.
 [frozen]
 start = "build/erj_lane/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
