@@ -59,7 +59,9 @@ Bench runs are named by their plusargs (``test=window`` and so on).
        ordered by destination, intake inputs and lane 1 and 3 outputs as M5
        area pins.
      - ``place-1``: intake header and lane 1 and 3 data as M5 area pins in
-       six rows; not routed yet
+       six rows. Routed in ``backend-10`` with the top's M6 straps cut back
+       over each row; 55 M5 shorts remain against the intake's obstruction
+       at rows 2 to 5, listed in ``signoff/pending``
    * - R6
      - With the window full, tag 90 (offset 64) was discarded and the lane
        hung at tag 90. A two-beat header split across the window edge wrote
@@ -105,8 +107,9 @@ Bench runs are named by their plusargs (``test=window`` and so on).
        addresses that always carry their first pending row, trial ECO before
        freeze.
      - ``loop-reserve`` (305 ps kept after placement), ``eco/count_gates.sh``
-       (2 and 5 generic gates in the lane); the trial ECO on a placed
-       database is not run yet
+       (2 and 5 generic gates in the lane), and ``make revb`` on the routed
+       lane of ``backend-10`` (1 and 9 spare cells, the select's path at
+       59.7 ps at SS)
    * - R12
      - 450 um of unbuffered M6 gave 661 ps of slew at the intake against the
        kit's 320 ps.
@@ -130,7 +133,8 @@ Bench runs are named by their plusargs (``test=window`` and so on).
      - The top's stock M6 straps left 3,400 west pin slots for 4,497 pins.
      - medium
      - No top M6 straps within 20 um of the west edge (see R5).
-     - top floorplan of ``place-1``; not routed yet
+     - top floorplan of ``place-1``; routed in ``backend-10`` with no
+       violation at the west edge
    * - S1
      - Lane 0 waits for tag 0. Pipe 0 holds tag 64 for it and pipe 1 holds
        tag 0. If the matcher picks pipe 0, the lane's write port stalls on
@@ -182,8 +186,9 @@ Findings of the first full pass
 -------------------------------
 
 Run ``backend-8`` took every level through sign-off once. Its reports were
-read class by class, and each class is listed here with what run
-``backend-9`` made of it. Figures are at SS unless a corner is named.
+read class by class, and each class is listed here with what runs
+``backend-9`` and ``backend-10`` (release 1.0) made of it. Figures are at SS
+unless a corner is named.
 
 .. list-table::
    :header-rows: 1
@@ -199,64 +204,71 @@ read class by class, and each class is listed here with what run
        75 ps at SS behind the clock gates.
      - Clock gates cloned per group of registers as sinks of one tree; no
        hold margin at the tree stage, 6 ps at global route.
-     - Hold buffers after routing: lane 2,116, intake 7,896 (``backend-9``).
-       The intake's tree still spreads its registers over 202 ps.
+     - Hold buffers after routing: lane 2,116, intake 7,862
+       (``backend-10``). The intake's tree still spreads its registers over
+       about 200 ps.
    * - P2
      - The lane's gated leaves were unbuffered behind their gates (clock
        slew 260.6 ps at TT on 767 pins) and its port registers spread
        63.1 ps against 47.2 ps.
      - Gates cloned for groups of up to 12 registers within 80 um.
-     - Open: clock slew 164.3 ps at TT on 1,918 pins, since a clone drives
-       up to 80 um of wire; port registers spread 51.8 ps (``backend-9``).
+     - Open: clock slew 144.1 ps at TT on 1,922 pins, since a clone drives
+       up to 80 um of wire; port registers spread 51.8 ps (``backend-10``).
    * - P3
      - The fetch engine's 64-way lookup missed by 189.7 ps on 879
        endpoints, and its output budget by 130.7 ps.
      - RTL: the lookup decides on copies refilled a cycle ahead, outputs
        unchanged cycle for cycle; repair may use the SLVT scan flop.
      - Fixed for the lookup: no path from the lookup tag among the worst.
-       Fetch output -50.9 ps on 12 endpoints (``backend-9``).
+       Fetch output -55.2 ps on 12 endpoints (``backend-10``).
    * - P4
      - 51 route violations and 9 LVS shorts at the cell buffer RAMs' M4 pins.
      - RAMs 0.24 um apart and 5.29 um escape regions on their pin edges.
-     - Open: 43 violations and 6 LVS shorts, at the rail ends 0.1 um inside
-       the RAM's edge (``backend-9``).
+     - Open: 43 violations and 7 LVS shorts (``backend-10``), 10 of them
+       still at the RAM pins and 33 now at the foot of the logic column
+       beside the west column's escape region.
    * - P5
      - The routed ECO swapped Vt only; slew missed at 1,264 lane pins and
        1,434 top pins.
      - An ECO that sizes, buffers and repairs hold on the extracted wires.
-     - Open: on the lane it took setup from -315.1 to -67.0 ps, hold at FF
-       to +2.0 ps and slew misses from 1,223 to 149, but did not reach a
-       route (``RSZ-0074`` with the incremental global router, a crash
-       without it); the flow keeps Vt swaps (``backend-9``).
+     - Open: an ECO that repairs outside the router's incremental mode and
+       routes only the touched nets closed hold and slew on the routed lane
+       of ``backend-9`` but left setup at -260.7 ps and 577 router
+       violations (``routed-eco``, not merged); the flow keeps Vt swaps.
    * - P6
      - The lanes' data pins in the centre column of their die-facing edges
        left 33,400 global route overflows at the top.
      - Pins over each lane's whole north edge by direction, 12 um outer
        channels.
-     - Open: 25,193 overflows, at the channel between the lane columns
-       next to the die edges (``backend-9``). A redesign of the lanes'
-       orientation is needed.
+     - Open: 24,312 overflows, at the channel between the lane columns
+       next to the die edges (``backend-10``). A redesign of the lanes'
+       orientation or pin edges is needed and was not started. Cutting the
+       top's M6 straps back over the intake's area pins took the detailed
+       route from 1,208 violations to 59.
    * - P7
      - West-to-east top paths missed by 164.5 ps, fetch3_valid's budget by
        162.4 ps.
      - Not changed in this run beyond the pin plan.
-     - Open: -122.6 ps at SS from ``payload1_data[466]``, output budget
-       -196.8 ps at ``fetch1_valid``; flat timing -202.7 ps (``backend-9``).
+     - Open: -105.5 ps at SS from ``payload1_data[498]``, output budget
+       -147.2 ps at ``fetch3_valid``; flat timing -187.2 ps
+       (``backend-10``).
    * - P8
      - The top's ``clk`` port registers spread 110.4 ps.
      - Not changed in this run.
-     - Open: 117.2 ps at ``u_east1.stream_valid`` (``backend-9``).
+     - Open: 129.7 ps at ``u_east3.stream_valid`` (``backend-10``). A trunk
+       of the east registers' own took their spread from 124.9 to 89.4 ps
+       at the tree stage but broke clock slew (``top-clock``, not merged).
    * - P9
      - Hold across modes: top -46.9 ps at FF, lane -39.1 ps, intake -1.0 ps,
        removal -36.5 ps in shift mode.
      - The partitions' trees; the routed ECO's hold repair could not route.
-     - Lane -16.5 ps at FF on 26 endpoints, intake -0.05 ps on one endpoint, top
-       -84.9 ps at FF and removal -61.5 ps in shift mode, with no repair at
-       its congested global route (``backend-9``).
+     - Lane -10.4 ps at FF on 44 endpoints, intake met, top -59.3 ps at FF
+       on 398 endpoints and removal -43.9 ps in shift mode, after repair on
+       placement wires at its congested global route (``backend-10``).
    * - P10
      - The top's VSS dropped 1.87% against its 1.5% share.
      - M8 and M9 straps twice as dense.
-     - Open: VDD 1.69% and VSS 1.61% at lane 1 (``backend-9``).
+     - Open: VDD 1.69% and VSS 1.61% at lane 1 (``backend-10``).
    * - P11
      - Utilization after placement: lane 53.8%, intake 54.3%.
      - Cores sized for their placed content.

@@ -612,6 +612,68 @@ each 563 to 565 bits wide. A window of 32 entries would save about 3,400
 cells per lane but costs throughput (see *Latency and throughput*), so the
 lane stays at 64 and above its planned size.
 
+The placed size follows from the function, not from the estimate. The
+routed databases of run ``backend-10`` hold these standard cells, without
+taps and fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``erj_lane``
+     - ``erj_intake``
+     - ``erj``
+   * - function
+     - 28,695
+     - 12,506
+     - 8,922
+   * - registers (scan flops)
+     - 10,281
+     - 15,888
+     - 3,246
+   * - clock gates
+     - 934
+     - 1,798
+     - 5
+   * - spares
+     - 1,806
+     - 1,820
+     - 1,015
+   * - clock tree
+     - 367
+     - 208
+     - 911
+   * - hold buffers
+     - 2,116
+     - 7,862
+     - 5,059
+   * - repair buffers
+     - 5,529
+     - 2,418
+     - 3,146
+   * - port buffers
+     - 1,776
+     - 4,601
+     - 6,585
+   * - ties
+     - 1
+     - 0
+     - 7
+   * - all
+     - 51,505
+     - 47,101
+     - 28,896
+
+The whole block holds 282,017 placed cells (four lanes, the intake and the
+top), against about 117,000 planned. The function and its registers alone
+take 196,466, since the window at ``WINDOW_DEPTH`` 64 synthesizes to about
+twice the planned lane (see the window depth record), so the planned placed
+size is corrected to about 196,000 cells of function and registers and
+280,000 placed. The buffers are the rest: the intake's hold buffers follow
+its clock tree's spread behind the cloned clock gates, and the top's port
+buffers and repeaters its 6,739 pins and long wires. Neither the function
+nor the buffers are padded or cut to reach a size.
+
 Test, spares and revision B
 ---------------------------
 

@@ -548,3 +548,53 @@ given once the run reaches the stage that measures them.
      -
      - 577 after the ECO route
      - 758 cells added
+   * - ``backend-10``
+     - ``118e933``
+     - ``erj_lane``
+     - release 1.0: GDS, views, sign-off run with ``--record`` (SIGNOFF OPEN)
+     - -103.6
+     - -18,630
+     - -10.4 (FF)
+     - 13 congested cells after repair
+     - 43 after routing
+     - 37,875 die, 52.0% placed
+   * - ``backend-10``
+     - ``118e933``
+     - ``erj_intake``
+     - release 1.0: GDS, views, sign-off run with ``--record`` (SIGNOFF FAIL on an empty pending row)
+     - -38.8
+     - -1,999
+     - +1.9 (FF)
+     - 0 after repair
+     - 2 after routing
+     - 15,859 die
+   * - ``backend-10``
+     - ``78c10dd``
+     - ``erj``
+     - release 1.0: GDS, views, sign-off run with ``--record`` (SIGNOFF OPEN)
+     - -105.5
+     - -3,478
+     - -59.3 (FF)
+     - 24,312
+     - 59 after routing
+     - 214,978 die
+   * - ``backend-10``
+     - ``c1fa395``
+     - ``erj_lane_revb``
+     - revision B's stage and sign-off run (SIGNOFF FAIL on the frozen except list and 3 new route violations)
+     - -133.5
+     - -26,470
+     - -10.3 (FF)
+     -
+     - 46 after the ECO route
+     - 1 and 9 spare cells
+   * - ``backend-10``
+     - ``78c10dd``
+     - all
+     - flat timing across the levels on the routed databases
+     - -187.2
+     - -49,771
+     - -59.3 (FF)
+     -
+     -
+     -

@@ -9,20 +9,51 @@ stream. The block is built on ASAP7 at 1.06 GHz in three levels: the top
 `erj`, the intake partition `erj_intake`, and the lane partition `erj_lane`,
 placed four times with eight `fakeram7_64x256` each.
 
-![The routed top](runs/img/erj_final_9.png)
+![The routed top](runs/img/erj_final_10.png)
 
-The routed top (run `backend-9`): lanes 0 and 1 in the north row, the
-intake and the top region in the middle row, lanes 2 and 3 in the south
-row, with the west edge's input pins and the east edge's stream pins.
+The routed top of release 1.0 (run `backend-10`): lanes 0 and 1 in the
+north row, the intake and the top region in the middle row, lanes 2 and 3
+in the south row, with the west edge's input pins and the east edge's
+stream pins.
 
 ## Status
 
-The design has been through its first full pass at every level and is
-**not signed off**. The RTL, testbench, protocol models, constraints and the
-flow exist at full size for every level, with scan chains stitched, spare
-cells placed and clock trees built, and revision A carries the hooks that
-revision B needs. Open items are listed in `signoff/pending` with their
-figures.
+**Release 1.0 is not signed off at any level.** Its run, `backend-10`,
+rebuilt every level of revisions A and B from an empty build folder and
+ran `signoff` on all five configurations. No configuration passes, so none
+was run with the release bars. The verdicts:
+
+| Configuration | Verdict | Open |
+|---|---|---|
+| `erj_lane` (A) | SIGNOFF OPEN | routing, LVS shorts, setup and hold, clock slew and port skew, slew |
+| `erj_intake` (A and B) | SIGNOFF FAIL, on a pending row with nothing left under it (since removed) | routing, LVS shorts, setup, clock slew and port skew |
+| `erj` (A) | SIGNOFF OPEN | a net with two drivers at `scan_out[73]`, routing, IR drop, DRC, LVS shorts, setup, hold and removal, port skew, slew, the partitions |
+| `erj_lane_revb` (B) | SIGNOFF FAIL, on its frozen check's except list (mended; the frozen check alone then passed) and on 3 new route violations | revision A's misses |
+| `erj_revb` (B) | see `runs/backend-10.rst` | revision A's misses |
+
+Every open item stands in `signoff/pending` with its figure and cause, and
+`runs/backend-10.rst` has the record. In short:
+
+- Closed since the first full pass: the fetch engine's lookup, utilization,
+  placement repeatability, the floorplan check's outline, the intake's slew
+  and hold, and the top's route over the intake's first row of area pins
+  (the top's route violations fell from 1,208 to 59).
+- Open at the partitions: setup at SS (lane -103.6 ps, intake -38.8 ps),
+  the lane's hold at FF (-10.4 ps) and slew, clock slew behind the cloned
+  clock gates, port register skew of about 51 ps against 47.2 ps, and the
+  detailed routes' leftovers (lane 43, intake 2).
+- Open at the top: the global route's overflow (24,312) between the lane
+  columns next to the die edges, setup (-105.5 ps) and output budgets
+  (-147.2 ps), hold (-59.3 ps at FF) and removal, the east registers'
+  clock spread (129.7 ps), IR drop (1.69% against 1.5%), and a net with two
+  drivers at `scan_out[73]`.
+- Revision B: both changes fit in 1 and 9 spare cells of the lane, the
+  head-advance loop keeps 50.8 ps at SS with B's select, and every directed
+  run of the bench passes on B. Its route of the 19 changed nets added 3
+  corner spacing violations that revision A does not have.
+- The comparison of A's and B's device layers, M1 and V0 finds no area of
+  difference on any layer, but B's M1 holds 10 more shapes in each lane,
+  the M1 of new VIA12s that land inside existing pins, so it is not empty.
 
 **RTL freeze.** The RTL was frozen at commit `8528b1b`. A later change to the
 RTL needs a reason from a report, a review or a failing test, named in its
@@ -30,67 +61,39 @@ commit message. One such change followed: commit `27dcbf8` moves the lane's
 64-way window read off the fetch engine's lookup tag, for the setup miss of
 run `backend-8`, with the fetch engine's outputs unchanged cycle for cycle.
 
-In run `backend-9` all three levels were built again from synthesis to GDS
-and views, and `signoff run` ran whole in both modes on each. No level is
-signed off. What changed, and what is closed and open:
-
-- Clock gates are cloned for their groups of registers and stand in the
-  partitions' trees as sinks. Hold buffers fell from 10,914 to 2,116 in the
-  lane and from 11,337 to 7,896 in the intake, and placed cells from
-  314,925 to 274,497 (about 117,000 planned).
-- The fetch engine's lookup no longer misses. The lane misses setup at SS by
-  173.4 ps on long wires from the cell buffer to the splicer, which the
-  routed ECO cannot buffer, since it swaps Vt only; an ECO that buffers took
-  the lane to -67.0 ps on its extracted wires but could not route its nets.
-- Utilization after placement closes (lane 52.0%, intake 49.9%), the
-  lane's placement repeats byte for byte on four and six threads, and the
-  floorplan check reads the top's outline from the layout.
-- The intake misses setup by 15.7 ps, and its route leaves 5 violations at
-  its west edge's header pins. The lane's route leaves 43 violations at the
-  cell buffer RAMs' pins.
-- The top's global route still overflows (25,193, against 33,400), in the
-  channel between the lane columns next to the die edges, and its detailed
-  route left 1,208 violations, most over the intake's first row of area
-  pins. Its hold, removal, clock spread at the port registers, IR drop and a
-  net with two drivers at `scan_out[73]` are open.
-
-Every open item is listed in `signoff/pending` with its figure and cause,
-and `runs/backend-9.rst` has the record. Revision B is a stage of its own,
-`make revb`, on the routed lane: on the lane of `backend-8` it took one spare
-cell and nine, kept 48.0 ps on the head-advance loop at SS, and routed the
-changed nets alone, leaving every other wire of revision A as it was and no
-violation of its own (run `revb-stage`).
-
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Lane throughput | 1000 words per 1000 cycles or more | 1000 | bench `test=workload`, `bench-1`; again in the sign-off runs of `backend-9` |
-| West-to-east latency | 12 cycles or less | 11 | bench `test=workload`, `bench-1`; again in the sign-off runs of `backend-9` |
-| Core clock | 1.06 GHz at SS, setup | sign-off on the routed lane -173.4 ps, intake -15.7 ps, top -122.6 ps; flat across the levels -202.7 ps | `backend-9` |
-| Head-advance loop | met at SS with revision B's select | 52.7 ps on the routed lane with extracted wires | `backend-9` |
-| Hold | met at FF | sign-off on the routed lane -16.5 ps at FF on 26 endpoints, intake -0.05 ps on one, top -84.9 ps on 285; flat -84.9 ps | `backend-9` |
-| Lane cells | about 21,000 | 41,867 after synthesis, 49,668 placed and 53,071 after the clock tree with taps and ties; 51,463 standard cells routed | `backend-9` |
-| Intake cells | about 24,000 | 38,316 placed with taps and ties; 47,096 standard cells routed | `backend-9` |
-| Top cells (own logic) | about 9,000 | 7,385 after synthesis; 21,549 standard cells routed, most of them port buffers and repeaters | `backend-9` |
-| Placed cells, whole design | about 117,000 | 274,497 standard cells without taps and fill (4 x 51,463 + 47,096 + 21,549) on the routed databases | `backend-9` |
-| Outline | north-south 1.5 times east-west | 378.4 x 568.1 um, ratio 1.501 | `backend-9` |
-| Die area | lane 38,000, intake 16,000, top 216,000 um2 at most | lane 37,874, intake 15,858, top 214,978 um2 | `backend-9` |
-| Channels | 12 um at most | 11.9 um | `backend-9` |
-| Top-level wires | 250 um at most unbuffered | 248 um | `top-repeaters` |
-| Lane utilization | 52% | 52.0% after placement, 53.8% at global route | `backend-9` |
-| Intake utilization | 50% | 49.9% after placement, 57.8% at global route | `backend-9` |
-| SLVT share | 32% of cells at most | lane 16.7%, intake 3.0%, top 13.1%, routed after Vt swaps | `backend-9` |
-| Spare cells | 2 to 3% of cell area, within 25 um | lane 2.77%, worst 8.5 um; intake 2.55%, worst 6.8 um; top 2.49%, worst 20.8 um; after placement | `backend-9` |
-| Scan chains | 1,000 flops at most, one domain | lane 12 of 878 to 879, intake 20 of 807 to 808, top 4 + 2 and 68 through the partitions; the shift simulation passes through all 74 chains of the top's final netlist | `backend-9` |
-| Clock at the partitions' pins | skew within 47 ps | partition registers 34.4 ps from the top's at worst, 48.5 ps between partitions | `backend-9` |
-| RTL coverage | 90% of lines and branches | 801 of 801 lines, 327 of 329 branches | `27dcbf8`, again in `backend-9` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20; the survivors are listed in `runs/bench-1.rst`, `runs/backend-7.rst` and `runs/backend-9.rst` | `27dcbf8`, again in `backend-9` |
-| Revision B gates | under 30 per change | 1 and 9 spare cells in the lane by metal-only ECO on its routed database, none at the top; the loop with revision B's select keeps 48.0 ps at SS and the flag 23.7 ps of hold at FF; the changed nets' route leaves no violation, and every other wire is revision A's | `revb-stage` |
-| IR drop | 3% per rail, 1.5% per level | lane and intake pass; the top's VDD drops 1.69% and its VSS 1.61% | `backend-9` |
-| DRC, LVS | no class of error beyond a stock block's | lane DRC clean with 6 LVS shorts; intake DRC clean with 2 LVS shorts; top 6 rules with 523 markers and 51 LVS shorts, all at the detailed route's leftover violations | `backend-9` |
+Figures of revision A come from run `backend-10` at commit `78c10dd` (the
+partitions built at `118e933`, with the same stage inputs), revision B's
+from the same run at commit `c1fa395`, unless another run is named.
 
-Runs are recorded in `runs/`, and each names its commit.
+| Target | Specification | Revision A | Revision B | Run |
+|---|---|---|---|---|
+| Lane throughput | 1000 words per 1000 cycles or more | 1000 | 1000 | bench `test=workload` in every sign-off run of `backend-10` |
+| West-to-east latency | 12 cycles or less | 11 | 11 | bench `test=workload`, `backend-10` |
+| Core clock | 1.06 GHz at SS, setup | lane -103.6 ps, intake -38.8 ps, top -105.5 ps; flat across the levels -187.2 ps | lane -133.5 ps | `backend-10` |
+| Hold | met at FF | lane -10.4 ps on 44 endpoints, intake met, top -59.3 ps on 398; flat -59.3 ps | lane -10.3 ps | `backend-10` |
+| Head-advance loop | met at SS with revision B's select | 50.9 ps on the routed lane | 50.8 ps, the select's path 59.7 ps | `backend-10` |
+| Revision B gates | under 30 per change | | 1 and 9 spare cells in the lane, none at the top | `backend-10` |
+| Revision B layers | device layers and M1 of A kept | | no area of difference; M1 has 10 more shapes a lane (see Status) | `backend-10` |
+| Lane cells | about 21,000 | 41,859 after synthesis; 51,505 standard cells routed | the same cells | `backend-10` |
+| Intake cells | about 24,000 | 30,025 after synthesis; 47,101 standard cells routed | A's | `backend-10` |
+| Top cells (own logic) | about 9,000 | 28,896 standard cells routed, 6,585 of them port buffers and 5,059 hold buffers | A's | `backend-10` |
+| Placed cells, whole design | about 117,000 | 282,017 (4 x 51,505 + 47,101 + 28,896) | the same | `backend-10` |
+| Outline | north-south 1.5 times east-west | 378.4 x 568.1 um, ratio 1.501 | the same | `backend-10` |
+| Die area | lane 38,000, intake 16,000, top 216,000 um2 at most | lane 37,875, intake 15,859, top 214,978 um2 | the same | `backend-10` |
+| Channels | 12 um at most | 11.9 um | the same | `backend-10` |
+| Top-level wires | 250 um at most unbuffered | 248 um after placement | the same | `top-repeaters` |
+| Lane utilization | 52% | 52.0% after placement | the same | `backend-10` |
+| Intake utilization | 50% | 49.9% after placement | the same | `backend-9`, same placement in `backend-10` |
+| SLVT share | 32% of cells at most | lane 15.6%, intake 3.0%, top 10.6% | the same | `backend-10` |
+| Spare cells | 2 to 3% of cell area, within 25 um | lane 2.77%, worst 8.5 um; intake 2.59%; top 2.51%; after placement | 10 of them used | `backend-10` |
+| Scan chains | 1,000 flops at most, one domain | 74 chains at the top; the shift simulation passes through all of them | the flag's flop in lane chain 1 | `backend-10` |
+| Clock at the partitions' pins | skew within 47 ps | 39.1 ps from the top's registers at worst, 56.5 ps between partitions | the same | `backend-10` |
+| RTL coverage | 90% of lines and branches | 801 of 801 lines, 327 of 329 branches | lane 537 of 537 lines, 206 of 207 branches | `backend-10` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20; the survivors are listed in `runs/bench-1.rst`, `runs/backend-7.rst` and `runs/backend-9.rst` | lane 28 of 30, 20 of 20 | `backend-10` |
+| IR drop | 3% per rail, 1.5% per level | lane and intake pass; the top's VDD 1.69%, VSS 1.61% | the same | `backend-10` |
+| DRC, LVS | no class of error beyond a stock block's | lane and intake DRC clean, LVS shorts lane 7, intake 2; top 1 rule with 2 markers, 4 LVS shorts | lane as A | `backend-10` |
 
 ## Using the repository
 
@@ -117,16 +120,17 @@ Other targets:
 | `make place-erj_lane` | one level through placement (also `synth-LEVEL`, `floorplan-LEVEL`) |
 | `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `views-LEVEL` | the back end of one level: clock tree, global route with repair, detailed route, Vt swaps for setup on the routed database, fill with extraction and GDS, and the views |
 | `make place`, `route`, `final`, `views` | the same for every level; the top reads the partitions' views from their final databases |
-| `make signoff` | every level to its GDS and views, then `signoff run` on each |
+| `make views` | the hand-off views of every level under `build/LEVEL/views/` (LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC per mode), and revision B's lane under `build/erj_lane_revb/views/` with `make revb-build`; `doc/integration.rst` lists them |
+| `make signoff` | every level of revisions A and B to GDS and views, `signoff run --record` on all five configurations in two slots side by side (`--release` too on a pass), and the project's checks below; verdicts in `build/signoff/verdicts.txt`, checks in `build/signoff/checks.txt` |
 | `make scan-LEVEL`, `scan-cases` | the scan shift simulation through every chain of a level, and its bad cases |
 | `make four-state` | the Icarus four-state simulation of all levels' netlists, and its bad cases |
 | `make flat-sta` | flat timing across the levels at SS and FF, and its bad cases |
 | `make check-targets` | SLVT share, placed cells, the head-advance loop and the clock at the partitions' pins, on the routed databases, and its bad case |
 | `make bench` | the testbench's twelve runs through `signoff` |
 | `make mutants`, `make coverage` | those sign-off checks alone |
-| `make revb` | revision B: the patched RTL and its synthesis, both changes as a metal-only ECO with spare cells on the lane's final database, the changed nets routed alone, GDS and views, with a simulation against the patched RTL and the bad cases |
+| `make revb` | revision B: `revb-build` (the patched RTL and its synthesis, both changes as a metal-only ECO with spare cells on the lane's final database, the changed nets routed alone, GDS, views, and the lane's configuration with this build's changed nets, `build/erj_lane_revb/erj_lane_revb.toml`) and `revb-checks` (the stage's targets, a simulation against the patched RTL and the bad cases) |
 | `make revb-top` | the top's GDS with revision B's lanes |
-| `make compare-LEVEL` | revision B's GDS of one level (`build/LEVEL_revb/6_final.gds`, or the file that `REVB_GDS_LEVEL` names) against the level's final GDS on the kit's device layers, M1 and V0, run by `$PYTHON_EXE` (a Python with the `klayout` module), with a row per layer in `build/LEVEL/reports/compare_layers.rpt`. The top takes about three minutes. |
+| `make compare-erj_lane`, `compare-erj` | revision B's GDS of one level (`build/LEVEL_revb/6_final.gds`, or the file that `REVB_GDS_LEVEL` names) against the level's final GDS on the kit's device layers, M1 and V0, run by `$PYTHON_EXE` (a Python with the `klayout` module), with a row per layer in `build/LEVEL/reports/compare_layers.rpt`. The top takes about three minutes. |
 | `make compare-fails` | the layer comparison on the lane's final GDS against two copies, a cell moved by one site, an added M1 wire and two inputs it cannot read |
 | `make model` | both Murphi models (`model-faults`, `model-test` and `model-reference` too) |
 | `make early` | `signoff run --early` on every level |
@@ -139,8 +143,13 @@ the content of its inputs changes. Every stage runs on six threads
 stage's inputs. The lane's placement repeats: three placements on four
 threads wrote byte-identical databases (`runs/place-repeat.rst`), and so did
 the lane's placement on six threads in run `backend-9` and in a clean CI
-checkout. The partitions' detailed routes hold up to 20 and 27 GB, so
-they run one after the other.
+checkout. The partitions' detailed routes hold up to 22 and 28 GB, so
+they take turns through a lock when levels build side by side. The release
+run `backend-10` took about four and a half hours on 15 cores and 47 GB.
+
+The intake has no revision B of its own: revision B's top streams revision
+A's intake GDS, so the intake's sign-off of revision A stands for both, and
+the top's comparison covers it.
 
 ## Layout of the repository
 
