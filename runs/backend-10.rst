@@ -277,3 +277,33 @@ Project checks
      - passes: the script rejects a moved cell, an added M1 wire and inputs it cannot read
    * - ``revb-checks``
      - passes: the stage's targets, the simulation of revision B's lane netlist against the patched RTL, and the bad cases
+
+Revision B's top ran sign-off on revision A's top database with revision
+B's lane views and GDS. Its frozen check and its goals passed, and it
+failed on revision A's misses, for which it had no rows in
+``signoff/pending`` yet, and on B's 3 corner spacing violations in the
+lanes, which DRC reads as M3.S.6 at two of them. The rows are now listed.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+   * - ``erj_lane``
+     - SIGNOFF OPEN
+   * - ``erj_intake``
+     - SIGNOFF FAIL, on the slew row with nothing left under it
+   * - ``erj``
+     - SIGNOFF OPEN
+   * - ``erj_lane_revb``
+     - SIGNOFF FAIL, on the frozen except list and 3 new route violations
+   * - ``erj_revb``
+     - SIGNOFF FAIL, on rows not yet listed and B's corner spacing
+
+No configuration passed, so ``signoff run --release`` ran on none. The
+release goes on from these routed databases, not signed off. The whole run,
+the two reruns of revision B's stage included, took from 13:01 to 17:38 on
+15 cores.

@@ -598,3 +598,13 @@ given once the run reaches the stage that measures them.
      -
      -
      -
+   * - ``backend-10``
+     - ``c1fa395``
+     - ``erj_revb``
+     - revision B's top: GDS with B's lanes and sign-off run (SIGNOFF FAIL on rows not yet listed; frozen and goals pass)
+     - -109.6
+     - -4,172
+     - -59.3 (FF)
+     - 24,312
+     - 59, revision A's
+     - 214,978 die
