@@ -4,50 +4,89 @@ erj,bench_intake_words_per_kcycle,740
 erj,bench_latency_cycles,11
 erj,bench_out_of_order_words_per_kcycle,1000
 erj,bench_words_per_kcycle,1000
-erj,cell_area_um2,4269.43
+erj,cell_area_um2,5319.4
 erj,core_area_um2,214775
 erj,die_area_um2,214980
 erj,excepted_endpoints,2118
 erj,exceptions,16
-erj,hold_slack_ns,-0.084944
-erj,max_delays_ns,2.53707
+erj,hold_slack_ns,-0.05932
+erj,max_delays_ns,2.52754
 erj,period_ns,0.943
-erj,power_mw,299.764
-erj,setup_slack_ns,-0.196822
+erj,power_mw,303.41
+erj,setup_slack_ns,-0.147186
 erj,synth_cells,7380
 erj,timed_endpoints,31273
-erj,wire_length_um,2.02073e+06
+erj,wire_length_um,2.04831e+06
 erj_intake,bench_fixed_lanes_words_per_kcycle,1000
 erj_intake,bench_intake_words_per_kcycle,740
 erj_intake,bench_latency_cycles,11
 erj_intake,bench_out_of_order_words_per_kcycle,1000
 erj_intake,bench_words_per_kcycle,1000
-erj_intake,cell_area_um2,9064.08
+erj_intake,cell_area_um2,9073.16
 erj_intake,core_area_um2,15770.7
 erj_intake,die_area_um2,15858.6
 erj_intake,excepted_endpoints,0
 erj_intake,exceptions,2
-erj_intake,hold_slack_ns,-5.2e-05
+erj_intake,hold_slack_ns,0.001943
 erj_intake,period_ns,0.943
-erj_intake,power_mw,19.0293
-erj_intake,setup_slack_ns,-0.015738
+erj_intake,power_mw,19.0206
+erj_intake,setup_slack_ns,-0.038794
 erj_intake,synth_cells,30025
 erj_intake,timed_endpoints,72228
-erj_intake,wire_length_um,446082
+erj_intake,wire_length_um,445956
 erj_lane,bench_fixed_lanes_words_per_kcycle,1000
 erj_lane,bench_intake_words_per_kcycle,740
 erj_lane,bench_latency_cycles,11
 erj_lane,bench_out_of_order_words_per_kcycle,1000
 erj_lane,bench_words_per_kcycle,1000
-erj_lane,cell_area_um2,7796.58
+erj_lane,cell_area_um2,7807.65
 erj_lane,core_area_um2,37780.9
 erj_lane,die_area_um2,37875
 erj_lane,excepted_endpoints,0
 erj_lane,exceptions,2
-erj_lane,hold_slack_ns,-0.016467
+erj_lane,hold_slack_ns,-0.010355
 erj_lane,period_ns,0.943
-erj_lane,power_mw,60.3138
-erj_lane,setup_slack_ns,-0.173352
+erj_lane,power_mw,60.2612
+erj_lane,setup_slack_ns,-0.103591
 erj_lane,synth_cells,41859
 erj_lane,timed_endpoints,49082
-erj_lane,wire_length_um,984068
+erj_lane,wire_length_um,984124
+erj_lane_revb,bench_drop_idle_cycles,0
+erj_lane_revb,bench_fixed_lanes_words_per_kcycle,1000
+erj_lane_revb,bench_flag_lanes,4
+erj_lane_revb,bench_intake_words_per_kcycle,740
+erj_lane_revb,bench_latency_cycles,11
+erj_lane_revb,bench_out_of_order_words_per_kcycle,1000
+erj_lane_revb,bench_words_per_kcycle,1000
+erj_lane_revb,cell_area_um2,7807.65
+erj_lane_revb,core_area_um2,37780.9
+erj_lane_revb,die_area_um2,37875
+erj_lane_revb,excepted_endpoints,0
+erj_lane_revb,exceptions,2
+erj_lane_revb,hold_slack_ns,-0.010345
+erj_lane_revb,period_ns,0.943
+erj_lane_revb,power_mw,60.2615
+erj_lane_revb,setup_slack_ns,-0.133475
+erj_lane_revb,synth_cells,42078
+erj_lane_revb,timed_endpoints,49086
+erj_lane_revb,wire_length_um,984278
+erj_revb,bench_drop_idle_cycles,0
+erj_revb,bench_fixed_lanes_words_per_kcycle,1000
+erj_revb,bench_flag_lanes,4
+erj_revb,bench_intake_words_per_kcycle,740
+erj_revb,bench_latency_cycles,11
+erj_revb,bench_out_of_order_words_per_kcycle,1000
+erj_revb,bench_words_per_kcycle,1000
+erj_revb,cell_area_um2,5319.4
+erj_revb,core_area_um2,214775
+erj_revb,die_area_um2,214980
+erj_revb,excepted_endpoints,2118
+erj_revb,exceptions,16
+erj_revb,hold_slack_ns,-0.05932
+erj_revb,max_delays_ns,2.52754
+erj_revb,period_ns,0.943
+erj_revb,power_mw,303.412
+erj_revb,setup_slack_ns,-0.138057
+erj_revb,synth_cells,7380
+erj_revb,timed_endpoints,31281
+erj_revb,wire_length_um,2.04831e+06
