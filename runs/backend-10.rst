@@ -119,7 +119,8 @@ Its detailed route took 19 minutes at 21.5 GB and left 2 violations.
 
 The intake's slew misses are closed, and with them its pending row, whose
 presence alone turned the intake's verdict into FAIL; the row is now
-removed. The intake's setup miss grew on the cloned queue clock gates'
+removed, and the electrical check alone then passed, 13 of 13 items, on the
+same database. The intake's setup miss grew on the cloned queue clock gates'
 enables, and its hold passes at every corner.
 
 Top

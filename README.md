@@ -26,7 +26,7 @@ was run with the release bars. The verdicts:
 | Configuration | Verdict | Open |
 |---|---|---|
 | `erj_lane` (A) | SIGNOFF OPEN | routing, LVS shorts, setup and hold, clock slew and port skew, slew |
-| `erj_intake` (A and B) | SIGNOFF FAIL, on a pending row with nothing left under it (since removed) | routing, LVS shorts, setup, clock slew and port skew |
+| `erj_intake` (A and B) | SIGNOFF FAIL, on a pending row with nothing left under it (since removed; the electrical check alone then passed) | routing, LVS shorts, setup, clock slew and port skew |
 | `erj` (A) | SIGNOFF OPEN | a net with two drivers at `scan_out[73]`, routing, IR drop, DRC, LVS shorts, setup, hold and removal, port skew, slew, the partitions |
 | `erj_lane_revb` (B) | SIGNOFF FAIL, on its frozen check's except list (mended; the frozen check alone then passed) and on 3 new route violations | revision A's misses |
 | `erj_revb` (B) | SIGNOFF FAIL, since its rows in `signoff/pending` were written after the run; frozen and goals pass | revision A's misses, and B's lane corner spacing in DRC |
