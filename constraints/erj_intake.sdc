@@ -29,7 +29,9 @@ set_output_delay {*}$core -min 0 [get_ports header?_ready]
 set lane_outputs [get_ports {lane?_valid lane?_data lane?_last lane?_tag lane?_length lane?_drop lane?_pointer lane?_payload_length}]
 set_output_delay {*}$core -max 660 $lane_outputs
 set_output_delay {*}$core -min 0 $lane_outputs
-set_input_delay {*}$core -max 410 [get_ports lane?_ready]
+# the lane's ready comes from a flop at its pin; the intake fans it out to the
+# queues' clock gates, which see the clock a gate ahead (see the plan's Budgets)
+set_input_delay {*}$core -max 350 [get_ports lane?_ready]
 set_input_delay {*}$core -min 0 [get_ports lane?_ready]
 set_input_delay {*}$core -max 460 [get_ports lane?_head_tag]
 set_input_delay {*}$core -min 0 [get_ports lane?_head_tag]

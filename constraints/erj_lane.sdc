@@ -26,7 +26,9 @@ set core [at_mean_arrival clk]
 set header_inputs [get_ports {header_valid header_data header_last header_tag header_length header_drop header_pointer header_payload_length}]
 set_input_delay {*}$core -max 410 $header_inputs
 set_input_delay {*}$core -min 0 $header_inputs
-set_output_delay {*}$core -max 660 [get_ports header_ready]
+# the ready flop drives the pin: the lane keeps 190 ps of the path, the intake
+# 563 (see the plan's Budgets)
+set_output_delay {*}$core -max 720 [get_ports header_ready]
 set_output_delay {*}$core -min 0 [get_ports header_ready]
 set_output_delay {*}$core -max 610 [get_ports head_tag]
 set_output_delay {*}$core -min 0 [get_ports head_tag]

@@ -455,6 +455,10 @@ lane's payload and fetch pins face that lane's row, and the header links and
 AHB-Lite face the middle row. The top keeps its M6 straps out of the first
 20 um from the west edge so that M6 tracks stay free for the pins.
 
+The intake's descriptor and handshake pins stand on every second M4 track
+of its west and east edges. On every track, the router shorted two pairs of
+them where a wire left the pin column (run ``backend-10``).
+
 The clock, reset and test ports are on the east edge in the middle row,
 beside the top region that holds the clock root and joins the partitions'
 scan chains. At the south edge they shared the channel between lanes 2 and
@@ -496,12 +500,20 @@ balanced against each partition's insertion delay as its timing view gives
 it. SRAM clock pins hang on the register tree, not on a separate macro tree.
 
 In the partitions each clock gate is cloned for every group of up to 12 of
-its registers that lie within 80 um (half the perimeter), and each clone
+its registers that lie within 40 um (half the perimeter), and each clone
 stands beside its group and drives it directly. The gates are sinks of the
 partition's one tree, like the registers, and nothing is built below them.
 The tree builder had put the gates on a macro tree of their own and built a
 tree below each, which clocked the window's entries up to 236 ps after the
-ungated registers and took 10,064 hold buffers in the lane.
+ungated registers and took 10,064 hold buffers in the lane. Groups within
+80 um left the lane's clock slew at 144.1 ps at TT (run ``backend-10``).
+
+A gate delays its registers' clock by about 40 ps at SS, so the ungated
+registers of each leaf of the tree hang behind a balance buffer of their
+own, whose size is chosen for the gated registers' median arrival.
+Registers with a path to an output port get their own buffer, 25 ps
+earlier, since the output budgets count from the mean arrival. The RAMs'
+clock pins stay on the tree's leaves, ahead of the buffers.
 
 Budgets
 -------
@@ -559,8 +571,8 @@ repeaters.
      - intake 250, route 160 (300 um), lane 503
      - 660 out, 410 in
    * - lane ``header_ready`` out, intake ``lane<k>_ready`` in
-     - lane 250, route 160, intake 503
-     - 660 out, 410 in
+     - lane 190, route 160, intake 563
+     - 720 out, 350 in
    * - lane ``head_tag`` out, intake ``lane<k>_head_tag`` in
      - lane 300, route 160, intake 453
      - 610 out, 460 in
@@ -569,7 +581,15 @@ repeaters.
      - 720 in, 780 out
 
 The lane's fetch output keeps 133 ps and its payload input 193 ps, so both
-need their flop at the pin. In shift mode every partition port has 3,250 ps
+need their flop at the pin.
+
+The ready path was first split like the header path (lane 250, intake
+503). The lane's ``header_ready`` comes from one flop beside its pin and
+reached the pin 165 ps after its clock at SS in run ``backend-10``, 109.5 ps
+inside the 250. In the intake the same ready passes the matcher and the
+queue's load into the enables of the queue's cloned clock gates, about 50 to
+a queue, whose check sees the clock a gate's delay ahead of the registers;
+it missed by 38.8 ps there. The split moves 60 ps of the path to the intake. In shift mode every partition port has 3,250 ps
 in and 3,310 ps out. Minimum delays are 0 at the partitions, except the
 lane's ``payload`` inputs in functional mode, which count 20 ps: the top's
 port buffer and channel wires take at least 24.9 ps at FF to the nearest lane

@@ -162,6 +162,37 @@ foreach {master_pattern pin_name} $detached_clock_pins {
 }
 puts "clock: [expr {[llength $detached] / 2}] macro clock pins detached"
 
+# buffers whose output drives nothing, with the nets that they drive, until
+# none is left; spares stay
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while 1 {
+    set unloaded {}
+    foreach inst [$block getInsts] {
+      if {[string match spare_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      # the tree builder's dummy loads drive no net at all, by design
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+        continue
+      }
+      lappend unloaded $inst
+    }
+    if {[llength $unloaded] == 0} {
+      return $removed
+    }
+    foreach inst $unloaded {
+      set net [[$inst findITerm Y] getNet]
+      puts "clock: [$inst getName] drives [$net getName] without a load, removed"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+}
+
 # the tree builder stops on a dont_touch flop (ODB-0370), so spare flops are
 # released for the build and held again before repair
 set held_flops {}
@@ -187,6 +218,124 @@ log_elapsed clock_tree_synthesis
 
 foreach inst $held_flops {
   $inst setDoNotTouch 1
+}
+
+# A register behind a clock gate is clocked one gate's delay after the tree's
+# sink, and an ungated one at the sink. The gap, about 35 ps at TT, spread the
+# port registers' arrivals past their limit and made hold paths between the
+# two kinds (backend-10, lane: gated median 254.7 ps, ungated 214.2 ps at TT).
+# Each tree net's ungated registers get one buffer of about a gate's delay,
+# placed at their centre, so that both kinds hang one cell below the tree.
+proc balance_ungated_registers {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "clock: balance buffer master $master_name not found"
+  }
+  # registers with a path to an output port take a buffer of their own
+  foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
+    set output_register([get_full_name $cell]) 1
+  }
+  if {![info exists output_register]} {
+    error "clock: no register has a path to an output port"
+  }
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set registers {}
+    set output_registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        # the timer names instances without the database's escapes
+        if {[info exists output_register([string map {\\ {}} [[$iterm getInst] getName]])]} {
+          lappend output_registers $iterm
+        } else {
+          lappend registers $iterm
+        }
+      }
+    }
+    foreach group [list $registers $output_registers] kind {inner out} {
+      if {[llength $group] > 0} {
+        lappend leaves $net $group $kind
+      }
+    }
+  }
+  set index 0
+  foreach {net registers kind} $leaves {
+    set buffer [odb::dbInst_create $block $master clkbuf_balance_${kind}_$index]
+    set balanced [odb::dbNet_create $block clkbuf_balance_net_$index]
+    $balanced setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $balanced
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $balanced
+    }
+    lassign [group_centre $registers] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  return $index
+}
+
+# each balance buffer then takes the candidate master whose registers' clock
+# arrives nearest the median of the gated registers' at the slow corner
+proc tune_balance_buffers {candidates output_lead} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set gated {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    if {[string match ICG* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+      lappend gated [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+  }
+  if {[llength $gated] == 0} {
+    error "clock: no gated register to balance against"
+  }
+  set target [lindex [lsort -real $gated] [expr {[llength $gated] / 2}]]
+  set masters [lmap name $candidates {[ord::get_db] findMaster $name}]
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_balance_* [$inst getName]]} {
+      continue
+    }
+    set probe ""
+    set lead [expr {[string match clkbuf_balance_out_* [$inst getName]] ? $output_lead : 0}]
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set probe [get_pins [[$iterm getInst] getName]/CLK]
+        break
+      }
+    }
+    set best ""
+    set best_gap inf
+    foreach master $masters {
+      $inst swapMaster $master
+      set gap [expr {abs([get_property $probe arrival_max_rise] - ($target - $lead))}]
+      if {$gap < $best_gap} {
+        set best $master
+        set best_gap $gap
+      }
+    }
+    $inst swapMaster $best
+    dict incr counts [$best getName]
+  }
+  puts [format "clock: balance buffers tuned to the gated median of %.1f ps, %d of them %.0f ps ahead for output registers: %s" \
+    $target [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clkbuf_balance_out_*]] $output_lead $counts]
 }
 
 # each detached pin joins the nearest leaf net of its own tree that clocks
@@ -261,6 +410,15 @@ foreach {iterm root_name} $detached {
 }
 log_elapsed macro_clocks
 
+# the RAMs stay on the tree's leaves, ahead of the balance buffers: their
+# inputs' hold wants the earlier clock (431 hold buffers at the RAMs when
+# they hung behind balance buffers, none on the leaves)
+if {[info exists ungated_balance_buffers]} {
+  puts "clock: [balance_ungated_registers [lindex $ungated_balance_buffers 0]] balance buffers for ungated registers"
+  tune_balance_buffers $ungated_balance_buffers $output_register_lead
+  legalize $max_displacement
+}
+
 # the chains are stitched again in the tree's leaf order, since each hop
 # between two leaves needs a hold buffer; the stitcher refuses a flop that
 # already drives a port, so the scan outputs are freed first
@@ -330,6 +488,13 @@ if {[info exists scan_chains]} {
     incr buffered
   }
   puts "clock: $buffered scan ports buffered"
+
+  # a buffer that placement put between a chain's last flop and its scan
+  # output keeps its input on the chain once the port is freed, and drives a
+  # net that still bears the port's name and has no load; the netlist writer
+  # joined that net to the port, which then had two drivers (backend-10,
+  # wire10175 at scan_out[73] of the top)
+  puts "clock: [remove_unloaded_buffers] unloaded buffers removed"
   log_elapsed scan_stitch
 }
 

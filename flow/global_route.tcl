@@ -61,6 +61,11 @@ puts "route: $congested congested global routing cells"
 # the routed wires of backend-3 gave up to 555 ps of slew where the global
 # route's estimate kept under the 320 ps limit, so repair keeps a margin
 set route_slew_margin 20
+# a level may repair setup with a margin here, where routed wires read worse
+# than the global route's estimate
+if {![info exists route_setup_margin]} {
+  set route_setup_margin $setup_margin
+}
 
 # scan_en is freed for slew repair, as after the tree: under case analysis its
 # nets were left alone here, and the intake's cloned clock gates' enable pins
@@ -77,7 +82,7 @@ if {$congested == 0} {
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   bound_reserved_paths
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_tns_percent
   release_reserved_paths
   repair_timing -hold -hold_margin $route_hold_margin_ps -allow_setup_violations -max_buffer_percent $hold_buffer_percent
   # the repairs above load nets with new cells, so slew and capacitance are
@@ -104,7 +109,7 @@ if {$congested == 0} {
   legalize $max_displacement
   estimate_parasitics -placement
   bound_reserved_paths
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_tns_percent
   release_reserved_paths
   repair_timing -hold -hold_margin $route_hold_margin_ps -allow_setup_violations -max_buffer_percent $hold_buffer_percent
   estimate_parasitics -placement

@@ -41,7 +41,7 @@ input_ns = [0.0, 0.570]
 [[timing.port]]
 name = "lane*_ready"
 modes = ["func"]
-input_ns = [0.0, 0.410]
+input_ns = [0.0, 0.350]
 
 [[timing.port]]
 name = "lane*_head_tag"

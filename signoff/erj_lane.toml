@@ -30,7 +30,7 @@ reason = "flops become scan flops at the floorplan and the chains are stitched a
 [[timing.port]]
 name = "header_ready"
 modes = ["func"]
-output_ns = [0.0, 0.660]
+output_ns = [0.0, 0.720]
 
 [[timing.port]]
 name = "header_*"

@@ -70,13 +70,13 @@ foreach pipe {0 1 2 3} {
   lappend header_pins {*}[ports_in_order [lmap field {valid ready last lane tag length drop pointer payload_length} \
     {string cat header$pipe _$field}]]
 }
-place_edge_pins $header_pins west $side_pin_layer 0 $core_height
+place_edge_pins $header_pins west $side_pin_layer 0 $core_height $side_pin_stride
 set east_pins {}
 foreach lane {1 3} {
   lappend east_pins {*}[ports_in_order [lmap field $lane_fields {string cat lane$lane _$field}]]
 }
 lappend east_pins {*}[ports_in_order {scan_en test_mode scan_in scan_out reset clk}]
-place_edge_pins $east_pins east $side_pin_layer 0 $core_height
+place_edge_pins $east_pins east $side_pin_layer 0 $core_height $side_pin_stride
 
 source flow/scan_swap.tcl
 global_connect

@@ -97,17 +97,22 @@ proc edge_position {edge} {
 }
 
 # one pin a track along an edge, centred between low and high
-proc place_edge_pins {pins edge layer_name low high} {
+proc place_edge_pins {pins edge layer_name low high {stride 1}} {
   set dbu [[ord::get_db_block] getDefUnits]
   set tracks [free_tracks $layer_name $low $high [edge_position $edge]]
   set count [llength $pins]
-  if {$count > [llength $tracks]} {
-    error "$count pins for [llength $tracks] free $layer_name tracks on the $edge edge"
+  set span [expr {($count - 1) * $stride + 1}]
+  if {$span > [llength $tracks]} {
+    error "$count pins at every ${stride}th track for [llength $tracks] free $layer_name tracks on the $edge edge"
   }
-  set first [expr {([llength $tracks] - $count) / 2}]
+  set first [expr {([llength $tracks] - $span) / 2}]
   set across [edge_position $edge]
   set vertical [expr {$edge in {north south}}]
-  foreach pin $pins track [lrange $tracks $first [expr {$first + $count - 1}]] {
+  set chosen {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend chosen [lindex $tracks [expr {$first + $index * $stride}]]
+  }
+  foreach pin $pins track $chosen {
     set along [expr {double($track) / $dbu}]
     if {$vertical} {
       place_pin_at $pin $layer_name $along $across 1
