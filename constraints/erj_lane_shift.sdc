@@ -24,6 +24,17 @@ set core [at_mean_arrival clk]
 
 # tester timing through the top on every port
 set_input_delay {*}$core -max 3250 [all_inputs -no_clocks]
-set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+# the payload comes through the top's port buffer and channel wires in
+# either mode, at least 24.9 ps at FF, of which the lane counts 20 as in
+# the functional mode
+set payload_inputs [get_ports {payload_valid payload_data}]
+set other_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match payload_* [get_full_name $port]]} {
+    lappend other_inputs $port
+  }
+}
+set_input_delay {*}$core -min 0 $other_inputs
+set_input_delay {*}$core -min 20 $payload_inputs
 set_output_delay {*}$core -max 3310 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

@@ -608,3 +608,13 @@ given once the run reaches the stage that measures them.
      - 24,312
      - 59, revision A's
      - 214,978 die
+   * - ``clock-balance``
+     - ``dacf5c0``
+     - ``erj_lane``
+     - balance buffers for ungated registers, gate groups within 40 um: GDS, views, sign-off run without ``--record`` (SIGNOFF FAIL on an emptied pending row, new DRC markers and the record check)
+     - -68.6
+     - -724
+     - -4.6 (FF)
+     - 0 congested cells
+     - 101 after routing
+     - 37,875 die, 8,147 um2 of cells

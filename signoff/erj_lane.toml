@@ -124,6 +124,13 @@ load_ff = 10
 
 # port budgets, scan shift: tester timing through the top
 [[timing.port]]
+name = "payload_*"
+modes = ["shift"]
+input_ns = [0.020, 3.250]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.250]
