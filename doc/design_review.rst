@@ -211,9 +211,14 @@ unless a corner is named.
      - The lane's gated leaves were unbuffered behind their gates (clock
        slew 260.6 ps at TT on 767 pins) and its port registers spread
        63.1 ps against 47.2 ps.
-     - Gates cloned for groups of up to 12 registers within 80 um.
-     - Open: clock slew 144.1 ps at TT on 1,922 pins, since a clone drives
-       up to 80 um of wire; port registers spread 51.8 ps (``backend-10``).
+     - Gates cloned for groups of up to 12 registers within 40 um (80 um
+       until ``backend-10``); each tree leaf's ungated registers behind a
+       balance buffer sized for the gated registers' median arrival, output
+       registers 25 ps earlier.
+     - Fixed in the lane: clock slew 51.4 ps at TT, port registers within
+       37.0 ps (``clock-balance``; 144.1 ps and 51.8 ps in ``backend-10``).
+       Intake: 46.7 ps and 36.7 ps (``clock-balance``; 65.0 ps and 51.4 ps
+       in ``backend-10``).
    * - P3
      - The fetch engine's 64-way lookup missed by 189.7 ps on 879
        endpoints, and its output budget by 130.7 ps.
@@ -224,9 +229,10 @@ unless a corner is named.
    * - P4
      - 51 route violations and 9 LVS shorts at the cell buffer RAMs' M4 pins.
      - RAMs 0.24 um apart and 5.29 um escape regions on their pin edges.
-     - Open: 43 violations and 7 LVS shorts (``backend-10``), 10 of them
-       still at the RAM pins and 33 now at the foot of the logic column
-       beside the west column's escape region.
+     - Open: 101 violations and 26 LVS shorts (``clock-balance``; 43 and 7
+       in ``backend-10``): 14 at the RAM pins, 50 in the logic column at
+       y = 102 to 108 um and 33 where the north payload pins' wires pass
+       the west RAM column's north-east corner.
    * - P5
      - The routed ECO swapped Vt only; slew missed at 1,264 lane pins and
        1,434 top pins.
@@ -235,6 +241,9 @@ unless a corner is named.
        routes only the touched nets closed hold and slew on the routed lane
        of ``backend-9`` but left setup at -260.7 ps and 577 router
        violations (``routed-eco``, not merged); the flow keeps Vt swaps.
+       The stage now reads the SDC after the extracted wires and mends hold
+       misses by a slower Vt on their paths: the intake's 7 input paths,
+       1.4 ps short at FF, pass (``clock-balance``).
    * - P6
      - The lanes' data pins in the centre column of their die-facing edges
        left 33,400 global route overflows at the top.
@@ -262,9 +271,11 @@ unless a corner is named.
      - Hold across modes: top -46.9 ps at FF, lane -39.1 ps, intake -1.0 ps,
        removal -36.5 ps in shift mode.
      - The partitions' trees; the routed ECO's hold repair could not route.
-     - Lane -10.4 ps at FF on 44 endpoints, intake met, top -59.3 ps at FF
-       on 398 endpoints and removal -43.9 ps in shift mode, after repair on
-       placement wires at its congested global route (``backend-10``).
+     - Lane -4.6 ps at FF on 7 endpoints at the cell buffer RAMs' write
+       data (``clock-balance``; -10.4 ps on 44 in ``backend-10``), intake
+       met; top -59.3 ps at FF on 398 endpoints and removal -43.9 ps in
+       shift mode, after repair on placement wires at its congested global
+       route (``backend-10``).
    * - P10
      - The top's VSS dropped 1.87% against its 1.5% share.
      - M8 and M9 straps twice as dense.
@@ -282,3 +293,19 @@ unless a corner is named.
      - The floorplan check could not read the top's aspect ratio.
      - The outline is read from the placed layout alone.
      - Fixed.
+   * - P14
+     - The intake missed setup by 38.8 ps from ``lane<k>_ready`` to its
+       queues' clock gate enables, while the lane's ready flop kept 109.5 ps
+       of its share; two M4 shorts at its edge pins, which stood on every
+       track (``backend-10``).
+     - 60 ps of the ready path's split moved to the intake; a 20 ps setup
+       margin at the intake's global route; edge pins on every second track.
+     - Fixed: setup +5.1 ps, no route violation; the intake's sign-off
+       passes (``clock-balance``).
+   * - P15
+     - ``scan_out[73]`` of the top had two drivers in the netlist: a repair
+       buffer of placement kept driving a loadless net of the port's name
+       after the stitch freed the port (``backend-10``).
+     - The tree stage removes buffers whose net has no load after the stitch.
+     - Open until the top is rebuilt: on ``backend-10``'s top tree database
+       the step removes that buffer alone.

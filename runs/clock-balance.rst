@@ -78,9 +78,9 @@ Results
    * - Lane
      - ``backend-10``
      - ``clock-balance``
-   * - clock gate clones
+   * - clock gates with their clones
      - 934
-     - 1,382 (76 gates)
+     - 1,458 (76 gates)
    * - balance buffers
      -
      - 450, 113 of them for output registers
@@ -148,7 +148,65 @@ fails on them.
 
 .. image:: img/erj_lane_final_cb.png
 
-INTAKE_RESULTS
+.. list-table::
+   :header-rows: 1
+
+   * - Intake
+     - ``backend-10``
+     - ``clock-balance``
+   * - clock gates with their clones
+     - 1,798
+     - 1,916 (28 gates)
+   * - balance buffers
+     -
+     - 171, 16 of them for output registers
+   * - setup at SS, tree stage
+     - -38.4 ps
+     - -8.5 ps
+   * - setup at SS, global route
+     - -45.2 ps
+     - -3.9 ps without a margin there, +10.8 ps with 20 ps
+   * - setup at SS, routed ECO's extracted wires
+     - -34.1 ps
+     - +5.2 ps
+   * - hold at FF, routed ECO's extracted wires
+     - +1.9 ps
+     - -1.1 ps before the hold swaps, +0.9 ps after 64 swaps
+   * - detailed route violations
+     - 2
+     - 0
+   * - standard cells routed, without taps
+     - 47,101
+     - 45,822, 6,388 of them hold buffers (7,862)
+   * - sign-off setup at SS
+     - -38.8 ps, 160 endpoints
+     - +5.1 ps, ``lane1_ready`` to a queue gate's enable
+   * - sign-off hold at FF
+     - +1.9 ps
+     - +0.6 ps, ``header3_data[478]`` to the staging register
+   * - port register skew at SS
+     - 51.4 ps
+     - 36.7 ps
+   * - clock slew at TT
+     - 65.0 ps, 40 pins
+     - 46.7 ps
+   * - LVS shorts, DRC
+     - 2, clean
+     - 0, clean
+   * - cell area
+     - 9,073.2 um2
+     - 9,003.9 um2
+
+The intake's first sign-off run, on ``dacf5c0`` with the ECO as it was,
+found nothing under its routing and LVS rows, setup met, and hold 1.4 ps
+short at FF on 7 input paths in both modes; it was stopped before its
+clock check ended. After the ECO's change, the run on ``9f1963e`` with
+``--record`` gives **SIGNOFF PASS erj_intake**: 27 checks passed; frozen,
+macros, antenna, rebuilt, levels, faults and record do not apply. Its
+margins are thin: setup +5.1 ps and hold +0.6 ps. The figures are in
+``runs/signoff.csv``.
+
+.. image:: img/erj_intake_final_cb.png
 
 What is left
 ------------

@@ -618,3 +618,13 @@ given once the run reaches the stage that measures them.
      - 0 congested cells
      - 101 after routing
      - 37,875 die, 8,147 um2 of cells
+   * - ``clock-balance``
+     - ``9f1963e``
+     - ``erj_intake``
+     - the same, with the ready path's new split, edge pins on every second track, a setup margin at global route and hold swaps in the routed ECO: GDS, views, sign-off run with ``--record`` (SIGNOFF PASS)
+     - +5.1
+     - 0
+     - +0.6 (FF)
+     - 0 congested cells
+     - 0 after routing
+     - 15,859 die, 9,004 um2 of cells

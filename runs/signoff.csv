@@ -22,18 +22,18 @@ erj_intake,bench_intake_words_per_kcycle,740
 erj_intake,bench_latency_cycles,11
 erj_intake,bench_out_of_order_words_per_kcycle,1000
 erj_intake,bench_words_per_kcycle,1000
-erj_intake,cell_area_um2,9073.16
+erj_intake,cell_area_um2,9003.88
 erj_intake,core_area_um2,15770.7
 erj_intake,die_area_um2,15858.6
 erj_intake,excepted_endpoints,0
 erj_intake,exceptions,2
-erj_intake,hold_slack_ns,0.001943
+erj_intake,hold_slack_ns,0.000622
 erj_intake,period_ns,0.943
-erj_intake,power_mw,19.0206
-erj_intake,setup_slack_ns,-0.038794
+erj_intake,power_mw,19.3699
+erj_intake,setup_slack_ns,0.005056
 erj_intake,synth_cells,30025
-erj_intake,timed_endpoints,72228
-erj_intake,wire_length_um,445956
+erj_intake,timed_endpoints,72466
+erj_intake,wire_length_um,441040
 erj_lane,bench_fixed_lanes_words_per_kcycle,1000
 erj_lane,bench_intake_words_per_kcycle,740
 erj_lane,bench_latency_cycles,11
