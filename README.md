@@ -18,15 +18,23 @@ stream pins.
 
 ## Status
 
-**Release 1.0 is not signed off at any level.** Its run, `backend-10`,
+**The intake `erj_intake` is signed off; the lane and the top are not.**
+The partition run `clock-balance` (record `runs/clock-balance.rst`) gave
+SIGNOFF PASS on `erj_intake` at commit `9f1963e`. It rebuilt the lane too,
+at commit `dacf5c0`: the lane's clocks now pass, but it stays open, with
+more route violations than before. The top and revision B were not rebuilt
+on these partitions, so their figures below are still those of the release
+run.
+
+**Release 1.0 was not signed off at any level.** Its run, `backend-10`,
 rebuilt every level of revisions A and B from an empty build folder and
 ran `signoff` on all five configurations. No configuration passes, so none
 was run with the release bars. The verdicts:
 
 | Configuration | Verdict | Open |
 |---|---|---|
-| `erj_lane` (A) | SIGNOFF OPEN | routing, LVS shorts, setup and hold, clock slew and port skew, slew |
-| `erj_intake` (A and B) | SIGNOFF FAIL, on a pending row with nothing left under it (since removed; the electrical check alone then passed) | routing, LVS shorts, setup, clock slew and port skew |
+| `erj_lane` (A) | SIGNOFF OPEN; in `clock-balance` SIGNOFF FAIL (on its emptied clock row, since removed, on new DRC markers and on the record check of a run without `--record`) | routing, LVS shorts, DRC, setup and hold, slew; clocks closed in `clock-balance` |
+| `erj_intake` (A and B) | SIGNOFF FAIL, on a pending row with nothing left under it (since removed; the electrical check alone then passed); **SIGNOFF PASS in `clock-balance`** | nothing |
 | `erj` (A) | SIGNOFF OPEN | a net with two drivers at `scan_out[73]`, routing, IR drop, DRC, LVS shorts, setup, hold and removal, port skew, slew, the partitions |
 | `erj_lane_revb` (B) | SIGNOFF FAIL, on its frozen check's except list (mended; the frozen check alone then passed) and on 3 new route violations | revision A's misses |
 | `erj_revb` (B) | SIGNOFF FAIL, since its rows in `signoff/pending` were written after the run; frozen and goals pass | revision A's misses, and B's lane corner spacing in DRC |
@@ -38,10 +46,13 @@ Every open item stands in `signoff/pending` with its figure and cause, and
   placement repeatability, the floorplan check's outline, the intake's slew
   and hold, and the top's route over the intake's first row of area pins
   (the top's route violations fell from 1,208 to 59).
-- Open at the partitions: setup at SS (lane -103.6 ps, intake -38.8 ps),
-  the lane's hold at FF (-10.4 ps) and slew, clock slew behind the cloned
-  clock gates, port register skew of about 51 ps against 47.2 ps, and the
-  detailed routes' leftovers (lane 43, intake 2).
+- Closed in `clock-balance`: the partitions' clock slew and port register
+  skew (ungated registers behind balance buffers, smaller clock gate
+  groups), and all of the intake's misses.
+- Open in the lane (`clock-balance`): setup at SS -40.9 ps and the fetch
+  output budget -68.6 ps, hold at FF -4.6 ps at the RAMs' write data, slew
+  at 63 pins, and 101 route violations with 26 LVS shorts and 3 DRC
+  markers.
 - Open at the top: the global route's overflow (24,312) between the lane
   columns next to the die edges, setup (-105.5 ps) and output budgets
   (-147.2 ps), hold (-59.3 ps at FF) and removal, the east registers'
@@ -65,19 +76,21 @@ run `backend-8`, with the fetch engine's outputs unchanged cycle for cycle.
 
 Figures of revision A come from run `backend-10` at commit `78c10dd` (the
 partitions built at `118e933`, with the same stage inputs), revision B's
-from the same run at commit `c1fa395`, unless another run is named.
+from the same run at commit `c1fa395`, unless another run is named. Run
+`clock-balance` rebuilt the partitions alone: the lane at `dacf5c0`, the
+intake at `9f1963e`.
 
 | Target | Specification | Revision A | Revision B | Run |
 |---|---|---|---|---|
 | Lane throughput | 1000 words per 1000 cycles or more | 1000 | 1000 | bench `test=workload` in every sign-off run of `backend-10` |
 | West-to-east latency | 12 cycles or less | 11 | 11 | bench `test=workload`, `backend-10` |
-| Core clock | 1.06 GHz at SS, setup | lane -103.6 ps, intake -38.8 ps, top -105.5 ps; flat across the levels -187.2 ps | lane -133.5 ps | `backend-10` |
-| Hold | met at FF | lane -10.4 ps on 44 endpoints, intake met, top -59.3 ps on 398; flat -59.3 ps | lane -10.3 ps | `backend-10` |
+| Core clock | 1.06 GHz at SS, setup | lane -40.9 ps, its fetch output budget -68.6 ps; intake +5.1 ps (`clock-balance`); top -105.5 ps, flat across the levels -187.2 ps (`backend-10`) | lane -133.5 ps | `clock-balance`, `backend-10` |
+| Hold | met at FF | lane -4.6 ps on 7 endpoints, intake +0.6 ps (`clock-balance`); top -59.3 ps on 398, flat -59.3 ps (`backend-10`) | lane -10.3 ps | `clock-balance`, `backend-10` |
 | Head-advance loop | met at SS with revision B's select | 50.9 ps on the routed lane | 50.8 ps, the select's path 59.7 ps | `backend-10` |
 | Revision B gates | under 30 per change | | 1 and 9 spare cells in the lane, none at the top | `backend-10` |
 | Revision B layers | device layers and M1 of A kept | | no area of difference; M1 has 10 more shapes a lane (see Status) | `backend-10` |
-| Lane cells | about 21,000 | 41,859 after synthesis; 51,505 standard cells routed | the same cells | `backend-10` |
-| Intake cells | about 24,000 | 30,025 after synthesis; 47,101 standard cells routed | A's | `backend-10` |
+| Lane cells | about 21,000 | 41,859 after synthesis; 53,270 standard cells routed (51,505 in `backend-10`) | 51,505 and B's spares | `clock-balance` |
+| Intake cells | about 24,000 | 30,025 after synthesis; 45,822 standard cells routed (47,101 in `backend-10`) | A's | `clock-balance` |
 | Top cells (own logic) | about 9,000 | 28,896 standard cells routed, 6,585 of them port buffers and 5,059 hold buffers | A's | `backend-10` |
 | Placed cells, whole design | about 117,000 | 282,017 (4 x 51,505 + 47,101 + 28,896) | the same | `backend-10` |
 | Outline | north-south 1.5 times east-west | 378.4 x 568.1 um, ratio 1.501 | the same | `backend-10` |
@@ -93,7 +106,7 @@ from the same run at commit `c1fa395`, unless another run is named.
 | RTL coverage | 90% of lines and branches | 801 of 801 lines, 327 of 329 branches | lane 537 of 537 lines, 206 of 207 branches | `backend-10` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20; the survivors are listed in `runs/bench-1.rst`, `runs/backend-7.rst` and `runs/backend-9.rst` | lane 28 of 30, 20 of 20 | `backend-10` |
 | IR drop | 3% per rail, 1.5% per level | lane and intake pass; the top's VDD 1.69%, VSS 1.61% | the same | `backend-10` |
-| DRC, LVS | no class of error beyond a stock block's | lane and intake DRC clean, LVS shorts lane 7, intake 2; top 1 rule with 2 markers, 4 LVS shorts | lane as A | `backend-10` |
+| DRC, LVS | no class of error beyond a stock block's | intake clean; lane 2 rules with 3 markers, 26 LVS shorts (`clock-balance`; clean and 7 in `backend-10`); top 1 rule with 2 markers, 4 LVS shorts (`backend-10`) | lane as A in `backend-10` | `clock-balance`, `backend-10` |
 
 ## Using the repository
 
