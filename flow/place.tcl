@@ -12,7 +12,44 @@ log_elapsed start
 # netlist buffers go, and repair buffers again by placement
 remove_buffers
 buffer_ports
+
+# A level may name ports whose budgets leave the level too little for a wire
+# between the pin and its register (pinned_ports). Those registers stand
+# fixed beside their pins through global placement, so that the placer draws
+# their logic to them, and are legalized with the rest afterwards.
+set pinned_registers {}
+if {[info exists pinned_ports]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set core [$block getCoreArea]
+  lassign [site_size] site_width row_height
+  set inset [expr {round($pinned_register_inset_rows * $row_height * $dbu)}]
+  foreach port [get_ports $pinned_ports] {
+    if {[get_property $port direction] eq "input"} {
+      set registers [get_fanout -from $port -endpoints_only -only_cells -flat]
+    } else {
+      set registers [get_fanin -to $port -startpoints_only -only_cells -flat]
+    }
+    if {[llength $registers] != 1} {
+      error "placement: [get_full_name $port] has [llength $registers] registers, not one"
+    }
+    set inst [sta::sta_to_db_inst [lindex $registers 0]]
+    set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    # inside the core, the pinned rows in from the pin's edge
+    set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend pinned_registers $inst
+  }
+  puts "placement: [llength $pinned_registers] registers fixed beside their pins"
+}
 global_placement -density $place_density -pad_left 1 -pad_right 1
+foreach inst $pinned_registers {
+  $inst setPlacementStatus PLACED
+}
 log_elapsed global_placement
 
 source flow/spares.tcl

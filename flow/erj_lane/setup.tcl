@@ -37,6 +37,14 @@ set max_fanout 24
 set setup_margin 0
 set repair_tns_percent 100
 set max_displacement {27 27}
+# the fetch request's output budget leaves the lane 133 ps from its mean
+# clock to the pin, where its registers' clock-to-output and the output
+# buffer take about 110 ps: on a wire from the fetch engine the pins missed
+# by 68.6 ps at SS (clock-balance). The payload's valid bit has 168 ps from
+# the pin to its register, which stood far inside (-30.4 ps at global route
+# in run backend-11). Their registers stand at their pins.
+set pinned_ports {fetch_valid fetch_pointer payload_valid}
+set pinned_register_inset_rows 2
 
 # The head-advance loop, from the flops that decide an advance and revision B's select. Repair
 # sees it as a bound 50 ps inside the period, because it lost 105 ps from placement to global
