@@ -413,11 +413,11 @@ signoff-$(1): $(2)
 	done; \
 	verdict=$$$$(tail -1 build/signoff/$(1).log); \
 	echo "$(1): $$$$verdict" | tee -a build/signoff/verdicts.txt; \
-	if [ "$$$$verdict" = "SIGNOFF PASS" ]; then \
+	case "$$$$verdict" in "SIGNOFF PASS"*) \
 	  signoff run $(call signoff_config,$(1)) -j $(call signoff_cores,$(1)) --release --out build/signoff/$(1)_release \
 	    >build/signoff/$(1)_release.log 2>&1; \
-	  echo "$(1) release: $$$$(tail -1 build/signoff/$(1)_release.log)" | tee -a build/signoff/verdicts.txt; \
-	fi
+	  echo "$(1) release: $$$$(tail -1 build/signoff/$(1)_release.log)" | tee -a build/signoff/verdicts.txt;; \
+	esac
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rule,$(level),final-$(level) views-$(level))))
 $(eval $(call signoff_rule,erj_lane_revb,revb-after-a))
