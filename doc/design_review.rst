@@ -186,9 +186,10 @@ Findings of the first full pass
 -------------------------------
 
 Run ``backend-8`` took every level through sign-off once. Its reports were
-read class by class, and each class is listed here with what runs
-``backend-9`` and ``backend-10`` (release 1.0) made of it. Figures are at SS
-unless a corner is named.
+read class by class, and each class is listed here with what the later runs
+made of it, up to ``backend-11``, which rebuilt every level at commit
+``2a911f1``, and ``lane-pins``, which took a changed lane to its global
+route. Figures are at SS unless a corner is named.
 
 .. list-table::
    :header-rows: 1
@@ -204,9 +205,11 @@ unless a corner is named.
        75 ps at SS behind the clock gates.
      - Clock gates cloned per group of registers as sinks of one tree; no
        hold margin at the tree stage, 6 ps at global route.
-     - Hold buffers after routing: lane 2,116, intake 7,862
-       (``backend-10``). The intake's tree still spreads its registers over
-       about 200 ps.
+     - Hold buffers after routing: lane 1,875, intake 6,363 (``backend-11``;
+       2,116 and 7,862 in ``backend-10``). Nearly all of the lane's stand on
+       input ports with a minimum input delay of 0 or 20 ps: after
+       ``backend-11``'s global route 725 were on ``header_data`` and 348 on
+       ``payload_data`` (read in ``lane-pins``).
    * - P2
      - The lane's gated leaves were unbuffered behind their gates (clock
        slew 260.6 ps at TT on 767 pins) and its port registers spread
@@ -225,14 +228,18 @@ unless a corner is named.
      - RTL: the lookup decides on copies refilled a cycle ahead, outputs
        unchanged cycle for cycle; repair may use the SLVT scan flop.
      - Fixed for the lookup: no path from the lookup tag among the worst.
-       Fetch output -55.2 ps on 12 endpoints (``backend-10``).
+       Fetch output -68.8 ps on 17 endpoints (``backend-11``). With the
+       fetch registers fixed beside their pins through global placement no
+       fetch pointer is among the worst paths at the global route, whose
+       worst setup is -11.0 ps (``lane-pins``, not routed yet).
    * - P4
      - 51 route violations and 9 LVS shorts at the cell buffer RAMs' M4 pins.
      - RAMs 0.24 um apart and 5.29 um escape regions on their pin edges.
-     - Open: 101 violations and 26 LVS shorts (``clock-balance``; 43 and 7
-       in ``backend-10``): 14 at the RAM pins, 50 in the logic column at
-       y = 102 to 108 um and 33 where the north payload pins' wires pass
-       the west RAM column's north-east corner.
+     - Open: 18 violations and 3 LVS shorts, all on M4 at the west RAM
+       column's pin edge, where three repair buffers' nets run about 30 um
+       along it past the next RAM's pins (``backend-11``; 101 and 26 in
+       ``clock-balance``, whose clusters in the logic column and at the
+       north-west corner are gone).
    * - P5
      - The routed ECO swapped Vt only; slew missed at 1,264 lane pins and
        1,434 top pins.
@@ -271,9 +278,9 @@ unless a corner is named.
      - Hold across modes: top -46.9 ps at FF, lane -39.1 ps, intake -1.0 ps,
        removal -36.5 ps in shift mode.
      - The partitions' trees; the routed ECO's hold repair could not route.
-     - Lane -4.6 ps at FF on 7 endpoints at the cell buffer RAMs' write
-       data (``clock-balance``; -10.4 ps on 44 in ``backend-10``), intake
-       met; top -59.3 ps at FF on 398 endpoints and removal -43.9 ps in
+     - Lane -0.65 ps at FF on 4 endpoints, a store queue register's scan
+       input, after the routed ECO's hold swaps (``backend-11``; -4.6 ps on 7
+       in ``clock-balance``), intake met (+1.4 ps); top -59.3 ps at FF on 398 endpoints and removal -43.9 ps in
        shift mode, after repair on placement wires at its congested global
        route (``backend-10``).
    * - P10

@@ -80,6 +80,22 @@ Changes
   lane names ``fetch_valid``, ``fetch_pointer`` and ``payload_valid``
   (22 registers).
 
+The mutants check draws its mutants from the RTL, so the new counter
+changed the draw: 26 of 30 caught and 17 of 20 in control (27 and 17 on the
+old RTL in ``backend-10``). The new survivor is mutant 17, bit 2 of
+``committed_returned`` inverted in its comparison with the credit limit in
+lane 2. The credit test now also runs lane 2 at a limit of 5, a limit that
+is no multiple of eight, and the mutant still survives. While the limit
+stays the same, the count compared in a cycle with a return is at most the
+limit less one, so the inverted bit can only turn a true comparison false:
+the mutant delays a send and never admits one beyond the limit, which only a
+check of the exact number of words that a credit-bound lane sends in a given
+time could see. Right after a limit is lowered the count can stand above
+the new limit, and the mutant could then send beyond it, but the bench
+allows the old limit for 64 cycles after each change of the control
+register, and no words wait in lane 2 when its limit is lowered. The bench
+has neither check; the survivor is listed here as a miss.
+
 Results
 -------
 

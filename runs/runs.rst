@@ -628,3 +628,43 @@ given once the run reaches the stage that measures them.
      - 0 congested cells
      - 0 after routing
      - 15,859 die, 9,004 um2 of cells
+   * - ``backend-11``
+     - ``2a911f1``
+     - ``erj_lane``
+     - every level rebuilt from an empty build folder: GDS, views, sign-off run with ``--record`` (SIGNOFF FAIL on an emptied DRC pending row)
+     - -68.8
+     - -755
+     - -0.65 (FF)
+     - 0 congested cells
+     - 18 after routing
+     - 37,875 die, 8,136 um2 of cells
+   * - ``backend-11``
+     - ``2a911f1``
+     - ``erj_intake``
+     - the same (SIGNOFF PASS, and SIGNOFF PASS with ``--release``)
+     - +5.5
+     - 0
+     - +1.4 (FF)
+     - 0 congested cells
+     - 0 after routing
+     - 15,859 die, 9,002 um2 of cells
+   * - ``backend-11``
+     - ``2a911f1``
+     - ``erj_lane_revb``
+     - revision B's stage on this lane, sign-off run (SIGNOFF FAIL on an emptied clocks pending row)
+     - -69.2
+     - -2,118
+     - -0.65 (FF)
+     -
+     - 19 after routing (1 new)
+     - 37,875 die
+   * - ``lane-pins``
+     - ``5a376d6``
+     - ``erj_lane``
+     - fetch and payload valid registers at their pins, credit counts for both cases: global route (not routed)
+     - -11.0
+     - -13
+     - +5.9 (FF)
+     - 0 congested cells
+     -
+     - 37,875 die

@@ -22,35 +22,35 @@ erj_intake,bench_intake_words_per_kcycle,740
 erj_intake,bench_latency_cycles,11
 erj_intake,bench_out_of_order_words_per_kcycle,1000
 erj_intake,bench_words_per_kcycle,1000
-erj_intake,cell_area_um2,9003.88
+erj_intake,cell_area_um2,9001.9
 erj_intake,core_area_um2,15770.7
 erj_intake,die_area_um2,15858.6
 erj_intake,excepted_endpoints,0
 erj_intake,exceptions,2
-erj_intake,hold_slack_ns,0.000622
+erj_intake,hold_slack_ns,0.001389
 erj_intake,period_ns,0.943
-erj_intake,power_mw,19.3699
-erj_intake,setup_slack_ns,0.005056
+erj_intake,power_mw,19.3691
+erj_intake,setup_slack_ns,0.005524
 erj_intake,synth_cells,30025
 erj_intake,timed_endpoints,72466
-erj_intake,wire_length_um,441040
+erj_intake,wire_length_um,441295
 erj_lane,bench_fixed_lanes_words_per_kcycle,1000
 erj_lane,bench_intake_words_per_kcycle,740
 erj_lane,bench_latency_cycles,11
 erj_lane,bench_out_of_order_words_per_kcycle,1000
 erj_lane,bench_words_per_kcycle,1000
-erj_lane,cell_area_um2,7807.65
+erj_lane,cell_area_um2,8136.47
 erj_lane,core_area_um2,37780.9
 erj_lane,die_area_um2,37875
 erj_lane,excepted_endpoints,0
 erj_lane,exceptions,2
-erj_lane,hold_slack_ns,-0.010355
+erj_lane,hold_slack_ns,-0.000653
 erj_lane,period_ns,0.943
-erj_lane,power_mw,60.2612
-erj_lane,setup_slack_ns,-0.103591
+erj_lane,power_mw,63.2126
+erj_lane,setup_slack_ns,-0.068813
 erj_lane,synth_cells,41859
-erj_lane,timed_endpoints,49082
-erj_lane,wire_length_um,984124
+erj_lane,timed_endpoints,50130
+erj_lane,wire_length_um,983624
 erj_lane_revb,bench_drop_idle_cycles,0
 erj_lane_revb,bench_fixed_lanes_words_per_kcycle,1000
 erj_lane_revb,bench_flag_lanes,4
@@ -58,18 +58,18 @@ erj_lane_revb,bench_intake_words_per_kcycle,740
 erj_lane_revb,bench_latency_cycles,11
 erj_lane_revb,bench_out_of_order_words_per_kcycle,1000
 erj_lane_revb,bench_words_per_kcycle,1000
-erj_lane_revb,cell_area_um2,7807.65
+erj_lane_revb,cell_area_um2,8136.47
 erj_lane_revb,core_area_um2,37780.9
 erj_lane_revb,die_area_um2,37875
 erj_lane_revb,excepted_endpoints,0
 erj_lane_revb,exceptions,2
-erj_lane_revb,hold_slack_ns,-0.010345
+erj_lane_revb,hold_slack_ns,-0.000653
 erj_lane_revb,period_ns,0.943
-erj_lane_revb,power_mw,60.2615
-erj_lane_revb,setup_slack_ns,-0.133475
+erj_lane_revb,power_mw,63.213
+erj_lane_revb,setup_slack_ns,-0.069242
 erj_lane_revb,synth_cells,42078
-erj_lane_revb,timed_endpoints,49086
-erj_lane_revb,wire_length_um,984278
+erj_lane_revb,timed_endpoints,50134
+erj_lane_revb,wire_length_um,983778
 erj_revb,bench_drop_idle_cycles,0
 erj_revb,bench_fixed_lanes_words_per_kcycle,1000
 erj_revb,bench_flag_lanes,4

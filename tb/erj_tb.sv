@@ -1705,8 +1705,11 @@ module erj_tb;
     expect_received(2, 38, "re-enabled with 10 outstanding");
     consume_percent[2] = 60;
 
-    // single credit
+    // single credit in lane 3; in lane 2 a limit that is no multiple of
+    // eight, so that credit returns meet counts whose low bits decide the
+    // comparison with the limit
     set_control(3, 1'b1, 1);
+    set_control(2, 1'b1, 5);
     wait_cycles(40);
     for (int k = 0; k < LANES; k++)
       for (int i = 0; i < 60; i++)

@@ -18,95 +18,94 @@ stream pins.
 
 ## Status
 
-**The intake `erj_intake` is signed off; the lane and the top are not.**
-The partition run `clock-balance` (record `runs/clock-balance.rst`) gave
-SIGNOFF PASS on `erj_intake` at commit `9f1963e`. It rebuilt the lane too,
-at commit `dacf5c0`: the lane's clocks now pass, but it stays open, with
-more route violations than before. The top and revision B were not rebuilt
-on these partitions, so their figures below are still those of the release
-run.
+**The intake `erj_intake` is signed off, also with the release bars; the
+lane and the top are not.** Run `backend-11` (record `runs/backend-11.rst`)
+rebuilt every level of revisions A and B from an empty build folder at
+commit `2a911f1` by one `make signoff`. Its sign-off verdicts:
 
-**Release 1.0 was not signed off at any level.** Its run, `backend-10`,
-rebuilt every level of revisions A and B from an empty build folder and
-ran `signoff` on all five configurations. No configuration passes, so none
-was run with the release bars. The verdicts:
-
-| Configuration | Verdict | Open |
+| Configuration | Verdict in `backend-11` | Open |
 |---|---|---|
-| `erj_lane` (A) | SIGNOFF OPEN; in `clock-balance` SIGNOFF FAIL (on its emptied clock row, since removed, on new DRC markers and on the record check of a run without `--record`) | routing, LVS shorts, DRC, setup and hold, slew; clocks closed in `clock-balance` |
-| `erj_intake` (A and B) | SIGNOFF FAIL, on a pending row with nothing left under it (since removed; the electrical check alone then passed); **SIGNOFF PASS in `clock-balance`** | nothing |
-| `erj` (A) | SIGNOFF OPEN | a net with two drivers at `scan_out[73]`, routing, IR drop, DRC, LVS shorts, setup, hold and removal, port skew, slew, the partitions |
-| `erj_lane_revb` (B) | SIGNOFF FAIL, on its frozen check's except list (mended; the frozen check alone then passed) and on 3 new route violations | revision A's misses |
-| `erj_revb` (B) | SIGNOFF FAIL, since its rows in `signoff/pending` were written after the run; frozen and goals pass | revision A's misses, and B's lane corner spacing in DRC |
+| `erj_intake` (A and B) | **SIGNOFF PASS** (27 passed); with `--release` SIGNOFF PASS (28 passed) | nothing |
+| `erj_lane` (A) | SIGNOFF FAIL, on a DRC pending row with nothing left under it (since removed) | 18 route violations and 3 LVS shorts at the west RAM column's pin edge, the fetch output budget -68.8 ps, setup -30.2 ps at `payload_valid`, hold -0.65 ps at FF on 4 endpoints, slew at 34 pins |
+| `erj_lane_revb` (B) | SIGNOFF FAIL, on a clocks pending row with nothing left under it (since removed); frozen and goals pass | revision A's misses, and 1 corner spacing violation on a rerouted net |
+| `erj` (A), `erj_revb` (B) | not finished when this status was written; in `backend-10` SIGNOFF OPEN and SIGNOFF FAIL | in `backend-10`: a net with two drivers at `scan_out[73]`, routing, IR drop, DRC, LVS shorts, setup, hold and removal, port skew, slew |
 
-Every open item stands in `signoff/pending` with its figure and cause, and
-`runs/backend-10.rst` has the record. In short:
+Every open item stands in `signoff/pending` with its figure and cause. In
+short:
 
 - Closed since the first full pass: the fetch engine's lookup, utilization,
-  placement repeatability, the floorplan check's outline, the intake's slew
-  and hold, and the top's route over the intake's first row of area pins
-  (the top's route violations fell from 1,208 to 59).
-- Closed in `clock-balance`: the partitions' clock slew and port register
-  skew (ungated registers behind balance buffers, smaller clock gate
-  groups), and all of the intake's misses.
-- Open in the lane (`clock-balance`): setup at SS -40.9 ps and the fetch
-  output budget -68.6 ps, hold at FF -4.6 ps at the RAMs' write data, slew
-  at 63 pins, and 101 route violations with 26 LVS shorts and 3 DRC
-  markers.
-- Open at the top: the global route's overflow (24,312) between the lane
-  columns next to the die edges, setup (-105.5 ps) and output budgets
-  (-147.2 ps), hold (-59.3 ps at FF) and removal, the east registers'
-  clock spread (129.7 ps), IR drop (1.69% against 1.5%), and a net with two
-  drivers at `scan_out[73]`.
+  placement repeatability, the floorplan check's outline, the partitions'
+  clock slew and port register skew, and every miss of the intake.
+- The lane (`backend-11`): its clusters of route violations in the logic
+  column and at the north-west corner are gone (101 violations in
+  `clock-balance`, 18 now, all at the west RAM column's pin edge); its
+  clocks and DRC pass. Run `lane-pins` (record `runs/lane-pins.rst`)
+  changed the lane after `backend-11`: the fetch request's and
+  `payload_valid`'s registers stand at their pins, and the credit counter
+  compares its counts for a cycle with a return and one without. At the
+  global route its worst setup at SS went from -50.7 to -11.0 ps. It was
+  not routed, so the lane at the head of this repository has no sign-off
+  run of its own yet.
+- The top: rebuilt in `backend-11` on the new partitions. Its global route left
+  25,152 overflows and its repair added 10,804 hold buffers; after the
+  routed ECO the flow's own extraction reads setup at SS -145.3 ps and hold
+  at FF -53.2 ps, with 57 route violations. Its sign-off had not finished
+  when this status was written, so the top's figures below are
+  `backend-10`'s.
 - Revision B: both changes fit in 1 and 9 spare cells of the lane, the
-  head-advance loop keeps 50.8 ps at SS with B's select, and every directed
-  run of the bench passes on B. Its route of the 19 changed nets added 3
-  corner spacing violations that revision A does not have.
-- The comparison of A's and B's device layers, M1 and V0 finds no area of
-  difference on any layer, but B's M1 holds 10 more shapes in each lane,
-  the M1 of new VIA12s that land inside existing pins, so it is not empty.
+  select's path keeps 68.6 ps at SS, and the router left no violation on
+  the 19 changed nets against the held wires; sign-off's routing check
+  finds one corner spacing violation on them.
+- The comparison of A's and B's device layers, M1 and V0: `backend-10` found no area of difference on any
+  layer, but B's M1 holds 10 more shapes in each lane, the M1 of new VIA12s
+  that land inside existing pins, so it is not empty. `backend-11`'s
+  comparison had not finished when this status was written.
 
 **RTL freeze.** The RTL was frozen at commit `8528b1b`. A later change to the
 RTL needs a reason from a report, a review or a failing test, named in its
-commit message. One such change followed: commit `27dcbf8` moves the lane's
+commit message. Two such changes followed: commit `27dcbf8` moves the lane's
 64-way window read off the fetch engine's lookup tag, for the setup miss of
-run `backend-8`, with the fetch engine's outputs unchanged cycle for cycle.
+run `backend-8`, with the fetch engine's outputs unchanged cycle for cycle;
+commit `5a376d6` makes the lane's credit counter compare its counts for a
+cycle with a return and one without, for the setup miss from
+`credit_return` in run `clock-balance`, and Yosys proves the new counter
+equal to the old one (`runs/lane-pins.rst`).
 
 ## Targets and results
 
-Figures of revision A come from run `backend-10` at commit `78c10dd` (the
-partitions built at `118e933`, with the same stage inputs), revision B's
-from the same run at commit `c1fa395`, unless another run is named. Run
-`clock-balance` rebuilt the partitions alone: the lane at `dacf5c0`, the
-intake at `9f1963e`.
+Figures of the partitions come from run `backend-11` at commit `2a911f1`,
+revision B's lane from the same run; the top's from run `backend-10` at
+commit `78c10dd` (revision B's at `c1fa395`) unless `backend-11` is named,
+since the top's sign-off of `backend-11` had not finished when this table was written. The lane at the head of this
+repository (run `lane-pins`) was judged at its global route only.
 
 | Target | Specification | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Lane throughput | 1000 words per 1000 cycles or more | 1000 | 1000 | bench `test=workload` in every sign-off run of `backend-10` |
-| West-to-east latency | 12 cycles or less | 11 | 11 | bench `test=workload`, `backend-10` |
-| Core clock | 1.06 GHz at SS, setup | lane -40.9 ps, its fetch output budget -68.6 ps; intake +5.1 ps (`clock-balance`); top -105.5 ps, flat across the levels -187.2 ps (`backend-10`) | lane -133.5 ps | `clock-balance`, `backend-10` |
-| Hold | met at FF | lane -4.6 ps on 7 endpoints, intake +0.6 ps (`clock-balance`); top -59.3 ps on 398, flat -59.3 ps (`backend-10`) | lane -10.3 ps | `clock-balance`, `backend-10` |
-| Head-advance loop | met at SS with revision B's select | 50.9 ps on the routed lane | 50.8 ps, the select's path 59.7 ps | `backend-10` |
-| Revision B gates | under 30 per change | | 1 and 9 spare cells in the lane, none at the top | `backend-10` |
-| Revision B layers | device layers and M1 of A kept | | no area of difference; M1 has 10 more shapes a lane (see Status) | `backend-10` |
-| Lane cells | about 21,000 | 41,859 after synthesis; 53,270 standard cells routed (51,505 in `backend-10`) | 51,505 and B's spares | `clock-balance` |
-| Intake cells | about 24,000 | 30,025 after synthesis; 45,822 standard cells routed (47,101 in `backend-10`) | A's | `clock-balance` |
+| Lane throughput | 1000 words per 1000 cycles or more | 1000 | 1000 | bench `test=workload` in every sign-off run of `backend-11` |
+| West-to-east latency | 12 cycles or less | 11 | 11 | bench `test=workload`, `backend-11` |
+| Core clock | 1.06 GHz at SS, setup | lane -30.2 ps at `payload_valid`, its fetch output budget -68.8 ps (`lane-pins` at global route: -11.0 ps); intake +5.5 ps; top -105.5 ps, flat across the levels -187.2 ps (`backend-10`) | lane -29.7 ps | `backend-11`, `backend-10` |
+| Hold | met at FF | lane -0.65 ps on 4 endpoints, intake +1.4 ps; top -59.3 ps on 398, flat -59.3 ps (`backend-10`) | lane -0.65 ps | `backend-11`, `backend-10` |
+| Head-advance loop | met at SS with revision B's select | 50.9 ps on the routed lane (`backend-10`) | the select's path 68.6 ps | `backend-11`, `backend-10` |
+| Revision B gates | under 30 per change | | 1 and 9 spare cells in the lane, none at the top | `backend-11` |
+| Revision B layers | device layers and M1 of A kept | | no area of difference; M1 has 10 more shapes a lane (`backend-10`) | `backend-10` |
+| Lane cells | about 21,000 | 41,859 after synthesis; 53,114 standard cells routed | A's and B's spares | `backend-11` |
+| Intake cells | about 24,000 | 30,025 after synthesis; 45,796 standard cells routed | A's | `backend-11` |
 | Top cells (own logic) | about 9,000 | 28,896 standard cells routed, 6,585 of them port buffers and 5,059 hold buffers | A's | `backend-10` |
 | Placed cells, whole design | about 117,000 | 282,017 (4 x 51,505 + 47,101 + 28,896) | the same | `backend-10` |
-| Outline | north-south 1.5 times east-west | 378.4 x 568.1 um, ratio 1.501 | the same | `backend-10` |
-| Die area | lane 38,000, intake 16,000, top 216,000 um2 at most | lane 37,875, intake 15,859, top 214,978 um2 | the same | `backend-10` |
+| Outline | north-south 1.5 times east-west | 378.4 x 568.1 um, ratio 1.501 | the same | `backend-10`, `backend-11` |
+| Die area | lane 38,000, intake 16,000, top 216,000 um2 at most | lane 37,875, intake 15,859, top 214,978 um2 | the same | `backend-11`, `backend-10` |
 | Channels | 12 um at most | 11.9 um | the same | `backend-10` |
 | Top-level wires | 250 um at most unbuffered | 248 um after placement | the same | `top-repeaters` |
 | Lane utilization | 52% | 52.0% after placement | the same | `backend-10` |
-| Intake utilization | 50% | 49.9% after placement | the same | `backend-9`, same placement in `backend-10` |
+| Intake utilization | 50% | 49.9% after placement | the same | `backend-9`, same placement since |
 | SLVT share | 32% of cells at most | lane 15.6%, intake 3.0%, top 10.6% | the same | `backend-10` |
 | Spare cells | 2 to 3% of cell area, within 25 um | lane 2.77%, worst 8.5 um; intake 2.59%; top 2.51%; after placement | 10 of them used | `backend-10` |
 | Scan chains | 1,000 flops at most, one domain | 74 chains at the top; the shift simulation passes through all of them | the flag's flop in lane chain 1 | `backend-10` |
 | Clock at the partitions' pins | skew within 47 ps | 39.1 ps from the top's registers at worst, 56.5 ps between partitions | the same | `backend-10` |
-| RTL coverage | 90% of lines and branches | 801 of 801 lines, 327 of 329 branches | lane 537 of 537 lines, 206 of 207 branches | `backend-10` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20; the survivors are listed in `runs/bench-1.rst`, `runs/backend-7.rst` and `runs/backend-9.rst` | lane 28 of 30, 20 of 20 | `backend-10` |
-| IR drop | 3% per rail, 1.5% per level | lane and intake pass; the top's VDD 1.69%, VSS 1.61% | the same | `backend-10` |
-| DRC, LVS | no class of error beyond a stock block's | intake clean; lane 2 rules with 3 markers, 26 LVS shorts (`clock-balance`; clean and 7 in `backend-10`); top 1 rule with 2 markers, 4 LVS shorts (`backend-10`) | lane as A in `backend-10` | `clock-balance`, `backend-10` |
+| RTL coverage | 90% of lines and branches | 803 of 803 lines, 331 of 333 branches | lane 537 of 537 lines, 206 of 207 branches (`backend-10`) | `lane-pins` RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20; the survivors are listed in `runs/bench-1.rst`, `runs/backend-7.rst`, `runs/backend-9.rst` and `runs/lane-pins.rst` | lane 28 of 30, 20 of 20 (`backend-10`) | `lane-pins` RTL |
+| IR drop | 3% per rail, 1.5% per level | lane VDD 0.62%, VSS 0.60%; intake 0.27% (`backend-11`); the top's VDD 1.69%, VSS 1.61% (`backend-10`) | the same | `backend-11`, `backend-10` |
+| DRC, LVS | no class of error beyond a stock block's | intake clean; lane DRC clean, 3 LVS shorts (`backend-11`); top 1 rule with 2 markers, 4 LVS shorts (`backend-10`) | lane as A | `backend-11`, `backend-10` |
 
 ## Using the repository
 
