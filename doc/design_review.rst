@@ -116,7 +116,11 @@ Bench runs are named by their plusargs (``test=window`` and so on).
      - high
      - No top-level net runs more than 250 um without a buffer.
      - ``top-repeaters`` and ``flow/erj/long_nets.tcl`` (longest 248 um after
-       placement); not routed yet
+       placement). Open once routed: on the routed top of ``backend-11``,
+       310 signal nets carry more than 250 um of wire, 308 of them from one
+       driver to one load, the longest 385.0 um (``repeater_net_445``);
+       ``flow/erj/long_nets.tcl`` cannot read a routed wire's length in
+       Tcl, so the figure was read through OpenROAD's Python interface
    * - R13
      - The intake's north and south edges needed 1,697 pins each against
        1,682 slots, and its east edge 1,130 against 777.
@@ -256,8 +260,8 @@ route. Figures are at SS unless a corner is named.
        left 33,400 global route overflows at the top.
      - Pins over each lane's whole north edge by direction, 12 um outer
        channels.
-     - Open: 24,312 overflows, at the channel between the lane columns
-       next to the die edges (``backend-10``). A redesign of the lanes'
+     - Open: 25,152 overflows, at the channel between the lane columns
+       next to the die edges (``backend-11``; 24,312 in ``backend-10``). A redesign of the lanes'
        orientation or pin edges is needed and was not started. Cutting the
        top's M6 straps back over the intake's area pins took the detailed
        route from 1,208 violations to 59.
@@ -265,13 +269,14 @@ route. Figures are at SS unless a corner is named.
      - West-to-east top paths missed by 164.5 ps, fetch3_valid's budget by
        162.4 ps.
      - Not changed in this run beyond the pin plan.
-     - Open: -105.5 ps at SS from ``payload1_data[498]``, output budget
-       -147.2 ps at ``fetch3_valid``; flat timing -187.2 ps
-       (``backend-10``).
+     - Open: -100.6 ps at SS from ``payload1_data[494]``, output budget
+       -145.4 ps at ``fetch3_valid``; flat timing -166.3 ps
+       (``backend-11``; -105.5, -147.2 and -187.2 ps in ``backend-10``).
    * - P8
      - The top's ``clk`` port registers spread 110.4 ps.
      - Not changed in this run.
-     - Open: 129.7 ps at ``u_east3.stream_valid`` (``backend-10``). A trunk
+     - Open: 141.0 ps at ``u_east2.stream_valid`` (``backend-11``; 129.7 ps
+       in ``backend-10``). A trunk
        of the east registers' own took their spread from 124.9 to 89.4 ps
        at the tree stage but broke clock slew (``top-clock``, not merged).
    * - P9
@@ -280,13 +285,16 @@ route. Figures are at SS unless a corner is named.
      - The partitions' trees; the routed ECO's hold repair could not route.
      - Lane -0.65 ps at FF on 4 endpoints, a store queue register's scan
        input, after the routed ECO's hold swaps (``backend-11``; -4.6 ps on 7
-       in ``clock-balance``), intake met (+1.4 ps); top -59.3 ps at FF on 398 endpoints and removal -43.9 ps in
-       shift mode, after repair on placement wires at its congested global
-       route (``backend-10``).
+       in ``clock-balance``), intake met (+1.4 ps); top -54.7 ps at FF on 55
+       endpoints from ``credit2_return`` and removal -47.2 ps in shift mode,
+       after 12,150 hold buffers where the routed clock tree spreads the
+       top's registers from 354 to 980 ps at SS (``backend-11``; -59.3 ps
+       on 398 in ``backend-10``).
    * - P10
      - The top's VSS dropped 1.87% against its 1.5% share.
      - M8 and M9 straps twice as dense.
-     - Open: VDD 1.69% and VSS 1.61% at lane 1 (``backend-10``).
+     - Open: VDD 1.77% and VSS 1.68% at lane 1 (``backend-11``; 1.69% and
+       1.61% in ``backend-10``).
    * - P11
      - Utilization after placement: lane 53.8%, intake 54.3%.
      - Cores sized for their placed content.
@@ -314,5 +322,6 @@ route. Figures are at SS unless a corner is named.
        buffer of placement kept driving a loadless net of the port's name
        after the stitch freed the port (``backend-10``).
      - The tree stage removes buffers whose net has no load after the stitch.
-     - Open until the top is rebuilt: on ``backend-10``'s top tree database
-       the step removes that buffer alone.
+     - Fixed: the rebuilt top of ``backend-11`` has one driver on
+       ``scan_out[73]``, and sign-off's structure check finds nothing
+       under its row.

@@ -633,8 +633,8 @@ cells per lane but costs throughput (see *Latency and throughput*), so the
 lane stays at 64 and above its planned size.
 
 The placed size follows from the function, not from the estimate. The
-routed databases of run ``backend-10`` hold these standard cells, without
-taps and fill:
+routed databases of run ``backend-11`` hold these standard cells, without
+taps and fill (the flow's class report of each level's final stage):
 
 .. list-table::
    :header-rows: 1
@@ -644,53 +644,55 @@ taps and fill:
      - ``erj_intake``
      - ``erj``
    * - function
-     - 28,695
-     - 12,506
-     - 8,922
+     - 28,696
+     - 12,505
+     - 8,894
    * - registers (scan flops)
      - 10,281
      - 15,888
      - 3,246
    * - clock gates
-     - 934
-     - 1,798
+     - 1,458
+     - 1,916
      - 5
    * - spares
      - 1,806
-     - 1,820
-     - 1,015
+     - 1,827
+     - 1,008
    * - clock tree
-     - 367
-     - 208
-     - 911
+     - 859
+     - 389
+     - 918
    * - hold buffers
-     - 2,116
-     - 7,862
-     - 5,059
+     - 1,875
+     - 6,363
+     - 12,150
    * - repair buffers
-     - 5,529
-     - 2,418
-     - 3,146
+     - 6,362
+     - 2,307
+     - 3,128
    * - port buffers
      - 1,776
      - 4,601
-     - 6,585
+     - 6,580
    * - ties
      - 1
      - 0
      - 7
    * - all
-     - 51,505
-     - 47,101
-     - 28,896
+     - 53,114
+     - 45,796
+     - 35,936
 
-The whole block holds 282,017 placed cells (four lanes, the intake and the
+The whole block holds 294,188 placed cells (four lanes, the intake and the
 top), against about 117,000 planned. The function and its registers alone
-take 196,466, since the window at ``WINDOW_DEPTH`` 64 synthesizes to about
+take 196,441, since the window at ``WINDOW_DEPTH`` 64 synthesizes to about
 twice the planned lane (see the window depth record), so the planned placed
 size is corrected to about 196,000 cells of function and registers and
-280,000 placed. The buffers are the rest: the intake's hold buffers follow
-its clock tree's spread behind the cloned clock gates, and the top's port
+280,000 to 295,000 placed. The buffers are the rest: the lane's hold buffers
+stand on its input ports, the intake's follow its clock tree's spread
+behind the cloned clock gates, the top's hold buffers (12,150, against 5,059
+in ``backend-10``) its clock tree's spread on routed wires, and its port
 buffers and repeaters its 6,739 pins and long wires. Neither the function
 nor the buffers are padded or cut to reach a size.
 

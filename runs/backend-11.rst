@@ -7,8 +7,7 @@ folder in a clean clone of the repository at commit ``2a911f1``, by one
 (twelve for the partitions, fourteen for the top). It is the first run of
 the top on the partitions of ``clock-balance`` (gated and ungated registers
 clocked alike, smaller clock gate groups, the ready path's new split) and of
-revision B's stage on that lane. It started at 02:43. The top's sign-off, revision B's top and the
-project's checks were still running when this record was first committed.
+revision B's stage on that lane. It started at 02:43 and ended at 07:58, on 15 cores and 47 GB.
 
 One step of ``make signoff`` did not run as written: its recipe compared the
 whole last line of a sign-off log with ``SIGNOFF PASS``, but that line goes
@@ -124,8 +123,112 @@ at -53.2 ps, 65 endpoints under its margin::
     SS  setup wns  -145.3 tns   -1574.5   hold wns    -1.4 tns      -1.4
     FF  setup wns   -15.2 tns     -26.3   hold wns   -53.2 tns    -651.5
 
-The top's sign-off runs had not finished when this record was first
-committed.
+The top's sign-off run gave SIGNOFF FAIL, on two pending rows with nothing
+left under them: ``scan_out[73]`` has one driver now (the tree stage's
+removal of unloaded buffers holds on the rebuilt top), and the DRC deck
+finds no marker. Both rows are removed. What stays open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure, top
+     - ``backend-10``
+     - ``backend-11``
+   * - setup at SS (ps)
+     - -105.5 (121)
+     - -100.6 (64), ``payload1_data[494]`` into lane 1
+   * - output budget at SS (ps)
+     - -147.2
+     - -145.4 at ``fetch3_valid``
+   * - hold at FF (ps)
+     - -59.3 (398)
+     - -54.7 (55), ``credit2_return`` to ``u_east2.lane_credit_return``
+   * - removal at SS, shift mode (ps)
+     - -43.9
+     - -47.2
+   * - slew pins over 320 ps at SS
+     - 253
+     - 233, worst 493.2 ps
+   * - ``clk`` port registers' spread at SS (ps)
+     - 129.7
+     - 141.0, worst ``u_east2.stream_valid``
+   * - spare flop clock slew at TT (ps)
+     - 169.8
+     - 160.0
+   * - detailed route violations
+     - 59
+     - 57, 52 of them M5 shorts at the intake's area pins
+   * - LVS shorts
+     - 4
+     - 4
+   * - DRC
+     - 1 rule, 2 markers
+     - clean
+   * - IR drop VDD / VSS
+     - 1.69% / 1.61%
+     - 1.77% / 1.68%
+   * - ``scan_out[73]``
+     - two drivers
+     - one driver
+   * - flat timing, setup at SS / hold at FF (ps)
+     - -187.2 / -59.3
+     - -166.3 / -67.9
+   * - top standard cells, hold buffers among them
+     - 28,896, 5,059
+     - 35,936, 12,150
+
+The partitions' clocks at the top meet their bound now
+(``check-targets``: partition registers -16.4 ps from the top's 2,756
+registers at worst, 29.2 ps between partitions, against 47 ps), so that
+pending row is removed; the check failed on it in this run.
+
+On the routed top, 310 signal nets carry more than 250 um of wire, 308 of
+them from one driver to one load, the longest 385.0 um
+(``repeater_net_445``), against the specification's 250 um of unbuffered
+wire; the placement hook held every such span to 248 um as the crow flies.
+``flow/erj/long_nets.tcl`` cannot read a routed wire's length in Tcl
+(``dbWire getLength`` returns a pointer there), so these figures were read
+with OpenROAD's Python interface (``openroad -python``, ``getWire().getLength()``
+of every signal net of ``build/erj/6_final.odb``).
+
+Revision B's top
+----------------
+
+Revision B's top (revision A's top with B's lanes) gave SIGNOFF FAIL on a
+pending row with nothing left under it (``erj_revb:structure``, removed
+with A's); its frozen check and goals pass. It stays open on revision A's
+top misses (setup at SS -105.9 ps on 75 endpoints with B's lane views,
+hold at FF -54.7 ps) and on B's corner spacing in the lanes, one M3.S.6
+marker at (281.04, 165.72) um. Revision B's own checks (``revb-checks``)
+pass: 1 and 9 spare cells, no instance changed, the flag's flop on an
+ungated leaf in chain 1, the head-advance loop 59.2 ps at SS with B's
+select, the select's hold 18.6 ps at FF.
+
+The project's checks
+--------------------
+
+::
+
+    flat-sta: pass          (SS setup -166.3 ps and FF hold -67.9 ps, listed as open)
+    check-targets: FAIL     (on the clock_boundary pending row, which now passes; removed)
+    four-state: pass
+    scan-erj_lane: pass
+    scan-erj: pass
+    scan-erj_intake: pass
+    scan-cases: pass
+    check-floorplan: pass   (lane utilization 52.0% after placement, spares 2.77%, worst 8.5 um)
+    compare-erj_lane: FAIL  (M1 drawing: B 1,676,663 shapes against A's 1,676,653, no area of difference)
+    compare-erj: FAIL       (the same 10 shapes in each lane)
+    compare-fails: pass
+    revb-checks: pass
+
+``check-targets`` also gave the SLVT shares (lane 14.7%, intake 3.1%, top
+3.5% of standard cells), the placed cells (294,188, open) and the lane's
+head-advance loop (59.3 ps at SS).
+
+.. image:: img/erj_final_11.png
+
+The routed top of ``backend-11``.
 
 .. image:: img/erj_lane_final_11.png
 

@@ -73,7 +73,8 @@ Changes
   with the decrement changed to subtract 2 fails the same script with 37
   unproven cells. The bench, mutants and coverage pass on the new RTL
   (``signoff run signoff/erj.toml --only design,bench,mutants,coverage``:
-  4 passed, 1,000 words per 1,000 cycles, latency 11).
+  4 passed, 1,000 words per 1,000 cycles, latency 11, 803 of 803 lines and
+  331 of 333 branches covered).
 - ``flow/place.tcl``: a level may name ports in ``pinned_ports``; each one's
   single register stands fixed two rows inside the core beside its pin
   through global placement and is legalized with the rest afterwards. The

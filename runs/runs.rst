@@ -668,3 +668,23 @@ given once the run reaches the stage that measures them.
      - 0 congested cells
      -
      - 37,875 die
+   * - ``backend-11``
+     - ``2a911f1``
+     - ``erj``
+     - the top rebuilt on the clock-balance partitions: GDS, views, sign-off run with ``--record`` (SIGNOFF FAIL on two emptied pending rows, structure and DRC)
+     - -145.4
+     - -1,568
+     - -54.7 (FF)
+     - 25,152
+     - 57 after routing
+     - 214,978 die
+   * - ``backend-11``
+     - ``2a911f1``
+     - ``erj_revb``
+     - revision B's top: GDS with B's lanes and sign-off run (SIGNOFF FAIL on an emptied structure row; frozen and goals pass)
+     - -136.9
+     - -1,869
+     - -54.7 (FF)
+     - 25,152
+     - 57, revision A's
+     - 214,978 die

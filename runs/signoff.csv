@@ -4,19 +4,19 @@ erj,bench_intake_words_per_kcycle,740
 erj,bench_latency_cycles,11
 erj,bench_out_of_order_words_per_kcycle,1000
 erj,bench_words_per_kcycle,1000
-erj,cell_area_um2,5319.4
+erj,cell_area_um2,5810.79
 erj,core_area_um2,214775
 erj,die_area_um2,214980
 erj,excepted_endpoints,2118
 erj,exceptions,16
-erj,hold_slack_ns,-0.05932
-erj,max_delays_ns,2.52754
+erj,hold_slack_ns,-0.054662
+erj,max_delays_ns,2.50349
 erj,period_ns,0.943
-erj,power_mw,303.41
-erj,setup_slack_ns,-0.147186
+erj,power_mw,315.849
+erj,setup_slack_ns,-0.145379
 erj,synth_cells,7380
-erj,timed_endpoints,31273
-erj,wire_length_um,2.04831e+06
+erj,timed_endpoints,31271
+erj,wire_length_um,2.06841e+06
 erj_intake,bench_fixed_lanes_words_per_kcycle,1000
 erj_intake,bench_intake_words_per_kcycle,740
 erj_intake,bench_latency_cycles,11
@@ -77,16 +77,16 @@ erj_revb,bench_intake_words_per_kcycle,740
 erj_revb,bench_latency_cycles,11
 erj_revb,bench_out_of_order_words_per_kcycle,1000
 erj_revb,bench_words_per_kcycle,1000
-erj_revb,cell_area_um2,5319.4
+erj_revb,cell_area_um2,5810.79
 erj_revb,core_area_um2,214775
 erj_revb,die_area_um2,214980
 erj_revb,excepted_endpoints,2118
 erj_revb,exceptions,16
-erj_revb,hold_slack_ns,-0.05932
-erj_revb,max_delays_ns,2.52754
+erj_revb,hold_slack_ns,-0.054662
+erj_revb,max_delays_ns,2.50349
 erj_revb,period_ns,0.943
-erj_revb,power_mw,303.412
-erj_revb,setup_slack_ns,-0.138057
+erj_revb,power_mw,315.851
+erj_revb,setup_slack_ns,-0.136897
 erj_revb,synth_cells,7380
-erj_revb,timed_endpoints,31281
-erj_revb,wire_length_um,2.04831e+06
+erj_revb,timed_endpoints,31279
+erj_revb,wire_length_um,2.06841e+06

@@ -9,9 +9,9 @@ stream. The block is built on ASAP7 at 1.06 GHz in three levels: the top
 `erj`, the intake partition `erj_intake`, and the lane partition `erj_lane`,
 placed four times with eight `fakeram7_64x256` each.
 
-![The routed top](runs/img/erj_final_10.png)
+![The routed top](runs/img/erj_final_11.png)
 
-The routed top of release 1.0 (run `backend-10`): lanes 0 and 1 in the
+The routed top of run `backend-11`: lanes 0 and 1 in the
 north row, the intake and the top region in the middle row, lanes 2 and 3
 in the south row, with the west edge's input pins and the east edge's
 stream pins.
@@ -28,7 +28,8 @@ commit `2a911f1` by one `make signoff`. Its sign-off verdicts:
 | `erj_intake` (A and B) | **SIGNOFF PASS** (27 passed); with `--release` SIGNOFF PASS (28 passed) | nothing |
 | `erj_lane` (A) | SIGNOFF FAIL, on a DRC pending row with nothing left under it (since removed) | 18 route violations and 3 LVS shorts at the west RAM column's pin edge, the fetch output budget -68.8 ps, setup -30.2 ps at `payload_valid`, hold -0.65 ps at FF on 4 endpoints, slew at 34 pins |
 | `erj_lane_revb` (B) | SIGNOFF FAIL, on a clocks pending row with nothing left under it (since removed); frozen and goals pass | revision A's misses, and 1 corner spacing violation on a rerouted net |
-| `erj` (A), `erj_revb` (B) | not finished when this status was written; in `backend-10` SIGNOFF OPEN and SIGNOFF FAIL | in `backend-10`: a net with two drivers at `scan_out[73]`, routing, IR drop, DRC, LVS shorts, setup, hold and removal, port skew, slew |
+| `erj` (A) | SIGNOFF FAIL, on two pending rows with nothing left under them (`scan_out[73]` now has one driver, and DRC is clean; both rows removed) | 57 route violations and 4 LVS shorts at the intake's area pins, IR drop 1.77%, setup -100.6 ps, output budget -145.4 ps, hold -54.7 ps at FF, removal, port register spread 141.0 ps, slew at 233 pins, the lane |
+| `erj_revb` (B) | SIGNOFF FAIL, on the same `scan_out[73]` row (removed); frozen and goals pass | revision A's top misses, and B's corner spacing in the lanes |
 
 Every open item stands in `signoff/pending` with its figure and cause. In
 short:
@@ -46,20 +47,22 @@ short:
   global route its worst setup at SS went from -50.7 to -11.0 ps. It was
   not routed, so the lane at the head of this repository has no sign-off
   run of its own yet.
-- The top: rebuilt in `backend-11` on the new partitions. Its global route left
-  25,152 overflows and its repair added 10,804 hold buffers; after the
-  routed ECO the flow's own extraction reads setup at SS -145.3 ps and hold
-  at FF -53.2 ps, with 57 route violations. Its sign-off had not finished
-  when this status was written, so the top's figures below are
-  `backend-10`'s.
+- The top (`backend-11`): `scan_out[73]` has one driver, DRC is clean and
+  the partitions' clocks meet their 47 ps at the top. Open: the global
+  route's 25,152 overflows between the lane columns, 12,150 hold buffers
+  (5,059 in `backend-10`) where the routed clock tree spreads the top's
+  registers from 354 to 980 ps at SS, setup -100.6 ps into lane 1 and the
+  fetch output budget -145.4 ps, hold -54.7 ps at FF, the east registers'
+  clock spread (141.0 ps), IR drop (1.77% against 1.5%), 57 route
+  violations, and 310 routed nets with more than 250 um of wire.
 - Revision B: both changes fit in 1 and 9 spare cells of the lane, the
   select's path keeps 68.6 ps at SS, and the router left no violation on
   the 19 changed nets against the held wires; sign-off's routing check
   finds one corner spacing violation on them.
-- The comparison of A's and B's device layers, M1 and V0: `backend-10` found no area of difference on any
-  layer, but B's M1 holds 10 more shapes in each lane, the M1 of new VIA12s
-  that land inside existing pins, so it is not empty. `backend-11`'s
-  comparison had not finished when this status was written.
+- The comparison of A's and B's device layers, M1 and V0 (`backend-11`):
+  no area of difference on any layer, but B's M1 holds 10 more shapes in
+  each lane, the M1 of new VIA12s that land inside existing pins, so it
+  fails at both levels.
 
 **RTL freeze.** The RTL was frozen at commit `8528b1b`. A later change to the
 RTL needs a reason from a report, a review or a failing test, named in its
@@ -73,39 +76,37 @@ equal to the old one (`runs/lane-pins.rst`).
 
 ## Targets and results
 
-Figures of the partitions come from run `backend-11` at commit `2a911f1`,
-revision B's lane from the same run; the top's from run `backend-10` at
-commit `78c10dd` (revision B's at `c1fa395`) unless `backend-11` is named,
-since the top's sign-off of `backend-11` had not finished when this table was written. The lane at the head of this
-repository (run `lane-pins`) was judged at its global route only.
+Figures come from run `backend-11` at commit `2a911f1` unless another run
+is named. The lane at the head of this repository (run `lane-pins`) was
+judged at its global route only.
 
 | Target | Specification | Revision A | Revision B | Run |
 |---|---|---|---|---|
 | Lane throughput | 1000 words per 1000 cycles or more | 1000 | 1000 | bench `test=workload` in every sign-off run of `backend-11` |
 | West-to-east latency | 12 cycles or less | 11 | 11 | bench `test=workload`, `backend-11` |
-| Core clock | 1.06 GHz at SS, setup | lane -30.2 ps at `payload_valid`, its fetch output budget -68.8 ps (`lane-pins` at global route: -11.0 ps); intake +5.5 ps; top -105.5 ps, flat across the levels -187.2 ps (`backend-10`) | lane -29.7 ps | `backend-11`, `backend-10` |
-| Hold | met at FF | lane -0.65 ps on 4 endpoints, intake +1.4 ps; top -59.3 ps on 398, flat -59.3 ps (`backend-10`) | lane -0.65 ps | `backend-11`, `backend-10` |
-| Head-advance loop | met at SS with revision B's select | 50.9 ps on the routed lane (`backend-10`) | the select's path 68.6 ps | `backend-11`, `backend-10` |
+| Core clock | 1.06 GHz at SS, setup | lane -30.2 ps at `payload_valid`, its fetch output budget -68.8 ps (`lane-pins` at global route: -11.0 ps); intake +5.5 ps; top -100.6 ps, its fetch output budget -145.4 ps; flat across the levels -166.3 ps | lane -29.7 ps, top -105.9 ps | `backend-11`, `lane-pins` |
+| Hold | met at FF | lane -0.65 ps on 4 endpoints, intake +1.4 ps; top -54.7 ps on 55, flat -67.9 ps | lane -0.65 ps, top -54.7 ps | `backend-11` |
+| Head-advance loop | met at SS with revision B's select | 59.3 ps on the routed lane | 59.2 ps with B's select, the select's path 68.6 ps | `backend-11` |
 | Revision B gates | under 30 per change | | 1 and 9 spare cells in the lane, none at the top | `backend-11` |
-| Revision B layers | device layers and M1 of A kept | | no area of difference; M1 has 10 more shapes a lane (`backend-10`) | `backend-10` |
+| Revision B layers | device layers and M1 of A kept | | no area of difference; M1 has 10 more shapes a lane | `backend-11` |
 | Lane cells | about 21,000 | 41,859 after synthesis; 53,114 standard cells routed | A's and B's spares | `backend-11` |
 | Intake cells | about 24,000 | 30,025 after synthesis; 45,796 standard cells routed | A's | `backend-11` |
-| Top cells (own logic) | about 9,000 | 28,896 standard cells routed, 6,585 of them port buffers and 5,059 hold buffers | A's | `backend-10` |
-| Placed cells, whole design | about 117,000 | 282,017 (4 x 51,505 + 47,101 + 28,896) | the same | `backend-10` |
+| Top cells (own logic) | about 9,000 | 35,936 standard cells routed, 6,580 of them port buffers and 12,150 hold buffers | A's | `backend-11` |
+| Placed cells, whole design | about 117,000 | 294,188 (4 x 53,114 + 45,796 + 35,936) | the same | `backend-11` |
 | Outline | north-south 1.5 times east-west | 378.4 x 568.1 um, ratio 1.501 | the same | `backend-10`, `backend-11` |
-| Die area | lane 38,000, intake 16,000, top 216,000 um2 at most | lane 37,875, intake 15,859, top 214,978 um2 | the same | `backend-11`, `backend-10` |
+| Die area | lane 38,000, intake 16,000, top 216,000 um2 at most | lane 37,875, intake 15,859, top 214,978 um2 | the same | `backend-11` |
 | Channels | 12 um at most | 11.9 um | the same | `backend-10` |
-| Top-level wires | 250 um at most unbuffered | 248 um after placement | the same | `top-repeaters` |
-| Lane utilization | 52% | 52.0% after placement | the same | `backend-10` |
+| Top-level wires | 250 um at most unbuffered | 248 um as the crow flies after placement (`top-repeaters`); routed, 310 nets carry more than 250 um of wire, the longest 385.0 um | the same | `backend-11` |
+| Lane utilization | 52% | 52.0% after placement | the same | `backend-11` |
 | Intake utilization | 50% | 49.9% after placement | the same | `backend-9`, same placement since |
-| SLVT share | 32% of cells at most | lane 15.6%, intake 3.0%, top 10.6% | the same | `backend-10` |
-| Spare cells | 2 to 3% of cell area, within 25 um | lane 2.77%, worst 8.5 um; intake 2.59%; top 2.51%; after placement | 10 of them used | `backend-10` |
-| Scan chains | 1,000 flops at most, one domain | 74 chains at the top; the shift simulation passes through all of them | the flag's flop in lane chain 1 | `backend-10` |
-| Clock at the partitions' pins | skew within 47 ps | 39.1 ps from the top's registers at worst, 56.5 ps between partitions | the same | `backend-10` |
+| SLVT share | 32% of cells at most | lane 14.7%, intake 3.1%, top 3.5% | the same | `backend-11` |
+| Spare cells | 2 to 3% of cell area, within 25 um | lane 2.77%, worst 8.5 um (`backend-11`); intake 2.59%; top 2.51%; after placement (`backend-10`) | 10 of them used | `backend-11`, `backend-10` |
+| Scan chains | 1,000 flops at most, one domain | 74 chains at the top; the shift simulation passes through all of them | the flag's flop in lane chain 1 | `backend-11` |
+| Clock at the partitions' pins | skew within 47 ps | 16.4 ps from the top's registers at worst, 29.2 ps between partitions | the same | `backend-11` |
 | RTL coverage | 90% of lines and branches | 803 of 803 lines, 331 of 333 branches | lane 537 of 537 lines, 206 of 207 branches (`backend-10`) | `lane-pins` RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20; the survivors are listed in `runs/bench-1.rst`, `runs/backend-7.rst`, `runs/backend-9.rst` and `runs/lane-pins.rst` | lane 28 of 30, 20 of 20 (`backend-10`) | `lane-pins` RTL |
-| IR drop | 3% per rail, 1.5% per level | lane VDD 0.62%, VSS 0.60%; intake 0.27% (`backend-11`); the top's VDD 1.69%, VSS 1.61% (`backend-10`) | the same | `backend-11`, `backend-10` |
-| DRC, LVS | no class of error beyond a stock block's | intake clean; lane DRC clean, 3 LVS shorts (`backend-11`); top 1 rule with 2 markers, 4 LVS shorts (`backend-10`) | lane as A | `backend-11`, `backend-10` |
+| IR drop | 3% per rail, 1.5% per level | lane VDD 0.62%, VSS 0.60%; intake 0.27%; the top's VDD 1.77%, VSS 1.68% | the same | `backend-11` |
+| DRC, LVS | no class of error beyond a stock block's | intake clean; lane DRC clean, 3 LVS shorts; top DRC clean, 4 LVS shorts | lane and top as A, and one M3 corner spacing marker in B's lanes | `backend-11` |
 
 ## Using the repository
 
@@ -156,8 +157,8 @@ stage's inputs. The lane's placement repeats: three placements on four
 threads wrote byte-identical databases (`runs/place-repeat.rst`), and so did
 the lane's placement on six threads in run `backend-9` and in a clean CI
 checkout. The partitions' detailed routes hold up to 22 and 28 GB, so
-they take turns through a lock when levels build side by side. The release
-run `backend-10` took about four and a half hours on 15 cores and 47 GB.
+they take turns through a lock when levels build side by side. The full
+run `backend-11` took about five and a quarter hours on 15 cores and 47 GB.
 
 The intake has no revision B of its own: revision B's top streams revision
 A's intake GDS, so the intake's sign-off of revision A stands for both, and
