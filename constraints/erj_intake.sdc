@@ -26,7 +26,7 @@ set_output_delay {*}$core -max 640 [get_ports header?_ready]
 set_output_delay {*}$core -min 0 [get_ports header?_ready]
 
 # lane outputs
-set lane_outputs [get_ports {lane?_valid lane?_data lane?_last lane?_tag lane?_length lane?_drop lane?_pointer lane?_payload_length}]
+set lane_outputs [get_ports {lane?_valid lane?_data lane?_last lane?_tag lane?_length lane?_drop lane?_pointer lane?_payload_length lane?_header_ahead}]
 set_output_delay {*}$core -max 660 $lane_outputs
 set_output_delay {*}$core -min 0 $lane_outputs
 # the lane's ready comes from a flop at its pin; the intake fans it out to the

@@ -23,7 +23,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # headers from the intake
-set header_inputs [get_ports {header_valid header_data header_last header_tag header_length header_drop header_pointer header_payload_length}]
+set header_inputs [get_ports {header_valid header_data header_last header_tag header_length header_drop header_pointer header_payload_length header_ahead}]
 set_input_delay {*}$core -max 410 $header_inputs
 set_input_delay {*}$core -min 0 $header_inputs
 # the ready flop drives the pin: the lane keeps 190 ps of the path, the intake

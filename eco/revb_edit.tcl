@@ -319,7 +319,7 @@ if {[llength [$port_net getITerms]] > 0} {
 # out-of-window flag: the spare flop holds its inverse, so that QN is the flag itself
 #   front_valid = nand(~count[0], ~count[1])
 #   keep_n      = nand(out_of_window, front_valid) & (~flag | spare_in)
-#   D           = reset | keep_n
+#   D           = reset | keep_n & ~header_ahead
 set window_net [$block findNet u_write_port.out_of_window]
 if {$window_net eq "NULL"} {
   error "revb: no net u_write_port.out_of_window in $source_db"
@@ -334,6 +334,15 @@ if {$spare_in_net eq "NULL"} {
   set spare_in_net [new_net spare_in]
   $spare_in_port connect $spare_in_net
 }
+set ahead_port [$block findBTerm header_ahead]
+if {$ahead_port eq "NULL"} {
+  error "revb: header_ahead missing in $source_db"
+}
+set ahead_net [$ahead_port getNet]
+if {$ahead_net eq "NULL"} {
+  set ahead_net [new_net header_ahead]
+  $ahead_port connect $ahead_net
+}
 set target [mean_point [concat [lmap inst $count_flops {centre $inst}] [list [driver_point $window_net]]]]
 set flag_flop [take_spare flop $target window]
 set flag_point [centre $flag_flop]
@@ -342,6 +351,7 @@ set window_gate [take_spare nand $flag_point window]
 set flag_inverter [take_spare inv $flag_point window]
 set keep_gate [take_spare ao22 $flag_point window]
 set next_gate [take_spare ao22 $flag_point window]
+set ahead_inverter [take_spare inv $flag_point window]
 
 set reset_net ""
 set reset_distance inf
@@ -371,23 +381,29 @@ rewire [$flag_inverter findITerm Y] $flag_n_net window
 rewire [$keep_gate findITerm A1] $window_n_net window
 rewire [$keep_gate findITerm A2] $flag_n_net window
 rewire [$keep_gate findITerm B1] $window_n_net window
-# spare_in has a minimum input delay of 0, so the clear passes spare buffers before the
-# flag's gates to meet hold at FF, as repair does for the other control inputs in revision A
+# spare_in and header_ahead have a minimum input delay of 0, so each passes spare buffers
+# before the flag's gates to meet hold at FF, as repair does for the other inputs in revision A
 set hold_buffers [expr {[info exists ::env(REVB_HOLD_BUFFERS)] ? $::env(REVB_HOLD_BUFFERS) : 2}]
-set clear_net $spare_in_net
-for {set index 0} {$index < $hold_buffers} {incr index} {
-  set hold_buffer [take_spare buf $flag_point window]
-  set delayed_net [new_net revb_clear_$index]
-  rewire [$hold_buffer findITerm A] $clear_net window
-  rewire [$hold_buffer findITerm Y] $delayed_net window
-  set clear_net $delayed_net
+set delayed [dict create]
+foreach {input_name input_net} [list clear $spare_in_net ahead $ahead_net] {
+  for {set index 0} {$index < $hold_buffers} {incr index} {
+    set hold_buffer [take_spare buf $flag_point window]
+    set delayed_net [new_net revb_${input_name}_$index]
+    rewire [$hold_buffer findITerm A] $input_net window
+    rewire [$hold_buffer findITerm Y] $delayed_net window
+    set input_net $delayed_net
+  }
+  dict set delayed $input_name $input_net
 }
-rewire [$keep_gate findITerm B2] $clear_net window
+set ahead_n_net [new_net revb_outside_ahead_n]
+rewire [$ahead_inverter findITerm A] [dict get $delayed ahead] window
+rewire [$ahead_inverter findITerm Y] $ahead_n_net window
+rewire [$keep_gate findITerm B2] [dict get $delayed clear] window
 rewire [$keep_gate findITerm Y] $keep_n_net window
 rewire [$next_gate findITerm A1] $reset_net window
 rewire [$next_gate findITerm A2] $reset_net window
 rewire [$next_gate findITerm B1] $keep_n_net window
-rewire [$next_gate findITerm B2] $keep_n_net window
+rewire [$next_gate findITerm B2] $ahead_n_net window
 rewire [$next_gate findITerm Y] $next_net window
 rewire [$flag_flop findITerm D] $next_net window
 
@@ -455,15 +471,16 @@ if {[net_value $enable_net {}] != 1} {
   error "revb: the long-step enable is not held high"
 }
 set sources [concat [lmap inst $count_flops {[output_net $inst] getName}] \
-  [list [$window_net getName] [$flag_net getName] [$spare_in_net getName] [$reset_net getName]]]
-for {set code 0} {$code < 64} {incr code} {
-  lassign [lmap bit {0 1 2 3 4 5} {expr {($code >> $bit) & 1}}] count_0 count_1 outside flag clear reset
+  [list [$window_net getName] [$flag_net getName] [$spare_in_net getName] [$reset_net getName] [$ahead_net getName]]]
+for {set code 0} {$code < 128} {incr code} {
+  lassign [lmap bit {0 1 2 3 4 5 6} {expr {($code >> $bit) & 1}}] count_0 count_1 outside flag clear reset ahead
   set values [dict create [lindex $sources 0] [expr {!$count_0}] [lindex $sources 1] [expr {!$count_1}] \
-    [lindex $sources 2] $outside [lindex $sources 3] $flag [lindex $sources 4] $clear [lindex $sources 5] $reset]
-  set flag_next [expr {!$reset && (($count_0 || $count_1) && $outside || $flag && !$clear)}]
+    [lindex $sources 2] $outside [lindex $sources 3] $flag [lindex $sources 4] $clear [lindex $sources 5] $reset \
+    [lindex $sources 6] $ahead]
+  set flag_next [expr {!$reset && (($count_0 || $count_1) && $outside || $ahead || $flag && !$clear)}]
   if {[net_value $next_net $values] != !$flag_next} {
     error "revb: the flag's next state is wrong at count $count_1$count_0 out_of_window $outside flag $flag\
-      spare_in $clear reset $reset"
+      spare_in $clear reset $reset header_ahead $ahead"
   }
 }
 foreach flag {0 1} {

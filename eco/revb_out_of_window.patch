@@ -1,7 +1,7 @@
 diff -ruN a/rtl/erj_lane.sv b/rtl/erj_lane.sv
 --- a/rtl/erj_lane.sv
 +++ b/rtl/erj_lane.sv
-@@ -70,6 +70,7 @@
+@@ -74,6 +74,7 @@
    logic [5:0]                  entry_empty;
    logic [19:0]                 entry_pointer;
    logic                        header_discarded;
@@ -9,7 +9,7 @@ diff -ruN a/rtl/erj_lane.sv b/rtl/erj_lane.sv
  
    // store
    logic                        read_valid;
-@@ -172,7 +173,8 @@
+@@ -177,7 +178,8 @@
      .entry_body            (entry_body),
      .entry_empty           (entry_empty),
      .entry_pointer         (entry_pointer),
@@ -19,19 +19,20 @@ diff -ruN a/rtl/erj_lane.sv b/rtl/erj_lane.sv
    );
  
    erj_lane_store #(
-@@ -405,10 +407,23 @@
+@@ -413,10 +415,24 @@
  
    assign status_cell_level = cells_held;
  
 +  // sticky out-of-window flag, cleared by a one-cycle pulse on spare_in
-+  // a header in the cycle of the clear sets it again
++  // set by a header outside the window at the input or one that waits ahead of it in the intake,
++  // which wins over a clear in the same cycle
 +  logic outside_seen;
 +
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      outside_seen <= 1'b0;
 +    end else begin
-+      outside_seen <= header_outside | (outside_seen & ~spare_in);
++      outside_seen <= header_outside | header_ahead | (outside_seen & ~spare_in);
 +    end
 +  end
 +
@@ -40,11 +41,11 @@ diff -ruN a/rtl/erj_lane.sv b/rtl/erj_lane.sv
    // scan is stitched after synthesis
    assign scan_out = '0;
 -  assign spare_out = 1'b0;
--  assign unused_inputs = ^{test_mode, scan_in, spare_in};
+-  assign unused_inputs = ^{test_mode, scan_in, spare_in, header_ahead};
 +  assign unused_inputs = ^{test_mode, scan_in};
  
    // checks start once reset has been seen, since the partition's reset is registered
-   logic reset_seen;
+   logic reset_seen = 1'b0;
 diff -ruN a/rtl/erj_lane_write_port.sv b/rtl/erj_lane_write_port.sv
 --- a/rtl/erj_lane_write_port.sv
 +++ b/rtl/erj_lane_write_port.sv
@@ -65,4 +66,4 @@ diff -ruN a/rtl/erj_lane_write_port.sv b/rtl/erj_lane_write_port.sv
 +  assign header_outside = front_valid & out_of_window;
  
    // checks start once reset has been seen, since the partition's reset is registered
-   logic reset_seen;
+   logic reset_seen = 1'b0;

@@ -135,6 +135,7 @@ module erj
   logic [3:0][19:0]             lane_header_pointer;
   logic [3:0][13:0]             lane_header_payload_length;
   logic [3:0][7:0]              lane_head_tag;
+  logic [3:0]                   lane_header_ahead;
   logic [3:0]                   lane_fetch_valid;
   logic [3:0]                   lane_stream_valid;
   logic [3:0][511:0]            lane_stream_data;
@@ -166,9 +167,11 @@ module erj
   logic [3:0][31:0]             fabric_status_dropped_cells;
   logic [3:0]                   fabric_out_of_window;
   logic [3:0]                   out_of_window_clear;
-  logic                         control_write;
+  logic [3:0]                   control_written;
   logic [3:0][8:0]              control_next;
-  logic [3:0][9:0]              control_data;
+  logic [3:0][10:0]             control_data;
+  logic                         control_notice;
+  logic                         control_notice_acknowledge;
   logic                         control_request;
   logic                         control_acknowledge;
 
@@ -269,6 +272,7 @@ module erj
     .lane0_pointer          (lane_header_pointer[0]),
     .lane0_payload_length   (lane_header_payload_length[0]),
     .lane0_head_tag         (lane_head_tag[0]),
+    .lane0_header_ahead     (lane_header_ahead[0]),
     .lane1_valid            (lane_header_valid[1]),
     .lane1_ready            (lane_header_ready[1]),
     .lane1_data             (lane_header_data[1]),
@@ -279,6 +283,7 @@ module erj
     .lane1_pointer          (lane_header_pointer[1]),
     .lane1_payload_length   (lane_header_payload_length[1]),
     .lane1_head_tag         (lane_head_tag[1]),
+    .lane1_header_ahead     (lane_header_ahead[1]),
     .lane2_valid            (lane_header_valid[2]),
     .lane2_ready            (lane_header_ready[2]),
     .lane2_data             (lane_header_data[2]),
@@ -289,6 +294,7 @@ module erj
     .lane2_pointer          (lane_header_pointer[2]),
     .lane2_payload_length   (lane_header_payload_length[2]),
     .lane2_head_tag         (lane_head_tag[2]),
+    .lane2_header_ahead     (lane_header_ahead[2]),
     .lane3_valid            (lane_header_valid[3]),
     .lane3_ready            (lane_header_ready[3]),
     .lane3_data             (lane_header_data[3]),
@@ -298,7 +304,8 @@ module erj
     .lane3_drop             (lane_header_drop[3]),
     .lane3_pointer          (lane_header_pointer[3]),
     .lane3_payload_length   (lane_header_payload_length[3]),
-    .lane3_head_tag         (lane_head_tag[3])
+    .lane3_head_tag         (lane_head_tag[3]),
+    .lane3_header_ahead     (lane_header_ahead[3])
   );
 
   // lanes
@@ -320,6 +327,7 @@ module erj
     .header_pointer         (lane_header_pointer[0]),
     .header_payload_length  (lane_header_payload_length[0]),
     .head_tag               (lane_head_tag[0]),
+    .header_ahead           (lane_header_ahead[0]),
     .payload_valid          (payload0_valid),
     .payload_data           (payload0_data),
     .fetch_valid            (lane_fetch_valid[0]),
@@ -360,6 +368,7 @@ module erj
     .header_pointer         (lane_header_pointer[1]),
     .header_payload_length  (lane_header_payload_length[1]),
     .head_tag               (lane_head_tag[1]),
+    .header_ahead           (lane_header_ahead[1]),
     .payload_valid          (payload1_valid),
     .payload_data           (payload1_data),
     .fetch_valid            (lane_fetch_valid[1]),
@@ -400,6 +409,7 @@ module erj
     .header_pointer         (lane_header_pointer[2]),
     .header_payload_length  (lane_header_payload_length[2]),
     .head_tag               (lane_head_tag[2]),
+    .header_ahead           (lane_header_ahead[2]),
     .payload_valid          (payload2_valid),
     .payload_data           (payload2_data),
     .fetch_valid            (lane_fetch_valid[2]),
@@ -440,6 +450,7 @@ module erj
     .header_pointer         (lane_header_pointer[3]),
     .header_payload_length  (lane_header_payload_length[3]),
     .head_tag               (lane_head_tag[3]),
+    .header_ahead           (lane_header_ahead[3]),
     .payload_valid          (payload3_valid),
     .payload_data           (payload3_data),
     .fetch_valid            (lane_fetch_valid[3]),
@@ -580,27 +591,31 @@ module erj
 
   // control, hclk to clk
   erj_ahb_control_sender u_control_sender (
-    .hclk          (hclk),
-    .hresetn       (hresetn),
-    .scan_en       (scan_en),
-    .control_write (control_write),
-    .control_next  (control_next),
-    .flag_clear    (out_of_window_clear),
-    .request       (control_request),
-    .acknowledge   (control_acknowledge),
-    .control_data  (control_data)
+    .hclk               (hclk),
+    .hresetn            (hresetn),
+    .scan_en            (scan_en),
+    .control_written    (control_written),
+    .control_next       (control_next),
+    .flag_clear         (out_of_window_clear),
+    .request            (control_request),
+    .acknowledge        (control_acknowledge),
+    .control_data       (control_data),
+    .notice             (control_notice),
+    .notice_acknowledge (control_notice_acknowledge)
   );
 
   erj_top_control_receiver u_control_receiver (
-    .clk          (clk),
-    .reset        (top_reset),
-    .scan_en      (scan_en),
-    .request      (control_request),
-    .acknowledge  (control_acknowledge),
-    .control_data (control_data),
-    .enable       (lane_enable),
-    .credit_limit (lane_credit_limit),
-    .flag_clear   (lane_spare_in)
+    .clk                (clk),
+    .reset              (top_reset),
+    .scan_en            (scan_en),
+    .request            (control_request),
+    .acknowledge        (control_acknowledge),
+    .control_data       (control_data),
+    .notice             (control_notice),
+    .notice_acknowledge (control_notice_acknowledge),
+    .enable             (lane_enable),
+    .credit_limit       (lane_credit_limit),
+    .flag_clear         (lane_spare_in)
   );
 
   // registers
@@ -620,7 +635,7 @@ module erj
     .ahb_hreadyout          (ahb_hreadyout),
     .ahb_hrdata             (ahb_hrdata),
     .ahb_hresp              (ahb_hresp),
-    .control_write          (control_write),
+    .control_written        (control_written),
     .control_next           (control_next),
     .status_word            (fabric_status_word),
     .status_packets         (fabric_status_packets),

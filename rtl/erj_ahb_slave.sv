@@ -18,7 +18,7 @@ module erj_ahb_slave
   output logic [31:0]      ahb_hrdata,
   output logic             ahb_hresp,
 
-  output logic             control_write,
+  output logic [3:0]       control_written,
   output logic [3:0][8:0]  control_next,
   input  logic [3:0][23:0] status_word,
   input  logic [3:0][31:0] status_packets,
@@ -92,11 +92,10 @@ module erj_ahb_slave
   end
 
   // control registers, written in the data phase
-  assign control_write = write_pending;
-
   for (genvar lane = 0; lane < 4; lane++) begin : g_control
     logic lane_written;
     assign lane_written = write_pending && write_lane == 2'(lane);
+    assign control_written[lane] = lane_written;
     assign control_next[lane][0] = lane_written && write_bytes[0] ? ahb_hwdata[0] : control[lane][0];
     assign control_next[lane][8:1] = lane_written && write_bytes[1] ? ahb_hwdata[15:8] : control[lane][8:1];
   end

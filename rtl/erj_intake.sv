@@ -64,6 +64,7 @@ module erj_intake
   output logic [19:0]                   lane0_pointer,
   output logic [13:0]                   lane0_payload_length,
   input  logic [7:0]                    lane0_head_tag,
+  output logic                          lane0_header_ahead,
 
   output logic                          lane1_valid,
   input  logic                          lane1_ready,
@@ -75,6 +76,7 @@ module erj_intake
   output logic [19:0]                   lane1_pointer,
   output logic [13:0]                   lane1_payload_length,
   input  logic [7:0]                    lane1_head_tag,
+  output logic                          lane1_header_ahead,
 
   output logic                          lane2_valid,
   input  logic                          lane2_ready,
@@ -86,6 +88,7 @@ module erj_intake
   output logic [19:0]                   lane2_pointer,
   output logic [13:0]                   lane2_payload_length,
   input  logic [7:0]                    lane2_head_tag,
+  output logic                          lane2_header_ahead,
 
   output logic                          lane3_valid,
   input  logic                          lane3_ready,
@@ -96,7 +99,8 @@ module erj_intake
   output logic                          lane3_drop,
   output logic [19:0]                   lane3_pointer,
   output logic [13:0]                   lane3_payload_length,
-  input  logic [7:0]                    lane3_head_tag
+  input  logic [7:0]                    lane3_head_tag,
+  output logic                          lane3_header_ahead
 );
 
   localparam int BEAT_WIDTH = 563;
@@ -124,6 +128,7 @@ module erj_intake
   logic [3:0]                        output_ready;
   logic [3:0][BEAT_WIDTH-1:0]        crossbar_data;
   logic [3:0][BEAT_WIDTH-1:0]        output_data;
+  logic [3:0]                        header_ahead;
 
   // pipe inputs
   assign pipe_valid = {header3_valid, header2_valid, header1_valid, header0_valid};
@@ -232,6 +237,25 @@ module erj_intake
       .data    (output_data[lane])
     );
   end
+
+  // headers that wait ahead of each lane's window, for the lane's out-of-window flag
+  for (genvar lane = 0; lane < 4; lane++) begin : g_ahead
+    logic [3:0] waiting;
+
+    for (genvar pipe = 0; pipe < 4; pipe++) begin : g_pipe
+      assign waiting[pipe] = queue_valid[pipe][lane] && queue_ahead[pipe][lane];
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        header_ahead[lane] <= 1'b0;
+      end else begin
+        header_ahead[lane] <= |waiting;
+      end
+    end
+  end
+
+  assign {lane3_header_ahead, lane2_header_ahead, lane1_header_ahead, lane0_header_ahead} = header_ahead;
 
   assign lane0_valid = output_valid[0];
   assign {lane0_payload_length, lane0_pointer, lane0_drop, lane0_length, lane0_tag, lane0_last, lane0_data} = output_data[0];

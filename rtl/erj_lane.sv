@@ -21,6 +21,7 @@ module erj_lane
   input  logic [19:0]                 header_pointer,
   input  logic [13:0]                 header_payload_length,
   output logic [7:0]                  head_tag,
+  input  logic                        header_ahead,
 
   // packet buffer
   input  logic                        payload_valid,
@@ -415,7 +416,7 @@ module erj_lane
   // scan is stitched after synthesis
   assign scan_out = '0;
   assign spare_out = 1'b0;
-  assign unused_inputs = ^{test_mode, scan_in, spare_in};
+  assign unused_inputs = ^{test_mode, scan_in, spare_in, header_ahead};
 
   // checks start once reset has been seen, since the partition's reset is registered
   logic reset_seen = 1'b0;

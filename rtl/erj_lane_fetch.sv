@@ -49,6 +49,9 @@ module erj_lane_fetch #(
   logic                 last_request;
 
   logic [7:0]           outstanding;
+  logic                 request_shown;
+  logic                 request_judged;
+  logic [7:0]           judged_outstanding;
   logic [WAIT_BITS-1:0] wait_count;
   logic                 started;
 
@@ -114,6 +117,23 @@ module erj_lane_fetch #(
     end
   end
 
+  // cells are judged one cycle after the pins, and a request waits for its cell only from the cycle after
+  // it appears at the pins, so the count that judges them takes each request two cycles after it is made.
+  // The first stage has no reset, which keeps synthesis from merging it with fetch_valid at the pin.
+  always_ff @(posedge clk) begin
+    request_shown <= request;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_judged <= 1'b0;
+      judged_outstanding <= 8'd0;
+    end else begin
+      request_judged <= request_shown;
+      judged_outstanding <= judged_outstanding + {7'd0, request_judged} - {7'd0, cell_accepted};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       fetch_valid <= 1'b0;
@@ -138,7 +158,7 @@ module erj_lane_fetch #(
   // the window keeps copies of the lookup entry and the next one, and follows each advance
   assign entry = lookup_tag[ENTRY_BITS-1:0];
   assign entry_advance = advance;
-  assign requests_pending = (outstanding != 8'd0);
+  assign requests_pending = (judged_outstanding != 8'd0);
 
   // checks start once reset has been seen, since the partition's reset is registered
   logic reset_seen = 1'b0;
@@ -152,6 +172,7 @@ module erj_lane_fetch #(
   always @(posedge clk) begin
     if (reset_seen && !reset) begin
       assert (!(cell_accepted && outstanding == 8'd0));
+      assert (judged_outstanding <= outstanding);
       assert (!behind || offset >= 8'd192);
       assert ({1'b0, cells_held} + {1'b0, outstanding} <= 9'd128);
     end

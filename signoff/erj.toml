@@ -67,12 +67,22 @@ reason = "request of the control handshake, a level held until acknowledged"
 [[crossing]]
 scheme = "qualified"
 from = ["u_control_sender.control_data"]
-reason = "the four lanes' enable and credit limit, loaded on hclk only as the request rises and held until the acknowledge falls; the clk side loads them through a clock gate enabled by the synchronized request"
+reason = "the four lanes' enable, credit limit, flag clear and write mark, loaded on hclk only as the request rises and held until the acknowledge falls; the clk side loads them through a clock gate enabled by the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_control_receiver.acknowledge"]
 reason = "acknowledge of the control handshake, back to hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_receiver.notice"]
+reason = "core reset notice of the control handshake, a level held until acknowledged, to hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_sender.notice_acknowledge"]
+reason = "acknowledge of the core reset notice, back to clk"
 
 # status snapshots, clk to hclk
 [[crossing]]

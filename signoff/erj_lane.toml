@@ -141,8 +141,8 @@ load_ff = 10
 # revision A tie-offs
 [[allow]]
 what = "unread_input"
-names = ["test_mode", "spare_in"]
-reason = "test_mode has nothing to bypass in a partition, which has no asynchronous reset; spare_in is reserved for revision B"
+names = ["test_mode", "spare_in", "header_ahead"]
+reason = "test_mode has nothing to bypass in a partition, which has no asynchronous reset; spare_in and header_ahead are reserved for revision B's out-of-window flag"
 
 [[allow]]
 what = "constant_output"

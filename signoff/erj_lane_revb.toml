@@ -140,7 +140,7 @@ output_ns = [0.0, 3.310]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# revision B leaves skip_select unread, reads spare_in and drives spare_out from the flag
+# revision B leaves skip_select unread, reads spare_in and header_ahead and drives spare_out from the flag
 [[allow]]
 what = "unread_input"
 names = ["test_mode", "skip_select"]

@@ -8,6 +8,8 @@ module erj_tb;
   localparam int PIPES = 4;
   localparam int PACKETS_MAX = 8192;
   localparam int ERRORS_MAX = 20;
+  // a CONTROL write is taken once 4 clk plus 3 hclk cycles have passed since rst_n rose
+  localparam int CONTROL_SETTLE_CYCLES = 16;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -1082,7 +1084,7 @@ module erj_tb;
     repeat (10) @(posedge clk);
     #0.2;
     rst_n = 1'b1;
-    wait_cycles(4);
+    wait_cycles(CONTROL_SETTLE_CYCLES);
   endtask
 
   // The first cell of a run takes RETURN_LATENCY and later ones at most 8 cycles less, so the lag that the first

@@ -30,6 +30,7 @@ module revb_lane_tb;
   logic         enable;
   logic [7:0]   credit_limit;
   logic         spare_in;
+  logic         header_ahead;
   logic         skip_select;
   logic [11:0]  scan_in;
 
@@ -75,7 +76,7 @@ module revb_lane_tb;
     .header_tag (header_tag), .header_length (header_length), .header_drop (header_drop),
     .header_pointer (header_pointer), .header_payload_length (header_payload_length),
     .payload_valid (payload_valid), .payload_data (payload_data), .credit_return (credit_return),
-    .enable (enable), .credit_limit (credit_limit), .spare_in (spare_in), .skip_select (skip_select),
+    .enable (enable), .credit_limit (credit_limit), .spare_in (spare_in), .header_ahead (header_ahead), .skip_select (skip_select),
     .header_ready (rtl_header_ready), .head_tag (rtl_head_tag), .fetch_valid (rtl_fetch_valid),
     .fetch_pointer (rtl_fetch_pointer), .stream_valid (rtl_stream_valid), .stream_data (rtl_stream_data),
     .stream_first (rtl_stream_first), .stream_last (rtl_stream_last), .stream_empty (rtl_stream_empty),
@@ -91,7 +92,7 @@ module revb_lane_tb;
     .header_tag (header_tag), .header_length (header_length), .header_drop (header_drop),
     .header_pointer (header_pointer), .header_payload_length (header_payload_length),
     .payload_valid (payload_valid), .payload_data (payload_data), .credit_return (credit_return),
-    .enable (enable), .credit_limit (credit_limit), .spare_in (spare_in), .skip_select (skip_select),
+    .enable (enable), .credit_limit (credit_limit), .spare_in (spare_in), .header_ahead (header_ahead), .skip_select (skip_select),
     .header_ready (gates_header_ready), .head_tag (gates_head_tag), .fetch_valid (gates_fetch_valid),
     .fetch_pointer (gates_fetch_pointer), .stream_valid (gates_stream_valid),
     .stream_data (gates_stream_data), .stream_first (gates_stream_first), .stream_last (gates_stream_last),
@@ -185,6 +186,7 @@ module revb_lane_tb;
     enable = 1'b0;
     credit_limit = 8'(CREDITS);
     spare_in = 1'b0;
+    header_ahead = 1'b0;
     skip_select = 1'b0;
     scan_in = '0;
     next_tag = 8'd0;
@@ -272,10 +274,11 @@ module revb_lane_tb;
       if (credit_return)
         credits_owed--;
 
-      // the flag's clear, and the select that revision B leaves unread
+      // the flag's clear, a header waiting ahead in the intake, and the select that revision B leaves unread
       if (rtl_spare_out === 1'b1 && !spare_in)
         flag_sets++;
       spare_in = ($urandom_range(99) < 3);
+      header_ahead = ($urandom_range(99) < 2);
       skip_select = $urandom_range(1);
       scan_in = 12'($urandom);
     end

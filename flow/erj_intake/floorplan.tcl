@@ -59,7 +59,7 @@ foreach bus $area_rows row {1 2 3 4 5 6} {
 # the east end of their edges, lanes 1 and 3 and the clock, reset and test
 # ports east. Centred on the east end, they took its last track, 18 nm from
 # the die edge, which the router could not reach (backend-9).
-set lane_fields {valid ready last tag length drop pointer payload_length head_tag}
+set lane_fields {valid ready last tag length drop pointer payload_length head_tag header_ahead}
 foreach lane {0 2} edge {north south} {
   set pins [ports_in_order [lmap field $lane_fields {string cat lane$lane _$field}]]
   set xs [lrepeat [llength $pins] [expr {$core_width - 3.0}]]

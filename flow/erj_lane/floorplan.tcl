@@ -187,7 +187,7 @@ set centre_low [expr {$ram_width + $macro_row_halo}]
 set centre_high [expr {$core_width - $ram_width - $macro_row_halo}]
 spread_edge_pins [ports_in_order {
   header_data header_valid header_ready header_last header_tag header_length header_drop header_pointer
-  header_payload_length head_tag enable credit_limit status_enabled status_occupancy status_cell_level
+  header_payload_length head_tag header_ahead enable credit_limit status_enabled status_occupancy status_cell_level
   status_packets status_dropped_headers status_dropped_cells spare_in spare_out skip_select
   scan_en test_mode scan_in scan_out reset clk
 }] south $pin_layer $centre_low $centre_high
