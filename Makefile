@@ -206,6 +206,7 @@ ci-layout:
 	$(MAKE) check-floorplan
 
 ci:
+	$(MAKE) signoff-gate-cases
 	$(MAKE) -j 2 ci-function ci-layout
 
 # the project's own checks, each followed by its bad cases
@@ -387,15 +388,21 @@ signoff_cores = $(if $(filter erj erj_revb,$(1)),8,4)
 # the top's scan simulation takes about half an hour, so it runs beside the other checks
 PROJECT_CHECKS := flat-sta check-targets four-state scan-erj_lane scan-erj_intake scan-cases \
   check-floorplan compare-erj_lane compare-erj compare-fails revb-checks
-.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) project-checks project-checks-top-scan
+SIGNOFF_CHECKS := $(PROJECT_CHECKS) scan-erj
+.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) project-checks project-checks-top-scan signoff-gate-cases
 
+# A configuration or check whose prerequisite fails writes no line, so the gate wants one
+# passing line from each by name rather than the absence of a failing one. A release run that
+# does not pass fails the gate too.
 signoff:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/verdicts.txt build/signoff/checks.txt
 	-$(MAKE) -k -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_CONFIGS)) project-checks project-checks-top-scan
-	@echo "sign-off verdicts:"; cat build/signoff/verdicts.txt
-	@echo "project checks:"; cat build/signoff/checks.txt
-	@! grep -qv 'SIGNOFF PASS' build/signoff/verdicts.txt && ! grep -q 'FAIL' build/signoff/checks.txt
+	python3 scripts/signoff_gate.py --verdicts build/signoff/verdicts.txt --results build/signoff/checks.txt \
+	  --configs $(SIGNOFF_CONFIGS) --checks $(SIGNOFF_CHECKS)
+
+signoff-gate-cases:
+	sh scripts/signoff_gate_fails.sh "$(SIGNOFF_CONFIGS)" "$(SIGNOFF_CHECKS)"
 
 define signoff_rule
 signoff-$(1): $(2)

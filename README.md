@@ -120,7 +120,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/erj.toml --only lock,design,bench,mutants,coverage`,
+It first holds the sign-off gate to its cases in `tests/cases/signoff_gate`.
+Then it runs `signoff run signoff/erj.toml --only lock,design,bench,mutants,coverage`,
 takes the lane partition through placement, runs `signoff run --early` on
 every level, and holds the placed lane to the floorplan and scan targets
 with `scripts/check_floorplan.py`, which must also reject the bad case in
@@ -134,7 +135,8 @@ Other targets:
 | `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `views-LEVEL` | the back end of one level: clock tree, global route with repair, detailed route, Vt swaps for setup on the routed database, fill with extraction and GDS, and the views |
 | `make place`, `route`, `final`, `views` | the same for every level; the top reads the partitions' views from their final databases |
 | `make views` | the hand-off views of every level under `build/LEVEL/views/` (LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC per mode), and revision B's lane under `build/erj_lane_revb/views/` with `make revb-build`; `doc/integration.rst` lists them |
-| `make signoff` | every level of revisions A and B to GDS and views, `signoff run --record` on all five configurations in two slots side by side (`--release` too on a pass), and the project's checks below; verdicts in `build/signoff/verdicts.txt`, checks in `build/signoff/checks.txt` |
+| `make signoff` | every level of revisions A and B to GDS and views, `signoff run --record` on all five configurations in two slots side by side (`--release` too on a pass), and the project's checks below; verdicts in `build/signoff/verdicts.txt`, checks in `build/signoff/checks.txt`. It passes only with exactly one SIGNOFF PASS verdict and one passing release verdict for each configuration and one pass for each check (`scripts/signoff_gate.py`), so a configuration or check that never ran fails it. |
+| `make signoff-gate-cases` | the sign-off gate on a good case and on bad ones: a configuration and checks that never ran, a missing check, duplicated lines, failing verdicts and checks, a failing release run, unparsed lines and a missing file |
 | `make scan-LEVEL`, `scan-cases` | the scan shift simulation through every chain of a level, and its bad cases |
 | `make four-state` | the Icarus four-state simulation of all levels' netlists, and its bad cases |
 | `make flat-sta` | flat timing across the levels at SS and FF, and its bad cases |
