@@ -94,7 +94,8 @@
   "flow": {
     "config": "flow/erj/setup.tcl",
     "sdc": [
-      "constraints/erj.sdc"
+      "constraints/erj.sdc",
+      "constraints/erj_revision_a.sdc"
     ]
   },
   "goal": null,

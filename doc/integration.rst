@@ -17,7 +17,8 @@ Views
 
 ``make views`` builds the views of revision A for every level, and
 ``make final`` their GDS. ``make revb-build`` builds revision B's lane with
-its views, and ``make revb-top`` the top's GDS with revision B's lanes.
+its views, and ``make revb-top`` the top's GDS with revision B's lanes and
+the top's constraints for revision B.
 Nothing here is committed. Every file is rebuilt from the repository.
 
 .. list-table::
@@ -43,7 +44,7 @@ Nothing here is committed. Every file is rebuilt from the repository.
      - revision A's
    * - constraints by mode
      - ``build/erj/views/erj_func.sdc``, ``erj_shift.sdc``
-     - revision A's
+     - ``build/erj_revb/views/erj_func.sdc``, ``erj_shift.sdc``
 
 Each partition has the same set under ``build/erj_lane/views/`` and
 ``build/erj_intake/views/``, and revision B's lane under
@@ -51,7 +52,17 @@ Each partition has the same set under ``build/erj_lane/views/`` and
 and revision B's top streams revision A's intake GDS. The top's database
 does not change in revision B either: its cells, wires and ports are
 revision A's, so its abstract, netlist, timing and parasitics serve both
-revisions, and only its GDS differs, in the lanes' metal above M1.
+revisions, and its GDS differs only in the lanes' metal above M1.
+
+The constraints differ in one respect. Revision A's lane ties its
+``spare_out`` low, so revision A's constraints hold ``u_lane0/spare_out`` to
+``u_lane3/spare_out`` at 0 and the status snapshot bits that sample them
+are not timed. Revision B's lane drives ``spare_out`` from its
+out-of-window flag, so revision B's constraints leave that case analysis
+out, and the path from each lane's flag into the snapshot is timed like any
+other ``clk`` path. Chip timing of revision B must use revision B's
+constraints and must not hold these pins constant. The path lies inside the
+block, so the timing views carry no arc of it.
 
 What each view rests on:
 

@@ -8,6 +8,7 @@ synth = "build/erj/1_synth.v"
 odb = "build/erj/6_final.odb"
 gds = "build/erj_revb/6_final.gds"
 
+# without revision A's tie of the lanes' spare_out, which revision B's lanes drive from their flag
 [[mode]]
 name = "func"
 sdc = ["constraints/erj.sdc"]

@@ -125,7 +125,8 @@ Then it runs `signoff run signoff/erj.toml --only lock,design,bench,mutants,cove
 takes the lane partition through placement, runs `signoff run --early` on
 every level, and holds the placed lane to the floorplan and scan targets
 with `scripts/check_floorplan.py`, which must also reject the bad case in
-`tests/cases/floorplan_bad`.
+`tests/cases/floorplan_bad`. Last, it times each lane's `spare_out` into the
+top's status snapshot on the synthesized netlists of revision B.
 
 Other targets:
 
@@ -144,7 +145,8 @@ Other targets:
 | `make bench` | the testbench's twelve runs through `signoff` |
 | `make mutants`, `make coverage` | those sign-off checks alone |
 | `make revb` | revision B: `revb-build` (the patched RTL and its synthesis, both changes as a metal-only ECO with spare cells on the lane's final database, the changed nets routed alone, GDS, views, and the lane's configuration with this build's changed nets, `build/erj_lane_revb/erj_lane_revb.toml`) and `revb-checks` (the stage's targets, a simulation against the patched RTL and the bad cases) |
-| `make revb-top` | the top's GDS with revision B's lanes |
+| `make revb-top` | the top's GDS with revision B's lanes, and its SDC per mode under `build/erj_revb/views/` |
+| `make revb-spare-timing` | each lane's `spare_out` into the top's status snapshot in OpenSTA at SS, on the synthesized top, intake and revision B's lane with revision B's constraints, and its bad cases: revision A's constraints, revision A's lane, `clk` at 100 ps and a missing netlist |
 | `make compare-erj_lane`, `compare-erj` | revision B's GDS of one level (`build/LEVEL_revb/6_final.gds`, or the file that `REVB_GDS_LEVEL` names) against the level's final GDS on the kit's device layers, M1 and V0, run by `$PYTHON_EXE` (a Python with the `klayout` module), with a row per layer in `build/LEVEL/reports/compare_layers.rpt`. The top takes about three minutes. |
 | `make compare-fails` | the layer comparison on the lane's final GDS against two copies, a cell moved by one site, an added M1 wire and two inputs it cannot read |
 | `make model` | both Murphi models (`model-faults`, `model-test` and `model-reference` too) |
@@ -173,7 +175,7 @@ the top's comparison covers it.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench, and models of the kit's RAM and clock gate |
 | `model/` | Murphi models and the Python reference model |
-| `constraints/` | SDC for the `func` and `shift` modes of every level |
+| `constraints/` | SDC for the `func` and `shift` modes of every level, and `erj_revision_a.sdc`, which revision A's top reads in both modes after them |
 | `flow/` | the Tcl flow: synthesis, scan flops, floorplan, placement with spares and chains, clock tree, routing, finishing, views |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks |
