@@ -26,10 +26,6 @@ route_threads = $(or $(ROUTE_THREADS_$(1)),$(ROUTE_THREADS))
 route_end_iter = $(or $(ROUTE_END_ITER_$(1)),$(ROUTE_END_ITER))
 route_settings = $(FLOW_HOME) $(call route_threads,$(1)) $(call route_end_iter,$(1))
 
-# a level's SDC files as the flow reads them: its own, then the lines that hold for revision A alone
-revision_a_sdc = $(wildcard $(SDC_DIR)/$(1)_revision_a.sdc)
-level_sdc = $(SDC_DIR)/$(1).sdc $(call revision_a_sdc,$(1))
-
 .PHONY: all place synth floorplan route final views signoff FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -60,38 +56,38 @@ build/$(1)/1_synth.v: build/$(1)/stamps/synth
 	$$(call run,$(1),1_synth,LEVEL=$(1) RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl)
 
 build/$(1)/stamps/floorplan: build/$(1)/1_synth.v $(2) FORCE
-	$$(call stamp,$$< $(2) $(call level_sdc,$(1)) $(FLOW_LIB) flow/scan_swap.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl,$(SETTINGS))
+	$$(call stamp,$$< $(2) $(SDC_DIR)/$(1).sdc $(FLOW_LIB) flow/scan_swap.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl,$(SETTINGS))
 
 build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
 	$$(call run,$(1),2_floorplan,LEVEL=$(1) $(OPENROAD) flow/$(1)/floorplan.tcl)
 
 build/$(1)/stamps/place: build/$(1)/2_floorplan.odb FORCE
-	$$(call stamp,$$< $(call level_sdc,$(1)) $(FLOW_LIB) flow/place.tcl flow/spares.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(wildcard flow/$(1)/place_hook.tcl),$(SETTINGS))
+	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) flow/place.tcl flow/spares.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(wildcard flow/$(1)/place_hook.tcl),$(SETTINGS))
 
 build/$(1)/3_place.odb: build/$(1)/stamps/place
 	$$(call run,$(1),3_place,LEVEL=$(1) $(OPENROAD) flow/place.tcl)
 
 build/$(1)/stamps/cts: build/$(1)/3_place.odb FORCE
-	$$(call stamp,$$< $(call level_sdc,$(1)) $(FLOW_LIB) $(BACKEND) flow/cts.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(SETTINGS))
+	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/cts.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(SETTINGS))
 
 build/$(1)/4_cts.odb: build/$(1)/stamps/cts
 	$$(call run,$(1),4_cts,LEVEL=$(1) $(OPENROAD) flow/cts.tcl)
 
 build/$(1)/stamps/global_route: build/$(1)/4_cts.odb FORCE
-	$$(call stamp,$$< $(call level_sdc,$(1)) $(FLOW_LIB) $(BACKEND) flow/global_route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/route_layers.tcl),$(SETTINGS))
+	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/global_route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/route_layers.tcl),$(SETTINGS))
 
 build/$(1)/5_1_global_route.odb: build/$(1)/stamps/global_route
 	$$(call run,$(1),5_1_global_route,LEVEL=$(1) $(OPENROAD) flow/global_route.tcl)
 
 build/$(1)/stamps/route: build/$(1)/5_1_global_route.odb FORCE
-	$$(call stamp,$$< $(call level_sdc,$(1)) $(FLOW_LIB) $(BACKEND) flow/route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(call route_settings,$(1)))
+	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(call route_settings,$(1)))
 
 build/$(1)/5_route.odb: build/$(1)/stamps/route
 	$$(call run,$(1),5_route,LEVEL=$(1) NUM_THREADS=$(call route_threads,$(1)) ROUTE_END_ITER=$(call route_end_iter,$(1)) \
 	  flock $(ROUTE_LOCK) openroad -no_init -exit -threads $(call route_threads,$(1)) flow/route.tcl)
 
 build/$(1)/stamps/route_eco: build/$(1)/5_route.odb FORCE
-	$$(call stamp,$$< $(call level_sdc,$(1)) $(FLOW_LIB) $(BACKEND) flow/route_eco.tcl flow/eco_apply.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(call route_settings,$(1)))
+	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/route_eco.tcl flow/eco_apply.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(call route_settings,$(1)))
 
 build/$(1)/5_2_route_eco.odb: build/$(1)/stamps/route_eco
 	$$(call run,$(1),5_2_route_eco,LEVEL=$(1) NUM_THREADS=$(call route_threads,$(1)) ROUTE_END_ITER=$(call route_end_iter,$(1)) \
@@ -99,7 +95,7 @@ build/$(1)/5_2_route_eco.odb: build/$(1)/stamps/route_eco
 	$$(call run,$(1),5_2_eco_apply,LEVEL=$(1) openroad -no_init -exit -threads 1 flow/eco_apply.tcl)
 
 build/$(1)/stamps/final: build/$(1)/5_2_route_eco.odb FORCE
-	$$(call stamp,$$< $(call level_sdc,$(1)) $(FLOW_LIB) $(BACKEND) flow/finish.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(SETTINGS))
+	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/finish.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(SETTINGS))
 
 build/$(1)/6_final.odb build/$(1)/6_final.def &: build/$(1)/stamps/final
 	$$(call run,$(1),6_final,LEVEL=$(1) $(OPENROAD) flow/finish.tcl)
@@ -113,7 +109,7 @@ build/$(1)/6_final.gds: build/$(1)/stamps/gds
 	  -rd cells="$(CELL_GDS)" -rd blocks="$(3)" -rd empty="fakeram7_.*" -rd out=$$@)
 
 build/$(1)/stamps/views: build/$(1)/6_final.odb FORCE
-	$$(call stamp,$$< $(call level_sdc,$(1)) $(FLOW_LIB) flow/views.tcl flow/$(1)/setup.tcl,$(SETTINGS))
+	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) flow/views.tcl flow/$(1)/setup.tcl,$(SETTINGS))
 
 $(call views_of,$(1)) &: build/$(1)/stamps/views
 	$$(call run,$(1),views_SS,LEVEL=$(1) CORNER=SS $(OPENROAD) flow/views.tcl)
@@ -132,12 +128,12 @@ final-$(1): build/$(1)/6_final.gds
 views-$(1): build/$(1)/views/$(1).lef build/$(1)/views/$(1)_func.sdc build/$(1)/views/$(1)_shift.sdc
 
 # constraints by mode, handed off beside the views
-build/$(1)/views/$(1)_func.sdc: $(call level_sdc,$(1))
+build/$(1)/views/$(1)_func.sdc: $(SDC_DIR)/$(1).sdc
 	@mkdir -p $$(@D)
-	cat $$^ >$$@
-build/$(1)/views/$(1)_shift.sdc: $(SDC_DIR)/$(1)_shift.sdc $(call revision_a_sdc,$(1))
+	cp $$< $$@
+build/$(1)/views/$(1)_shift.sdc: $(SDC_DIR)/$(1)_shift.sdc
 	@mkdir -p $$(@D)
-	cat $$^ >$$@
+	cp $$< $$@
 endef
 
 # kit files that the stream merge reads where they lie
@@ -339,13 +335,14 @@ $(REVB_TOP_DIR)/6_final.gds: $(REVB_TOP_DIR)/stamps/gds
 	  -rd lefs="$(abspath $(PLATFORM_LEFS) $(REVB_DIR)/views/erj_lane.lef build/erj_intake/views/erj_intake.lef)" \
 	  -rd cells="$(CELL_GDS)" -rd blocks="$(REVB_DIR)/6_final.gds build/erj_intake/6_final.gds" -rd empty="fakeram7_.*" -rd out=$@)
 
-# revision B's lanes drive spare_out, so the top's constraints leave out revision A's lines
-$(REVB_TOP_DIR)/views/erj_func.sdc: $(SDC_DIR)/erj.sdc
+# revision B's lanes drive spare_out, so the top's constraints are revision A's without the
+# case analysis that holds it at 0
+$(REVB_TOP_DIR)/views/erj_func.sdc: $(SDC_DIR)/erj.sdc scripts/revb_top_sdc.sh
 	@mkdir -p $(@D)
-	cp $< $@
-$(REVB_TOP_DIR)/views/erj_shift.sdc: $(SDC_DIR)/erj_shift.sdc
+	sh scripts/revb_top_sdc.sh $< $@
+$(REVB_TOP_DIR)/views/erj_shift.sdc: $(SDC_DIR)/erj_shift.sdc scripts/revb_top_sdc.sh
 	@mkdir -p $(@D)
-	cp $< $@
+	sh scripts/revb_top_sdc.sh $< $@
 
 revb-top: $(REVB_TOP_DIR)/6_final.gds $(REVB_TOP_DIR)/views/erj_func.sdc $(REVB_TOP_DIR)/views/erj_shift.sdc
 
@@ -371,7 +368,8 @@ revb: revb-build revb-checks
 
 # revision B's top constraints must time each lane's flag into the status snapshot
 .PHONY: revb-spare-timing
-revb-spare-timing: build/erj/1_synth.v build/erj_intake/1_synth.v build/erj_lane/1_synth.v $(REVB_DIR)/1_synth.v
+revb-spare-timing: build/erj/1_synth.v build/erj_intake/1_synth.v build/erj_lane/1_synth.v $(REVB_DIR)/1_synth.v \
+  $(REVB_TOP_DIR)/views/erj_func.sdc
 	sh scripts/revb_spare_timing.sh
 	sh scripts/revb_spare_timing_fails.sh
 

@@ -94,8 +94,7 @@
   "flow": {
     "config": "flow/erj/setup.tcl",
     "sdc": [
-      "constraints/erj.sdc",
-      "constraints/erj_revision_a.sdc"
+      "constraints/erj.sdc"
     ]
   },
   "goal": null,

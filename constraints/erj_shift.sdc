@@ -15,6 +15,9 @@ set_timing_derate -late 1.05
 set_case_analysis 1 [get_ports scan_en]
 # test_mode is held high so that the tester drives the core reset directly, bypassing the reset synchronizer
 set_case_analysis 1 [get_ports test_mode]
+# revision A ties each lane's spare_out low inside the lane, so the lane's view has no arc to it
+# and the status bit that samples it holds a constant
+set_case_analysis 0 [get_pins {u_lane0/spare_out u_lane1/spare_out u_lane2/spare_out u_lane3/spare_out}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]

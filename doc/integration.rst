@@ -58,8 +58,8 @@ The constraints differ in one respect. Revision A's lane ties its
 ``spare_out`` low, so revision A's constraints hold ``u_lane0/spare_out`` to
 ``u_lane3/spare_out`` at 0 and the status snapshot bits that sample them
 are not timed. Revision B's lane drives ``spare_out`` from its
-out-of-window flag, so revision B's constraints leave that case analysis
-out, and the path from each lane's flag into the snapshot is timed like any
+out-of-window flag, so revision B's constraints, which ``make revb-top``
+writes from revision A's, leave that case analysis out, and the path from each lane's flag into the snapshot is timed like any
 other ``clk`` path. Chip timing of revision B must use revision B's
 constraints and must not hold these pins constant. The path lies inside the
 block, so the timing views carry no arc of it.

@@ -23,7 +23,7 @@ proc read_backend_stage {odb} {
   read_corners $backend_corners
   read_db $odb
   set ::clock_tree_built 1
-  read_sdc_strict [sdc_files]
+  read_sdc_strict [sdc_file]
   set_propagated_clock [all_clocks]
   # the fanout bound of placement holds in the later repairs too; without it
   # a repeater of the intake's global route drove 71 loads at 555 ps of slew

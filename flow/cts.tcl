@@ -102,7 +102,7 @@ proc clone_clock_gate {gate size span master_name} {
 
 read_corners $backend_corners
 read_db $build_dir/3_place.odb
-read_sdc_strict [sdc_files]
+read_sdc_strict [sdc_file]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -500,7 +500,7 @@ if {[info exists scan_chains]} {
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
-read_sdc_strict [sdc_files]
+read_sdc_strict [sdc_file]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "clock: after the tree"

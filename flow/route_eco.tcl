@@ -24,7 +24,7 @@ foreach corner $backend_corners {
   read_spef -corner $corner $build_dir/5_route.spef
 }
 set ::clock_tree_built 1
-read_sdc_strict [sdc_files]
+read_sdc_strict [sdc_file]
 set_propagated_clock [all_clocks]
 set_max_fanout $::max_fanout [current_design]
 set_routing_layers -signal $signal_layers -clock $clock_layers

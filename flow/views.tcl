@@ -17,7 +17,7 @@ file mkdir $views
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc_strict [sdc_files]
+read_sdc_strict [sdc_file]
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 unset_timing_derate

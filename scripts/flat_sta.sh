@@ -5,8 +5,7 @@ usage="usage: scripts/flat_sta.sh SS|FF [--netlist LEVEL FILE] [--spef LEVEL FIL
 Times the whole design flat in OpenSTA at one corner: the kit's Liberty of every Vt and
 the RAM's, each level's netlist (default build/LEVEL/views/LEVEL.v), the lane's for all
 four copies, each level's SPEF (default build/LEVEL/views/LEVEL_CORNER.spef) stitched
-into one for the whole design, and revision A's constraints (constraints/erj.sdc, then
-constraints/erj_revision_a.sdc) or each --sdc FILE in turn. Setup must hold at SS,
+into one for the whole design, and constraints/erj.sdc or FILE. Setup must hold at SS,
 hold at FF. With --pending LIST, a miss listed there as flat_sta.CORNER.ITEM is open
 rather than failed, and a listed item that passes fails. Exit status 1 on a miss, 2 when
 the check cannot run."
@@ -25,7 +24,7 @@ spef_erj=build/erj/views/erj_$corner.spef
 spef_erj_intake=build/erj_intake/views/erj_intake_$corner.spef
 spef_erj_lane=build/erj_lane/views/erj_lane_$corner.spef
 out=build/flat_sta/$corner
-sdc=
+sdc=constraints/erj.sdc
 pending=
 clocks=propagated
 min_annotated=99
@@ -40,7 +39,7 @@ while [ $# -gt 0 ]; do
       [ $# -ge 3 ] || { echo "FAIL read                   --spef $2 needs a file"; exit 2; }
       eval "spef_$2=\$3"; shift 3 ;;
     "--out "?*) out=$2; shift 2 ;;
-    "--sdc "?*) sdc="$sdc $2"; shift 2 ;;
+    "--sdc "?*) sdc=$2; shift 2 ;;
     "--pending "?*) pending=$2; shift 2 ;;
     "--min-annotated "?*) min_annotated=$2; shift 2 ;;
     "--timeout "?*) timeout=$2; shift 2 ;;
@@ -48,8 +47,6 @@ while [ $# -gt 0 ]; do
     *) echo "FAIL read                   unknown argument $1"; exit 2 ;;
   esac
 done
-
-sdc=${sdc:-constraints/erj.sdc constraints/erj_revision_a.sdc}
 
 for tool in sta timeout; do
   command -v $tool >/dev/null || { echo "FAIL read                   $tool is not on the PATH"; exit 2; }

@@ -2,7 +2,7 @@
 usage="usage: scripts/revb_spare_timing.sh [--netlist LEVEL FILE] [--sdc FILE] [--out DIR]
 Times each lane's spare_out into the top's status snapshot in OpenSTA at SS on the
 synthesized netlists (default build/erj/1_synth.v, build/erj_intake/1_synth.v and revision
-B's lane, build/erj_lane_revb/1_synth.v) with revision B's constraints (constraints/erj.sdc)
+B's lane, build/erj_lane_revb/1_synth.v) with revision B's constraints (build/erj_revb/views/erj_func.sdc)
 or each --sdc FILE in turn. Every lane needs setup and hold paths from its pin, all of them
 into the snapshot and none failing. Exit status 1 on a miss, 2 when the check cannot run."
 
@@ -23,7 +23,7 @@ while [ $# -gt 0 ]; do
     *) echo "$usage"; exit 2 ;;
   esac
 done
-sdc=${sdc:-constraints/erj.sdc}
+sdc=${sdc:-build/erj_revb/views/erj_func.sdc}
 
 command -v sta >/dev/null || { echo "FAIL read   sta is not on the PATH"; exit 2; }
 mkdir -p "$out"

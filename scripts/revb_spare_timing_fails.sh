@@ -1,6 +1,6 @@
 #!/bin/sh
 # the spare_out timing must reject revision A's constraints, revision A's lane, a clock too fast
-# for the path and a missing netlist
+# for the path and a missing netlist, and revision B's constraints need revision A's case analysis
 log_dir=${TMPDIR:-/tmp}
 out=build/revb_spare_timing_cases
 failed=0
@@ -29,7 +29,7 @@ expect() {
   fi
 }
 
-if run_case revision_a_sdc 1 --sdc constraints/erj.sdc --sdc constraints/erj_revision_a.sdc; then
+if run_case revision_a_sdc 1 --sdc constraints/erj.sdc; then
   expect "^FAIL lane[0-3] .*set_case_analysis holds it at 0" 4 &&
     echo "revb_spare_timing finds no path through spare_out under revision A's constraints, as expected"
 fi
@@ -39,15 +39,24 @@ if run_case revision_a_lane 1 --netlist erj_lane build/erj_lane/1_synth.v; then
     echo "revb_spare_timing finds no path through revision A's tied spare_out, as expected"
 fi
 
-# a copy of the functional SDC with clk at 100 ps, which the flag's path cannot meet
+# a copy of revision B's functional SDC with clk at 100 ps, which the flag's path cannot meet
 mkdir -p $out
-sed 's/^create_clock -name clk -period 943 /create_clock -name clk -period 100 /' constraints/erj.sdc > $out/erj_fast.sdc
-if cmp -s constraints/erj.sdc $out/erj_fast.sdc; then
-  echo "revb_spare_timing: no clk period of 943 ps to shorten in constraints/erj.sdc"
+revb_sdc=build/erj_revb/views/erj_func.sdc
+sed 's/^create_clock -name clk -period 943 /create_clock -name clk -period 100 /' $revb_sdc > $out/erj_fast.sdc
+if cmp -s $revb_sdc $out/erj_fast.sdc; then
+  echo "revb_spare_timing: no clk period of 943 ps to shorten in $revb_sdc"
   failed=1
 elif run_case fast_clock 1 --sdc $out/erj_fast.sdc; then
   expect "^FAIL lane[0-3]  setup -" 4 &&
     echo "revb_spare_timing fails the flag's path with clk at 100 ps, as expected"
+fi
+
+# revision B's constraints are written only from a file with exactly one such case analysis
+if sh scripts/revb_top_sdc.sh constraints/erj_intake.sdc $out/intake_revb.sdc > $log_dir/revb_top_sdc_intake.log 2>&1; then
+  echo "revb_top_sdc passed constraints/erj_intake.sdc, which holds no lane's spare_out"
+  failed=1
+else
+  echo "revb_top_sdc rejects constraints without the lanes' case analysis, as expected"
 fi
 
 if run_case missing_netlist 2 --netlist erj_lane $out/no_such.v; then

@@ -6,14 +6,13 @@ synth = "build/erj/1_synth.v"
 odb = "build/erj/6_final.odb"
 gds = "build/erj/6_final.gds"
 
-# revision A's lanes tie spare_out low
 [[mode]]
 name = "func"
-sdc = ["constraints/erj.sdc", "constraints/erj_revision_a.sdc"]
+sdc = ["constraints/erj.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/erj_shift.sdc", "constraints/erj_revision_a.sdc"]
+sdc = ["constraints/erj_shift.sdc"]
 
 # memories inside the lanes, and the partitions as hardened blocks
 [[macro]]

@@ -8,14 +8,15 @@ synth = "build/erj/1_synth.v"
 odb = "build/erj/6_final.odb"
 gds = "build/erj_revb/6_final.gds"
 
-# without revision A's tie of the lanes' spare_out, which revision B's lanes drive from their flag
+# revision A's constraints without the case analysis on the lanes' spare_out, which revision B's
+# lanes drive from their flag (make revb-top)
 [[mode]]
 name = "func"
-sdc = ["constraints/erj.sdc"]
+sdc = ["build/erj_revb/views/erj_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/erj_shift.sdc"]
+sdc = ["build/erj_revb/views/erj_shift.sdc"]
 
 # memories inside the lanes, and the partitions as hardened blocks
 [[macro]]

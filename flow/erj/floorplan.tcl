@@ -9,7 +9,7 @@ set_thread_count $::env(NUM_THREADS)
 read_views $corner
 read_verilog $build_dir/1_synth.v
 link_design $design
-read_sdc_strict [sdc_files]
+read_sdc_strict [sdc_file]
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -1,5 +1,5 @@
-# read SDC files in which every object query must match something
-proc read_sdc_strict {files} {
+# read an SDC in which every object query must match something
+proc read_sdc_strict {file} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename ::$query ::loose_$query
@@ -11,13 +11,7 @@ proc read_sdc_strict {files} {
       return $objects
     }]
   }
-  set failed 0
-  foreach file $files {
-    set failed [catch {read_sdc $file} message]
-    if {$failed} {
-      break
-    }
-  }
+  set failed [catch {read_sdc $file} message]
   foreach query $queries {
     rename ::$query {}
     rename ::loose_$query ::$query

@@ -15,21 +15,15 @@ proc read_stage {odb} {
   global corner signal_layers clock_layers
   read_views $corner
   read_db $odb
-  read_sdc_strict [sdc_files]
+  read_sdc_strict [sdc_file]
   set_routing_layers -signal $signal_layers -clock $clock_layers
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5
 }
 
-# the level's SDC, then the lines that hold for revision A alone where the level has them
-proc sdc_files {} {
+proc sdc_file {} {
   global design
-  set files [list $::env(SDC_DIR)/$design.sdc]
-  set revision_a $::env(SDC_DIR)/${design}_revision_a.sdc
-  if {[file exists $revision_a]} {
-    lappend files $revision_a
-  }
-  return $files
+  return $::env(SDC_DIR)/$design.sdc
 }
 
 proc log_elapsed {label} {
