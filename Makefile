@@ -204,8 +204,10 @@ ci-layout:
 	$(MAKE) place-erj_lane
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) revb-spare-timing
 
 ci:
+	$(MAKE) signoff-gate-cases
 	$(MAKE) -j 2 ci-function ci-layout
 
 # the project's own checks, each followed by its bad cases
@@ -333,7 +335,16 @@ $(REVB_TOP_DIR)/6_final.gds: $(REVB_TOP_DIR)/stamps/gds
 	  -rd lefs="$(abspath $(PLATFORM_LEFS) $(REVB_DIR)/views/erj_lane.lef build/erj_intake/views/erj_intake.lef)" \
 	  -rd cells="$(CELL_GDS)" -rd blocks="$(REVB_DIR)/6_final.gds build/erj_intake/6_final.gds" -rd empty="fakeram7_.*" -rd out=$@)
 
-revb-top: $(REVB_TOP_DIR)/6_final.gds
+# revision B's lanes drive spare_out, so the top's constraints are revision A's without the
+# case analysis that holds it at 0
+$(REVB_TOP_DIR)/views/erj_func.sdc: $(SDC_DIR)/erj.sdc scripts/revb_top_sdc.sh
+	@mkdir -p $(@D)
+	sh scripts/revb_top_sdc.sh $< $@
+$(REVB_TOP_DIR)/views/erj_shift.sdc: $(SDC_DIR)/erj_shift.sdc scripts/revb_top_sdc.sh
+	@mkdir -p $(@D)
+	sh scripts/revb_top_sdc.sh $< $@
+
+revb-top: $(REVB_TOP_DIR)/6_final.gds $(REVB_TOP_DIR)/views/erj_func.sdc $(REVB_TOP_DIR)/views/erj_shift.sdc
 
 revb-rtl: $(REVB_WORK)/rtl/erj_lane.sv
 revb-synth: $(REVB_DIR)/1_synth.v
@@ -354,6 +365,13 @@ revb-build: $(REVB_DIR)/1_synth.v $(REVB_DIR)/6_final.gds $(REVB_VIEWS) $(REVB_D
   $(REVB_DIR)/views/erj_lane_shift.sdc $(REVB_DIR)/erj_lane_revb.toml
 
 revb: revb-build revb-checks
+
+# revision B's top constraints must time each lane's flag into the status snapshot
+.PHONY: revb-spare-timing
+revb-spare-timing: build/erj/1_synth.v build/erj_intake/1_synth.v build/erj_lane/1_synth.v $(REVB_DIR)/1_synth.v \
+  $(REVB_TOP_DIR)/views/erj_func.sdc
+	sh scripts/revb_spare_timing.sh
+	sh scripts/revb_spare_timing_fails.sh
 
 revb-checks: revb-build
 	cat $(REVB_DIR)/reports/revb_eco.rpt
@@ -387,15 +405,21 @@ signoff_cores = $(if $(filter erj erj_revb,$(1)),8,4)
 # the top's scan simulation takes about half an hour, so it runs beside the other checks
 PROJECT_CHECKS := flat-sta check-targets four-state scan-erj_lane scan-erj_intake scan-cases \
   check-floorplan compare-erj_lane compare-erj compare-fails revb-checks
-.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) project-checks project-checks-top-scan
+SIGNOFF_CHECKS := $(PROJECT_CHECKS) scan-erj
+.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) project-checks project-checks-top-scan signoff-gate-cases
 
+# A configuration or check whose prerequisite fails writes no line, so the gate wants one
+# passing line from each by name rather than the absence of a failing one. A release run that
+# does not pass fails the gate too.
 signoff:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/verdicts.txt build/signoff/checks.txt
 	-$(MAKE) -k -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_CONFIGS)) project-checks project-checks-top-scan
-	@echo "sign-off verdicts:"; cat build/signoff/verdicts.txt
-	@echo "project checks:"; cat build/signoff/checks.txt
-	@! grep -qv 'SIGNOFF PASS' build/signoff/verdicts.txt && ! grep -q 'FAIL' build/signoff/checks.txt
+	python3 scripts/signoff_gate.py --verdicts build/signoff/verdicts.txt --results build/signoff/checks.txt \
+	  --configs $(SIGNOFF_CONFIGS) --checks $(SIGNOFF_CHECKS)
+
+signoff-gate-cases:
+	sh scripts/signoff_gate_fails.sh "$(SIGNOFF_CONFIGS)" "$(SIGNOFF_CHECKS)"
 
 define signoff_rule
 signoff-$(1): $(2)

@@ -120,11 +120,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/erj.toml --only lock,design,bench,mutants,coverage`,
+It first holds the sign-off gate to its cases in `tests/cases/signoff_gate`.
+Then it runs `signoff run signoff/erj.toml --only lock,design,bench,mutants,coverage`,
 takes the lane partition through placement, runs `signoff run --early` on
 every level, and holds the placed lane to the floorplan and scan targets
 with `scripts/check_floorplan.py`, which must also reject the bad case in
-`tests/cases/floorplan_bad`.
+`tests/cases/floorplan_bad`. Last, it times each lane's `spare_out` into the
+top's status snapshot on the synthesized netlists of revision B.
 
 Other targets:
 
@@ -134,7 +136,8 @@ Other targets:
 | `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `views-LEVEL` | the back end of one level: clock tree, global route with repair, detailed route, Vt swaps for setup on the routed database, fill with extraction and GDS, and the views |
 | `make place`, `route`, `final`, `views` | the same for every level; the top reads the partitions' views from their final databases |
 | `make views` | the hand-off views of every level under `build/LEVEL/views/` (LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC per mode), and revision B's lane under `build/erj_lane_revb/views/` with `make revb-build`; `doc/integration.rst` lists them |
-| `make signoff` | every level of revisions A and B to GDS and views, `signoff run --record` on all five configurations in two slots side by side (`--release` too on a pass), and the project's checks below; verdicts in `build/signoff/verdicts.txt`, checks in `build/signoff/checks.txt` |
+| `make signoff` | every level of revisions A and B to GDS and views, `signoff run --record` on all five configurations in two slots side by side (`--release` too on a pass), and the project's checks below; verdicts in `build/signoff/verdicts.txt`, checks in `build/signoff/checks.txt`. It passes only with exactly one SIGNOFF PASS verdict and one passing release verdict for each configuration and one pass for each check (`scripts/signoff_gate.py`), so a configuration or check that never ran fails it. |
+| `make signoff-gate-cases` | the sign-off gate on a good case and on bad ones: a configuration and checks that never ran, a missing check, duplicated lines, failing verdicts and checks, a failing release run, unparsed lines and a missing file |
 | `make scan-LEVEL`, `scan-cases` | the scan shift simulation through every chain of a level, and its bad cases |
 | `make four-state` | the Icarus four-state simulation of all levels' netlists, and its bad cases |
 | `make flat-sta` | flat timing across the levels at SS and FF, and its bad cases |
@@ -142,7 +145,8 @@ Other targets:
 | `make bench` | the testbench's twelve runs through `signoff` |
 | `make mutants`, `make coverage` | those sign-off checks alone |
 | `make revb` | revision B: `revb-build` (the patched RTL and its synthesis, both changes as a metal-only ECO with spare cells on the lane's final database, the changed nets routed alone, GDS, views, and the lane's configuration with this build's changed nets, `build/erj_lane_revb/erj_lane_revb.toml`) and `revb-checks` (the stage's targets, a simulation against the patched RTL and the bad cases) |
-| `make revb-top` | the top's GDS with revision B's lanes |
+| `make revb-top` | the top's GDS with revision B's lanes, and its SDC per mode under `build/erj_revb/views/` |
+| `make revb-spare-timing` | each lane's `spare_out` into the top's status snapshot in OpenSTA at SS, on the synthesized top, intake and revision B's lane with revision B's constraints, and its bad cases: revision A's constraints, revision A's lane, `clk` at 100 ps and a missing netlist |
 | `make compare-erj_lane`, `compare-erj` | revision B's GDS of one level (`build/LEVEL_revb/6_final.gds`, or the file that `REVB_GDS_LEVEL` names) against the level's final GDS on the kit's device layers, M1 and V0, run by `$PYTHON_EXE` (a Python with the `klayout` module), with a row per layer in `build/LEVEL/reports/compare_layers.rpt`. The top takes about three minutes. |
 | `make compare-fails` | the layer comparison on the lane's final GDS against two copies, a cell moved by one site, an added M1 wire and two inputs it cannot read |
 | `make model` | both Murphi models (`model-faults`, `model-test` and `model-reference` too) |
@@ -171,7 +175,7 @@ the top's comparison covers it.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench, and models of the kit's RAM and clock gate |
 | `model/` | Murphi models and the Python reference model |
-| `constraints/` | SDC for the `func` and `shift` modes of every level |
+| `constraints/` | SDC for the `func` and `shift` modes of every level; revision B's top takes the top's files without the case analysis on the lanes' `spare_out` (`scripts/revb_top_sdc.sh`) |
 | `flow/` | the Tcl flow: synthesis, scan flops, floorplan, placement with spares and chains, clock tree, routing, finishing, views |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks |
