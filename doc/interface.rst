@@ -113,7 +113,9 @@ is two beats: beat 0 carries bytes 0 to 63 and beat 1 carries bytes 64 to
 L-1 with ``_last`` set. The descriptor fields (``_lane`` to
 ``_payload_length``) must be equal on both beats. Bytes of a beat beyond the
 header's length are ignored. ``_valid`` must not fall while a beat waits, and
-the fields must not change while ``_valid`` is 1 and ``_ready`` is 0.
+the fields must not change while ``_valid`` is 1 and ``_ready`` is 0. While
+``rst_n`` is low this rule does not apply, and a sender may drop ``_valid`` or
+change its beat.
 
 A pipe may send its headers in any tag order, and headers of one lane may
 come from any pipe. The sender must present tag t + ``WINDOW_DEPTH`` of a
@@ -204,12 +206,13 @@ while ``_valid`` is 0.
 Each lane counts the words it has sent and not yet had credited. It sends a
 word only while it is enabled and that count is below its credit limit. A
 credit return decrements the count, also while the lane is disabled. A return
-while the count is 0 is ignored, even in a cycle in which a word leaves. A
-word and a credit return in the same cycle otherwise leave the count
-unchanged. The lane checks the enable and the credit when it schedules a
-word, five cycles before the word reaches the east pins, so up to five words
-scheduled before a disable still leave, each within the credit limit. The receiver must therefore be able to hold
-``CREDIT_LIMIT`` words.
+while the count is 0 is ignored. For this, a word counts from the cycle before
+it reaches the east pins. A word and a credit return in the same cycle
+otherwise leave the count unchanged. The lane checks the enable and the credit
+when it schedules a word, five cycles before the word reaches the east pins,
+so up to five words scheduled before a disable still leave, each within the
+credit limit. The receiver must therefore be able to hold ``CREDIT_LIMIT``
+words.
 
 Packets of a lane leave in tag order. Packets of different lanes are
 independent.
@@ -241,12 +244,20 @@ The decision made on the first beat holds for the second. A header whose tag
 already waits in the window (a repeated tag within the window) is undefined
 behaviour and must not be sent. Tags more than 64 behind the head cannot be
 told from tags ahead of the window, so a stale tag is recognized only within
-64 tags of the head.
+64 tags of the head. The test is made when the first beat reaches the front of
+the lane's skid buffer, and a stale tag that is then more than 64 tags behind
+the head is undefined.
 
 Under the sender rule a live header never lies more than
 2 x ``WINDOW_DEPTH`` + 20 tags from the head (a full window, plus the beats
 that the intake and the lane's skid buffer hold), which is 148 at a
 ``WINDOW_DEPTH`` of 64. The behind range therefore starts at 192.
+
+A packet retires, and ``HEAD_TAG`` passes it, when the lane schedules its last
+word. Its words may leave later, since a word waits for its first cell and for
+credit. An entry is cleared one cycle after the head passes it, so
+``OCCUPANCY`` can still count the entries of the last step (one, or two in
+revision B).
 
 A dropped header (``_drop`` at 1) is stored like any other, retires from the
 head without output and is counted in ``DROPPED_HEADERS``. In revision A each
@@ -298,9 +309,10 @@ written value. ``ahb_hburst`` and ``ahb_hprot`` are ignored.
      - ``STATUS``
      - RO
      - 0
-     - [7:0] ``HEAD_TAG``, [14:8] ``OCCUPANCY`` (valid window entries),
-       [23:16] ``CELL_LEVEL`` (cells held), [31] ``ENABLED`` (as the lane
-       sees it). Other bits read 0.
+     - [7:0] ``HEAD_TAG`` (see *Window rule*), [14:8] ``OCCUPANCY`` (valid
+       window entries), [23:16] ``CELL_LEVEL`` (cells held), [31] ``ENABLED``
+       (the lane's enable, five ``clk`` cycles after its credit check takes
+       it). Other bits read 0.
    * - 0x108 + 0x20k
      - ``PACKETS``
      - RO
@@ -327,13 +339,23 @@ written value. ``ahb_hburst`` and ``ahb_hprot`` are ignored.
 k is the lane, 0 to 3.
 
 ``CONTROL`` crosses to ``clk`` in one handshake for all four lanes, so the
-enable and the limit of a lane take effect together, a few ``hclk`` and
-``clk`` cycles after the write. A write made while a handshake is in flight
-is sent once it completes, so the last value written always arrives.
-``STATUS`` and the counters are copied to ``hclk`` as snapshots, one every
-few ``hclk`` cycles, so a read returns a recent value. The fields of one
-lane's registers come from one snapshot, but two reads may see different
-snapshots.
+enable and the limit of a lane take effect together. A ``CONTROL`` value
+takes effect in the lane at most 8 ``hclk`` plus 10 ``clk`` cycles after the
+write's data phase, counted from the ``hclk`` edge that ends the data phase to
+the ``clk`` edge from which the lane's credit check uses the value. A write
+made while a handshake is in flight is sent once it completes, so the last
+value written always arrives.
+
+``STATUS`` and the counters are copied to ``hclk`` as snapshots, one every few
+``hclk`` cycles. Except around a reset (see *Reset behaviour*), a read returns
+values at most 9 ``hclk`` plus 11 ``clk`` cycles old, counted from the event
+in the lane to the end of the read's address phase. For ``ENABLED`` the event
+is the credit check taking the new value. The fields of one lane's registers
+come from one snapshot, but two reads may see different snapshots.
+
+The figures for the crossings between the clocks take each synchronizer as
+two flops. A first stage that resolves to the old value adds one cycle of its
+clock to a crossing.
 
 Out-of-window flag
 ~~~~~~~~~~~~~~~~~~
@@ -371,7 +393,7 @@ returns to ``hclk`` with the snapshots, so a read shows a change a few
      - Cleared, and 0 until the release. A clear in flight is lost. A header
        with d >= ``WINDOW_DEPTH`` taken in the first cycle after the release
        sets it.
-     - 0 from the next snapshot
+     - The last snapshot's value until the first snapshot after the release
    * - ``hresetn`` low, ``rst_n`` high
      - Kept, and still set by headers
      - 0 from the reset until the first snapshot after the release, then the
@@ -381,9 +403,10 @@ returns to ``hclk`` with the snapshots, so a read shows a change a few
 
 To start a lane, software writes ``CREDIT_LIMIT`` with ``ENABLE`` at 1 in one
 write, or the limit first and then the enable. To stop it, software clears
-``ENABLE``. The lane then schedules no further word and keeps its headers. A lane that is enabled again sends only while its count of
-uncredited words is below the limit, so stopping and restarting never
-overruns the receiver.
+``ENABLE``. The lane then schedules no further word and keeps its headers. A
+dropped header at the head still retires. A lane that is enabled again sends
+only while its count of uncredited words is below the limit, so stopping and
+restarting never overruns the receiver.
 
 Reset behaviour
 ---------------
@@ -401,8 +424,8 @@ Reset behaviour
        of uncredited words to 0, and the lane is disabled. Credit returns and
        payload cells are ignored.
      - Registers keep their values and stay accessible. ``STATUS`` and the
-       counters show the reset state from the next snapshot on. ``CONTROL``
-       still reads the last value written.
+       counters keep their last snapshot. ``CONTROL`` still reads the last
+       value written.
    * - ``rst_n`` rises
      - ``header<p>_ready`` rises within eight cycles of the release, once the
        reset has passed the synchronizer and the partitions' reset registers,
@@ -414,7 +437,11 @@ Reset behaviour
      - A ``CONTROL`` write that was in flight when the reset began is
        discarded. Software must write ``CONTROL`` again to enable a lane, and
        only once the receiver is empty and no credit for words sent before
-       the reset is still to come.
+       the reset is still to come. The first snapshot after the release is
+       taken at the 19th ``clk`` edge after ``rst_n`` rises, and reads return
+       it from at most 3 ``hclk`` cycles later. It shows the lanes as they
+       stand 15 ``clk`` cycles after leaving reset, which is the reset state
+       unless they have taken headers or discarded cells since.
    * - ``hresetn`` low, ``rst_n`` high
      - Traffic continues with the current enables and limits while
        ``hresetn`` is low.
@@ -425,6 +452,8 @@ Reset behaviour
        headers and keep counting credit returns.
      - A transfer in the first ``hclk`` cycle after the release is taken.
        ``STATUS`` and the counters read 0 until the first snapshot arrives.
+       That snapshot can date from while ``hresetn`` was low, and from the
+       next one on a read follows the bound in *Registers*.
 
 After a core reset the first tag expected in every lane is 0.
 
@@ -482,7 +511,10 @@ pins, the transfer of the header's last beat and the arrival of the first
 payload cell that the packet's first word needs, to the packet's first word at
 the east pins. For a header whose tag is the head of an enabled lane with
 credit, and with nothing else in flight for that lane, it is at most 12
-cycles: 11 on the header path and 6 on the cell path.
+cycles: 11 on the header path and 6 on the cell path. A later word of a packet
+leaves in the cycle after the word before it, or at most 8 cycles after the
+last cell that it needs arrives at the west pins, whichever is later, while
+the lane is enabled and has credit.
 
 Each lane sends one word per cycle while it has packets ready and credit,
 including one-word packets back to back, and in revision B across a dropped

@@ -591,7 +591,7 @@ queue's load into the enables of the queue's cloned clock gates, about 50 to
 a queue, whose check sees the clock a gate's delay ahead of the registers;
 it missed by 38.8 ps there. The split moves 60 ps of the path to the intake. In shift mode every partition port has 3,250 ps
 in and 3,310 ps out. Minimum delays are 0 at the partitions, except the
-lane's ``payload`` inputs in functional mode, which count 20 ps: the top's
+lane's ``payload`` inputs in both modes, which count 20 ps: the top's
 port buffer and channel wires take at least 24.9 ps at FF to the nearest lane
 (the top's clock tree stage on the partitions' routed views, run backend-4).
 Hold across the levels is checked by flat timing. These figures rest on the route lengths
