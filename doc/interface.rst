@@ -158,8 +158,10 @@ per lane and must return the cells of a lane in request order, each at least
 1 and at most ``RETURN_LATENCY`` (32) cycles after its request, counted at the
 pins. A lane requests the cells of a packet at ``pointer``, ``pointer + 1``
 and so on, ceil(P / 64) cells in all, in tag order of its packets. It never
-requests cells for a dropped header. A cell that arrives while the lane has no
-request outstanding is discarded and counted in ``DROPPED_CELLS``.
+requests cells for a dropped header. A request is outstanding from the cycle
+after it appears at the fetch pins until its cell arrives. A cell that arrives
+while the lane has no request outstanding is discarded and counted in
+``DROPPED_CELLS``.
 
 Output stream and credit
 ------------------------
@@ -339,12 +341,35 @@ written value. ``ahb_hburst`` and ``ahb_hprot`` are ignored.
 k is the lane, 0 to 3.
 
 ``CONTROL`` crosses to ``clk`` in one handshake for all four lanes, so the
-enable and the limit of a lane take effect together. A ``CONTROL`` value
-takes effect in the lane at most 8 ``hclk`` plus 10 ``clk`` cycles after the
-write's data phase, counted from the ``hclk`` edge that ends the data phase to
-the ``clk`` edge from which the lane's credit check uses the value. A write
-made while a handshake is in flight is sent once it completes, so the last
-value written always arrives.
+enable and the limit of a lane take effect together. Each handshake carries,
+for each lane, a mark that the lane's ``CONTROL`` was written since the
+previous handshake, and the ``clk`` side loads a lane's ``ENABLE`` and
+``CREDIT_LIMIT`` only when its mark is set. A write sends the whole register,
+so a write of ``CREDIT_LIMIT`` alone also sends the ``ENABLE`` that
+``CONTROL`` reads. A ``CONTROL`` value takes effect in the lane at most 8
+``hclk`` plus 14 ``clk`` cycles after the write's data phase, counted from the
+``hclk`` edge that ends the data phase to the ``clk`` edge from which the
+lane's credit check uses the value. A write made while a handshake is in
+flight is sent once it completes, so the last value written always arrives,
+except across a core reset.
+
+To start a lane, software writes ``CREDIT_LIMIT`` with ``ENABLE`` at 1 in one
+write, or the limit first and then the enable. To stop it, software clears
+``ENABLE``. The lane then schedules no further word and keeps its headers. A
+dropped header at the head still retires. A lane that is enabled again sends
+only while its count of uncredited words is below the limit, so stopping and
+restarting never overruns the receiver.
+
+After a core reset a lane is enabled only by a write to its own ``CONTROL``
+made after the reset. No write made before the reset or while ``rst_n`` is
+low, whether in flight or queued behind a handshake, and no write to another
+lane or flag clear, enables it. Once the reset is over, the ``clk`` side sends
+a reset notice to the ``hclk`` side. When the notice arrives, the ``hclk``
+side discards the marks and flag clears not yet sent, and it starts no
+handshake until the notice completes. The ``clk`` side acknowledges a
+handshake begun before then but does not load it. A write made after the
+notice arrived is held and sent once the notice completes. *Reset behaviour*
+gives how soon after the release a write is sure to be taken.
 
 ``STATUS`` and the counters are copied to ``hclk`` as snapshots, one every few
 ``hclk`` cycles. Except around a reset (see *Reset behaviour*), a read returns
@@ -362,14 +387,17 @@ Out-of-window flag
 
 In revision B each lane keeps a sticky flag in the ``clk`` domain, which
 ``FLAG`` shows. It is set in every cycle in which a beat of a header with
-offset d >= ``WINDOW_DEPTH`` (see *Window rule*) stands at the lane's input.
-Under the sender rule only a header behind the head (d >= 192) reaches the
-lane so, and it is discarded. A write to ``OUT_OF_WINDOW`` that selects byte 0
-with bit 0 at 1 clears the flag. The clear crosses to ``clk`` in the next
-control handshake, which also resends every lane's ``CONTROL`` value
-unchanged, and reaches the lane as a pulse one ``clk`` cycle wide. The flag
-returns to ``hclk`` with the snapshots, so a read shows a change a few
-``hclk`` cycles after it happens in the lane.
+offset d >= ``WINDOW_DEPTH`` (see *Window rule*) stands at the front of the
+lane's skid buffer. It is also set in every cycle in which a header for the
+lane waits at the front of one of the intake's queues ahead of the window.
+The intake judges this against its own copy of the head, which is three
+cycles older than ``HEAD_TAG`` when the lane reads the outcome, so a header
+that the head has just brought into the window can still set the flag. A
+write to ``OUT_OF_WINDOW`` that selects byte 0 with bit 0 at 1 clears the
+flag. The clear crosses to ``clk`` in the next control handshake, within the
+bound given for ``CONTROL``, and reaches the lane as a pulse one ``clk`` cycle
+wide. The flag returns to ``hclk`` with the snapshots, within the bound given
+for them.
 
 .. list-table::
    :header-rows: 1
@@ -377,8 +405,14 @@ returns to ``hclk`` with the snapshots, so a read shows a change a few
    * - Event
      - Flag in the lane (``clk``)
      - ``FLAG`` as read (``hclk``)
-   * - A header with d >= ``WINDOW_DEPTH`` at the lane's input
+   * - A header with d >= ``WINDOW_DEPTH`` at the front of the lane's skid
+       buffer
      - Set at the ``clk`` edge that ends that cycle, and stays set
+     - 1 from the next snapshot
+   * - A header for the lane waiting at the front of an intake queue ahead of
+       the window
+     - Set at the ``clk`` edge that ends the cycle after each cycle of the
+       wait, and stays set
      - 1 from the next snapshot
    * - A write of 0 to bit 0, or a write that leaves byte 0 out
      - Unchanged
@@ -401,13 +435,6 @@ returns to ``hclk`` with the snapshots, so a read shows a change a few
        is taken, and its clear follows the reset control word in the next
        handshake.
 
-To start a lane, software writes ``CREDIT_LIMIT`` with ``ENABLE`` at 1 in one
-write, or the limit first and then the enable. To stop it, software clears
-``ENABLE``. The lane then schedules no further word and keeps its headers. A
-dropped header at the head still retires. A lane that is enabled again sends
-only while its count of uncredited words is below the limit, so stopping and
-restarting never overruns the receiver.
-
 Reset behaviour
 ---------------
 
@@ -423,9 +450,9 @@ Reset behaviour
        lost. Each lane's head tag returns to 0, its counters to 0, its count
        of uncredited words to 0, and the lane is disabled. Credit returns and
        payload cells are ignored.
-     - Registers keep their values and stay accessible. ``STATUS`` and the
-       counters keep their last snapshot. ``CONTROL`` still reads the last
-       value written.
+     - Registers keep their values and stay accessible. A ``CONTROL`` write
+       made while ``rst_n`` is low is discarded, and ``CONTROL`` reads the
+       value written. ``STATUS`` and the counters keep their last snapshot.
    * - ``rst_n`` rises
      - ``header<p>_ready`` rises within eight cycles of the release, once the
        reset has passed the synchronizer and the partitions' reset registers,
@@ -434,14 +461,16 @@ Reset behaviour
        ``RETURN_LATENCY`` cycles counted from the release, so cells for
        requests from before the reset arrive first and are discarded. Lanes
        stay disabled.
-     - A ``CONTROL`` write that was in flight when the reset began is
-       discarded. Software must write ``CONTROL`` again to enable a lane, and
-       only once the receiver is empty and no credit for words sent before
-       the reset is still to come. The first snapshot after the release is
-       taken at the 19th ``clk`` edge after ``rst_n`` rises, and reads return
-       it from at most 3 ``hclk`` cycles later. It shows the lanes as they
-       stand 15 ``clk`` cycles after leaving reset, which is the reset state
-       unless they have taken headers or discarded cells since.
+     - A ``CONTROL`` write is sure to be taken when its data phase ends more
+       than 3 ``hclk`` plus 4 ``clk`` cycles after ``rst_n`` rises and more
+       than 6 ``hclk`` plus 5 ``clk`` cycles after it fell. An earlier write
+       may be discarded. Software must write a lane's ``CONTROL`` to enable
+       it, and only once the receiver is empty and no credit for words sent
+       before the reset is still to come. The first snapshot after the
+       release is taken at the 19th ``clk`` edge after ``rst_n`` rises, and
+       reads return it from at most 3 ``hclk`` cycles later. It shows the
+       lanes as they stand 15 ``clk`` cycles after leaving reset, which is the
+       reset state unless they have taken headers or discarded cells since.
    * - ``hresetn`` low, ``rst_n`` high
      - Traffic continues with the current enables and limits while
        ``hresetn`` is low.

@@ -56,12 +56,16 @@ Clocks, resets and modes
      - 2.5 ns (400 MHz)
      - AHB-Lite slave and registers, top only
 
-The clocks are asynchronous. Only two kinds of signal cross between them,
-both through request and acknowledge handshakes whose receiving side uses a
+The clocks are asynchronous. Only three kinds of signal cross between them,
+all through request and acknowledge handshakes whose receiving side uses a
 two-flop synchronizer (``erj_synchronizer``): the control words of the four
-lanes from ``hclk`` to ``clk``, and snapshots of status and counters from
+lanes, each with its write mark, from ``hclk`` to ``clk``, a notice of a core
+reset from ``clk`` to ``hclk``, and snapshots of status and counters from
 ``clk`` to ``hclk``. The data of a handshake is held stable from the request
-until the acknowledge, so it is sampled without a synchronizer.
+until the acknowledge, so it is sampled without a synchronizer. The notice
+makes the ``hclk`` side drop the writes and flag clears that it has not yet
+sent, and the ``clk`` side loads no handshake begun before the notice is
+answered, so that no write made before a core reset reaches a lane.
 
 ``rst_n`` is asserted asynchronously and released through
 ``erj_reset_synchronizer``. Its output falls with ``rst_n`` and gates every
@@ -124,7 +128,10 @@ registered in the intake from the lane's ``head_tag`` output. That copy is
 one or two cycles older than the lane's own head, so the test is
 conservative, and a header it passes is never ahead of the window in the
 lane. This removes the deadlock in which a header ahead of the window blocks
-the header that the lane waits for (design review, S1).
+the header that the lane waits for (design review, S1). For each lane the
+intake also registers whether any of its queues holds a header ahead of that
+lane's window, and drives it to the lane as ``lane<k>_header_ahead`` for
+revision B's out-of-window flag, which revision A's lane leaves unread.
 
 The crossbar is a 4:1 selection per output bit, bit-sliced so that bit b of
 every input and output can lie in one column. Each lane output has its own
@@ -162,11 +169,13 @@ The lane's pipeline, in order:
    ones, and issues one request per payload cell while the cell buffer has a
    free slot for it. It waits at an entry that is not yet valid. It counts
    outstanding requests and discards a cell that arrives with none
-   outstanding. After a core reset it issues nothing for ``RETURN_LATENCY``
-   cycles. It decides on registered copies of the window entries at its
-   lookup tag and the one after it, which the window updates with each
-   write, set and clear and, on an advance, refills from a read at the
-   lookup tag + 2, so that no 64-way read lies between the lookup tag and
+   outstanding. The count that judges a cell takes each request two cycles
+   after it is made, so that a request counts from the cycle after it appears
+   at the fetch pins. After a core reset it issues nothing for
+   ``RETURN_LATENCY`` cycles. It decides on registered copies of the window
+   entries at its lookup tag and the one after it, which the window updates
+   with each write, set and clear and, on an advance, refills from a read at
+   the lookup tag + 2, so that no 64-way read lies between the lookup tag and
    the decision.
 #. Cell buffer. Four SRAMs as 128 cell slots in two banks selected by slot
    parity, with write holding registers and a bypass from them to the
@@ -567,7 +576,8 @@ repeaters.
    * - lane ``status_*``, ``spare_out`` out
      - 160 + 24 + 45
      - 230
-   * - intake ``lane<k>_*`` out, lane ``header_*`` in
+   * - intake ``lane<k>_*`` out, lane ``header_*`` in, with
+       ``lane<k>_header_ahead`` and ``header_ahead``
      - intake 250, route 160 (300 um), lane 503
      - 660 out, 410 in
    * - lane ``header_ready`` out, intake ``lane<k>_ready`` in
@@ -722,8 +732,9 @@ over AHB-Lite. Revision A carries what they need, so that each change is a
 few gates from the spare sets: the long step's select and its buffer tree
 are built and timed in revision A behind an enable that the top ties low,
 each lane's window table keeps a drop mark beside each valid bit, the
-lookahead registers and the ``out_of_window`` net exist, and the crossings
-for the out-of-window bit are in place.
+lookahead registers and the ``out_of_window`` net exist, the intake's
+``lane<k>_header_ahead`` outputs reach the lanes' ``header_ahead`` inputs, and
+the crossings for the out-of-window bit are in place.
 
 Every stage report gives the worst slack of the paths from the flops that
 decide an advance (``head_valid``, ``head_drop``, ``word_last``,
@@ -768,8 +779,9 @@ to bit 0 of ``OUT_OF_WINDOW``, and a write of 1 to that bit rides in the next
 control handshake and reaches the lane's ``spare_in`` as a pulse one ``clk``
 cycle wide. Both use the existing handshakes, so revision B needs no new
 crossing. It adds a flop in the lane that a waiting header with
-``out_of_window`` sets and ``spare_in`` clears, and drives ``spare_out`` from
-it.
+``out_of_window`` or the ``header_ahead`` input sets and ``spare_in`` clears,
+with the set winning over a clear in the same cycle, and drives ``spare_out``
+from it.
 
 ``eco/count_gates.sh`` synthesizes the lane and the top with each change
 applied to a copy as an RTL patch, and counts the generic gates that the
@@ -785,11 +797,12 @@ change adds before technology mapping.
      - -1, the enable's input of an AND
      - 0
    * - Out-of-window bit
-     - 5, one of them a flop
+     - 6, one of them a flop
      - 0
 
 In the lane's netlist the first change takes one spare inverter and the
-second nine spare cells (``backend-7``).
+second twelve spare cells (the flop, two ``NAND2``, two ``INVx1``, two
+``AO22x1`` and five ``BUFx2``).
 
 ``eco/revb_bench.patch`` adds the checks of revision B to the testbench, in
 runs that revision A's bench already has, since the bench holds twelve runs
@@ -851,12 +864,18 @@ that its QN is the flag. The flop keeps its place in its scan chain:
    * - ``revb_clear_N``
      - ``BUFx2``, two in series
      - ``spare_in``, delayed for hold at FF
+   * - ``revb_ahead_N``
+     - ``BUFx2``, two in series
+     - ``header_ahead``, delayed for hold at FF
+   * - ``revb_outside_ahead_n``
+     - ``INV``
+     - ``~header_ahead``
    * - ``revb_outside_keep_n``
      - ``AO22``
      - ``header_n & (flag_n | spare_in)``
    * - ``revb_outside_next_n``
-     - ``AO22``, both pairs doubled
-     - ``reset | keep_n``, the flop's D
+     - ``AO22``, the reset pair doubled
+     - ``reset | keep_n & ahead_n``, the flop's D
    * - ``spare_out``
      - ``BUFx2``
      - ``flag``
@@ -920,7 +939,8 @@ flag's D, and the slew and capacitance on the rerouted nets.
      - spare cells that no change may reach
    * - ``REVB_HOLD_BUFFERS``
      - 2
-     - spare buffers in series on ``spare_in`` ahead of the flag's gates
+     - spare buffers in series on ``spare_in`` and on ``header_ahead`` ahead
+       of the flag's gates
    * - ``REVB_ROUTE_ITERATIONS``
      - the router's own
      - last pass of the scratch session's detailed route
@@ -932,12 +952,13 @@ B's select, the select's hold and the flag's setup and hold at 0 ps or more,
 and no slew or capacitance miss on the rerouted nets.
 ``scripts/revb_lane_sim.py`` simulates the changed netlist beside the lane's
 RTL with both patches in Icarus, with the same random traffic (in-order tags
-with 45% dropped headers, stale tags, payload cells, credits and clears on
-``spare_in``, and ``skip_select`` toggling), and fails when an output other
-than ``scan_out`` differs after reset or when the traffic never took the long
-step or set the flag. ``make revb`` also shows that the simulation rejects
-the revision A netlist and the changed netlist with ``spare_in`` cut from the
-flag's gate (``scripts/revb_lane_sim_fails.sh``), and that the edits stop at a
+with 45% dropped headers, stale tags, payload cells, credits, clears on
+``spare_in``, pulses on ``header_ahead``, and ``skip_select`` toggling), and
+fails when an output other than ``scan_out`` differs after reset or when the
+traffic never took the long step or set the flag. ``make revb`` also shows
+that the simulation rejects the revision A netlist and the changed netlist
+with ``spare_in`` cut from the flag's gate
+(``scripts/revb_lane_sim_fails.sh``), and that the edits stop at a
 limit of one spare cell and on a database without spare gates, the splice on
 an edited DEF with one held wire moved by one unit, and the M1 check on a
 VIA12 moved off its pin (``scripts/revb_fails.sh``).
