@@ -1,10 +1,12 @@
 #!/bin/sh
 usage="usage: scripts/revb_spare_timing.sh [--netlist LEVEL FILE] [--sdc FILE] [--out DIR]
-Times each lane's spare_out into the top's status snapshot in OpenSTA at SS on the
-synthesized netlists (default build/erj/1_synth.v, build/erj_intake/1_synth.v and revision
-B's lane, build/erj_lane_revb/1_synth.v) with revision B's constraints (build/erj_revb/views/erj_func.sdc)
-or each --sdc FILE in turn. Every lane needs setup and hold paths from its pin, all of them
-into the snapshot and none failing. Exit status 1 on a miss, 2 when the check cannot run."
+Times each lane's spare_out into the top's status snapshot, and each intake output into the
+lane's header_ahead and on to the lane's flag, in OpenSTA at SS on the synthesized netlists
+(default build/erj/1_synth.v, build/erj_intake/1_synth.v and revision B's lane,
+build/erj_lane_revb/1_synth.v) with revision B's constraints (build/erj_revb/views/erj_func.sdc)
+or each --sdc FILE in turn. Every lane needs setup and hold paths through both pins, ending at
+the snapshot and at its flag, and none failing. Exit status 1 on a miss, 2 when the check cannot
+run."
 
 netlist_erj=build/erj/1_synth.v
 netlist_erj_intake=build/erj_intake/1_synth.v
@@ -17,7 +19,7 @@ while [ $# -gt 0 ]; do
     "--netlist erj"|"--netlist erj_intake"|"--netlist erj_lane")
       [ $# -ge 3 ] || { echo "FAIL read   --netlist $2 needs a file"; exit 2; }
       eval "netlist_$2=\$3"; shift 3 ;;
-    "--sdc "?*) sdc="$sdc $2"; shift 2 ;;
+    "--sdc "?*) sdc="${sdc:+$sdc }$2"; shift 2 ;;
     "--out "?*) out=$2; shift 2 ;;
     -h*|--help*) echo "$usage"; exit 0 ;;
     *) echo "$usage"; exit 2 ;;

@@ -71,4 +71,39 @@ for {set lane 0} {$lane < 4} {incr lane} {
   item lane$lane [expr {$setup >= 0 && $hold >= 0 && ![llength $strays]}] $text
 }
 
-puts "revb_spare_timing: [dict get $counts PASS] lanes timed and met, [dict get $counts FAIL] not"
+# every path through a lane's header_ahead must end at that lane's flag and meet setup and hold
+for {set lane 0} {$lane < 4} {incr lane} {
+  set pin [get_pins u_lane$lane/header_ahead]
+  set worst [dict create]
+  set strays {}
+  foreach type {max min} {
+    set paths [find_timing_paths -through $pin -path_delay $type -group_path_count 100 -endpoint_path_count 1 \
+      -sort_by_slack]
+    foreach path $paths {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      if {![string match "u_lane$lane/outside_seen*" $endpoint]} {
+        lappend strays $endpoint
+      }
+    }
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      dict set worst $type [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  report_checks -through $pin -path_delay min_max -digits 1 > $out/ahead$lane.rpt
+
+  if {[dict size $worst] < 2} {
+    item ahead$lane 0 "no setup or hold path through u_lane$lane/header_ahead"
+    continue
+  }
+  lassign [dict get $worst max] setup startpoint endpoint
+  set hold [lindex [dict get $worst min] 0]
+  set text "setup [ps $setup] ps, hold [ps $hold] ps, $startpoint to $endpoint"
+  if {[llength $strays]} {
+    append text ", and paths to [lindex $strays 0] outside the lane's flag"
+  }
+  item ahead$lane [expr {$setup >= 0 && $hold >= 0 && ![llength $strays]}] $text
+}
+
+puts "revb_spare_timing: [dict get $counts PASS] paths timed and met, [dict get $counts FAIL] not"

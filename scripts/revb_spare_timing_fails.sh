@@ -36,7 +36,8 @@ fi
 
 if run_case revision_a_lane 1 --netlist erj_lane build/erj_lane/1_synth.v; then
   expect "^FAIL lane[0-3] .*no setup or hold path" 4 &&
-    echo "revb_spare_timing finds no path through revision A's tied spare_out, as expected"
+    expect "^FAIL ahead[0-3] .*no setup or hold path" 4 &&
+    echo "revb_spare_timing finds no path through revision A's tied spare_out or unread header_ahead, as expected"
 fi
 
 # a copy of revision B's functional SDC with clk at 100 ps, which the flag's path cannot meet
