@@ -76,10 +76,10 @@
       "+test=bank_conflict",
       "+test=window",
       "+test=drop",
-      "+test=credits",
-      "+test=core_reset",
+      "+test=credits+reset_enable+reset_flag_clear",
+      "+test=core_reset+reset_control",
       "+test=fabric_reset",
-      "+test=registers",
+      "+test=registers+stray_cell",
       "+test=reference"
     ]
   },

@@ -62,12 +62,12 @@
       "+test=fixed_lanes",
       "+test=out_of_order",
       "+test=bank_conflict",
-      "+test=window",
+      "+test=window+flag_ahead",
       "+test=drop",
-      "+test=credits",
-      "+test=core_reset",
+      "+test=credits+reset_enable+reset_flag_clear",
+      "+test=core_reset+reset_control",
       "+test=fabric_reset",
-      "+test=registers",
+      "+test=registers+stray_cell",
       "+test=reference"
     ]
   },

@@ -347,6 +347,22 @@ terms as the window table, since a copy one cycle late adds a cycle to the
 header path. The pipeline model leaves dropped headers out of the store,
 while the RTL writes them and never reads them, which changes no output.
 
+Directed tests for faults found later join existing runs, since the bench
+holds twelve runs at most: ``+test=A+B`` runs test A and then B in one run,
+each from a fresh reset of both domains and with its own watchdog.
+``test=reset_enable`` and ``test=reset_flag_clear`` run after ``credits``:
+after a core reset with every lane enabled and its receiver full, a write of
+one lane's ``CONTROL`` must start that lane alone, and a write of 1 to its
+``OUT_OF_WINDOW`` none. ``test=reset_control`` runs after ``core_reset``:
+two ``CONTROL`` writes back to back, the second queued behind the first's
+handshake, with ``rst_n`` falling 0 to 11 cycles later, and writes made
+while ``rst_n`` is low, reach no lane, and a fresh write 100 cycles after the
+release still does. ``test=stray_cell`` runs after ``registers``: a cell 0
+to 6 cycles before a request appears at the fetch pins is discarded and
+counted, and the packet keeps its own cells. The testbench's packet buffer
+times the stray cell from the lane's measured delay between a header's
+release and its first request.
+
 Floorplan
 ---------
 
@@ -804,8 +820,11 @@ before the clear. ``test=core_reset`` shows that ``rst_n`` alone clears the
 bit and that a stale tag taken in the first cycle after the release sets it,
 and ``test=fabric_reset`` that ``hresetn`` alone keeps it, that it reads 0 in
 the first ``hclk`` cycle after the release, and that a clear written in that
-cycle is taken. On revision A's RTL the window, drop, core_reset,
-fabric_reset and registers runs fail.
+cycle is taken. ``test=flag_ahead``, after ``test=window``, shows that
+headers waiting ahead of the window set their lane's bit alone, and
+``test=window`` clears every lane's bit before its stale tags, since headers
+that waited ahead earlier in the run may have set it. On revision A's RTL
+the window, drop, core_reset, fabric_reset and registers runs fail.
 
 Revision B stage
 ~~~~~~~~~~~~~~~~

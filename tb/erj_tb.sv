@@ -209,6 +209,14 @@ module erj_tb;
   int          old_cells_late [LANES];
   int          reset_release_cycle = -1;
 
+  // a cell that no request asked for, in a cycle counted from a lane's next request
+  int          stray_cycle [LANES];
+  logic [511:0] stray_data [LANES];
+  int          stray_sent_cycle [LANES];
+  int          next_cell_latency [LANES];
+  bit          request_watch [LANES];
+  int          request_cycle [LANES];
+
   // receivers
   int          held [LANES];
   int          capacity [LANES];
@@ -242,6 +250,7 @@ module erj_tb;
   // measurement
   int          cycle = 0;
   int          watchdog_cycles = 20000;
+  int          watchdog_base = 0;
   int          errors = 0;
   bit          judging = 1'b0;
   bit          fabric_judging = 1'b0;
@@ -857,7 +866,17 @@ module erj_tb;
     buffer_pointer[lane].push_back(fetch_pointer[lane]);
     buffer_packet[lane].push_back(id);
     buffer_cell[lane].push_back(fetch_cell[lane]);
+    // a stray cell still to come would now meet an outstanding request, so it is not sent
+    if (request_watch[lane]) begin
+      request_watch[lane] = 1'b0;
+      request_cycle[lane] = cycle;
+      stray_cycle[lane] = -1;
+    end
     latency = buffer_last_due[lane] == 0 ? RETURN_LATENCY : random_range(latency_low[lane], latency_high[lane]);
+    if (next_cell_latency[lane] > 0) begin
+      latency = next_cell_latency[lane];
+      next_cell_latency[lane] = 0;
+    end
     due = cycle + latency;
     if (due <= buffer_last_due[lane])
       due = buffer_last_due[lane] + 1;
@@ -891,6 +910,15 @@ module erj_tb;
         if (cycle + 1 > reset_release_cycle + 8)
           old_cells_late[lane]++;
       end
+      if (stray_cycle[lane] == cycle + 1) begin
+        fail($sformatf("lane %0d stray cell meets a requested cell, not sent", lane));
+        stray_cycle[lane] = -1;
+      end
+    end else if (stray_cycle[lane] == cycle + 1) begin
+      stray_cycle[lane] = -1;
+      stray_sent_cycle[lane] = cycle + 1;
+      next_payload_valid[lane] = 1'b1;
+      next_payload_data[lane] = stray_data[lane];
     end else if (spurious_pending[lane] > 0 && buffer_due[lane].size() == 0) begin
       spurious_pending[lane]--;
       next_payload_valid[lane] = 1'b1;
@@ -983,7 +1011,7 @@ module erj_tb;
 
   always @(posedge clk) begin
     cycle++;
-    if (cycle > watchdog_cycles) begin
+    if (cycle - watchdog_base > watchdog_cycles) begin
       fail($sformatf("watchdog after %0d cycles", watchdog_cycles));
       finish_run();
     end
@@ -1053,6 +1081,11 @@ module erj_tb;
       latency_high[k] = RETURN_LATENCY;
       buffer_last_due[k] = 0;
       spurious_pending[k] = 0;
+      stray_cycle[k] = -1;
+      stray_sent_cycle[k] = -1;
+      next_cell_latency[k] = 0;
+      request_watch[k] = 1'b0;
+      request_cycle[k] = -1;
       held[k] = 0;
       capacity[k] = 0;
       consume_percent[k] = 100;
@@ -1185,7 +1218,7 @@ module erj_tb;
             gap[k] = random_range(0, 6);
           end
         end
-      if (cycle > watchdog_cycles - 100) begin
+      if (cycle - watchdog_base > watchdog_cycles - 100) begin
         fail("latency phase did not finish");
         finish_run();
       end
@@ -1464,7 +1497,7 @@ module erj_tb;
           send((k + sent[k]) % PIPES, new_packet(k, random_range(1, 128), random_range(1, 200), 1'b0));
           sent[k]++;
         end
-      if (cycle > watchdog_cycles - 100) begin
+      if (cycle - watchdog_base > watchdog_cycles - 100) begin
         for (int k = 0; k < LANES; k++)
           if (!lane_drained(k))
             fail($sformatf("window: lane %0d stuck with its head waiting at tag %0d", k,
@@ -1880,7 +1913,7 @@ module erj_tb;
       send((lane + 3) % PIPES, new_packet(lane, random_range(1, 63), random_range(1, 64), 1'b0));
       while (fetch_valid[lane] !== 1'b1) begin
         @(negedge clk);
-        if (cycle > watchdog_cycles - 100) begin
+        if (cycle - watchdog_base > watchdog_cycles - 100) begin
           fail($sformatf("core reset: no lane %0d fetch before the one-cycle reset", lane));
           finish_run();
         end
@@ -2248,7 +2281,7 @@ module erj_tb;
             fail($sformatf("reference: first word 0x%010h empty %0d, expected 0x1b10ccbbaa empty 59",
                            stream_data[0][39:0], stream_empty[0]));
         end
-        if (cycle > watchdog_cycles - 100)
+        if (cycle - watchdog_base > watchdog_cycles - 100)
           break;
       end
     end
@@ -2258,124 +2291,528 @@ module erj_tb;
         fail($sformatf("reference: lane %0d missing %0d words", k, reference_expected[k].size()));
   endtask
 
-  // test selection, one process per test to keep each compiled coroutine small
-  bit test_started = 1'b0;
+  // After a core reset a lane starts only on a write to its own CONTROL. Every lane runs with a
+  // limit of 6 until its receiver holds 6 words, and rst_n falls for two cycles. Every CONTROL
+  // still reads 0x0601 and every lane is disabled. Lane a's receiver empties and returns its
+  // credit, the others keep their 6 words. Then software writes lane a's CONTROL again, which must
+  // start lane a alone (own_write), or writes 1 to lane a's OUT_OF_WINDOW alone, whose clear rides
+  // in a control handshake with every lane's CONTROL value and must start no lane. A lane that
+  // starts unasked sends into a receiver that is full.
+  task automatic reset_then_write(input bit own_write, input string name);
+    int start;
+    int release_cycle;
+    bit starts;
+    string register_name;
+    if (own_write)
+      register_name = "CONTROL";
+    else
+      register_name = "OUT_OF_WINDOW";
+    watchdog_cycles = 12000;
+    for (int k = 0; k < LANES; k++)
+      set_control(k, 1'b1, 6);
+    for (int a = 0; a < LANES; a++) begin
+      // every receiver fills to the limit and returns nothing
+      for (int k = 0; k < LANES; k++) begin
+        consume_percent[k] = 0;
+        for (int i = 0; i < 6 + a; i++)
+          send((k + i + a) % PIPES, random_packet(k, 128, 300, 0));
+      end
+      start = cycle;
+      while (held[0] < 6 || held[1] < 6 || held[2] < 6 || held[3] < 6) begin
+        wait_cycles(1);
+        if (cycle - start > 1000) begin
+          fail($sformatf("%s: receivers hold %0d %0d %0d %0d words, not 6 each", name, held[0], held[1], held[2],
+                         held[3]));
+          finish_run();
+        end
+      end
+      wait_cycles(random_range(0, 20));
+      core_reset(2);
+      release_cycle = cycle;
+
+      // new packets from tag 0 wait in every lane, lane a's receiver empties
+      for (int k = 0; k < LANES; k++)
+        for (int i = 0; i < 4; i++)
+          send((k + i) % PIPES, random_packet(k, 128, 300, 0));
+      consume_percent[a] = 100;
+      wait_cycles(120);
+      for (int k = 0; k < LANES; k++)
+        check_register(lane_register(k, 0), 32'h0000_0601, 32'h0000_ff01, $sformatf("%s: CONTROL after a core reset",
+                                                                                     name));
+      if (held[a] != 0 || credit_due[a].size() != 0)
+        fail($sformatf("%s: lane %0d receiver holds %0d words after the reset", name, a, held[a]));
+      for (int k = 0; k < LANES; k++)
+        expect_received(k, 0, $sformatf("%s: after a core reset, before any write", name));
+
+      // at least 100 cycles after the release
+      $display("%s: lane %0d written %0d cycles after the release, receivers hold %0d %0d %0d %0d words", name, a,
+               cycle - release_cycle, held[0], held[1], held[2], held[3]);
+      if (own_write) begin
+        words_allowed[a] = 1'b1;
+        disable_deadline[a] = -1;
+        ahb_write(lane_register(a, 0), 32'h0000_0601);
+      end else begin
+        ahb_write(lane_register(a, 20), 32'h0000_0001);
+      end
+      wait_cycles(200);
+      for (int k = 0; k < LANES; k++) begin
+        starts = own_write && k == a;
+        if (starts && received[k] == 0)
+          fail($sformatf("%s: lane %0d sent nothing after a write of its CONTROL", name, k));
+        if (!starts)
+          expect_received(k, 0, $sformatf("%s: after a write of lane %0d's %s", name, a, register_name));
+      end
+      settle_status();
+      for (int k = 0; k < LANES; k++)
+        check_register(lane_register(k, 4), (own_write && k == a) ? 32'h8000_0000 : 0, 32'h8000_0000,
+                       $sformatf("%s: lane %0d STATUS ENABLED after a write of lane %0d", name, k, a));
+
+      // every receiver empties, then every lane is written again and drains
+      for (int k = 0; k < LANES; k++)
+        consume_percent[k] = 100;
+      for (int k = 0; k < LANES; k++)
+        while (held[k] != 0)
+          wait_cycles(1);
+      for (int k = 0; k < LANES; k++)
+        set_control(k, 1'b1, 6);
+      wait_drained(2000, $sformatf("%s: lane %0d", name, a));
+    end
+  endtask
+
+  task automatic test_reset_enable();
+    reset_then_write(1'b1, "reset_enable");
+  endtask
+
+  task automatic test_reset_flag_clear();
+    reset_then_write(1'b0, "reset_flag_clear");
+  endtask
+
+  // The model's CONTROL of a lane, enable and a limit of 8, with the words that it allows from now on
+  task automatic control_model(input int lane, input bit enable);
+    control_enable[lane] = enable;
+    control_limit[lane] = 8;
+    capacity[lane] = 8;
+    if (enable) begin
+      words_allowed[lane] = 1'b1;
+      disable_deadline[lane] = -1;
+    end else if (words_allowed[lane]) begin
+      words_allowed[lane] = 1'b0;
+      disable_deadline[lane] = cycle + 64;
+    end
+  endtask
+
+  // CONTROL writes that meet a core reset reach no lane. With every lane disabled and its receiver
+  // empty, lane a and lane b are written 0x0801 back to back, the second while the first's handshake
+  // is in flight, and rst_n falls 0 to 11 cycles after the second write's data phase for 1 to 8
+  // cycles. In the last rounds the writes are made while rst_n is low. Packets then wait in both
+  // lanes, which must stay disabled, while CONTROL reads the value written. A fresh write of both
+  // made over 100 cycles after the release must start them, and a write of 0 stops them again.
+  task automatic test_reset_control();
+    int pairs [8][2] = '{'{0, 1}, '{1, 0}, '{2, 3}, '{3, 2}, '{0, 3}, '{1, 2}, '{2, 0}, '{3, 1}};
+    int a;
+    int b;
+    int delay;
+    int low;
+    bit while_low;
+    bit both;
+    int release_cycle;
+    string label;
+    watchdog_cycles = 40000;
+    for (int k = 0; k < LANES; k++) begin
+      consume_percent[k] = 100;
+      capacity[k] = 8;
+    end
+    for (int round = 0; round < 48; round++) begin
+      a = pairs[round % 8][0];
+      b = pairs[round % 8][1];
+      while_low = round >= 40;
+      both = !while_low || round % 2 == 0;
+      delay = round % 12;
+      low = while_low ? 16 + round % 8 : 1 + (3 * round) % 8;
+      if (while_low && both)
+        label = $sformatf("reset_control round %0d: lanes %0d then %0d written while rst_n is low for %0d cycles", round,
+                          a, b, low);
+      else if (while_low)
+        label = $sformatf("reset_control round %0d: lane %0d written while rst_n is low for %0d cycles", round, a, low);
+      else
+        label = $sformatf("reset_control round %0d: lanes %0d then %0d written, rst_n low %0d cycles after for %0d",
+                          round, a, b, delay, low);
+
+      if (while_low) begin
+        fork
+          core_reset(low);
+          begin
+            wait (rst_n === 1'b0);
+            ahb_write(lane_register(a, 0), 32'h0000_0801);
+            if (both)
+              ahb_write(lane_register(b, 0), 32'h0000_0801);
+            if (rst_n !== 1'b0)
+              fail($sformatf("%s: the writes ended after the release", label));
+          end
+        join
+      end else begin
+        // the first write may reach its lane before the reset, which disables it again
+        control_model(a, 1'b1);
+        control_model(b, 1'b1);
+        ahb_write(lane_register(a, 0), 32'h0000_0801);
+        ahb_write(lane_register(b, 0), 32'h0000_0801);
+        repeat (delay) @(posedge clk);
+        core_reset(low);
+      end
+      release_cycle = cycle;
+      control_enable[a] = 1'b1;
+      if (both)
+        control_enable[b] = 1'b1;
+
+      // packets wait in both lanes, which stay disabled
+      for (int i = 0; i < 3; i++) begin
+        send((a + i) % PIPES, random_packet(a, 128, 200, 0));
+        send((b + i + 1) % PIPES, random_packet(b, 128, 200, 0));
+      end
+      wait_cycles(140);
+      check_register(lane_register(a, 0), 32'h0000_0801, 32'h0000_ff01, {label, ", CONTROL of the first"});
+      if (both)
+        check_register(lane_register(b, 0), 32'h0000_0801, 32'h0000_ff01, {label, ", CONTROL of the second"});
+      expect_received(a, 0, $sformatf("%s, %0d cycles after the release with no further write", label,
+                                      cycle - release_cycle));
+      expect_received(b, 0, $sformatf("%s, %0d cycles after the release with no further write", label,
+                                      cycle - release_cycle));
+
+      // a fresh write starts both lanes, and a write of 0 stops them
+      control_model(a, 1'b1);
+      control_model(b, 1'b1);
+      ahb_write(lane_register(a, 0), 32'h0000_0801);
+      ahb_write(lane_register(b, 0), 32'h0000_0801);
+      wait_drained(1000, {label, ", then written again"});
+      control_model(a, 1'b0);
+      control_model(b, 1'b0);
+      ahb_write(lane_register(a, 0), 32'h0000_0800);
+      ahb_write(lane_register(b, 0), 32'h0000_0800);
+      control_enable[a] = 1'b0;
+      control_enable[b] = 1'b0;
+      while (held[a] != 0 || held[b] != 0)
+        wait_cycles(1);
+      wait_cycles(30);
+    end
+  endtask
+
+  // A stray cell d = 0 to 6 cycles before a request appears at the fetch pins, or in its cycle,
+  // finds no request outstanding: it is discarded and counted in DROPPED_CELLS, and the packet
+  // carries its own cells. The stray cell is the inverse of the packet's first cell, so no byte of
+  // it passes for the packet's. Each header meets an idle lane and leaves its pipe in a known cycle,
+  // so its first request follows after as many cycles as the lane's last packet with as many header
+  // beats, which a first packet without a stray cell measures. The request's own cell comes 4
+  // cycles after it. A stray cell whose request came earlier than predicted is not sent, so it
+  // never meets an outstanding request, and a lane and d that the prediction missed are tried again.
+  task automatic test_stray_cell();
+    int lead [LANES][2];
+    bit placed [LANES][7];
+    int strays [LANES];
+    int payloads [6] = '{1, 64, 65, 130, 192, 200};
+    int id;
+    int beats;
+    int d;
+    int release_at;
+    int offset;
+    int round;
+    watchdog_cycles = 20000;
+    enable_all(255);
+    for (int k = 0; k < LANES; k++) begin
+      strays[k] = 0;
+      lead[k][0] = -1;
+      lead[k][1] = -1;
+      for (int i = 0; i < 7; i++)
+        placed[k][i] = 1'b0;
+    end
+    round = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int target = 0; target < 7; target++)
+        for (int attempt = 0; attempt < 4 && !placed[lane][target]; attempt++) begin
+          beats = 1 + (target + lane + attempt) % 2;
+          d = lead[lane][beats - 1] < 0 ? -1 : target;
+
+          // the lane idle, with no request outstanding
+          while (!lane_drained(lane) || !pipes_idle() || buffer_due[lane].size() != 0)
+            wait_cycles(1);
+          wait_cycles(4);
+          id = new_packet(lane, beats == 1 ? random_range(1, 64) : random_range(65, 128),
+                          payloads[(5 * lane + target + attempt + round) % 6], 1'b0);
+          round++;
+          release_at = cycle + 8;
+          send(lane, id, release_at);
+          request_watch[lane] = 1'b1;
+          request_cycle[lane] = -1;
+          next_cell_latency[lane] = 4;
+          stray_sent_cycle[lane] = -1;
+          if (d >= 0) begin
+            stray_cycle[lane] = release_at + lead[lane][beats - 1] - d;
+            stray_data[lane] = ~cell_data(packet_pointer[id]);
+          end
+          wait_drained(600, $sformatf("stray cell lane %0d", lane));
+          stray_cycle[lane] = -1;
+          request_watch[lane] = 1'b0;
+          if (request_cycle[lane] < 0) begin
+            fail($sformatf("stray_cell: lane %0d tag %0d with %0d cells made no request", lane, packet_tag[id],
+                           cells_of(id)));
+            continue;
+          end
+          lead[lane][beats - 1] = request_cycle[lane] - release_at;
+          if (stray_sent_cycle[lane] >= 0) begin
+            offset = request_cycle[lane] - stray_sent_cycle[lane];
+            strays[lane]++;
+            if (offset <= 6)
+              placed[lane][offset] = 1'b1;
+            $display("stray_cell: lane %0d tag %0d (L %0d P %0d) stray cell in cycle %0d, request in cycle %0d, d %0d",
+                     lane, packet_tag[id], packet_length[id], packet_payload[id], stray_sent_cycle[lane],
+                     request_cycle[lane], offset);
+          end
+          if (d < 0)
+            attempt--;
+        end
+
+    for (int k = 0; k < LANES; k++)
+      for (int i = 0; i < 7; i++)
+        if (!placed[k][i])
+          fail($sformatf("stray_cell: no stray cell placed %0d cycles before a lane %0d request", i, k));
+    settle_status();
+    for (int k = 0; k < LANES; k++)
+      check_counters(k, packets_done[k], 0, strays[k], "stray_cell");
+  endtask
+
+  // Test selection: +test=NAME runs one test, and +test=NAME+NAME+... runs several one after
+  // the other, each from a fresh reset of both domains, since the bench holds twelve runs at most.
+  // One process per test keeps each compiled coroutine small.
+  string test_list [$];
+  string current_test = "";
+  int test_index = -1;
   bit test_finished = 1'b0;
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    if (!(test_name inside {"workload", "random_lanes", "fixed_lanes", "out_of_order", "bank_conflict", "window", "drop", "credits", "core_reset", "fabric_reset", "registers", "reference"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_run();
-    end
-    initial_reset();
-    test_started = 1'b1;
-    wait (test_finished);
+  function automatic bit known_test(input string name);
+    return name inside {"workload", "random_lanes", "fixed_lanes", "out_of_order", "bank_conflict", "window", "drop",
+                        "credits", "core_reset", "fabric_reset", "registers", "reference", "reset_enable",
+                        "reset_flag_clear", "reset_control", "stray_cell"};
+  endfunction
 
-    // every run ends drained and quiet
-    wait_drained(2000, "end of run");
-    wait_cycles(50);
-    for (int k = 0; k < LANES; k++)
-      if (lane_order[k].size() != 0 && packets_done[k] == 0)
-        fail($sformatf("lane %0d delivered nothing", k));
-    $display("run %s: %0d cycles, packets %0d %0d %0d %0d", test_name, cycle, packets_done[0], packets_done[1],
-             packets_done[2], packets_done[3]);
+  // between the tests of one run the receivers take every word, the credits and cells still due
+  // come in, and both domains are reset as at the start
+  task automatic restart_run();
+    int start;
+    start = cycle;
+    for (int k = 0; k < LANES; k++) begin
+      consume_percent[k] = 100;
+      consume_allow[k] = -1;
+    end
+    while (held[0] + held[1] + held[2] + held[3] != 0 || credit_due[0].size() + credit_due[1].size()
+           + credit_due[2].size() + credit_due[3].size() != 0 || buffer_due[0].size() + buffer_due[1].size()
+           + buffer_due[2].size() + buffer_due[3].size() != 0) begin
+      wait_cycles(1);
+      if (cycle - start > 2000) begin
+        fail("receivers, credits or cells not settled between tests");
+        finish_run();
+      end
+    end
+    wait_cycles(10);
+    latency_enable = 1'b0;
+    reference_run = 1'b0;
+    window_start = -1;
+    window_end = -1;
+    reset_release_cycle = -1;
+    initial_reset();
+  endtask
+
+  initial begin
+    int from;
+    void'($value$plusargs("test=%s", test_name));
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == "+") begin
+        test_list.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (test_list[i])
+      if (!known_test(test_list[i])) begin
+        fail($sformatf("unknown test %s", test_list[i]));
+        finish_run();
+      end
+    initial_reset();
+    foreach (test_list[i]) begin
+      if (i > 0)
+        restart_run();
+      watchdog_base = cycle;
+      current_test = test_list[i];
+      test_finished = 1'b0;
+      test_index = i;
+      wait (test_finished);
+
+      // every test ends drained and quiet
+      wait_drained(2000, {"end of ", current_test});
+      wait_cycles(50);
+      for (int k = 0; k < LANES; k++)
+        if (lane_order[k].size() != 0 && packets_done[k] == 0)
+          fail($sformatf("lane %0d delivered nothing", k));
+      $display("run %s: %0d cycles, packets %0d %0d %0d %0d", current_test, cycle - watchdog_base, packets_done[0],
+               packets_done[1], packets_done[2], packets_done[3]);
+    end
     finish_run();
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "workload") begin
-      test_workload();
-      test_finished = 1'b1;
+    forever begin
+      @(test_index);
+      if (current_test == "workload") begin
+        test_workload();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "random_lanes") begin
-      test_random_lanes();
-      test_finished = 1'b1;
+    forever begin
+      @(test_index);
+      if (current_test == "random_lanes") begin
+        test_random_lanes();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "fixed_lanes") begin
-      test_fixed_lanes();
-      test_finished = 1'b1;
+    forever begin
+      @(test_index);
+      if (current_test == "fixed_lanes") begin
+        test_fixed_lanes();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "out_of_order") begin
-      test_out_of_order();
-      test_finished = 1'b1;
+    forever begin
+      @(test_index);
+      if (current_test == "out_of_order") begin
+        test_out_of_order();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "bank_conflict") begin
-      test_bank_conflict();
-      test_finished = 1'b1;
+    forever begin
+      @(test_index);
+      if (current_test == "bank_conflict") begin
+        test_bank_conflict();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "window") begin
-      test_window();
-      test_finished = 1'b1;
+    forever begin
+      @(test_index);
+      if (current_test == "window") begin
+        test_window();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "drop") begin
-      test_drop();
-      test_finished = 1'b1;
+    forever begin
+      @(test_index);
+      if (current_test == "drop") begin
+        test_drop();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "credits") begin
-      test_credits();
-      test_finished = 1'b1;
+    forever begin
+      @(test_index);
+      if (current_test == "credits") begin
+        test_credits();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "core_reset") begin
-      test_core_reset();
-      test_finished = 1'b1;
+    forever begin
+      @(test_index);
+      if (current_test == "core_reset") begin
+        test_core_reset();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "fabric_reset") begin
-      test_fabric_reset();
-      test_finished = 1'b1;
+    forever begin
+      @(test_index);
+      if (current_test == "fabric_reset") begin
+        test_fabric_reset();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "registers") begin
-      test_registers();
-      test_finished = 1'b1;
+    forever begin
+      @(test_index);
+      if (current_test == "registers") begin
+        test_registers();
+        test_finished = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "reference") begin
-      test_reference();
-      test_finished = 1'b1;
+    forever begin
+      @(test_index);
+      if (current_test == "reference") begin
+        test_reference();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_index);
+      if (current_test == "reset_enable") begin
+        test_reset_enable();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_index);
+      if (current_test == "reset_flag_clear") begin
+        test_reset_flag_clear();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_index);
+      if (current_test == "reset_control") begin
+        test_reset_control();
+        test_finished = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_index);
+      if (current_test == "stray_cell") begin
+        test_stray_cell();
+        test_finished = 1'b1;
+      end
     end
   end
 
