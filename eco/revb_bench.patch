@@ -1,7 +1,7 @@
 diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
 --- a/tb/erj_tb.sv
 +++ b/tb/erj_tb.sv
-@@ -188,6 +188,13 @@
+@@ -190,6 +190,13 @@
    int          packets_done [LANES];
    int          last_done_cycle [LANES];
  
@@ -15,7 +15,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
    // pipe senders
    int          pipe_queue [PIPES][$];
    int          pipe_release [PIPES][$];
-@@ -759,6 +766,12 @@
+@@ -761,6 +768,12 @@
        fail($sformatf("lane %0d receiver overrun: %0d words held, credit limit %0d", lane, held[lane], capacity[lane]));
      held[lane]++;
      received[lane]++;
@@ -28,7 +28,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
      if (cycle >= window_start && cycle < window_end) begin
        if (window_words[lane] < cycle - window_start && window_gap[lane] < 0)
          window_gap[lane] = window_start + window_words[lane];
-@@ -1378,6 +1391,8 @@
+@@ -1380,6 +1393,8 @@
      int late;
      int ahead;
      logic [31:0] status;
@@ -37,13 +37,12 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
      int head;
      int base;
      int taken;
-@@ -1512,6 +1527,14 @@
+@@ -1514,6 +1529,13 @@
      for (int i = 0; i < 100; i++)
        send(random_range(0, 3), random_packet(2, 128, 128, 0));
      wait_drained(1500, "before stale tags");
 +
-+    // Headers that waited ahead of the window earlier in this run may have set any lane's flag.
-+    // None waits now, so a clear of every lane holds.
++    // earlier headers may have set any lane's flag, and none waits now, so clear every lane
 +    for (int k = 0; k < LANES; k++)
 +      ahb_write(lane_register(k, 20), 32'h0000_0001);
 +    settle_status();
@@ -52,7 +51,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
      wait_cycles(20);
      send(1, new_stale(2, 8'(base + 99), 40, 100));
      send(2, new_stale(2, 8'(base + 50), 100, 0));
-@@ -1528,6 +1551,50 @@
+@@ -1530,6 +1552,50 @@
      check_counters(2, packets_done[2], 4, 0, "stale tags");
      check_register(lane_register(2, 4), {24'h80_0000, 8'(base + 120)}, 32'h80ff_ffff, "stale tags STATUS");
  
@@ -103,7 +102,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
      // a trickle of credit moves the head past two-beat headers at the window edge
      set_control(3, 1'b1, 20);
      consume_percent[3] = 0;
-@@ -1598,6 +1665,45 @@
+@@ -1600,6 +1666,45 @@
      check_counters(0, packets_done[0], dropped + 1, 0, "one below the behind boundary");
    endtask
  
@@ -149,7 +148,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
    // dropped headers retire without output or fetches
    task automatic test_drop();
      longint keyed[$];
-@@ -1646,6 +1752,13 @@
+@@ -1648,6 +1753,13 @@
      for (int i = 0; i < 5; i++)
        send(1, random_packet(1, 128, 200, 0));
      wait_drained(1000, "drop run");
@@ -163,7 +162,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
      settle_status();
      for (int k = 0; k < LANES; k++) begin
        check_counters(k, packets_done[k], dropped_in_order(k), 0, "drop");
-@@ -1944,6 +2057,26 @@
+@@ -1946,6 +2058,26 @@
          check_counters(k, k == lane ? 1 : 0, 0, k == lane ? 1 : 0, $sformatf("one-cycle reset of lane %0d", lane));
        latency_low[lane] = 1;
      end
@@ -190,7 +189,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
    endtask
  
    // hresetn alone in mid-traffic
-@@ -2001,6 +2134,38 @@
+@@ -2003,6 +2135,38 @@
      settle_status();
      for (int k = 0; k < LANES; k++)
        check_counters(k, packets_done[k], dropped_in_order(k), 0, "after fabric reset");
@@ -229,7 +228,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
    endtask
  
    // every register
-@@ -2135,8 +2300,13 @@
+@@ -2137,8 +2301,13 @@
      check_register(lane_register(1, 4), 32'h8000_000b, '1, "lane 1 STATUS after release");
      check_register(lane_register(3, 4), 32'h8000_0000, '1, "lane 3 STATUS enabled");
  
@@ -245,16 +244,11 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
      ahb_write(lane_register(0, 20), 32'h0000_0001);
      settle_status();
      check_register(lane_register(0, 20), 0, '1, "OUT_OF_WINDOW after writing 1");
-@@ -2579,6 +2749,69 @@
+@@ -2563,6 +2732,64 @@
        check_counters(k, packets_done[k], 0, strays[k], "stray_cell");
    endtask
  
-+  // Headers waiting ahead of the window set their lane's out-of-window flag. Each lane in turn is
-+  // disabled with its head at h and its window empty, and its flag is cleared. Tags h to h + 63 fill
-+  // the window and leave the flag at 0. Tags h + 64 to h + 69 then come under the sender rule, one
-+  // beat each over every pipe, are taken and wait ahead of the window: the lane's flag reads 1 and
-+  // every other lane's 0. Once the lane is enabled and has drained, no header waits ahead, so a
-+  // clear leaves the flag at 0. The heads start at 190 to 250, so that the offsets wrap.
++  // headers waiting ahead of the window
 +  task automatic test_flag_ahead();
 +    int head;
 +    string label;
@@ -276,7 +270,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
 +      for (int k = 0; k < LANES; k++)
 +        check_register(lane_register(k, 20), 0, '1, {label, ", OUT_OF_WINDOW"});
 +
-+      // the window fills, and nothing waits ahead of it
++      // fill the window
 +      for (int i = 0; i < WINDOW_DEPTH; i++)
 +        send(i % PIPES, random_packet(lane, 128, 200, 0));
 +      while (!pipes_idle())
@@ -301,7 +295,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
 +      for (int k = 0; k < LANES; k++)
 +        check_register(lane_register(k, 20), k == lane, '1, $sformatf("%s, lane %0d OUT_OF_WINDOW", label, k));
 +
-+      // drained, so nothing waits ahead, and a clear holds
++      // drain, then clear
 +      set_control(lane, 1'b1, 255);
 +      wait_drained(2000, $sformatf("flag_ahead: lane %0d", lane));
 +      ahb_write(lane_register(lane, 20), 32'h0000_0001);
@@ -312,10 +306,10 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
 +    end
 +  endtask
 +
-   // Test selection: +test=NAME runs one test, and +test=NAME+NAME+... runs several one after
-   // the other, each from a fresh reset of both domains, since the bench holds twelve runs at most.
-   // One process per test keeps each compiled coroutine small.
-@@ -2590,7 +2823,7 @@
+   // test selection, one process per test; +test=A+B runs both in one run, since the bench holds twelve runs
+   string test_list [$];
+   string current_test = "";
+@@ -2572,7 +2799,7 @@
    function automatic bit known_test(input string name);
      return name inside {"workload", "random_lanes", "fixed_lanes", "out_of_order", "bank_conflict", "window", "drop",
                          "credits", "core_reset", "fabric_reset", "registers", "reference", "reset_enable",
@@ -323,8 +317,8 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
 +                        "reset_flag_clear", "reset_control", "stray_cell", "flag_ahead"};
    endfunction
  
-   // between the tests of one run the receivers take every word, the credits and cells still due
-@@ -2814,6 +3047,16 @@
+   // settle and reset between tests
+@@ -2795,6 +3022,16 @@
          test_finished = 1'b1;
        end
      end

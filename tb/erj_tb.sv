@@ -211,7 +211,7 @@ module erj_tb;
   int          old_cells_late [LANES];
   int          reset_release_cycle = -1;
 
-  // a cell that no request asked for, in a cycle counted from a lane's next request
+  // stray cells
   int          stray_cycle [LANES];
   logic [511:0] stray_data [LANES];
   int          stray_sent_cycle [LANES];
@@ -868,7 +868,7 @@ module erj_tb;
     buffer_pointer[lane].push_back(fetch_pointer[lane]);
     buffer_packet[lane].push_back(id);
     buffer_cell[lane].push_back(fetch_cell[lane]);
-    // a stray cell still to come would now meet an outstanding request, so it is not sent
+    // a stray cell still to come would meet this request, so it is dropped
     if (request_watch[lane]) begin
       request_watch[lane] = 1'b0;
       request_cycle[lane] = cycle;
@@ -2293,13 +2293,7 @@ module erj_tb;
         fail($sformatf("reference: lane %0d missing %0d words", k, reference_expected[k].size()));
   endtask
 
-  // After a core reset a lane starts only on a write to its own CONTROL. Every lane runs with a
-  // limit of 6 until its receiver holds 6 words, and rst_n falls for two cycles. Every CONTROL
-  // still reads 0x0601 and every lane is disabled. Lane a's receiver empties and returns its
-  // credit, the others keep their 6 words. Then software writes lane a's CONTROL again, which must
-  // start lane a alone (own_write), or writes 1 to lane a's OUT_OF_WINDOW alone, whose clear rides
-  // in a control handshake with every lane's CONTROL value and must start no lane. A lane that
-  // starts unasked sends into a receiver that is full.
+  // core reset, then one lane's CONTROL or OUT_OF_WINDOW written
   task automatic reset_then_write(input bit own_write, input string name);
     int start;
     int release_cycle;
@@ -2313,7 +2307,7 @@ module erj_tb;
     for (int k = 0; k < LANES; k++)
       set_control(k, 1'b1, 6);
     for (int a = 0; a < LANES; a++) begin
-      // every receiver fills to the limit and returns nothing
+      // every receiver fills
       for (int k = 0; k < LANES; k++) begin
         consume_percent[k] = 0;
         for (int i = 0; i < 6 + a; i++)
@@ -2332,7 +2326,7 @@ module erj_tb;
       core_reset(2);
       release_cycle = cycle;
 
-      // new packets from tag 0 wait in every lane, lane a's receiver empties
+      // packets wait in every lane, lane a's receiver empties
       for (int k = 0; k < LANES; k++)
         for (int i = 0; i < 4; i++)
           send((k + i) % PIPES, random_packet(k, 128, 300, 0));
@@ -2369,7 +2363,7 @@ module erj_tb;
         check_register(lane_register(k, 4), (own_write && k == a) ? 32'h8000_0000 : 0, 32'h8000_0000,
                        $sformatf("%s: lane %0d STATUS ENABLED after a write of lane %0d", name, k, a));
 
-      // every receiver empties, then every lane is written again and drains
+      // drain every lane
       for (int k = 0; k < LANES; k++)
         consume_percent[k] = 100;
       for (int k = 0; k < LANES; k++)
@@ -2389,7 +2383,7 @@ module erj_tb;
     reset_then_write(1'b0, "reset_flag_clear");
   endtask
 
-  // The model's CONTROL of a lane, enable and a limit of 8, with the words that it allows from now on
+  // model a control write
   task automatic control_model(input int lane, input bit enable);
     control_enable[lane] = enable;
     control_limit[lane] = 8;
@@ -2403,12 +2397,7 @@ module erj_tb;
     end
   endtask
 
-  // CONTROL writes that meet a core reset reach no lane. With every lane disabled and its receiver
-  // empty, lane a and lane b are written 0x0801 back to back, the second while the first's handshake
-  // is in flight, and rst_n falls 0 to 11 cycles after the second write's data phase for 1 to 8
-  // cycles. In the last rounds the writes are made while rst_n is low. Packets then wait in both
-  // lanes, which must stay disabled, while CONTROL reads the value written. A fresh write of both
-  // made over 100 cycles after the release must start them, and a write of 0 stops them again.
+  // control writes around a core reset
   task automatic test_reset_control();
     int pairs [8][2] = '{'{0, 1}, '{1, 0}, '{2, 3}, '{3, 2}, '{0, 3}, '{1, 2}, '{2, 0}, '{3, 1}};
     int a;
@@ -2480,7 +2469,7 @@ module erj_tb;
       expect_received(b, 0, $sformatf("%s, %0d cycles after the release with no further write", label,
                                       cycle - release_cycle));
 
-      // a fresh write starts both lanes, and a write of 0 stops them
+      // write again, then disable
       control_model(a, 1'b1);
       control_model(b, 1'b1);
       ahb_write(lane_register(a, 0), 32'h0000_0801);
@@ -2498,14 +2487,7 @@ module erj_tb;
     end
   endtask
 
-  // A stray cell d = 0 to 6 cycles before a request appears at the fetch pins, or in its cycle,
-  // finds no request outstanding: it is discarded and counted in DROPPED_CELLS, and the packet
-  // carries its own cells. The stray cell is the inverse of the packet's first cell, so no byte of
-  // it passes for the packet's. Each header meets an idle lane and leaves its pipe in a known cycle,
-  // so its first request follows after as many cycles as the lane's last packet with as many header
-  // beats, which a first packet without a stray cell measures. The request's own cell comes 4
-  // cycles after it. A stray cell whose request came earlier than predicted is not sent, so it
-  // never meets an outstanding request, and a lane and d that the prediction missed are tried again.
+  // stray cells ahead of a request
   task automatic test_stray_cell();
     int lead [LANES][2];
     bit placed [LANES][7];
@@ -2513,7 +2495,7 @@ module erj_tb;
     int payloads [6] = '{1, 64, 65, 130, 192, 200};
     int id;
     int beats;
-    int d;
+    int stray_lead;
     int release_at;
     int offset;
     int round;
@@ -2531,7 +2513,7 @@ module erj_tb;
       for (int target = 0; target < 7; target++)
         for (int attempt = 0; attempt < 4 && !placed[lane][target]; attempt++) begin
           beats = 1 + (target + lane + attempt) % 2;
-          d = lead[lane][beats - 1] < 0 ? -1 : target;
+          stray_lead = lead[lane][beats - 1] < 0 ? -1 : target;
 
           // the lane idle, with no request outstanding
           while (!lane_drained(lane) || !pipes_idle() || buffer_due[lane].size() != 0)
@@ -2546,8 +2528,8 @@ module erj_tb;
           request_cycle[lane] = -1;
           next_cell_latency[lane] = 4;
           stray_sent_cycle[lane] = -1;
-          if (d >= 0) begin
-            stray_cycle[lane] = release_at + lead[lane][beats - 1] - d;
+          if (stray_lead >= 0) begin
+            stray_cycle[lane] = release_at + lead[lane][beats - 1] - stray_lead;
             stray_data[lane] = ~cell_data(packet_pointer[id]);
           end
           wait_drained(600, $sformatf("stray cell lane %0d", lane));
@@ -2564,11 +2546,11 @@ module erj_tb;
             strays[lane]++;
             if (offset <= 6)
               placed[lane][offset] = 1'b1;
-            $display("stray_cell: lane %0d tag %0d (L %0d P %0d) stray cell in cycle %0d, request in cycle %0d, d %0d",
+            $display("stray_cell: lane %0d tag %0d (L %0d P %0d) stray cell in cycle %0d, request in cycle %0d, lead %0d",
                      lane, packet_tag[id], packet_length[id], packet_payload[id], stray_sent_cycle[lane],
                      request_cycle[lane], offset);
           end
-          if (d < 0)
+          if (stray_lead < 0)
             attempt--;
         end
 
@@ -2581,9 +2563,7 @@ module erj_tb;
       check_counters(k, packets_done[k], 0, strays[k], "stray_cell");
   endtask
 
-  // Test selection: +test=NAME runs one test, and +test=NAME+NAME+... runs several one after
-  // the other, each from a fresh reset of both domains, since the bench holds twelve runs at most.
-  // One process per test keeps each compiled coroutine small.
+  // test selection, one process per test; +test=A+B runs both in one run, since the bench holds twelve runs
   string test_list [$];
   string current_test = "";
   int test_index = -1;
@@ -2595,8 +2575,7 @@ module erj_tb;
                         "reset_flag_clear", "reset_control", "stray_cell"};
   endfunction
 
-  // between the tests of one run the receivers take every word, the credits and cells still due
-  // come in, and both domains are reset as at the start
+  // settle and reset between tests
   task automatic restart_run();
     int start;
     start = cycle;
