@@ -356,7 +356,7 @@ terms as the window table, since a copy one cycle late adds a cycle to the
 header path. The pipeline model leaves dropped headers out of the store,
 while the RTL writes them and never reads them, which changes no output.
 
-Directed tests for faults found later join existing runs, since the bench
+Some tests share a run, since the bench
 holds twelve runs at most: ``+test=A+B`` runs test A and then B in one run,
 each from a fresh reset of both domains and with its own watchdog.
 ``test=reset_enable`` and ``test=reset_flag_clear`` run after ``credits``:

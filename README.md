@@ -18,10 +18,14 @@ stream pins.
 
 ## Status
 
-**The intake `erj_intake` is signed off, also with the release bars; the
-lane and the top are not.** Run `backend-11` (record `runs/backend-11.rst`)
-rebuilt every level of revisions A and B from an empty build folder at
-commit `2a911f1` by one `make signoff`. Its sign-off verdicts:
+**No level of the RTL at the head of this repository has a sign-off run
+yet.** Commit `917e3b9` changed the RTL of every level (see *RTL freeze*
+below), so the verdicts and figures here come from run `backend-11` on the
+RTL before it, where the intake `erj_intake` was signed off, also with the
+release bars, and the lane and the top were not. Run `backend-11` (record
+`runs/backend-11.rst`) rebuilt every level of revisions A and B from an
+empty build folder at commit `2a911f1` by one `make signoff`. Its sign-off
+verdicts:
 
 | Configuration | Verdict in `backend-11` | Open |
 |---|---|---|
@@ -72,7 +76,21 @@ run `backend-8`, with the fetch engine's outputs unchanged cycle for cycle;
 commit `5a376d6` makes the lane's credit counter compare its counts for a
 cycle with a return and one without, for the setup miss from
 `credit_return` in run `clock-balance`, and Yosys proves the new counter
-equal to the old one (`runs/lane-pins.rst`).
+equal to the old one (`runs/lane-pins.rst`). Commit `917e3b9` mends four
+faults that directed tests at the top's ports found against the interface
+specification and the requirements, each with its test in the bench
+(`runs/faults.rst`):
+
+| Fault | Mend | Test, failing on the RTL before `917e3b9` |
+|---|---|---|
+| After a core reset, a write to one lane's `CONTROL` or a flag clear enabled every lane whose `CONTROL` still read `ENABLE` = 1 | each control handshake marks the lanes written, and the `clk` side loads only those | `test=reset_enable`, `test=reset_flag_clear` |
+| A `CONTROL` write queued behind a handshake, or made while `rst_n` was low, reached the lanes after the release | after a core reset the `clk` side sends a notice that makes the `hclk` side drop its unsent writes, and loads no handshake begun before the notice is answered | `test=reset_control` |
+| A stray cell at the pins one cycle before a request's fetch, or in its cycle, was taken as that request's cell | cells are judged against a count that takes each request from the cycle after its fetch appears at the pins | `test=stray_cell` |
+| Revision B's out-of-window flag was never set by a header waiting ahead of the window | the intake drives each lane's new `header_ahead` input while a header waits ahead of its window, which revision A leaves unread and revision B's flag reads | `test=flag_ahead` in revision B's bench |
+
+The interface specification states the rules that follow, with bounds for
+the control and status crossings, and revision B's top is timed with each
+lane's `spare_out` and `header_ahead` live (`make revb-spare-timing`).
 
 ## Targets and results
 
