@@ -105,6 +105,28 @@ revision A's lane and with ``clk`` at 100 ps. ``scripts/signoff_gate.py``
 makes ``make signoff`` fail when a configuration or a check gave no passing
 line, and ``make signoff-gate-cases`` shows it failing on seven bad cases.
 
+The CI run of commit ``41ab3f7`` (``make ci``, exit 0) gave the mended RTL
+841 of 841 lines and 340 of 342 branches covered, and caught 26 of 30
+mutants and 17 of 20 in control. The survivors stay listed as misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+   * - 18
+     - ``rtl/erj_lane_credit.sv:60``, bit 2 of ``committed_returned`` inverted in lane 2's comparison with the limit
+   * - 22
+     - ``rtl/erj_ahb_status_receiver.sv:30``, ``settled`` inverted
+   * - 23
+     - ``rtl/erj_top_status_sender.sv:29``, bit 2 of ``settle_count`` stuck at 1
+   * - 27
+     - ``rtl/erj_reset_synchronizer.sv:11``, the west synchronizer's first stage stuck at 1
+   * - 96 (control)
+     - ``rtl/erj_lane_window.sv:199``, ``clear_entry[1] == fetch_entry`` inverted in lane 0
+   * - 100 (control)
+     - ``rtl/erj_lane_head.sv:185``, ``~head_drop`` stuck at 0 in lane 0's ``skip_next``
+   * - 103 (control)
+     - ``rtl/erj_lane_splicer.sv:84``, the reset value of lane 2's ``wait_first`` inverted
+
 Not done here: the mended RTL has no layout or sign-off run in this record.
-Mutants and coverage on the mended RTL come from the CI run of this
-commit.

@@ -121,8 +121,8 @@ judged at its global route only.
 | Spare cells | 2 to 3% of cell area, within 25 um | lane 2.77%, worst 8.5 um (`backend-11`); intake 2.59%; top 2.51%; after placement (`backend-10`) | 10 of them used | `backend-11`, `backend-10` |
 | Scan chains | 1,000 flops at most, one domain | 74 chains at the top; the shift simulation passes through all of them | the flag's flop in lane chain 1 | `backend-11` |
 | Clock at the partitions' pins | skew within 47 ps | 16.4 ps from the top's registers at worst, 29.2 ps between partitions | the same | `backend-11` |
-| RTL coverage | 90% of lines and branches | 803 of 803 lines, 331 of 333 branches | lane 537 of 537 lines, 206 of 207 branches (`backend-10`) | `lane-pins` RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20; the survivors are listed in `runs/bench-1.rst`, `runs/backend-7.rst`, `runs/backend-9.rst` and `runs/lane-pins.rst` | lane 28 of 30, 20 of 20 (`backend-10`) | `lane-pins` RTL |
+| RTL coverage | 90% of lines and branches | 841 of 841 lines, 340 of 342 branches | lane 537 of 537 lines, 206 of 207 branches (`backend-10`) | CI at `41ab3f7` (`runs/faults.rst`) |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20; the survivors are listed in `runs/faults.rst` | lane 28 of 30, 20 of 20 (`backend-10`) | CI at `41ab3f7` |
 | IR drop | 3% per rail, 1.5% per level | lane VDD 0.62%, VSS 0.60%; intake 0.27%; the top's VDD 1.77%, VSS 1.68% | the same | `backend-11` |
 | DRC, LVS | no class of error beyond a stock block's | intake clean; lane DRC clean, 3 LVS shorts; top DRC clean, 4 LVS shorts | lane and top as A, and one M3 corner spacing marker in B's lanes | `backend-11` |
 
