@@ -471,6 +471,8 @@ Reset behaviour
        reads return it from at most 3 ``hclk`` cycles later. It shows the
        lanes as they stand 15 ``clk`` cycles after leaving reset, which is the
        reset state unless they have taken headers or discarded cells since.
+       It counts the discarded cells that arrive up to the 16th ``clk`` edge
+       after ``rst_n`` rises.
    * - ``hresetn`` low, ``rst_n`` high
      - Traffic continues with the current enables and limits while
        ``hresetn`` is low.

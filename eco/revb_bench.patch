@@ -162,10 +162,10 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
      settle_status();
      for (int k = 0; k < LANES; k++) begin
        check_counters(k, packets_done[k], dropped_in_order(k), 0, "drop");
-@@ -1946,6 +2058,26 @@
-         check_counters(k, k == lane ? 1 : 0, 0, k == lane ? 1 : 0, $sformatf("one-cycle reset of lane %0d", lane));
-       latency_low[lane] = 1;
-     end
+@@ -1999,6 +2111,26 @@
+     for (int i = 0; i < 8; i++)
+       send(i % PIPES, random_packet(0, 128, 500, 0));
+     wait_drained(1000, "after a short reset");
 +
 +    // a core reset clears lane 1's out-of-window flag, and a stale tag taken in the first cycle
 +    // after it sets lane 3's
@@ -189,7 +189,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
    endtask
  
    // hresetn alone in mid-traffic
-@@ -2003,6 +2135,38 @@
+@@ -2056,6 +2188,38 @@
      settle_status();
      for (int k = 0; k < LANES; k++)
        check_counters(k, packets_done[k], dropped_in_order(k), 0, "after fabric reset");
@@ -228,7 +228,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
    endtask
  
    // every register
-@@ -2137,8 +2301,13 @@
+@@ -2190,8 +2354,13 @@
      check_register(lane_register(1, 4), 32'h8000_000b, '1, "lane 1 STATUS after release");
      check_register(lane_register(3, 4), 32'h8000_0000, '1, "lane 3 STATUS enabled");
  
@@ -244,7 +244,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
      ahb_write(lane_register(0, 20), 32'h0000_0001);
      settle_status();
      check_register(lane_register(0, 20), 0, '1, "OUT_OF_WINDOW after writing 1");
-@@ -2563,6 +2732,64 @@
+@@ -2616,6 +2785,64 @@
        check_counters(k, packets_done[k], 0, strays[k], "stray_cell");
    endtask
  
@@ -309,7 +309,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
    // test selection, one process per test; +test=A+B runs both in one run, since the bench holds twelve runs
    string test_list [$];
    string current_test = "";
-@@ -2572,7 +2799,7 @@
+@@ -2625,7 +2852,7 @@
    function automatic bit known_test(input string name);
      return name inside {"workload", "random_lanes", "fixed_lanes", "out_of_order", "bank_conflict", "window", "drop",
                          "credits", "core_reset", "fabric_reset", "registers", "reference", "reset_enable",
@@ -318,7 +318,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
    endfunction
  
    // settle and reset between tests
-@@ -2795,6 +3022,16 @@
+@@ -2848,6 +3075,16 @@
          test_finished = 1'b1;
        end
      end

@@ -1738,6 +1738,14 @@ module erj_tb;
     set_control(2, 1'b1, 16);
     wait_cycles(150);
     expect_received(2, 38, "re-enabled with 10 outstanding");
+
+    // limit lowered to 2 with 16 outstanding, then 12 credits that leave 4
+    set_control(2, 1'b1, 2);
+    consume_percent[2] = 100;
+    consume_allow[2] = 12;
+    wait_cycles(60);
+    expect_received(2, 38, "limit lowered below the words outstanding");
+    consume_allow[2] = -1;
     consume_percent[2] = 60;
 
     // single credit in lane 3; in lane 2 a limit that is no multiple of
@@ -1812,6 +1820,7 @@ module erj_tb;
     int release_cycle;
     int outstanding;
     int old_packets [LANES];
+    realtime snapshot_due;
     watchdog_cycles = 14000;
     enable_all(64);
     for (int k = 0; k < LANES; k++) begin
@@ -1946,6 +1955,50 @@ module erj_tb;
         check_counters(k, k == lane ? 1 : 0, 0, k == lane ? 1 : 0, $sformatf("one-cycle reset of lane %0d", lane));
       latency_low[lane] = 1;
     end
+
+    // rst_n low between two clk edges while lane 0 fetches, and a stray cell before the first snapshot
+    latency_low[0] = RETURN_LATENCY;
+    send(0, new_packet(0, random_range(1, 63), 1024, 1'b0));
+    while (fetch_valid[0] !== 1'b1) begin
+      @(negedge clk);
+      if (cycle - watchdog_base > watchdog_cycles - 100) begin
+        fail("core reset: no lane 0 fetch before the short reset");
+        finish_run();
+      end
+    end
+    core_reset(0);
+    release_cycle = cycle;
+    stray_cycle[0] = reset_release_cycle + 13;
+    stray_data[0] = random_word();
+    fork
+      while (cycle < release_cycle + RETURN_LATENCY) begin
+        @(posedge clk);
+        for (int k = 0; k < LANES; k++)
+          if (fetch_valid[k] === 1'b1)
+            fail($sformatf("core reset: lane %0d fetch %0d cycles after a short reset", k, cycle - release_cycle));
+      end
+      begin
+        // the first snapshot is taken at the 19th clk edge and read from 3 hclk cycles later
+        wait (cycle == reset_release_cycle + 18);
+        snapshot_due = $realtime + 7.5;
+        while ($realtime + 3.75 < snapshot_due)
+          @(negedge hclk);
+        ahb_read(lane_register(0, 16), value);
+        if (value != 1)
+          fail($sformatf("core reset: lane 0 DROPPED_CELLS reads %0d in the first snapshot, expected 1 for the stray cell",
+                         value));
+      end
+    join
+    if (stray_sent_cycle[0] != reset_release_cycle + 13)
+      fail("core reset: stray cell not sent after the short reset");
+    wait_cycles(40);
+    settle_status();
+    check_register(lane_register(0, 16), 1 + old_cells_after_reset[0], '1, "short reset DROPPED_CELLS");
+    latency_low[0] = 1;
+    enable_all(64);
+    for (int i = 0; i < 8; i++)
+      send(i % PIPES, random_packet(0, 128, 500, 0));
+    wait_drained(1000, "after a short reset");
   endtask
 
   // hresetn alone in mid-traffic
