@@ -214,6 +214,18 @@ def main(argv):
                           for px in grid_points(x_tracks, rects, 0) for py in grid_points(y_tracks, rects, 1)]
                 shapes = [box for box in shapes if covered(box, rects)]
                 if not shapes:
+                    # A bar just as wide as the VIA12's M1 between two grid tracks (an AO21's output
+                    # on backend-12's lane) holds it only at its centre line, and the router, offered
+                    # the whole bar, lands on a track with the M1 hanging over. The pin then offers
+                    # a strip 4 nm wide on that line at each M2 row, so that the router lands off
+                    # the track grid, on the line.
+                    for rect in rects:
+                        centre = (rect[0] + rect[2]) // 2
+                        for py in grid_points(y_tracks, [rect], 1):
+                            box = [centre + enclosure[0], py + enclosure[1], centre + enclosure[2], py + enclosure[3]]
+                            if covered(box, rects):
+                                shapes.append([centre - 2, box[1], centre + 2, box[3]])
+                if not shapes:
                     shapes = [rect for rect in rects if rect[2] - rect[0] >= enclosure[2] - enclosure[0]
                               and rect[3] - rect[1] >= enclosure[3] - enclosure[1]]
                 kept_pins += 1
