@@ -213,12 +213,13 @@ def main(argv):
                 shapes = [[px + enclosure[0], py + enclosure[1], px + enclosure[2], py + enclosure[3]]
                           for px in grid_points(x_tracks, rects, 0) for py in grid_points(y_tracks, rects, 1)]
                 shapes = [box for box in shapes if covered(box, rects)]
-                if not shapes:
+                if not shapes and not inst.startswith("spare_"):
                     # A bar just as wide as the VIA12's M1 between two grid tracks (an AO21's output
                     # on backend-12's lane) holds it only at its centre line, and the router, offered
                     # the whole bar, lands on a track with the M1 hanging over. The pin then offers
                     # a strip 4 nm wide on that line at each M2 row, so that the router lands off
-                    # the track grid, on the line.
+                    # the track grid, on the line. A spare cell's input found no access point on
+                    # such strips (DRT-0073 on an AO22's B2), so spare cells keep the whole bar.
                     for rect in rects:
                         centre = (rect[0] + rect[2]) // 2
                         for py in grid_points(y_tracks, [rect], 1):
