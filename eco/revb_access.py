@@ -216,16 +216,16 @@ def main(argv):
                 if not shapes and not inst.startswith("spare_"):
                     # A bar just as wide as the VIA12's M1 between two grid tracks (an AO21's output
                     # on backend-12's lane) holds it only at its centre line, and the router, offered
-                    # the whole bar, lands on a track with the M1 hanging over. The pin then offers
-                    # a strip 4 nm wide on that line at each M2 row, so that the router lands off
-                    # the track grid, on the line. A spare cell's input found no access point on
-                    # such strips (DRT-0073 on an AO22's B2), so spare cells keep the whole bar.
+                    # the whole bar, landed with the M1 7 nm over its edge. The pin then offers the
+                    # VIA12's M1 on that line at each M2 row, and nothing else. A spare cell's input
+                    # found no access point on such shapes (DRT-0073 on an AO22's B2), so spare
+                    # cells keep the whole bar.
                     for rect in rects:
                         centre = (rect[0] + rect[2]) // 2
                         for py in grid_points(y_tracks, [rect], 1):
                             box = [centre + enclosure[0], py + enclosure[1], centre + enclosure[2], py + enclosure[3]]
                             if covered(box, rects):
-                                shapes.append([centre - 2, box[1], centre + 2, box[3]])
+                                shapes.append(box)
                 if not shapes:
                     shapes = [rect for rect in rects if rect[2] - rect[0] >= enclosure[2] - enclosure[0]
                               and rect[3] - rect[1] >= enclosure[3] - enclosure[1]]
