@@ -1,0 +1,116 @@
+backend-12: every level rebuilt on the mended RTL
+=================================================
+
+This run rebuilt every level from an empty ``build`` folder in a clean clone
+of the repository, on six threads a stage and the routers' committed counts
+(twelve for the partitions, fourteen for the top). Its layout targets
+(``make final-LEVEL views-LEVEL revb-after-a revb-top-after-a``) started at
+16:55 at commit ``917e3b9``, the first with the mended RTL
+(``runs/faults.rst``), and were stopped at 18:41, once both partitions had
+their GDS and views and the top had been placed. ``make signoff`` then went
+on in the same folder at commit ``3870b5b``, whose RTL, constraints and flow
+are those of ``917e3b9``, so it reran no finished stage. The partitions'
+sign-off runs used the testbench of ``3870b5b``, and later runs the newer
+ones that the commits below name.
+
+Revision B's stage stopped twice on its own checks and ran a third time by
+hand (``make revb-build``) after two changes to ``eco/revb_access.py``,
+described below. Its sign-off run and the top's were not finished when this
+record was written, and the project's checks, which ``make signoff`` runs
+after revision B's top, did not run.
+
+Partitions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``erj_lane``
+     - ``erj_intake``
+   * - verdict
+     - SIGNOFF FAIL, 22 passed; DRC failed; routing, LVS, slack and slew
+       open
+     - SIGNOFF FAIL, 24 passed; mutants and slack failed
+   * - setup at SS (sign-off)
+     - -19.2 ps, ``u_cell_buffer.source_bank`` to
+       ``u_splicer.coarse_data[412]`` (16 of 24,423 endpoints); -30.2 ps in
+       ``backend-11``
+     - -9.1 ps, ``lane3_ready`` to the enables of a lane 3 queue's cloned
+       clock gates (15 of 33,948); +5.5 ps in ``backend-11``
+   * - fetch output budget at SS
+     - met (-68.8 ps in ``backend-11``)
+     -
+   * - hold at FF
+     - -2.4 ps on 2 endpoints, a window entry's scan input
+     - +2.3 ps
+   * - setup at SS after the global route, flow
+     - -9.1 ps (-50.7 ps in ``backend-11``, -11.0 in ``lane-pins``)
+     -
+   * - detailed route
+     - 20 violations after the routed ECO (18)
+     - 0
+   * - LVS shorts
+     - 5 (3)
+     - 0
+   * - DRC
+     - 2 markers of M4.AUX.3 beside a VDD short (clean)
+     - clean
+   * - slew pins over 320 ps at SS
+     - 46, worst 357.3 ps (34)
+     - 0
+   * - mutants
+     - 27 of 30, 20 of 20 in control
+     - 25 of 30 against a bar of 85%, 16 of 20 in control
+   * - standard cells (without taps and fill)
+     - 53,576, 2,290 of them hold buffers (53,114 and 1,875)
+     - 47,573, 7,915 of them hold buffers (45,796 and 6,363)
+   * - die area
+     - 37,910 um2
+     - 15,895 um2
+
+The lane's fetch and payload valid registers standing at their pins
+(``lane-pins``) took the lane's setup at the global route from -50.7 to
+-9.1 ps, and the fetch output budget, which ``backend-11`` missed by
+68.8 ps, is met. The route violations stay at the west RAM column's pin
+edge (12 on M4), and 8 more lie beside the power stripe at x = 43 to 44 um,
+where the DRC deck also finds two bends on M4 that stock blocks do not have.
+
+The intake misses setup by 9.1 ps on 15 paths from ``lane3_ready`` into
+the enables of a queue's cloned clock gates, the path that the split of
+``clock-balance`` had closed with 5.5 ps to spare. Its mutant check catches
+25 of 30. Two of the survivors lie in the new ``header_ahead`` outputs,
+which revision A's lane leaves unread, so no port of the top shows them in
+revision A's bench, and three in the queues' ahead-of-window test.
+
+Revision B's stage
+------------------
+
+The edit took 1 spare cell for the select and 12 for the flag, as
+``doc/plan.rst`` lists. The first run stopped at the M1 check::
+
+    revb: M1 of a new VIA12 at 105471 25425 on u_write_port.out_of_window lies outside every signal pin
+    Error: revb_database.tcl, 140 revb: 1 VIA12 change the M1 mask
+
+In revision A ``u_write_port.out_of_window`` has no load, so the AO21 that
+drives it had no VIA12. Its output bar is 18 nm wide, as wide as a VIA12's
+M1, and lies between two M2 track columns, so ``eco/revb_access.py`` found
+no grid point at which a landing fits and offered the whole bar, on which
+the router landed 7 nm off the centre line. The scratch session now offers
+such a pin of a cell other than a spare only the VIA12's M1 on its centre
+line at each M2 row. A first version offered 4 nm strips there, and the
+router found no access point on a spare AO22's input (DRT-0073), so spare
+cells keep the whole bar, and then none on the AO21's output, so the shapes
+are the VIA12's whole M1. The third run landed the VIA12 at
+(105.478, 25.425) um, on the bar's centre line, and the M1 check passed::
+
+    revb: M1: 14 VIA12 gone and 27 new, 41 of them inside a pin's M1
+
+Not done here
+-------------
+
+The top's detailed route, its sign-off runs for revisions A and B,
+revision B's lane sign-off, and the project's checks (flat timing,
+check-targets, four-state, scan, floorplan, comparisons and revision B's
+checks) had not finished, so this record gives no figure of them, and the
+pending rows of the top and of revision B still give ``backend-11``'s.
