@@ -372,6 +372,14 @@ counted, and the packet keeps its own cells. The testbench's packet buffer
 times the stray cell from the lane's measured delay between a header's
 release and its first request.
 
+``test=window`` also covers the intake's queues pipe by pipe. When every
+pipe holds one-beat headers for one lane, round-robin grants keep the
+numbers taken at each pipe's pins within 5 of each other. Stale tags at
+offsets 192 to 207 sent on every pipe at once must all be taken, although
+some wait in their queues. A header at offset 191 waits on every pipe of
+every lane, against a head of either parity, while the lane drains the
+headers before it from the other pipes.
+
 Floorplan
 ---------
 

@@ -102,8 +102,8 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
      // a trickle of credit moves the head past two-beat headers at the window edge
      set_control(3, 1'b1, 20);
      consume_percent[3] = 0;
-@@ -1600,6 +1666,45 @@
-     check_counters(0, packets_done[0], dropped + 1, 0, "one below the behind boundary");
+@@ -1650,6 +1716,45 @@
+     end
    endtask
  
 +  // Packets with a dropped header between each pair, held with their cells until the lane is
@@ -148,7 +148,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
    // dropped headers retire without output or fetches
    task automatic test_drop();
      longint keyed[$];
-@@ -1648,6 +1753,13 @@
+@@ -1698,6 +1803,13 @@
      for (int i = 0; i < 5; i++)
        send(1, random_packet(1, 128, 200, 0));
      wait_drained(1000, "drop run");
@@ -162,7 +162,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
      settle_status();
      for (int k = 0; k < LANES; k++) begin
        check_counters(k, packets_done[k], dropped_in_order(k), 0, "drop");
-@@ -1999,6 +2111,26 @@
+@@ -2049,6 +2161,26 @@
      for (int i = 0; i < 8; i++)
        send(i % PIPES, random_packet(0, 128, 500, 0));
      wait_drained(1000, "after a short reset");
@@ -189,7 +189,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
    endtask
  
    // hresetn alone in mid-traffic
-@@ -2056,6 +2188,38 @@
+@@ -2106,6 +2238,38 @@
      settle_status();
      for (int k = 0; k < LANES; k++)
        check_counters(k, packets_done[k], dropped_in_order(k), 0, "after fabric reset");
@@ -228,7 +228,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
    endtask
  
    // every register
-@@ -2190,8 +2354,13 @@
+@@ -2240,8 +2404,13 @@
      check_register(lane_register(1, 4), 32'h8000_000b, '1, "lane 1 STATUS after release");
      check_register(lane_register(3, 4), 32'h8000_0000, '1, "lane 3 STATUS enabled");
  
@@ -244,7 +244,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
      ahb_write(lane_register(0, 20), 32'h0000_0001);
      settle_status();
      check_register(lane_register(0, 20), 0, '1, "OUT_OF_WINDOW after writing 1");
-@@ -2616,6 +2785,64 @@
+@@ -2666,6 +2835,64 @@
        check_counters(k, packets_done[k], 0, strays[k], "stray_cell");
    endtask
  
@@ -309,7 +309,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
    // test selection, one process per test; +test=A+B runs both in one run, since the bench holds twelve runs
    string test_list [$];
    string current_test = "";
-@@ -2625,7 +2852,7 @@
+@@ -2675,7 +2902,7 @@
    function automatic bit known_test(input string name);
      return name inside {"workload", "random_lanes", "fixed_lanes", "out_of_order", "bank_conflict", "window", "drop",
                          "credits", "core_reset", "fabric_reset", "registers", "reference", "reset_enable",
@@ -318,7 +318,7 @@ diff -ruN a/tb/erj_tb.sv b/tb/erj_tb.sv
    endfunction
  
    // settle and reset between tests
-@@ -2848,6 +3075,16 @@
+@@ -2898,6 +3125,16 @@
          test_finished = 1'b1;
        end
      end

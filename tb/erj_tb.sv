@@ -6,7 +6,7 @@ module erj_tb;
 
   localparam int LANES = 4;
   localparam int PIPES = 4;
-  localparam int PACKETS_MAX = 8192;
+  localparam int PACKETS_MAX = 16384;
   localparam int ERRORS_MAX = 20;
   // a CONTROL write is taken once 4 clk plus 3 hclk cycles have passed since rst_n rose
   localparam int CONTROL_SETTLE_CYCLES = 16;
@@ -432,7 +432,7 @@ module erj_tb;
     int id;
     keyed.sort();
     foreach (keyed[i]) begin
-      id = int'(keyed[i] % 64'd8192);
+      id = int'(keyed[i] % longint'(PACKETS_MAX));
       send(random_pipe ? random_range(0, PIPES - 1) : packet_lane[id], id);
     end
     keyed.delete();
@@ -1186,7 +1186,7 @@ module erj_tb;
       words[k] = 0;
       while (words[k] < 2600) begin
         id = new_packet(k, random_range(1, 128), random_range(64, 640), 1'b0);
-        keyed.push_back(longint'(words[k] + random_range(0, 40)) * 8192 + id);
+        keyed.push_back(longint'(words[k] + random_range(0, 40)) * PACKETS_MAX + id);
         words[k] += words_of(id);
       end
     end
@@ -1298,7 +1298,7 @@ module erj_tb;
     // any sizes, shuffled within the window over all pipes
     for (int k = 0; k < LANES; k++)
       for (int i = 0; i < 150; i++)
-        keyed.push_back(longint'(i + random_range(0, 50)) * 8192 + random_packet(k, 128, 200, 0));
+        keyed.push_back(longint'(i + random_range(0, 50)) * PACKETS_MAX + random_packet(k, 128, 200, 0));
     send_sorted(keyed, 1'b1);
     for (int p = 0; p < PIPES; p++)
       pipe_idle_percent[p] = 20;
@@ -1309,7 +1309,7 @@ module erj_tb;
       pipe_idle_percent[p] = 0;
     for (int k = 0; k < LANES; k++)
       for (int i = 0; i < 60; i++)
-        keyed.push_back(longint'(i + ((i % 3 == 0) ? 2 : 0)) * 8192 + random_packet(k, 128, 64, 0));
+        keyed.push_back(longint'(i + ((i % 3 == 0) ? 2 : 0)) * PACKETS_MAX + random_packet(k, 128, 64, 0));
     send_sorted(keyed, 1'b0);
     wait_drained(2000, "swapped pairs");
   endtask
@@ -1391,7 +1391,7 @@ module erj_tb;
     int late_pipe;
     int sent [LANES];
     int base_tag [LANES];
-    watchdog_cycles = 20000;
+    watchdog_cycles = 30000;
 
     // full window behind a stalled head in every lane, tags past it wait
     for (int k = 0; k < LANES; k++) begin
@@ -1404,7 +1404,7 @@ module erj_tb;
     // a pipe holds tags in its order, so none inside the window may follow one past it
     for (int k = 0; k < LANES; k++)
       for (int i = 26; i < 26 + 64 + 20; i++)
-        keyed.push_back(longint'(i < 90 ? i + random_range(0, 20) : 200 + i) * 8192
+        keyed.push_back(longint'(i < 90 ? i + random_range(0, 20) : 200 + i) * PACKETS_MAX
                         + new_packet(k, (i % 3 == 0 || i >= 26 + 62) ? random_range(65, 128) : random_range(1, 64),
                                      random_range(64, 300), 1'b0));
     send_sorted(keyed, 1'b1);
@@ -1598,6 +1598,56 @@ module erj_tb;
     wait_drained(1500, "one below the behind boundary");
     settle_status();
     check_counters(0, packets_done[0], dropped + 1, 0, "one below the behind boundary");
+
+    // one-beat headers for one lane wait in every pipe, so round-robin grants keep the pipes' counts together
+    for (lane = 0; lane < LANES; lane++) begin
+      base = lane_order[lane].size();
+      for (int i = 0; i < 15 * PIPES; i++)
+        send(i % PIPES, new_packet(lane, random_range(1, 64), 0, 1'b0));
+      while (pipe_queue[0].size() != 0 && pipe_queue[1].size() != 0 && pipe_queue[2].size() != 0
+             && pipe_queue[3].size() != 0) begin
+        @(negedge clk);
+        for (int p = 0; p < PIPES; p++)
+          sent[p] = 0;
+        for (int i = 0; i < 15 * PIPES; i++)
+          sent[i % PIPES] += packet_accepted[lane_order[lane][base + i]];
+        if (sent.max()[0] - sent.min()[0] > 5) begin
+          fail($sformatf("window: lane %0d headers taken per pipe %0d %0d %0d %0d with every pipe waiting", lane,
+                         sent[0], sent[1], sent[2], sent[3]));
+          break;
+        end
+      end
+      wait_drained(1500, $sformatf("every pipe waiting for lane %0d", lane));
+    end
+
+    // stale tags from every pipe at once, so some wait in their queues
+    for (lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < 4; i++)
+        for (int p = 0; p < PIPES; p++)
+          send(p, new_stale(lane, 8'(lane_order[lane].size() + BEHIND_OFFSET + (i == 0 ? 0 : 4 * i + p)),
+                            random_range(1, 128), 0));
+      wait_cycles(60);
+      if (!pipes_idle())
+        fail($sformatf("window: stale tags of lane %0d meeting in every pipe not accepted", lane));
+    end
+
+    // offset BEHIND_OFFSET - 1 waits on every pipe of every lane, against a head of either parity
+    for (int step = 0; step < 2 * PIPES; step++) begin
+      for (int k = 0; k < LANES; k++) begin
+        base_tag[k] = lane_order[k].size();
+        for (int i = 0; i <= BEHIND_OFFSET; i++)
+          id = one_word_packet(k);
+        id = lane_order[k][base_tag[k] + BEHIND_OFFSET - 1];
+        packet_early[id] = 1'b1;
+        send((step / 2 + k) % PIPES, id);
+      end
+      wait_cycles(30);
+      for (int k = 0; k < LANES; k++)
+        for (int i = 0; i <= BEHIND_OFFSET; i++)
+          if (i != BEHIND_OFFSET - 1)
+            send((step / 2 + k + 1 + i % 3) % PIPES, lane_order[k][base_tag[k] + i]);
+      wait_drained(3000, $sformatf("offset %0d waiting, step %0d", BEHIND_OFFSET - 1, step));
+    end
   endtask
 
   // dropped headers retire without output or fetches
@@ -1615,7 +1665,7 @@ module erj_tb;
           id = new_packet(k, random_range(1, 128), random_range(0, 300), 1'b1);
         else
           id = random_packet(k, 128, 300, 30);
-        keyed.push_back(longint'(i + random_range(0, 30)) * 8192 + id);
+        keyed.push_back(longint'(i + random_range(0, 30)) * PACKETS_MAX + id);
       end
     end
     send_sorted(keyed, 1'b1);
@@ -1830,7 +1880,7 @@ module erj_tb;
     for (int round = 0; round < 2; round++) begin
       for (int k = 0; k < LANES; k++)
         for (int i = 0; i < 200; i++)
-          keyed.push_back(longint'(i + random_range(0, 30)) * 8192 + random_packet(k, 128, 500, 5));
+          keyed.push_back(longint'(i + random_range(0, 30)) * PACKETS_MAX + random_packet(k, 128, 500, 5));
       send_sorted(keyed, 1'b1);
       wait_cycles(round == 0 ? 300 : 457);
 
@@ -2012,7 +2062,7 @@ module erj_tb;
       consume_percent[k] = 60;
     for (int k = 0; k < LANES; k++)
       for (int i = 0; i < 200; i++)
-        keyed.push_back(longint'(i + random_range(0, 30)) * 8192 + random_packet(k, 128, 300, 5));
+        keyed.push_back(longint'(i + random_range(0, 30)) * PACKETS_MAX + random_packet(k, 128, 300, 5));
     send_sorted(keyed, 1'b1);
     wait_cycles(300);
     for (int k = 0; k < LANES; k++) begin
