@@ -688,3 +688,33 @@ given once the run reaches the stage that measures them.
      - 25,152
      - 57, revision A's
      - 214,978 die
+   * - ``faults``
+     - ``917e3b9``
+     - every level
+     - four faults mended, each with a directed test that fails on the RTL before: bench only
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``backend-12``
+     - ``917e3b9``, ``3870b5b``
+     - ``erj_lane``
+     - the mended RTL, GDS, views, sign-off run with ``--record`` (SIGNOFF FAIL: DRC; routing, LVS, slack and slew open)
+     - -19.2
+     - -64
+     - -2.4 (FF)
+     - 0 congested cells
+     - 20 after routing
+     - 37,910 die, 8,171 um2 of cells
+   * - ``backend-12``
+     - ``917e3b9``, ``3870b5b``
+     - ``erj_intake``
+     - the mended RTL, GDS, views, sign-off run with ``--record`` (SIGNOFF FAIL: mutants and slack)
+     - -9.1
+     - -47
+     - +2.3 (FF)
+     - 0 congested cells
+     - 0 after routing
+     - 15,895 die, 9,142 um2 of cells

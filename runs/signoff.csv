@@ -18,39 +18,39 @@ erj,synth_cells,7380
 erj,timed_endpoints,31271
 erj,wire_length_um,2.06841e+06
 erj_intake,bench_fixed_lanes_words_per_kcycle,1000
-erj_intake,bench_intake_words_per_kcycle,740
+erj_intake,bench_intake_words_per_kcycle,739
 erj_intake,bench_latency_cycles,11
 erj_intake,bench_out_of_order_words_per_kcycle,1000
 erj_intake,bench_words_per_kcycle,1000
-erj_intake,cell_area_um2,9001.9
-erj_intake,core_area_um2,15770.7
-erj_intake,die_area_um2,15858.6
+erj_intake,cell_area_um2,9141.7
+erj_intake,core_area_um2,15807.3
+erj_intake,die_area_um2,15895.4
 erj_intake,excepted_endpoints,0
 erj_intake,exceptions,2
-erj_intake,hold_slack_ns,0.001389
+erj_intake,hold_slack_ns,0.00234
 erj_intake,period_ns,0.943
-erj_intake,power_mw,19.3691
-erj_intake,setup_slack_ns,0.005524
-erj_intake,synth_cells,30025
-erj_intake,timed_endpoints,72466
-erj_intake,wire_length_um,441295
+erj_intake,power_mw,19.8219
+erj_intake,setup_slack_ns,-0.009067
+erj_intake,synth_cells,30177
+erj_intake,timed_endpoints,72464
+erj_intake,wire_length_um,446654
 erj_lane,bench_fixed_lanes_words_per_kcycle,1000
-erj_lane,bench_intake_words_per_kcycle,740
+erj_lane,bench_intake_words_per_kcycle,739
 erj_lane,bench_latency_cycles,11
 erj_lane,bench_out_of_order_words_per_kcycle,1000
 erj_lane,bench_words_per_kcycle,1000
-erj_lane,cell_area_um2,8136.47
-erj_lane,core_area_um2,37780.9
-erj_lane,die_area_um2,37875
+erj_lane,cell_area_um2,8171.4
+erj_lane,core_area_um2,37816
+erj_lane,die_area_um2,37910.2
 erj_lane,excepted_endpoints,0
 erj_lane,exceptions,2
-erj_lane,hold_slack_ns,-0.000653
+erj_lane,hold_slack_ns,-0.002416
 erj_lane,period_ns,0.943
-erj_lane,power_mw,63.2126
-erj_lane,setup_slack_ns,-0.068813
-erj_lane,synth_cells,41859
-erj_lane,timed_endpoints,50130
-erj_lane,wire_length_um,983624
+erj_lane,power_mw,63.453
+erj_lane,setup_slack_ns,-0.019183
+erj_lane,synth_cells,42143
+erj_lane,timed_endpoints,50196
+erj_lane,wire_length_um,978603
 erj_lane_revb,bench_drop_idle_cycles,0
 erj_lane_revb,bench_fixed_lanes_words_per_kcycle,1000
 erj_lane_revb,bench_flag_lanes,4

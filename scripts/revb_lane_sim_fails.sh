@@ -1,7 +1,8 @@
 #!/bin/sh
 # the lane simulation must reject the revision A netlist, whose long step still waits on
-# skip_select, and the changed netlist with spare_in cut from the flag's clear, which never
-# clears the flag
+# skip_select and whose spare_out stays low, and the changed netlist with spare_in cut from the
+# flag's clear, which never clears the flag. Revision A's first differences are on spare_out once
+# header_ahead sets the flag in the first cycles, or on head_tag
 netlist=${1:-build/erj_lane_revb/6_final.v}
 revision_a=${2:-build/erj_lane_revb/6_final_revision_a.v}
 work=build/revb_lane_sim_cases
@@ -31,7 +32,7 @@ while read -r case message; do
     echo "revb_lane_sim rejects $case: $(grep -m 1 "$message" $log)"
   fi
 done <<CASES
-$revision_a ^revb_lane: cycle [0-9]* head_tag rtl
+$revision_a ^revb_lane: cycle [0-9]* \\(head_tag\\|spare_out\\) rtl
 $work/no_clear.v ^revb_lane: cycle [0-9]* spare_out rtl
 CASES
 exit $failed
