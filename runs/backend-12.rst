@@ -78,10 +78,44 @@ where the DRC deck also finds two bends on M4 that stock blocks do not have.
 
 The intake misses setup by 9.1 ps on 15 paths from ``lane3_ready`` into
 the enables of a queue's cloned clock gates, the path that the split of
-``clock-balance`` had closed with 5.5 ps to spare. Its mutant check catches
-25 of 30. Two of the survivors lie in the new ``header_ahead`` outputs,
-which revision A's lane leaves unread, so no port of the top shows them in
-revision A's bench, and three in the queues' ahead-of-window test.
+``clock-balance`` had closed with 5.5 ps to spare. Its mutant check caught
+25 of 30, against the bar of 85%. Two of the survivors lie in the new
+``header_ahead`` outputs, which revision A's lane leaves unread, so no port
+of the top shows them in revision A's bench, and three in the queues'
+ahead-of-window test and the matcher. Commit ``92b84d9`` added to
+``test=window`` a round-robin order across the pipes of one lane, stale tags
+that meet in every pipe, and offset 191 waiting on every pipe of every lane
+at both head parities, and ``signoff run signoff/erj_intake.toml --only
+mutants`` at commit ``ee91028`` caught 28 of 30 and 17 of 20 in control.
+A check of the intake's ``header_ahead`` outputs through the hierarchy
+caught the rest, but the sign-off's design check fails a bench that reaches
+inside the design, so it was not kept. The survivors stay listed as misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why the bench does not see it
+   * - intake 4, 91 and 102 (control)
+     - ``rtl/erj_intake.sv:249`` and ``:253``, lane 3's or lane 0's
+       ``header_ahead``
+     - revision A's lane leaves ``header_ahead`` unread
+   * - intake 25
+     - ``rtl/erj_intake_queue.sv:52``, the limit of 192 read as 208 as a
+       beat loads
+     - the header waits one cycle and is then granted from the stored test
+   * - intake 94 (control)
+     - ``rtl/erj_intake_matcher.sv:67``, lane 3's output register loads only
+       while ``lane3_ready`` is 1
+     - one cycle more of latency while the lane's skid buffer is full, which
+       the interface does not bound
+   * - lane 4, 9 and 24
+     - ``rtl/erj_lane_window.sv:134`` entry 15's field bit 32 stuck at 0,
+       ``rtl/erj_lane_counter.sv:23`` the dropped-header counter's gate
+       enable stuck at 1, ``rtl/erj_lane_window.sv:177`` ``beyond_valid``
+       stuck at 1
+     - not read further; the lane's check passes with 27 of 30
 
 Revision B's stage
 ------------------

@@ -107,26 +107,38 @@ line, and ``make signoff-gate-cases`` shows it failing on seven bad cases.
 
 The CI run of commit ``41ab3f7`` (``make ci``, exit 0) gave the mended RTL
 841 of 841 lines and 340 of 342 branches covered, and caught 26 of 30
-mutants and 17 of 20 in control. The survivors stay listed as misses:
+mutants and 17 of 20 in control. Commit ``ac4c99b`` then added a lowered
+credit limit met by credit returns, a core reset shorter than a ``clk``
+cycle while a lane fetches, and a stray cell read from the first snapshot
+after a core reset, and ``signoff run signoff/erj.toml --only
+lock,design,bench,mutants,coverage`` at commit ``ac97f99`` caught 29 of 30
+and 17 of 20, with the same coverage. The survivors stay listed as misses:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-   * - 18
-     - ``rtl/erj_lane_credit.sv:60``, bit 2 of ``committed_returned`` inverted in lane 2's comparison with the limit
+     - Why the bench does not see it
    * - 22
      - ``rtl/erj_ahb_status_receiver.sv:30``, ``settled`` inverted
-   * - 23
-     - ``rtl/erj_top_status_sender.sv:29``, bit 2 of ``settle_count`` stuck at 1
-   * - 27
-     - ``rtl/erj_reset_synchronizer.sv:11``, the west synchronizer's first stage stuck at 1
+     - the first snapshot after ``hresetn`` loads about 3 ``hclk`` cycles
+       earlier, which the interface does not bound, and a snapshot that
+       changes while it loads cannot occur in a simulation without delays
    * - 96 (control)
-     - ``rtl/erj_lane_window.sv:199``, ``clear_entry[1] == fetch_entry`` inverted in lane 0
+     - ``rtl/erj_lane_window.sv:199``, ``clear_entry[1] == fetch_entry``
+       inverted in lane 0
+     - the term is gated by a clear that only revision B's long step makes,
+       which revision A's top holds off
    * - 100 (control)
-     - ``rtl/erj_lane_head.sv:185``, ``~head_drop`` stuck at 0 in lane 0's ``skip_next``
+     - ``rtl/erj_lane_head.sv:185``, ``~head_drop`` stuck at 0 in lane 0's
+       ``skip_next``
+     - ``skip_next`` is already 0 while revision A's top holds the long step
+       off
    * - 103 (control)
-     - ``rtl/erj_lane_splicer.sv:84``, the reset value of lane 2's ``wait_first`` inverted
+     - ``rtl/erj_lane_splicer.sv:84``, the reset value of lane 2's
+       ``wait_first`` inverted
+     - it changes the first-word flags only in the cycles after a reset,
+       while ``stream2_valid`` is 0 and the flags are undefined
 
 Not done here: the mended RTL has no layout or sign-off run in this record.

@@ -18,51 +18,51 @@ stream pins.
 
 ## Status
 
-**No level of the RTL at the head of this repository has a sign-off run
-yet.** Commit `917e3b9` changed the RTL of every level (see *RTL freeze*
-below), so the verdicts and figures here come from run `backend-11` on the
-RTL before it, where the intake `erj_intake` was signed off, also with the
-release bars, and the lane and the top were not. Run `backend-11` (record
-`runs/backend-11.rst`) rebuilt every level of revisions A and B from an
-empty build folder at commit `2a911f1` by one `make signoff`. Its sign-off
-verdicts:
+**No level is signed off.** Commit `917e3b9` changed the RTL of every
+level (see *RTL freeze* below). Run `backend-12` (record
+`runs/backend-12.rst`) rebuilt the levels on it from an empty build folder,
+and its partitions' sign-off runs have finished: both fail. The intake,
+signed off in `backend-11` on the RTL before, now misses setup by 9.1 ps.
+The top's layout and the sign-off runs of the top and of revision B had not
+finished at this commit, so the top's figures and revision B's top's come
+from run `backend-11` (record `runs/backend-11.rst`, commit `2a911f1`) on
+the RTL before.
 
-| Configuration | Verdict in `backend-11` | Open |
+| Configuration | Verdict | Open |
 |---|---|---|
-| `erj_intake` (A and B) | **SIGNOFF PASS** (27 passed); with `--release` SIGNOFF PASS (28 passed) | nothing |
-| `erj_lane` (A) | SIGNOFF FAIL, on a DRC pending row with nothing left under it (since removed) | 18 route violations and 3 LVS shorts at the west RAM column's pin edge, the fetch output budget -68.8 ps, setup -30.2 ps at `payload_valid`, hold -0.65 ps at FF on 4 endpoints, slew at 34 pins |
-| `erj_lane_revb` (B) | SIGNOFF FAIL, on a clocks pending row with nothing left under it (since removed); frozen and goals pass | revision A's misses, and 1 corner spacing violation on a rerouted net |
-| `erj` (A) | SIGNOFF FAIL, on two pending rows with nothing left under them (`scan_out[73]` now has one driver, and DRC is clean; both rows removed) | 57 route violations and 4 LVS shorts at the intake's area pins, IR drop 1.77%, setup -100.6 ps, output budget -145.4 ps, hold -54.7 ps at FF, removal, port register spread 141.0 ps, slew at 233 pins, the lane |
-| `erj_revb` (B) | SIGNOFF FAIL, on the same `scan_out[73]` row (removed); frozen and goals pass | revision A's top misses, and B's corner spacing in the lanes |
+| `erj_lane` (A) | `backend-12`: SIGNOFF FAIL, 22 passed; DRC failed | setup -19.2 ps at SS on 16 endpoints, hold -2.4 ps at FF on 2, 20 route violations and 5 LVS shorts at the west RAM column's pin edge and beside a power stripe, 2 M4 bend markers there, slew at 46 pins; the fetch output budget, -68.8 ps in `backend-11`, is met |
+| `erj_intake` (A and B) | `backend-12`: SIGNOFF FAIL, 24 passed; slack and mutants failed | setup -9.1 ps at SS from `lane3_ready` on 15 endpoints; the mutant check caught 25 of 30 with that run's bench, and 28 of 30 with the bench at the head of this repository |
+| `erj_lane_revb` (B) | `backend-12`: the stage passes its own checks (1 and 12 spare cells, the loop 56.0 ps at SS with B's select); its sign-off run had not finished | |
+| `erj` (A) | `backend-11`: SIGNOFF FAIL | 57 route violations and 4 LVS shorts at the intake's area pins, IR drop 1.77%, setup -100.6 ps, output budget -145.4 ps, hold -54.7 ps at FF, removal, port register spread 141.0 ps, slew at 233 pins, the lane |
+| `erj_revb` (B) | `backend-11`: SIGNOFF FAIL; frozen and goals pass | revision A's top misses, and B's corner spacing in the lanes |
 
 Every open item stands in `signoff/pending` with its figure and cause. In
 short:
 
-- Closed since the first full pass: the fetch engine's lookup, utilization,
-  placement repeatability, the floorplan check's outline, the partitions'
-  clock slew and port register skew, and every miss of the intake.
-- The lane (`backend-11`): its clusters of route violations in the logic
-  column and at the north-west corner are gone (101 violations in
-  `clock-balance`, 18 now, all at the west RAM column's pin edge); its
-  clocks and DRC pass. Run `lane-pins` (record `runs/lane-pins.rst`)
-  changed the lane after `backend-11`: the fetch request's and
-  `payload_valid`'s registers stand at their pins, and the credit counter
-  compares its counts for a cycle with a return and one without. At the
-  global route its worst setup at SS went from -50.7 to -11.0 ps. It was
-  not routed, so the lane at the head of this repository has no sign-off
-  run of its own yet.
-- The top (`backend-11`): `scan_out[73]` has one driver, DRC is clean and
-  the partitions' clocks meet their 47 ps at the top. Open: the global
-  route's 25,152 overflows between the lane columns, 12,150 hold buffers
-  (5,059 in `backend-10`) where the routed clock tree spreads the top's
-  registers from 354 to 980 ps at SS, setup -100.6 ps into lane 1 and the
-  fetch output budget -145.4 ps, hold -54.7 ps at FF, the east registers'
-  clock spread (141.0 ps), IR drop (1.77% against 1.5%), 57 route
-  violations, and 310 routed nets with more than 250 um of wire.
-- Revision B: both changes fit in 1 and 9 spare cells of the lane, the
-  select's path keeps 68.6 ps at SS, and the router left no violation on
-  the 19 changed nets against the held wires; sign-off's routing check
-  finds one corner spacing violation on them.
+- The lane (`backend-12`): with the fetch and payload valid registers at
+  their pins (`runs/lane-pins.rst`), setup at the global route went from
+  -50.7 ps (`backend-11`) to -9.1 ps and the fetch output budget is met.
+  Route violations stay at the west RAM column's pin edge (12 on M4), with
+  8 more beside the power stripe at x = 43 to 44 um.
+- The intake (`backend-12`): 15 paths from `lane3_ready` into a queue's
+  cloned clock gate enables miss by up to 9.1 ps. The bench now catches 28
+  of the intake's 30 mutants and 17 of 20 in control
+  (`signoff run signoff/erj_intake.toml --only mutants` at commit
+  `ee91028`). The survivors change the `header_ahead` outputs, which
+  revision A's lane leaves unread, or only delay a header by a cycle, and
+  are listed in `runs/backend-12.rst`.
+- The top (`backend-11`, on the RTL before): the global route's 25,152
+  overflows between the lane columns, 12,150 hold buffers where the routed
+  clock tree spreads the top's registers from 354 to 980 ps at SS, setup
+  -100.6 ps into lane 1 and the fetch output budget -145.4 ps, hold
+  -54.7 ps at FF, the east registers' clock spread (141.0 ps), IR drop
+  (1.77% against 1.5%), 57 route violations, and 310 routed nets with more
+  than 250 um of wire. In `backend-12` the top's tree stage left setup at
+  -3.4 ps and took 539 hold buffers (1,346 in `backend-11`).
+- Revision B (`backend-12`): both changes fit in 1 and 12 spare cells of
+  the lane. Every moved VIA12 lies inside its pin's M1, after the stage's
+  scratch route was held to a pin's centre line where revision A had no
+  landing.
 - The comparison of A's and B's device layers, M1 and V0 (`backend-11`):
   no area of difference on any layer, but B's M1 holds 10 more shapes in
   each lane, the M1 of new VIA12s that land inside existing pins, so it
@@ -94,37 +94,37 @@ lane's `spare_out` and `header_ahead` live (`make revb-spare-timing`).
 
 ## Targets and results
 
-Figures come from run `backend-11` at commit `2a911f1` unless another run
-is named. The lane at the head of this repository (run `lane-pins`) was
-judged at its global route only.
+Each figure names its run. Run `backend-12` is of the RTL at the head of
+this repository, and run `backend-11` (commit `2a911f1`) of the RTL before
+commit `917e3b9`.
 
 | Target | Specification | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Lane throughput | 1000 words per 1000 cycles or more | 1000 | 1000 | bench `test=workload` in every sign-off run of `backend-11` |
-| West-to-east latency | 12 cycles or less | 11 | 11 | bench `test=workload`, `backend-11` |
-| Core clock | 1.06 GHz at SS, setup | lane -30.2 ps at `payload_valid`, its fetch output budget -68.8 ps (`lane-pins` at global route: -11.0 ps); intake +5.5 ps; top -100.6 ps, its fetch output budget -145.4 ps; flat across the levels -166.3 ps | lane -29.7 ps, top -105.9 ps | `backend-11`, `lane-pins` |
-| Hold | met at FF | lane -0.65 ps on 4 endpoints, intake +1.4 ps; top -54.7 ps on 55, flat -67.9 ps | lane -0.65 ps, top -54.7 ps | `backend-11` |
-| Head-advance loop | met at SS with revision B's select | 59.3 ps on the routed lane | 59.2 ps with B's select, the select's path 68.6 ps | `backend-11` |
-| Revision B gates | under 30 per change | | 1 and 9 spare cells in the lane, none at the top | `backend-11` |
+| Lane throughput | 1000 words per 1000 cycles or more | 1000 | 1000 | bench `test=workload` in the partitions' sign-off runs of `backend-12` |
+| West-to-east latency | 12 cycles or less | 11 | 11 | bench `test=workload`, `backend-12` |
+| Core clock | 1.06 GHz at SS, setup | lane -19.2 ps, its fetch output budget met; intake -9.1 ps (`backend-12`); top -100.6 ps, its fetch output budget -145.4 ps, flat across the levels -166.3 ps (`backend-11`) | lane and top as below | `backend-12`, `backend-11` |
+| Hold | met at FF | lane -2.4 ps on 2 endpoints, intake +2.3 ps (`backend-12`); top -54.7 ps on 55, flat -67.9 ps (`backend-11`) | top -54.7 ps (`backend-11`) | `backend-12`, `backend-11` |
+| Head-advance loop | met at SS with revision B's select | 55.8 ps in the routed lane's final stage report | 56.0 ps with B's select, the select's hold 20.6 ps at FF | `backend-12` |
+| Revision B gates | under 30 per change | | 1 and 12 spare cells in the lane, none at the top | `backend-12` |
 | Revision B layers | device layers and M1 of A kept | | no area of difference; M1 has 10 more shapes a lane | `backend-11` |
-| Lane cells | about 21,000 | 41,859 after synthesis; 53,114 standard cells routed | A's and B's spares | `backend-11` |
-| Intake cells | about 24,000 | 30,025 after synthesis; 45,796 standard cells routed | A's | `backend-11` |
+| Lane cells | about 21,000 | 42,143 after synthesis; 53,576 standard cells routed | A's and B's spares | `backend-12` |
+| Intake cells | about 24,000 | 30,177 after synthesis; 47,573 standard cells routed | A's | `backend-12` |
 | Top cells (own logic) | about 9,000 | 35,936 standard cells routed, 6,580 of them port buffers and 12,150 hold buffers | A's | `backend-11` |
-| Placed cells, whole design | about 117,000 | 294,188 (4 x 53,114 + 45,796 + 35,936) | the same | `backend-11` |
+| Placed cells, whole design | about 117,000 | 294,188 in `backend-11` (4 x 53,114 + 45,796 + 35,936); `backend-12`'s partitions hold 4 x 53,576 + 47,573, its top was not finished | the same | `backend-11`, `backend-12` |
 | Outline | north-south 1.5 times east-west | 378.4 x 568.1 um, ratio 1.501 | the same | `backend-10`, `backend-11` |
-| Die area | lane 38,000, intake 16,000, top 216,000 um2 at most | lane 37,875, intake 15,859, top 214,978 um2 | the same | `backend-11` |
+| Die area | lane 38,000, intake 16,000, top 216,000 um2 at most | lane 37,910, intake 15,895 (`backend-12`), top 214,978 um2 (`backend-11`) | the same | `backend-12`, `backend-11` |
 | Channels | 12 um at most | 11.9 um | the same | `backend-10` |
 | Top-level wires | 250 um at most unbuffered | 248 um as the crow flies after placement (`top-repeaters`); routed, 310 nets carry more than 250 um of wire, the longest 385.0 um | the same | `backend-11` |
 | Lane utilization | 52% | 52.0% after placement | the same | `backend-11` |
 | Intake utilization | 50% | 49.9% after placement | the same | `backend-9`, same placement since |
 | SLVT share | 32% of cells at most | lane 14.7%, intake 3.1%, top 3.5% | the same | `backend-11` |
-| Spare cells | 2 to 3% of cell area, within 25 um | lane 2.77%, worst 8.5 um (`backend-11`); intake 2.59%; top 2.51%; after placement (`backend-10`) | 10 of them used | `backend-11`, `backend-10` |
+| Spare cells | 2 to 3% of cell area, within 25 um | lane 2.77%, worst 8.5 um (`backend-11`); intake 2.59%; top 2.51%; after placement (`backend-10`) | 13 of them used (`backend-12`) | `backend-11`, `backend-10` |
 | Scan chains | 1,000 flops at most, one domain | 74 chains at the top; the shift simulation passes through all of them | the flag's flop in lane chain 1 | `backend-11` |
 | Clock at the partitions' pins | skew within 47 ps | 16.4 ps from the top's registers at worst, 29.2 ps between partitions | the same | `backend-11` |
-| RTL coverage | 90% of lines and branches | 841 of 841 lines, 340 of 342 branches | lane 537 of 537 lines, 206 of 207 branches (`backend-10`) | CI at `41ab3f7` (`runs/faults.rst`) |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20; the survivors are listed in `runs/faults.rst` | lane 28 of 30, 20 of 20 (`backend-10`) | CI at `41ab3f7` |
+| RTL coverage | 90% of lines and branches | 841 of 841 lines, 340 of 342 branches | lane 537 of 537 lines, 206 of 207 branches (`backend-10`) | commit `ac97f99` (`runs/faults.rst`) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 at the top (commit `ac97f99`); intake 28 of 30, 17 of 20 (`ee91028`); lane 27 of 30, 20 of 20 (`backend-12`); the survivors are listed in `runs/faults.rst` and `runs/backend-12.rst` | lane 28 of 30, 20 of 20 (`backend-10`) | the runs named |
 | IR drop | 3% per rail, 1.5% per level | lane VDD 0.62%, VSS 0.60%; intake 0.27%; the top's VDD 1.77%, VSS 1.68% | the same | `backend-11` |
-| DRC, LVS | no class of error beyond a stock block's | intake clean; lane DRC clean, 3 LVS shorts; top DRC clean, 4 LVS shorts | lane and top as A, and one M3 corner spacing marker in B's lanes | `backend-11` |
+| DRC, LVS | no class of error beyond a stock block's | intake clean; lane 2 M4.AUX.3 markers, 5 LVS shorts (`backend-12`); top DRC clean, 4 LVS shorts (`backend-11`) | lane and top as A, and one M3 corner spacing marker in B's lanes (`backend-11`) | `backend-12`, `backend-11` |
 
 ## Using the repository
 
