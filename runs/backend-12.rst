@@ -13,11 +13,11 @@ are those of ``917e3b9``, so it reran no finished stage. The partitions'
 sign-off runs used the testbench of ``3870b5b``, and later runs the newer
 ones that the commits below name.
 
-Revision B's stage stopped twice on its own checks and ran a third time by
-hand (``make revb-build``) after two changes to ``eco/revb_access.py``,
-described below. Its sign-off run and the top's were not finished when this
-record was written, and the project's checks, which ``make signoff`` runs
-after revision B's top, did not run.
+Revision B's stage stopped on its own checks and ran three more times by
+hand (``make revb-build``) after changes to ``eco/revb_access.py``,
+described below. The top's sign-off runs were not finished when this record
+was written, and the project's checks, which ``make signoff`` runs after
+revision B's top, did not run in it.
 
 Partitions
 ----------
@@ -135,16 +135,39 @@ such a pin of a cell other than a spare only the VIA12's M1 on its centre
 line at each M2 row. A first version offered 4 nm strips there, and the
 router found no access point on a spare AO22's input (DRT-0073), so spare
 cells keep the whole bar, and then none on the AO21's output, so the shapes
-are the VIA12's whole M1. The third run landed the VIA12 at
+are the VIA12's whole M1. The fourth run landed the VIA12 at
 (105.478, 25.425) um, on the bar's centre line, and the M1 check passed::
 
     revb: M1: 14 VIA12 gone and 27 new, 41 of them inside a pin's M1
 
+``make revb-checks`` then stopped on ``scripts/revb_lane_sim_fails.sh``:
+the revision A netlist is still rejected, but its first 40 differences now
+lie on ``spare_out``, since the lane bench's ``header_ahead`` pulses set the
+flag from the first cycles, and the script wanted one on ``head_tag``. It
+now accepts either. Its parts, run by hand at commit ``afbfff6``, pass: the
+stage's targets (11 items, the loop 56.0 ps at SS with B's select, the
+flag's setup 306.3 ps at SS and hold 20.0 ps at FF), the simulation against
+the patched RTL (3,982 cycles, no difference, 3,391 cycles with the flag
+set), its bad cases, and ``scripts/revb_fails.sh``.
+
+Revision B's lane sign-off run, started by hand
+(``signoff run build/erj_lane_revb/erj_lane_revb.toml -j 4``, without
+``--record``), gave SIGNOFF FAIL, 24 passed. Frozen and goals pass. DRC
+fails on revision A's two M4 bends and one M3.S.6 corner spacing at
+(95.46, 1.75) um on a rerouted net, and the record check on figures that
+differ from ``backend-11``'s, which the run did not record. Beyond revision
+A's misses, the routing check finds 8 violations on the rerouted nets,
+though the scratch route left 1: an M2 short of ``_10669_`` to
+``revb_outside_ahead_n``, which LVS also reports, 5 M3 corner spacings on
+``revb_ahead_0``, ``header_ahead`` and two more, and an M2 minimum area on
+``revb_spare_out_tie``. Setup at SS is revision A's -19.2 ps, on 18
+endpoints against 16.
+
 Not done here
 -------------
 
-The top's detailed route, its sign-off runs for revisions A and B,
-revision B's lane sign-off, and the project's checks (flat timing,
-check-targets, four-state, scan, floorplan, comparisons and revision B's
-checks) had not finished, so this record gives no figure of them, and the
-pending rows of the top and of revision B still give ``backend-11``'s.
+The top's detailed route, its sign-off runs for revisions A and B, and the
+project's checks other than revision B's (flat timing, check-targets,
+four-state, scan, floorplan and comparisons) had not finished, so this
+record gives no figure of them, and the pending rows of the top and of
+revision B's top still give ``backend-11``'s.

@@ -23,8 +23,8 @@ level (see *RTL freeze* below). Run `backend-12` (record
 `runs/backend-12.rst`) rebuilt the levels on it from an empty build folder,
 and its partitions' sign-off runs have finished: both fail. The intake,
 signed off in `backend-11` on the RTL before, now misses setup by 9.1 ps.
-The top's layout and the sign-off runs of the top and of revision B had not
-finished at this commit, so the top's figures and revision B's top's come
+The top's layout and the sign-off runs of the top and of revision B's top
+had not finished at this commit, so the top's figures and revision B's top's come
 from run `backend-11` (record `runs/backend-11.rst`, commit `2a911f1`) on
 the RTL before.
 
@@ -32,7 +32,7 @@ the RTL before.
 |---|---|---|
 | `erj_lane` (A) | `backend-12`: SIGNOFF FAIL, 22 passed; DRC failed | setup -19.2 ps at SS on 16 endpoints, hold -2.4 ps at FF on 2, 20 route violations and 5 LVS shorts at the west RAM column's pin edge and beside a power stripe, 2 M4 bend markers there, slew at 46 pins; the fetch output budget, -68.8 ps in `backend-11`, is met |
 | `erj_intake` (A and B) | `backend-12`: SIGNOFF FAIL, 24 passed; slack and mutants failed | setup -9.1 ps at SS from `lane3_ready` on 15 endpoints; the mutant check caught 25 of 30 with that run's bench, and 28 of 30 with the bench at the head of this repository |
-| `erj_lane_revb` (B) | `backend-12`: the stage passes its own checks (1 and 12 spare cells, the loop 56.0 ps at SS with B's select); its sign-off run had not finished | |
+| `erj_lane_revb` (B) | `backend-12`: SIGNOFF FAIL, 24 passed; DRC and record failed (a run by hand without `--record`); frozen and goals pass | revision A's misses, and 8 route violations on rerouted nets: an M2 short, 5 M3 corner spacings (one also a DRC marker) and an M2 minimum area. The stage passes its own checks (1 and 12 spare cells, the loop 56.0 ps at SS with B's select) |
 | `erj` (A) | `backend-11`: SIGNOFF FAIL | 57 route violations and 4 LVS shorts at the intake's area pins, IR drop 1.77%, setup -100.6 ps, output budget -145.4 ps, hold -54.7 ps at FF, removal, port register spread 141.0 ps, slew at 233 pins, the lane |
 | `erj_revb` (B) | `backend-11`: SIGNOFF FAIL; frozen and goals pass | revision A's top misses, and B's corner spacing in the lanes |
 
