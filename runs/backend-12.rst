@@ -15,9 +15,7 @@ ones that the commits below name.
 
 Revision B's stage stopped on its own checks and ran three more times by
 hand (``make revb-build``) after changes to ``eco/revb_access.py``,
-described below. The top's sign-off runs were not finished when this record
-was written, and the project's checks, which ``make signoff`` runs after
-revision B's top, did not run in it.
+described below.
 
 Partitions
 ----------
@@ -163,11 +161,60 @@ though the scratch route left 1: an M2 short of ``_10669_`` to
 ``revb_spare_out_tie``. Setup at SS is revision A's -19.2 ps, on 18
 endpoints against 16.
 
+Top
+---
+
+The top was placed before the stop and went on from there in
+``make signoff``. Its tree stage left setup at SS -3.4 ps and took 539
+hold buffers (1,346 in ``backend-11``); the global route left 23,750
+overflows with 4,150 congested cells, and the detailed route 128
+violations. Its sign-off run gave SIGNOFF FAIL, 20 passed, with DRC failed
+on 2 M6.S.2 and 2 M7.S.1 markers that stock blocks do not have.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure, top
+     - ``backend-11``
+     - ``backend-12``
+   * - setup at SS (ps)
+     - -100.6 (64)
+     - -81.0 (66), ``payload1_data[499]`` into lane 1
+   * - output budget at SS (ps)
+     - -145.4
+     - -110.0 at ``fetch3_valid``
+   * - hold at FF (ps)
+     - -54.7 (55)
+     - -36.8 (27), ``credit2_return`` to ``u_east2.lane_credit_return``
+   * - removal at SS, shift mode (ps)
+     - -47.2
+     - -69.4
+   * - slew pins over 320 ps at SS
+     - 233
+     - 256, worst 493.3 ps
+   * - ``clk`` port registers' spread at SS (ps)
+     - 141.0
+     - 119.3
+   * - detailed route violations
+     - 57
+     - 128
+   * - LVS shorts
+     - 4
+     - 13
+   * - IR drop VDD / VSS
+     - 1.77% / 1.68%
+     - 1.78% / 1.69%
+   * - top standard cells, hold buffers among them
+     - 35,936, 12,150
+     - 24,785, 773
+
 Not done here
 -------------
 
-The top's detailed route, its sign-off runs for revisions A and B, and the
-project's checks other than revision B's (flat timing, check-targets,
-four-state, scan, floorplan and comparisons) had not finished, so this
-record gives no figure of them, and the pending rows of the top and of
-revision B's top still give ``backend-11``'s.
+Revision B's top and its sign-off run, and the project's checks other than
+revision B's and ``scan-erj`` (which passed), did not run in
+``make signoff``, whose revision B branch had stopped. Flat timing,
+check-targets, four-state, the other scan runs, the floorplan check and the
+comparisons were started by hand and had not finished when this was
+written, so this record gives no figure of them, and their pending rows and
+revision B's top's still give ``backend-11``'s.

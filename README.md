@@ -9,9 +9,9 @@ stream. The block is built on ASAP7 at 1.06 GHz in three levels: the top
 `erj`, the intake partition `erj_intake`, and the lane partition `erj_lane`,
 placed four times with eight `fakeram7_64x256` each.
 
-![The routed top](runs/img/erj_final_11.png)
+![The routed top](runs/img/erj_final_12.png)
 
-The routed top of run `backend-11`: lanes 0 and 1 in the
+The routed top of run `backend-12`: lanes 0 and 1 in the
 north row, the intake and the top region in the middle row, lanes 2 and 3
 in the south row, with the west edge's input pins and the east edge's
 stream pins.
@@ -20,21 +20,20 @@ stream pins.
 
 **No level is signed off.** Commit `917e3b9` changed the RTL of every
 level (see *RTL freeze* below). Run `backend-12` (record
-`runs/backend-12.rst`) rebuilt the levels on it from an empty build folder,
-and its partitions' sign-off runs have finished: both fail. The intake,
-signed off in `backend-11` on the RTL before, now misses setup by 9.1 ps.
-The top's layout and the sign-off runs of the top and of revision B's top
-had not finished at this commit, so the top's figures and revision B's top's come
-from run `backend-11` (record `runs/backend-11.rst`, commit `2a911f1`) on
-the RTL before.
+`runs/backend-12.rst`) rebuilt every level on it from an empty build
+folder, and the sign-off runs of both partitions, of revision B's lane and
+of the top fail. The intake, signed off in `backend-11` on the RTL before,
+now misses setup by 9.1 ps. Revision B's top and the project's checks did
+not run in `backend-12`, so their figures come from run `backend-11`
+(record `runs/backend-11.rst`, commit `2a911f1`) on the RTL before.
 
 | Configuration | Verdict | Open |
 |---|---|---|
 | `erj_lane` (A) | `backend-12`: SIGNOFF FAIL, 22 passed; DRC failed | setup -19.2 ps at SS on 16 endpoints, hold -2.4 ps at FF on 2, 20 route violations and 5 LVS shorts at the west RAM column's pin edge and beside a power stripe, 2 M4 bend markers there, slew at 46 pins; the fetch output budget, -68.8 ps in `backend-11`, is met |
 | `erj_intake` (A and B) | `backend-12`: SIGNOFF FAIL, 24 passed; slack and mutants failed | setup -9.1 ps at SS from `lane3_ready` on 15 endpoints; the mutant check caught 25 of 30 with that run's bench, and 28 of 30 with the bench at the head of this repository |
 | `erj_lane_revb` (B) | `backend-12`: SIGNOFF FAIL, 24 passed; DRC and record failed (a run by hand without `--record`); frozen and goals pass | revision A's misses, and 8 route violations on rerouted nets: an M2 short, 5 M3 corner spacings (one also a DRC marker) and an M2 minimum area. The stage passes its own checks (1 and 12 spare cells, the loop 56.0 ps at SS with B's select) |
-| `erj` (A) | `backend-11`: SIGNOFF FAIL | 57 route violations and 4 LVS shorts at the intake's area pins, IR drop 1.77%, setup -100.6 ps, output budget -145.4 ps, hold -54.7 ps at FF, removal, port register spread 141.0 ps, slew at 233 pins, the lane |
-| `erj_revb` (B) | `backend-11`: SIGNOFF FAIL; frozen and goals pass | revision A's top misses, and B's corner spacing in the lanes |
+| `erj` (A) | `backend-12`: SIGNOFF FAIL, 20 passed; DRC failed | setup -81.0 ps at SS into lane 1, output budget -110.0 ps at `fetch3_valid`, hold -36.8 ps at FF, removal in shift mode, port register spread 119.3 ps, IR drop 1.78%, 128 route violations and 13 LVS shorts, 4 M6 and M7 spacing markers, slew at 256 pins, the partitions |
+| `erj_revb` (B) | `backend-11`: SIGNOFF FAIL; frozen and goals pass; not run in `backend-12` | revision A's top misses, and B's corner spacing in the lanes |
 
 Every open item stands in `signoff/pending` with its figure and cause. In
 short:
@@ -51,14 +50,13 @@ short:
   `ee91028`). The survivors change the `header_ahead` outputs, which
   revision A's lane leaves unread, or only delay a header by a cycle, and
   are listed in `runs/backend-12.rst`.
-- The top (`backend-11`, on the RTL before): the global route's 25,152
-  overflows between the lane columns, 12,150 hold buffers where the routed
-  clock tree spreads the top's registers from 354 to 980 ps at SS, setup
-  -100.6 ps into lane 1 and the fetch output budget -145.4 ps, hold
-  -54.7 ps at FF, the east registers' clock spread (141.0 ps), IR drop
-  (1.77% against 1.5%), 57 route violations, and 310 routed nets with more
-  than 250 um of wire. In `backend-12` the top's tree stage left setup at
-  -3.4 ps and took 539 hold buffers (1,346 in `backend-11`).
+- The top (`backend-12`): setup at SS -81.0 ps into lane 1 (-100.6 ps in
+  `backend-11`), the fetch output budget -110.0 ps (-145.4), hold at FF
+  -36.8 ps (-54.7), 773 hold buffers (12,150) after a tree stage that took
+  539. Open still: the global route's 23,750 overflows between the lane
+  columns, the east registers' clock spread (119.3 ps), IR drop (1.78%
+  against 1.5%), 128 route violations and 13 LVS shorts, and slew at 256
+  pins.
 - Revision B (`backend-12`): both changes fit in 1 and 12 spare cells of
   the lane. Every moved VIA12 lies inside its pin's M1, after the stage's
   scratch route was held to a pin's centre line where revision A had no
@@ -102,17 +100,17 @@ commit `917e3b9`.
 |---|---|---|---|---|
 | Lane throughput | 1000 words per 1000 cycles or more | 1000 | 1000 | bench `test=workload` in the partitions' sign-off runs of `backend-12` |
 | West-to-east latency | 12 cycles or less | 11 | 11 | bench `test=workload`, `backend-12` |
-| Core clock | 1.06 GHz at SS, setup | lane -19.2 ps, its fetch output budget met; intake -9.1 ps (`backend-12`); top -100.6 ps, its fetch output budget -145.4 ps, flat across the levels -166.3 ps (`backend-11`) | lane and top as below | `backend-12`, `backend-11` |
-| Hold | met at FF | lane -2.4 ps on 2 endpoints, intake +2.3 ps (`backend-12`); top -54.7 ps on 55, flat -67.9 ps (`backend-11`) | top -54.7 ps (`backend-11`) | `backend-12`, `backend-11` |
+| Core clock | 1.06 GHz at SS, setup | lane -19.2 ps, its fetch output budget met; intake -9.1 ps; top -81.0 ps, its fetch output budget -110.0 ps (`backend-12`); flat across the levels -166.3 ps (`backend-11`) | lane as A; top -105.9 ps (`backend-11`) | `backend-12`, `backend-11` |
+| Hold | met at FF | lane -2.4 ps on 2 endpoints, intake +2.3 ps, top -36.8 ps on 27 (`backend-12`); flat -67.9 ps (`backend-11`) | top -54.7 ps (`backend-11`) | `backend-12`, `backend-11` |
 | Head-advance loop | met at SS with revision B's select | 55.8 ps in the routed lane's final stage report | 56.0 ps with B's select, the select's hold 20.6 ps at FF | `backend-12` |
 | Revision B gates | under 30 per change | | 1 and 12 spare cells in the lane, none at the top | `backend-12` |
 | Revision B layers | device layers and M1 of A kept | | no area of difference; M1 has 10 more shapes a lane | `backend-11` |
 | Lane cells | about 21,000 | 42,143 after synthesis; 53,576 standard cells routed | A's and B's spares | `backend-12` |
 | Intake cells | about 24,000 | 30,177 after synthesis; 47,573 standard cells routed | A's | `backend-12` |
-| Top cells (own logic) | about 9,000 | 35,936 standard cells routed, 6,580 of them port buffers and 12,150 hold buffers | A's | `backend-11` |
-| Placed cells, whole design | about 117,000 | 294,188 in `backend-11` (4 x 53,114 + 45,796 + 35,936); `backend-12`'s partitions hold 4 x 53,576 + 47,573, its top was not finished | the same | `backend-11`, `backend-12` |
+| Top cells (own logic) | about 9,000 | 24,785 standard cells routed, 6,589 of them port buffers and 773 hold buffers | A's | `backend-12` |
+| Placed cells, whole design | about 117,000 | 286,662 (4 x 53,576 + 47,573 + 24,785) | the same | `backend-12` |
 | Outline | north-south 1.5 times east-west | 378.4 x 568.1 um, ratio 1.501 | the same | `backend-10`, `backend-11` |
-| Die area | lane 38,000, intake 16,000, top 216,000 um2 at most | lane 37,910, intake 15,895 (`backend-12`), top 214,978 um2 (`backend-11`) | the same | `backend-12`, `backend-11` |
+| Die area | lane 38,000, intake 16,000, top 216,000 um2 at most | lane 37,910, intake 15,895, top 214,980 um2 | the same | `backend-12` |
 | Channels | 12 um at most | 11.9 um | the same | `backend-10` |
 | Top-level wires | 250 um at most unbuffered | 248 um as the crow flies after placement (`top-repeaters`); routed, 310 nets carry more than 250 um of wire, the longest 385.0 um | the same | `backend-11` |
 | Lane utilization | 52% | 52.0% after placement | the same | `backend-11` |
@@ -123,8 +121,8 @@ commit `917e3b9`.
 | Clock at the partitions' pins | skew within 47 ps | 16.4 ps from the top's registers at worst, 29.2 ps between partitions | the same | `backend-11` |
 | RTL coverage | 90% of lines and branches | 841 of 841 lines, 340 of 342 branches | lane 537 of 537 lines, 206 of 207 branches (`backend-10`) | commit `ac97f99` (`runs/faults.rst`) |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 at the top (commit `ac97f99`); intake 28 of 30, 17 of 20 (`ee91028`); lane 27 of 30, 20 of 20 (`backend-12`); the survivors are listed in `runs/faults.rst` and `runs/backend-12.rst` | lane 28 of 30, 20 of 20 (`backend-10`) | the runs named |
-| IR drop | 3% per rail, 1.5% per level | lane VDD 0.62%, VSS 0.60%; intake 0.27%; the top's VDD 1.77%, VSS 1.68% | the same | `backend-11` |
-| DRC, LVS | no class of error beyond a stock block's | intake clean; lane 2 M4.AUX.3 markers, 5 LVS shorts (`backend-12`); top DRC clean, 4 LVS shorts (`backend-11`) | lane and top as A, and one M3 corner spacing marker in B's lanes (`backend-11`) | `backend-12`, `backend-11` |
+| IR drop | 3% per rail, 1.5% per level | lane and intake pass (`backend-12`); the top's VDD 1.78%, VSS 1.69% (`backend-12`) | the same | `backend-12` |
+| DRC, LVS | no class of error beyond a stock block's | intake clean; lane 2 M4.AUX.3 markers, 5 LVS shorts; top 4 M6 and M7 spacing markers, 13 LVS shorts (`backend-12`) | B's lane: A's and one M3 corner spacing (`backend-12`) | `backend-12` |
 
 ## Using the repository
 
