@@ -212,9 +212,14 @@ Not done here
 -------------
 
 Revision B's top and its sign-off run, and the project's checks other than
-revision B's and ``scan-erj`` (which passed), did not run in
-``make signoff``, whose revision B branch had stopped. Flat timing,
-check-targets, four-state, the other scan runs, the floorplan check and the
-comparisons were started by hand and had not finished when this was
-written, so this record gives no figure of them, and their pending rows and
-revision B's top's still give ``backend-11``'s.
+revision B's, did not run in ``make signoff``, whose revision B branch had
+stopped; ``scan-erj`` ran there and passed. Flat timing, check-targets and
+four-state were then run by hand in the same folder and pass, with their
+misses listed: flat setup at SS -181.2 ps from ``payload1_data[499]`` into
+lane 1 (-166.3 ps in ``backend-11``), flat hold at FF -47.3 ps from
+``credit2_return`` (-67.9 ps), and 286,662 placed cells. check-targets gives
+the SLVT shares (lane 14.3%, intake 4.0%, top 4.3%), the head-advance loop
+(55.8 ps) and the partitions' clocks at the top (11.6 ps from the top's
+registers, 8.8 ps between partitions). The other scan runs, the floorplan
+check and the comparisons had not finished when this was written, and
+revision B's top's pending rows still give ``backend-11``'s figures.

@@ -100,9 +100,9 @@ commit `917e3b9`.
 |---|---|---|---|---|
 | Lane throughput | 1000 words per 1000 cycles or more | 1000 | 1000 | bench `test=workload` in the partitions' sign-off runs of `backend-12` |
 | West-to-east latency | 12 cycles or less | 11 | 11 | bench `test=workload`, `backend-12` |
-| Core clock | 1.06 GHz at SS, setup | lane -19.2 ps, its fetch output budget met; intake -9.1 ps; top -81.0 ps, its fetch output budget -110.0 ps (`backend-12`); flat across the levels -166.3 ps (`backend-11`) | lane as A; top -105.9 ps (`backend-11`) | `backend-12`, `backend-11` |
-| Hold | met at FF | lane -2.4 ps on 2 endpoints, intake +2.3 ps, top -36.8 ps on 27 (`backend-12`); flat -67.9 ps (`backend-11`) | top -54.7 ps (`backend-11`) | `backend-12`, `backend-11` |
-| Head-advance loop | met at SS with revision B's select | 55.8 ps in the routed lane's final stage report | 56.0 ps with B's select, the select's hold 20.6 ps at FF | `backend-12` |
+| Core clock | 1.06 GHz at SS, setup | lane -19.2 ps, its fetch output budget met; intake -9.1 ps; top -81.0 ps, its fetch output budget -110.0 ps; flat across the levels -181.2 ps | lane as A; top -105.9 ps (`backend-11`) | `backend-12`, `backend-11` |
+| Hold | met at FF | lane -2.4 ps on 2 endpoints, intake +2.3 ps, top -36.8 ps on 27, flat -47.3 ps | top -54.7 ps (`backend-11`) | `backend-12`, `backend-11` |
+| Head-advance loop | met at SS with revision B's select | 55.8 ps on the routed lane (check-targets) | 56.0 ps with B's select, the select's hold 20.6 ps at FF | `backend-12` |
 | Revision B gates | under 30 per change | | 1 and 12 spare cells in the lane, none at the top | `backend-12` |
 | Revision B layers | device layers and M1 of A kept | | no area of difference; M1 has 10 more shapes a lane | `backend-11` |
 | Lane cells | about 21,000 | 42,143 after synthesis; 53,576 standard cells routed | A's and B's spares | `backend-12` |
@@ -115,10 +115,10 @@ commit `917e3b9`.
 | Top-level wires | 250 um at most unbuffered | 248 um as the crow flies after placement (`top-repeaters`); routed, 310 nets carry more than 250 um of wire, the longest 385.0 um | the same | `backend-11` |
 | Lane utilization | 52% | 52.0% after placement | the same | `backend-11` |
 | Intake utilization | 50% | 49.9% after placement | the same | `backend-9`, same placement since |
-| SLVT share | 32% of cells at most | lane 14.7%, intake 3.1%, top 3.5% | the same | `backend-11` |
+| SLVT share | 32% of cells at most | lane 14.3%, intake 4.0%, top 4.3% | the same | `backend-12` |
 | Spare cells | 2 to 3% of cell area, within 25 um | lane 2.77%, worst 8.5 um (`backend-11`); intake 2.59%; top 2.51%; after placement (`backend-10`) | 13 of them used (`backend-12`) | `backend-11`, `backend-10` |
 | Scan chains | 1,000 flops at most, one domain | 74 chains at the top; the shift simulation passes through all of them | the flag's flop in lane chain 1 | `backend-11` |
-| Clock at the partitions' pins | skew within 47 ps | 16.4 ps from the top's registers at worst, 29.2 ps between partitions | the same | `backend-11` |
+| Clock at the partitions' pins | skew within 47 ps | 11.6 ps from the top's registers at worst, 8.8 ps between partitions | the same | `backend-12` |
 | RTL coverage | 90% of lines and branches | 841 of 841 lines, 340 of 342 branches | lane 537 of 537 lines, 206 of 207 branches (`backend-10`) | commit `ac97f99` (`runs/faults.rst`) |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 at the top (commit `ac97f99`); intake 28 of 30, 17 of 20 (`ee91028`); lane 27 of 30, 20 of 20 (`backend-12`); the survivors are listed in `runs/faults.rst` and `runs/backend-12.rst` | lane 28 of 30, 20 of 20 (`backend-10`) | the runs named |
 | IR drop | 3% per rail, 1.5% per level | lane and intake pass (`backend-12`); the top's VDD 1.78%, VSS 1.69% (`backend-12`) | the same | `backend-12` |
