@@ -210,7 +210,12 @@ word only while it is enabled and that count is below its credit limit. A
 credit return decrements the count, also while the lane is disabled. A return
 while the count is 0 is ignored. For this, a word counts from the cycle before
 it reaches the east pins. A word and a credit return in the same cycle
-otherwise leave the count unchanged. The lane checks the enable and the credit
+otherwise leave the count unchanged.
+
+The lane takes the words of the packet at the head for output, in order,
+while it is enabled and has credit. It schedules a word that it has taken once
+the payload cell that the word needs, if any, has arrived, and takes no
+further word while one waits. The lane checks the enable and the credit again
 when it schedules a word, five cycles before the word reaches the east pins,
 so up to five words scheduled before a disable still leave, each within the
 credit limit. The receiver must therefore be able to hold ``CREDIT_LIMIT``
@@ -255,11 +260,12 @@ Under the sender rule a live header never lies more than
 that the intake and the lane's skid buffer hold), which is 148 at a
 ``WINDOW_DEPTH`` of 64. The behind range therefore starts at 192.
 
-A packet retires, and ``HEAD_TAG`` passes it, when the lane schedules its last
-word. Its words may leave later, since a word waits for its first cell and for
-credit. An entry is cleared one cycle after the head passes it, so
-``OCCUPANCY`` can still count the entries of the last step (one, or two in
-revision B).
+A packet retires, and ``HEAD_TAG`` passes it, when the lane takes its last
+word for output. A word taken before its first cell has arrived waits for that
+cell and then leaves only while the lane is enabled and has credit, so it can
+leave long after ``HEAD_TAG`` has passed its packet. An entry is cleared one
+cycle after the head passes it, so ``OCCUPANCY`` can still count the entries
+of the last advance (one, or two in revision B).
 
 A dropped header (``_drop`` at 1) is stored like any other, retires from the
 head without output and is counted in ``DROPPED_HEADERS``. In revision A each
@@ -269,8 +275,9 @@ that packet and the first word of the packet after it leave in consecutive
 cycles, for one-word packets too, when the lane is enabled and has credit. A
 dropped header still costs one idle cycle in revision B, because it becomes the
 head itself, when it follows another dropped header in tag order, when its
-entry becomes valid only in the cycle in which the last word of the packet
-before it is scheduled, and when its tag is the first after a core reset.
+entry becomes valid only in the cycle in which the lane takes the last word of
+the packet before it for output, and when its tag is the first after a core
+reset.
 
 Registers
 ---------
@@ -355,10 +362,10 @@ except across a core reset.
 
 To start a lane, software writes ``CREDIT_LIMIT`` with ``ENABLE`` at 1 in one
 write, or the limit first and then the enable. To stop it, software clears
-``ENABLE``. The lane then schedules no further word and keeps its headers. A
-dropped header at the head still retires. A lane that is enabled again sends
-only while its count of uncredited words is below the limit, so stopping and
-restarting never overruns the receiver.
+``ENABLE``. The lane then takes and schedules no further word and keeps its
+headers. A dropped header at the head still retires. A lane that is enabled
+again sends only while its count of uncredited words is below the limit, so
+stopping and restarting never overruns the receiver.
 
 After a core reset a lane is enabled only by a write to its own ``CONTROL``
 made after the reset. No write made before the reset or while ``rst_n`` is

@@ -192,8 +192,8 @@ The lane's pipeline, in order:
 only other power of two in the accepted range. It sets how much tag skew a
 lane absorbs, not its throughput.
 
-Store bank schedule
-~~~~~~~~~~~~~~~~~~~
+Store bank access
+~~~~~~~~~~~~~~~~~
 
 One-word packets need one store read and one store write every cycle, which
 is the whole capacity of two single-port banks. Reads alternate between the
@@ -750,13 +750,13 @@ over the head tracker. Spare flops hang on ungated clock leaves of their
 domain and sit in the chains.
 
 Revision B keeps every device layer and M1 of revision A and uses only spare
-cells. Its two changes are a dropped head entry that retires in the cycle its
-successor is read, and a sticky out-of-window bit per lane read and cleared
-over AHB-Lite. Revision A carries what they need, so that each change is a
-few gates from the spare sets: the long step's select and its buffer tree
-are built and timed in revision A behind an enable that the top ties low,
-each lane's window table keeps a drop mark beside each valid bit, the
-lookahead registers and the ``out_of_window`` net exist, the intake's
+cells. Its two changes are a dropped next entry that retires in the same head
+advance as the packet before it, and a sticky out-of-window bit per lane read
+and cleared over AHB-Lite. Revision A carries what they need, so that each
+change is a few gates from the spare sets: the long step's select and its
+buffer tree are built and timed in revision A behind an enable that the top
+ties low, each lane's window table keeps a drop mark beside each valid bit,
+the lookahead registers and the ``out_of_window`` net exist, the intake's
 ``lane<k>_header_ahead`` outputs reach the lanes' ``header_ahead`` inputs, and
 the crossings for the out-of-window bit are in place.
 
@@ -817,7 +817,7 @@ change adds before technology mapping.
    * - Change
      - Lane
      - Top
-   * - Dropped head entry retired with its predecessor
+   * - Dropped next entry retired with its predecessor
      - -1, the enable's input of an AND
      - 0
    * - Out-of-window bit
