@@ -213,9 +213,9 @@ it reaches the east pins. A word and a credit return in the same cycle
 otherwise leave the count unchanged.
 
 The lane takes the words of the packet at the head for output, in order,
-while it is enabled and has credit. It schedules a word that it has taken once
-the payload cell that the word needs, if any, has arrived, and takes no
-further word while one waits. The lane checks the enable and the credit again
+while it is enabled and has credit, which is its credit check. It schedules a
+word that it has taken once the payload cell that the word needs, if any, has
+arrived, and takes no further word while one waits. The lane checks the enable and the credit again
 when it schedules a word, five cycles before the word reaches the east pins,
 so up to five words scheduled before a disable still leave, each within the
 credit limit. The receiver must therefore be able to hold ``CREDIT_LIMIT``
