@@ -68,10 +68,11 @@ build/$(1)/3_place.odb: build/$(1)/stamps/place
 	$$(call run,$(1),3_place,LEVEL=$(1) $(OPENROAD) flow/place.tcl)
 
 build/$(1)/stamps/cts: build/$(1)/3_place.odb FORCE
-	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/cts.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(SETTINGS))
+	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/cts.tcl flow/cts_mirror.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(SETTINGS))
 
 build/$(1)/4_cts.odb: build/$(1)/stamps/cts
 	$$(call run,$(1),4_cts,LEVEL=$(1) $(OPENROAD) flow/cts.tcl)
+	$$(call run,$(1),4_cts_mirror,LEVEL=$(1) $(OPENROAD) flow/cts_mirror.tcl)
 
 build/$(1)/stamps/global_route: build/$(1)/4_cts.odb FORCE
 	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/global_route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/route_layers.tcl),$(SETTINGS))

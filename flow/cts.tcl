@@ -524,12 +524,8 @@ repair_timing -hold -hold_margin $cts_hold_margin_ps -allow_setup_violations -ma
 log_elapsed repair_hold
 
 legalize $max_displacement
-optimize_mirroring
 check_placement
 log_elapsed detailed_placement
 
 global_connect
-write_db $build_dir/4_cts.odb
-estimate_parasitics -placement
-write_backend_reports cts
-log_elapsed reports
+write_db $build_dir/4_cts_tree.odb
