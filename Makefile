@@ -13,11 +13,11 @@ RTL_FILES := $(RTL_DIR)/erj_pkg.sv $(filter-out $(RTL_DIR)/erj_pkg.sv,$(sort $(w
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 SETTINGS := $(FLOW_HOME) $(NUM_THREADS)
 # detailed routes are pinned like the rest. The lane's holds 28 GB, so the
-# partitions route one after the other. Ten passes took the lane from 41,379
-# violations after the first to 109 in 40 minutes on twelve threads, where
-# two had left 15,135, so every level gets ten and what is left is listed
+# partitions route one after the other. The router runs its own 64 passes and
+# stops once none is left: ten had left the lane 20 violations, and the
+# later passes, a minute or less each, cleared them by the 34th (drt-passes)
 ROUTE_THREADS ?= 12
-ROUTE_END_ITER ?= 9
+ROUTE_END_ITER ?= 63
 # the top routes alone once its partitions are done
 ROUTE_THREADS_erj ?= 14
 # levels built side by side (make -j) take turns in the detailed router
