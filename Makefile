@@ -13,11 +13,11 @@ RTL_FILES := $(RTL_DIR)/erj_pkg.sv $(filter-out $(RTL_DIR)/erj_pkg.sv,$(sort $(w
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 SETTINGS := $(FLOW_HOME) $(NUM_THREADS)
 # detailed routes are pinned like the rest. The lane's holds 28 GB, so the
-# partitions route one after the other. Ten passes took the lane from 41,379
-# violations after the first to 109 in 40 minutes on twelve threads, where
-# two had left 15,135, so every level gets ten and what is left is listed
+# partitions route one after the other. The router runs its own 64 passes and
+# stops once none is left: ten had left the lane 20 violations, and the
+# later passes, a minute or less each, cleared them by the 34th (drt-passes)
 ROUTE_THREADS ?= 12
-ROUTE_END_ITER ?= 9
+ROUTE_END_ITER ?= 63
 # the top routes alone once its partitions are done
 ROUTE_THREADS_erj ?= 14
 # levels built side by side (make -j) take turns in the detailed router
@@ -68,10 +68,11 @@ build/$(1)/3_place.odb: build/$(1)/stamps/place
 	$$(call run,$(1),3_place,LEVEL=$(1) $(OPENROAD) flow/place.tcl)
 
 build/$(1)/stamps/cts: build/$(1)/3_place.odb FORCE
-	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/cts.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(SETTINGS))
+	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/cts.tcl flow/cts_mirror.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(SETTINGS))
 
 build/$(1)/4_cts.odb: build/$(1)/stamps/cts
 	$$(call run,$(1),4_cts,LEVEL=$(1) $(OPENROAD) flow/cts.tcl)
+	$$(call run,$(1),4_cts_mirror,LEVEL=$(1) $(OPENROAD) flow/cts_mirror.tcl)
 
 build/$(1)/stamps/global_route: build/$(1)/4_cts.odb FORCE
 	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/global_route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/route_layers.tcl),$(SETTINGS))
