@@ -72,7 +72,7 @@ build/$(1)/stamps/cts: build/$(1)/3_place.odb FORCE
 
 build/$(1)/4_cts.odb: build/$(1)/stamps/cts
 	$$(call run,$(1),4_cts,LEVEL=$(1) $(OPENROAD) flow/cts.tcl)
-	$$(call run,$(1),4_cts_mirror,LEVEL=$(1) $(OPENROAD) flow/cts_mirror.tcl)
+	$$(call run,$(1),4_cts_mirror,BUILD_DIR=build/$(1) $(OPENROAD) flow/cts_mirror.tcl)
 
 build/$(1)/stamps/global_route: build/$(1)/4_cts.odb FORCE
 	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/global_route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/route_layers.tcl),$(SETTINGS))

@@ -529,3 +529,8 @@ log_elapsed detailed_placement
 
 global_connect
 write_db $build_dir/4_cts_tree.odb
+
+# the stage's reports are of the tree before mirroring (flow/cts_mirror.tcl)
+estimate_parasitics -placement
+write_backend_reports cts
+log_elapsed reports

@@ -35,10 +35,17 @@ equal moves in the order of objects in memory, which the tree stage's
 repairs leave different from run to run.
 
 The tree stage now writes ``4_cts_tree.odb`` after legalization, and
-``flow/cts_mirror.tcl`` mirrors it in a session of its own and writes
-``4_cts.odb`` with the stage's reports. Two runs of both steps from the same
-placement gave equal databases (``48c31e28``, 17,847 cells, HPWL
-377,365.9 um).
+``flow/cts_mirror.tcl`` mirrors it in a session of its own. A first form of
+that session loaded the libraries and constraints as every stage does
+(``read_backend_stage``) before mirroring. Two runs of it in one folder gave
+equal databases (``48c31e28``, 17,847 cells), but a run of the same commit in
+a clean clone (``/var/cache/erj-rel14``), from a byte-identical
+``4_cts_tree.odb``, mirrored 17,843 cells. Mirroring the database alone,
+with nothing else read, gave 17,845 cells and equal databases from two
+folders, with one, two and six threads and another environment. The
+session now reads the database alone, and the stage's reports are written
+before mirroring.
 
-Not run: the later stages on the new tree database, and the lane and the
-top, whose tree stages had repeated before.
+Not run: the later stages on the new tree database, and the same test of
+the placement stage's own mirroring, whose databases had repeated from
+folders with names of the same length.
