@@ -7,6 +7,9 @@ set partitions {erj_lane erj_intake}
 # the edges; the floorplan closes the rest of their M5 with routing blockages
 set extra_lefs [lmap partition $partitions {string cat build/erj/partitions/$partition.lef}]
 set partition_obstruction_band 0.5
+# area pins are shortened in those copies by the M5 pad of a VIA56 past its
+# cut centre, so that every via the router lands on one stays on the pin
+set partition_area_pin_trim 0.027
 set extra_libs [dict create]
 foreach corner_name {SS TT FF} {
   dict set extra_libs $corner_name [lmap partition $partitions {string cat build/$partition/views/${partition}_$corner_name.lib}]
