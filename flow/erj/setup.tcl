@@ -59,10 +59,14 @@ set repeater_reach 220
 # well under 320 ps of slew at 200 um on M6 and M7, so partition pins get
 # repeaters beyond that
 set partition_reach 200
-# repeaters keep out of channels under 8 um that run east-west unless no
+# repeaters keep out of channels under 12 um that run east-west unless no
 # other channel is within 100 um more, since the bus hops there would run
-# along the channel's few tracks instead of over the partitions
-set narrow_gap 8.0
+# along the channel's few tracks instead of over the partitions. The bands
+# along the south and north die edges (9.5 and 10.3 um) count too: at 8 um
+# they held about 1,000 repeaters each, and the lanes' stream and payload
+# buses crossed the gap between the lane columns along the die edges, the
+# top's worst congestion (backend-13)
+set narrow_gap 12.0
 set strip_penalty_um 100.0
 set chain_spread_um 40.0
 set port_buffer_reach 60
