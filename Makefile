@@ -18,8 +18,11 @@ SETTINGS := $(FLOW_HOME) $(NUM_THREADS)
 # two had left 15,135, so every level gets ten and what is left is listed
 ROUTE_THREADS ?= 12
 ROUTE_END_ITER ?= 9
-# the top routes alone once its partitions are done
+# the top routes alone once its partitions are done. Its passes after the
+# tenth take about a minute each, and its violations were still falling at
+# the tenth (backend-13), so it gets forty
 ROUTE_THREADS_erj ?= 14
+ROUTE_END_ITER_erj ?= 39
 # levels built side by side (make -j) take turns in the detailed router
 ROUTE_LOCK := build/route.lock
 route_threads = $(or $(ROUTE_THREADS_$(1)),$(ROUTE_THREADS))
