@@ -163,8 +163,7 @@ build/erj_lane/outline.txt: build/erj_lane/2_floorplan.odb
 	LEVEL=erj_lane $(OPENROAD) flow/lib/write_outline.tcl
 $(foreach partition,$(PARTITIONS),$(eval build/erj/partitions/$(partition).lef: build/$(partition)/views/$(partition).lef \
   flow/route_view.py flow/erj/setup.tcl ; @mkdir -p $$(@D) && python3 flow/route_view.py $$< $$@ M5 \
-  $$$$(sed -n 's/^set partition_obstruction_band //p' flow/erj/setup.tcl) \
-  $$$$(sed -n 's/^set partition_area_pin_trim //p' flow/erj/setup.tcl)))
+  $$$$(sed -n 's/^set partition_obstruction_band //p' flow/erj/setup.tcl)))
 $(eval $(call level_rules,erj,$(PARTITION_VIEWS) $(PARTITION_ROUTE_VIEWS),$(PARTITION_GDS),$(PARTITION_LEFS)))
 
 synth: $(addprefix synth-,$(LEVELS))

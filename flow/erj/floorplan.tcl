@@ -196,94 +196,43 @@ puts "floorplan: [llength $cut_regions] rows of area pins, $cut_straps M6 straps
 # M5 over the partitions, closed by blockages that overlap the band the
 # views keep. The global router halves the tracks of M6 above any block's
 # obstruction on M5, to leave room for wide vias into it; the partitions take
-# vias only along their edges and on the intake's area pins, and over them
-# the top has M6 and M7 alone.
+# vias only along their edges, and over them the top has M6 and M7 alone.
 set inset [expr {round(0.8 * $partition_obstruction_band * $dbu)}]
 set m5 [[ord::get_db_tech] findLayer M5]
-
-# The views shorten each area pin by the overhang of a via's pad, so the
-# blockage opens over the pin's whole length and the pad of a via at either
-# end of the shortened pin stays on the real one. With the blockage over
-# the pin, the router put vias on the track nearest a pin end and left 53
-# shorts there (backend-13).
-proc pin_windows {inst} {
-  global partition_obstruction_band partition_area_pin_trim dbu
-  set outline [$inst getBBox]
-  set band [expr {round($partition_obstruction_band * $dbu)}]
-  set x_low [expr {[$outline xMin] + $band}]
-  set y_low [expr {[$outline yMin] + $band}]
-  set x_high [expr {[$outline xMax] - $band}]
-  set y_high [expr {[$outline yMax] - $band}]
-  set reach [expr {round($partition_area_pin_trim * $dbu)}]
-  set windows {}
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set shapes [concat {*}[lmap mpin [$mterm getMPins] {$mpin getGeometry}]]
-    if {[llength $shapes] != 1 || [[[lindex $shapes 0] getTechLayer] getName] ne "M5"} {
-      continue
-    }
-    set box [$iterm getBBox]
-    if {[$box xMin] < $x_low || [$box xMax] > $x_high || [$box yMin] < $y_low || [$box yMax] > $y_high} {
-      continue
-    }
-    if {[$box dy] >= [$box dx]} {
-      lappend windows [list [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [expr {[$box yMax] + $reach}]]
-    } else {
-      lappend windows [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
-    }
-  }
-  return $windows
-}
-
-# the outline less the windows, as slabs between the windows' edges
-proc blockage_pieces {outline windows} {
-  lassign $outline x_low y_low x_high y_high
-  set cuts [list $y_low $y_high]
-  foreach window $windows {
-    lappend cuts [lindex $window 1] [lindex $window 3]
-  }
-  set cuts [lsort -integer -unique $cuts]
-  set pieces {}
-  foreach bottom [lrange $cuts 0 end-1] top [lrange $cuts 1 end] {
-    set spans {}
-    foreach window $windows {
-      if {[lindex $window 1] < $top && [lindex $window 3] > $bottom} {
-        lappend spans [list [lindex $window 0] [lindex $window 2]]
-      }
-    }
-    set x $x_low
-    foreach span [lsort -integer -index 0 $spans] {
-      lassign $span left right
-      if {$left > $x} {
-        lappend pieces [list $x $bottom $left $top]
-      }
-      set x [expr {max($x, $right)}]
-    }
-    if {$x < $x_high} {
-      lappend pieces [list $x $bottom $x_high $top]
-    }
-  }
-  return $pieces
-}
-
-set windows_opened 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $partitions} {
     continue
   }
   set box [$inst getBBox]
-  set outline [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
-    [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
-  set windows [pin_windows $inst]
-  incr windows_opened [llength $windows]
-  foreach piece [blockage_pieces $outline $windows] {
-    odb::dbObstruction_create $block $m5 {*}$piece
+  odb::dbObstruction_create $block $m5 [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+    [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+}
+
+# An area pin is reached by a VIA56 from an M6 track that crosses it. The
+# router's pin access does not see the blockage above, and on a track less
+# than half the via's M5 pad from a pin end it left the pad in the blockage:
+# 53 M5 shorts on four of the intake's six rows (backend-13). Such a track is
+# blocked on M6 along its row, and the other two tracks over each pin remain.
+set pad_overhang 0
+foreach shape [[[ord::get_db_tech] findVia VIA56] getBoxes] {
+  if {[[$shape getTechLayer] getName] eq "M5"} {
+    set pad_overhang [$shape yMax]
   }
 }
-puts "floorplan: M5 blockage over the partitions opened at $windows_opened area pins"
+lassign [[$block findTrackGrid $m6_layer] getGridPatternY 0] track_origin track_count track_step
+set track_half [expr {[$m6_layer getWidth] / 2}]
+set blocked_tracks 0
+foreach row [dict keys $area_pin_rows] {
+  lassign $row x_low x_high y_low y_high
+  set y [expr {$track_origin + int(ceil(double($y_low - $track_origin) / $track_step)) * $track_step}]
+  for {} {$y <= $y_high} {incr y $track_step} {
+    if {$y - $y_low < $pad_overhang || $y_high - $y < $pad_overhang} {
+      odb::dbObstruction_create $block $m6_layer $x_low [expr {$y - $track_half}] $x_high [expr {$y + $track_half}]
+      incr blocked_tracks
+    }
+  }
+}
+puts "floorplan: $blocked_tracks M6 tracks blocked along rows of area pins"
 
 # the grid also leaves supply pins where its rails and M6 straps meet the die
 # edge; only the M8 and M9 straps are the top's supply pins
