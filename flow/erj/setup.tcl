@@ -7,9 +7,6 @@ set partitions {erj_lane erj_intake}
 # the edges; the floorplan closes the rest of their M5 with routing blockages
 set extra_lefs [lmap partition $partitions {string cat build/erj/partitions/$partition.lef}]
 set partition_obstruction_band 0.5
-# area pins are shortened in those copies by the M5 pad of a VIA56 past its
-# cut centre, so that every via the router lands on one stays on the pin
-set partition_area_pin_trim 0.027
 set extra_libs [dict create]
 foreach corner_name {SS TT FF} {
   dict set extra_libs $corner_name [lmap partition $partitions {string cat build/$partition/views/${partition}_$corner_name.lib}]
@@ -59,14 +56,10 @@ set repeater_reach 220
 # well under 320 ps of slew at 200 um on M6 and M7, so partition pins get
 # repeaters beyond that
 set partition_reach 200
-# repeaters keep out of channels under 12 um that run east-west unless no
+# repeaters keep out of channels under 8 um that run east-west unless no
 # other channel is within 100 um more, since the bus hops there would run
-# along the channel's few tracks instead of over the partitions. The bands
-# along the south and north die edges (9.5 and 10.3 um) count too: at 8 um
-# they held about 1,000 repeaters each, and the lanes' stream and payload
-# buses crossed the gap between the lane columns along the die edges, the
-# top's worst congestion (backend-13)
-set narrow_gap 12.0
+# along the channel's few tracks instead of over the partitions
+set narrow_gap 8.0
 set strip_penalty_um 100.0
 set chain_spread_um 40.0
 set port_buffer_reach 60
