@@ -15,6 +15,7 @@ parser.add_argument("--box", nargs=4, type=float, action="append", default=[], m
                     help="outline to draw, in microns")
 parser.add_argument("--bin", type=float, default=2.0, help="bin size in microns")
 parser.add_argument("--scale", type=int, default=2, help="pixels per bin")
+parser.add_argument("--full", type=float, help="overflow drawn darkest, so that maps compare; default half the peak")
 args = parser.parse_args()
 
 entry = re.compile(r"violation type: \w+ congestion.*?overflow:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\)", re.S)
@@ -31,7 +32,7 @@ rows = int(args.die[1] // args.bin) + 1
 peak = max(overflow.values())
 pixels = [[255] * (columns * args.scale) for _ in range(rows * args.scale)]
 for (column, row), value in overflow.items():
-    shade = 255 - int(225 * min(1.0, value / (0.5 * peak)))
+    shade = 255 - int(225 * min(1.0, value / (args.full or 0.5 * peak)))
     for dy in range(args.scale):
         for dx in range(args.scale):
             pixels[(rows - 1 - row) * args.scale + dy][column * args.scale + dx] = shade
