@@ -798,3 +798,13 @@ given once the run reaches the stage that measures them.
      - 23,697
      - 96 after routing
      - 214,980 die
+   * - ``top-route-2``
+     - ``d305ba2``
+     - ``erj``
+     - global route trials on ``backend-13``'s top (``narrow_gap`` 12 um, not kept), ten detailed route passes of one trial; area-pin nets routed alone for the M6 track blockage
+     - -142.6 (global route, trial)
+     - -19,254
+     - -45.4 (FF, trial)
+     - 24,217 (trial)
+     - 2,133 after ten passes (trial with pin windows)
+     - 214,980 die
