@@ -284,10 +284,13 @@ Results
      - 95, 53 of them those M5 shorts
      - not run on the landed flow; 2,133 for the 12 um trial with the
        windows
+   * - overflow after the first global route (M6), congested cells
+     - 24,781 (22,506), 4,034
+     - 24,739 (22,146), 4,280 on the landed flow
    * - overflow after repair, congested cells
      - 23,697, 4,908
-     - the landed flow places and routes globally as ``backend-13``;
-       24,217 and 4,299 for the 12 um trial, 22,797 and 1,577 for trial B
+     - not reached on the landed flow; 24,217 and 4,299 for the 12 um
+       trial, 22,797 and 1,577 for trial B
    * - DRC markers, LVS shorts, slew pins over 320 ps at SS
      - 9, 10, 281
      - not run
@@ -305,7 +308,10 @@ Not run or not checked
 
 * No full route of the landed flow (floorplan to detailed route, about two
   hours with the lock) and no sign-off run, so its violations, DRC markers,
-  LVS shorts and slew are not known. The M6 track blockage was checked only
+  LVS shorts and slew are not known. Its ``make grt-erj`` was started last
+  and reached the first global route (above, 1,144 fewer M6 resources for
+  the four blocked tracks); its repair and second route were still running
+  when this record was written. The M6 track blockage was checked only
   on the area-pin nets alone, on one pass.
 * The 40 passes on the top.
 * The south end of the gap. Every trial that kept repeaters off the die-edge
