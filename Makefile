@@ -18,8 +18,11 @@ SETTINGS := $(FLOW_HOME) $(NUM_THREADS)
 # later passes, a minute or less each, cleared them by the 34th (drt-passes)
 ROUTE_THREADS ?= 12
 ROUTE_END_ITER ?= 63
-# the top routes alone once its partitions are done
+# the top routes alone once its partitions are done. Its passes after the
+# tenth take about a minute each on violations it cannot all clear, so it
+# stops at forty
 ROUTE_THREADS_erj ?= 14
+ROUTE_END_ITER_erj ?= 39
 # levels built side by side (make -j) take turns in the detailed router
 ROUTE_LOCK := build/route.lock
 route_threads = $(or $(ROUTE_THREADS_$(1)),$(ROUTE_THREADS))

@@ -208,6 +208,32 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
 }
 
+# An area pin is reached by a VIA56 from an M6 track that crosses it. The
+# router's pin access does not see the blockage above, and on a track less
+# than half the via's M5 pad from a pin end it left the pad in the blockage:
+# 53 M5 shorts on four of the intake's six rows (backend-13). Such a track is
+# blocked on M6 along its row, and the other two tracks over each pin remain.
+set pad_overhang 0
+foreach shape [[[ord::get_db_tech] findVia VIA56] getBoxes] {
+  if {[[$shape getTechLayer] getName] eq "M5"} {
+    set pad_overhang [$shape yMax]
+  }
+}
+lassign [[$block findTrackGrid $m6_layer] getGridPatternY 0] track_origin track_count track_step
+set track_half [expr {[$m6_layer getWidth] / 2}]
+set blocked_tracks 0
+foreach row [dict keys $area_pin_rows] {
+  lassign $row x_low x_high y_low y_high
+  set y [expr {$track_origin + int(ceil(double($y_low - $track_origin) / $track_step)) * $track_step}]
+  for {} {$y <= $y_high} {incr y $track_step} {
+    if {$y - $y_low < $pad_overhang || $y_high - $y < $pad_overhang} {
+      odb::dbObstruction_create $block $m6_layer $x_low [expr {$y - $track_half}] $x_high [expr {$y + $track_half}]
+      incr blocked_tracks
+    }
+  }
+}
+puts "floorplan: $blocked_tracks M6 tracks blocked along rows of area pins"
+
 # the grid also leaves supply pins where its rails and M6 straps meet the die
 # edge; only the M8 and M9 straps are the top's supply pins
 foreach net_name {VDD VSS} {
