@@ -19,8 +19,8 @@ SETTINGS := $(FLOW_HOME) $(NUM_THREADS)
 ROUTE_THREADS ?= 12
 ROUTE_END_ITER ?= 63
 # the top routes alone once its partitions are done. Its passes after the
-# tenth take about a minute each on violations it cannot all clear, so it
-# stops at forty
+# tenth took about a minute each and were still lowering its 95 violations
+# (backend-13), so it gets forty
 ROUTE_THREADS_erj ?= 14
 ROUTE_END_ITER_erj ?= 39
 # levels built side by side (make -j) take turns in the detailed router
