@@ -56,6 +56,28 @@ set fast_flops [get_lib_cells */SDFHx1_ASAP7_75t_SL]
 unset_dont_use $fast_flops
 bound_reserved_paths
 
+# cells on hold paths with less than this slack at either corner keep their
+# Vt here: a setup swap of one on top_reset's paths into the control
+# receiver's lane registers took hold at SS from +0.1 to -4.0 ps in
+# backend-13, and the hold swaps that follow could not undo it under the
+# setup guard
+set eco_hold_guard_ps 10
+set held_for_hold {}
+foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_guard_ps -group_path_count 20000 -endpoint_path_count 4] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_for_hold $inst
+    }
+  }
+}
+puts "eco: [llength $held_for_hold] cells on hold paths under $eco_hold_guard_ps ps keep their Vt for setup"
+
 # the global router follows every swap, and crashes unless it is set up
 # for incremental work first; its guides change, the wires do not
 global_route -start_incremental
@@ -64,6 +86,9 @@ repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate
 global_route -end_incremental -allow_congestion
 release_reserved_paths
 set_dont_use $fast_flops
+foreach inst $held_for_hold {
+  $inst setDoNotTouch 0
+}
 
 # hold misses left on routed wires: each missing path's cells, from its end
 # back, take the next slower Vt while their worst setup slack stays above a
