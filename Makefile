@@ -87,12 +87,17 @@ build/$(1)/5_route.odb: build/$(1)/stamps/route
 	  flock $(ROUTE_LOCK) openroad -no_init -exit -threads $(call route_threads,$(1)) flow/route.tcl)
 
 build/$(1)/stamps/route_eco: build/$(1)/5_route.odb FORCE
-	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/route_eco.tcl flow/eco_apply.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(call route_settings,$(1)))
+	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/route_extract.tcl flow/route_eco.tcl \
+	  flow/route_eco_detail.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(call route_settings,$(1)))
 
+# the routed ECO: extraction, repair on the extracted wires with the changed
+# nets' guides, and the detailed route of the whole block, which keeps the
+# wires of unchanged nets
 build/$(1)/5_2_route_eco.odb: build/$(1)/stamps/route_eco
-	$$(call run,$(1),5_2_route_eco,LEVEL=$(1) NUM_THREADS=$(call route_threads,$(1)) ROUTE_END_ITER=$(call route_end_iter,$(1)) \
-	  openroad -no_init -exit -threads $(call route_threads,$(1)) flow/route_eco.tcl)
-	$$(call run,$(1),5_2_eco_apply,LEVEL=$(1) openroad -no_init -exit -threads 1 flow/eco_apply.tcl)
+	$$(call run,$(1),5_2_route_extract,LEVEL=$(1) $(OPENROAD) flow/route_extract.tcl)
+	$$(call run,$(1),5_2_route_eco,LEVEL=$(1) $(OPENROAD) flow/route_eco.tcl)
+	$$(call run,$(1),5_2_route_eco_detail,LEVEL=$(1) NUM_THREADS=$(call route_threads,$(1)) ROUTE_END_ITER=$(call route_end_iter,$(1)) \
+	  flock $(ROUTE_LOCK) openroad -no_init -exit -threads $(call route_threads,$(1)) flow/route_eco_detail.tcl)
 
 build/$(1)/stamps/final: build/$(1)/5_2_route_eco.odb FORCE
 	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/finish.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(SETTINGS))

@@ -7,193 +7,234 @@ source flow/$::env(LEVEL)/setup.tcl
 source flow/$::env(LEVEL)/clock.tcl
 set_thread_count $::env(NUM_THREADS)
 
-# parasitics of the routed wires, one SPEF read into each corner, before the
-# SDC: its port budgets count from the register nearest the mean clock
-# arrival, chosen as it is read, and chosen on unloaded wires that register
-# left the intake's input hold paths 3 ps better here than at sign-off
-# (clock-balance)
 read_corners $backend_corners
 read_db $build_dir/5_route.odb
 set block [ord::get_db_block]
 set reports $build_dir/reports
+file mkdir $reports
 log_elapsed start
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_route.spef
+
+# Nets that the repairs change are timed on estimates from placement, every
+# other net on its extracted wires from flow/route_extract.tcl. The estimate
+# comes first and the SPEF is read over it into each corner, since a SPEF
+# alone gives the repairs no source for the nets they change.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
 foreach corner $backend_corners {
   read_spef -corner $corner $build_dir/5_route.spef
 }
+
+# the SDC after the SPEF: its port budgets count from the register nearest
+# the mean clock arrival, chosen as it is read, and chosen on unloaded wires
+# that register left the intake's input hold paths 3 ps better here than at
+# sign-off (clock-balance)
 set ::clock_tree_built 1
 read_sdc_strict [sdc_file]
 set_propagated_clock [all_clocks]
 set_max_fanout $::max_fanout [current_design]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use $dont_use_cells
+set_flow_dont_use
 puts "eco: routed, extracted"
 foreach corner $backend_corners {
   puts [slack_line $corner]
 }
-log_elapsed extraction
+log_elapsed parasitics
 
-# setup is repaired with this margin (ps), and a later swap for hold is kept
-# only where the cell's worst setup slack stays above it, so that the two
-# repairs do not undo each other; the intake's lane_ready paths to its queue
-# gates read 10 ps apart between sessions whose timer chose the reference
-# register of the port budgets on different wires (clock-balance)
+# each net's pins with their cells' places and footprints, where a Vt twin
+# counts as the same footprint
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    regsub {_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] $footprint [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {} {
+  lmap net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net
+  }
+}
+
+set pins_before [dict create]
+set routed_before 0
+foreach net [signal_nets] {
+  dict set pins_before [$net getName] [net_pins $net]
+  if {[$net getWire] ne "NULL"} {
+    incr routed_before
+  }
+}
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [$inst getMaster]
+}
+
+# On a routed block repair_timing times the nets it changes on the global
+# router's routes, which for nets with detailed wires reach only some of
+# their pins (RSZ-0074, found route to 1 pins, expected 2). The repairs are
+# told that the block is unrouted, so they keep the estimates from placement.
+rename design_is_routed routed_design_check
+proc design_is_routed {args} {
+  return 0
+}
+
+# setup margin (ps), and the guard that hold repair leaves to setup; the
+# intake's lane_ready paths to its queue gates read 10 ps apart between
+# sessions whose timer chose the reference register of the port budgets on
+# different wires (clock-balance)
 set eco_setup_guard_ps 5
 
-# setup repair by Vt swaps alone, which keep every footprint and wire.
-# Rerouting the nets of new or moved cells left the router with broken
-# nets and a crash (checkConnectivity, then a segmentation fault), so hold
-# misses and the rest wait for a repair before routing.
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [$inst getMaster]
-}
-set fast_flops [get_lib_cells */SDFHx1_ASAP7_75t_SL]
-unset_dont_use $fast_flops
+# setup by Vt swaps first, which keep every footprint and wire
 bound_reserved_paths
-
-# the global router follows every swap, and crashes unless it is set up
-# for incremental work first; its guides change, the wires do not
-global_route -start_incremental
 repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -skip_size_down -setup_margin $eco_setup_guard_ps -repair_tns $repair_tns_percent
-global_route -end_incremental -allow_congestion
+log_elapsed vt_swaps
+
+# scan_en is freed for slew repair, as at the global route
+proc repair_slew {margin} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $margin -cap_margin $margin
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+repair_slew $eco_slew_margin
+log_elapsed repair_design
+repair_timing -setup -setup_margin $eco_setup_guard_ps -repair_tns $repair_tns_percent -skip_buffer_removal \
+  -skip_vt_swap -skip_crit_vt_swap
 release_reserved_paths
-set_dont_use $fast_flops
-
-# hold misses left on routed wires: each missing path's cells, from its end
-# back, take the next slower Vt while their worst setup slack stays above a
-# guard, until the path keeps the margin. Footprints and wires stay, so the
-# stage still adds no cell (clock-balance: the intake's input paths were
-# 1.4 ps short at FF, 7 endpoints, with the routed ECO swapping for setup only)
-proc slower_master {master} {
-  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> base vt]} {
-    return NULL
-  }
-  return [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get {SL L L R} $vt]]
-}
-
-proc output_slack_max {inst} {
-  set worst inf
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
-      if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
-        set worst $slack
-      }
-    }
-  }
-  return $worst
-}
-
-proc endpoint_hold_slack {endpoint} {
-  set paths [find_timing_paths -path_delay min -to $endpoint]
-  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : inf}]
-}
-
-# the paths are read in full before the first swap, since a swap leaves the
-# timer's path objects stale (reading one afterwards aborted the session)
-proc repair_hold_by_vt {margin guard} {
-  set block [ord::get_db_block]
-  set short {}
-  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
-    set endpoint [get_property $path endpoint]
-    set names {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
-        continue
-      }
-      set names [linsert $names 0 [list [get_full_name [get_cells -of_objects $pin]] [get_property $pin lib_pin_name]]]
-    }
-    lappend short [list [get_full_name $endpoint] [get_property $endpoint is_port] $names]
-  }
-  set swaps 0
-  set left 0
-  foreach entry $short {
-    lassign $entry name is_port names
-    set endpoint [expr {$is_port ? [get_ports $name] : [get_pins $name]}]
-    set slack [endpoint_hold_slack $endpoint]
-    foreach cell $names {
-      lassign $cell inst_name pin_name
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst findITerm $pin_name] getSigType] eq "CLOCK"} {
-        continue
-      }
-      while {$slack < $margin} {
-        set master [$inst getMaster]
-        set slower [slower_master $master]
-        if {$slower eq "NULL"} {
-          break
-        }
-        $inst swapMaster $slower
-        if {[output_slack_max $inst] < $guard} {
-          $inst swapMaster $master
-          break
-        }
-        set slack [endpoint_hold_slack $endpoint]
-        incr swaps
-      }
-      if {$slack >= $margin} {
-        break
-      }
-    }
-    if {$slack < $margin} {
-      incr left
-      puts [format "eco: hold at %s stays at %.1f ps" $name $slack]
-    }
-  }
-  puts "eco: [llength $short] endpoints under the hold margin, $swaps swaps to a slower Vt, $left left under it"
-}
-repair_hold_by_vt $eco_hold_margin_ps $eco_setup_guard_ps
-foreach corner $backend_corners {
-  puts [slack_line $corner]
-}
+log_elapsed repair_setup
+repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_guard_ps \
+  -max_buffer_percent $hold_buffer_percent
 log_elapsed repair_hold
+repair_slew $eco_slew_margin
+rename design_is_routed {}
+rename routed_design_check design_is_routed
+log_elapsed repair_design
 
+# only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} {
+    continue
+  }
+  if {[[dict get $masters_before $name] getWidth] == [[$inst getMaster] getWidth]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+legalize $max_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+log_elapsed legalize
+
+# wires of every net whose pins changed or moved go
+set changed 0
+foreach net [signal_nets] {
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+    continue
+  }
+  incr changed
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  $net clearGuides
+}
+
+# Each net to route gets one guide over its pins, two gcells wider, on every
+# signal layer and on M1, so the detailed router lays it straight. The
+# incremental global router gave such nets guides around the kept wires
+# instead: on the lane detours of 150 um beside the west RAM column for a
+# 37 um net (routed-eco-windows), and on the top, whose kept wires overflow
+# most of its gcells, its maze rounds had not ended after ten minutes.
+set tech [ord::get_db_tech]
+regexp {^M(\d+)-M(\d+)$} $signal_layers -> bottom top
+set guide_layers [list [$tech findLayer M1] [$tech findLayer M2]]
+for {set level $bottom} {$level <= $top} {incr level} {
+  set via_level [expr {$level < $top ? $level + 1 : $level - 1}]
+  lappend guide_layers [$tech findLayer M$level] [$tech findLayer M$via_level]
+}
+set gcell_xs [[$block getGCellGrid] getGridX]
+set gcell [expr {[lindex $gcell_xs 1] - [lindex $gcell_xs 0]}]
+set die [$block getDieArea]
+proc pin_box_guides {net} {
+  global guide_layers gcell die
+  set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+  set box [odb::new_Rect \
+    [expr {max([$die xMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - 2 * $gcell)}] \
+    [expr {max([$die yMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - 2 * $gcell)}] \
+    [expr {min([$die xMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + 2 * $gcell)}] \
+    [expr {min([$die yMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + 2 * $gcell)}]]
+  foreach {layer via_layer} $guide_layers {
+    set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+    $guide setIsConnectedToTerm [expr {[$layer getName] eq "M1"}]
+  }
+}
+foreach net [signal_nets] {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    $net clearGuides
+    pin_box_guides $net
+  }
+}
+log_elapsed guides
+
+set unrouted 0
+set unguided 0
+foreach net [signal_nets] {
+  if {[$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  incr unrouted
+  if {[llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  error "eco: $unguided nets to route have no guides"
+}
+set added [expr {[llength [$block getInsts]] - [dict size $masters_before]}]
+set resized 0
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    error "eco: $name is new, and this stage adds no cells"
-  }
-  set old [dict get $masters $name]
-  set new [$inst getMaster]
-  if {$old eq $new} {
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] eq [$inst getMaster]} {
     continue
   }
-  regsub {_(L|R|SL)$} [$old getName] {} old_base
-  regsub {_(L|R|SL)$} [$new getName] {} new_base
-  if {$old_base ne $new_base || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-    error "eco: $name changed from [$old getName] to [$new getName], which is no Vt swap"
+  regsub {_(L|R|SL)$} [[dict get $masters_before $name] getName] {} old_footprint
+  regsub {_(L|R|SL)$} [[$inst getMaster] getName] {} new_footprint
+  if {$old_footprint eq $new_footprint} {
+    incr swapped
+  } else {
+    incr resized
   }
-  incr swapped
 }
-if {[dict size $masters] != [llength [$block getInsts]]} {
-  error "eco: [expr {[dict size $masters] - [llength [$block getInsts]]}] cells were removed"
-}
-puts "eco: $swapped cells swapped to another Vt"
+puts "eco: $added cells added, $resized resized, $swapped swapped to another Vt"
+puts "eco: $changed nets changed, $unrouted nets to route again, of $routed_before routed"
+puts "eco: after repair, changed nets on estimates from placement"
 foreach corner $backend_corners {
   puts [slack_line $corner]
 }
-log_elapsed repair
 
-# extraction dropped the router's patches from this database, so the swaps
-# are written out and applied to the routed database in a session of its own
-set channel [open $build_dir/eco_swaps.txt w]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict get $masters $name] ne [$inst getMaster]} {
-    puts $channel "$name [[$inst getMaster] getName]"
-  }
-}
-close $channel
-write_backend_reports route_eco
-set channel [open $reports/route_eco_summary.rpt a]
+write_db $build_dir/5_2_eco_place.odb
+write_backend_reports route_eco_repair
+set channel [open $reports/route_eco_repair_summary.rpt a]
+puts $channel "cells added: $added"
+puts $channel "cells resized: $resized"
 puts $channel "cells swapped to another Vt: $swapped"
+puts $channel "nets changed: $changed"
+puts $channel "nets to route again: $unrouted"
 close $channel
-log_elapsed reports
+log_elapsed write
