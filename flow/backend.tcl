@@ -114,5 +114,8 @@ set cts_hold_margin_ps 0
 set route_hold_margin_ps 6
 set eco_hold_margin_ps 2
 
-# the routed ECO repairs slew on extracted wires with a margin
-set eco_slew_margin 10
+# The routed ECO repairs slew on the extracted wires themselves, so it keeps
+# no margin. Each buffer it adds sends two nets back to the detailed router,
+# and at 10% the top's repair changed 1,439 nets, on which the router's
+# first pass met 85,000 violations at 80%; without the margin it changes 789.
+set eco_slew_margin 0
