@@ -56,9 +56,11 @@ Three traps decided how the repair session works:
 * The incremental global router, asked for guides for the top's changed nets
   around the kept wires, sat in its maze rounds for 15 minutes at the default
   50 rounds and for over 7 minutes at 3 (``FastRouteCore::mazeRouteMSMD``),
-  since the kept wires leave most of the top's gcells over capacity. The lane's
-  328 nets took 83 s. Each net to route now gets one guide over its pins, two
-  gcells wider, on every signal layer and on M1.
+  since the kept wires leave most of the top's gcells over capacity. With the
+  789 nets of the final repair and three rounds it took 10.6 minutes and left
+  32 nets without guides (``eco: 32 nets to route have no guides``). The
+  lane's 328 nets took 83 s. Each net to route now gets one guide over its
+  pins, two gcells wider, on every signal layer and on M1.
 * ``repair_design`` with the 10% slew margin of earlier attempts changed 1,439
   of the top's nets. The repair now keeps no margin, since it works on the
   extracted wires themselves.
