@@ -151,7 +151,6 @@ foreach net [signal_nets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  $net clearGuides
 }
 
 # Each net to route gets one guide over its pins, two gcells wider, on every
@@ -159,7 +158,8 @@ foreach net [signal_nets] {
 # incremental global router gave such nets guides around the kept wires
 # instead: on the lane detours of 150 um beside the west RAM column for a
 # 37 um net (routed-eco-windows), and on the top, whose kept wires overflow
-# most of its gcells, its maze rounds had not ended after ten minutes.
+# most of its gcells, 10.6 minutes in its maze rounds for 789 nets, 32 of
+# them left without guides.
 set tech [ord::get_db_tech]
 regexp {^M(\d+)-M(\d+)$} $signal_layers -> bottom top
 set guide_layers [list [$tech findLayer M1] [$tech findLayer M2]]
