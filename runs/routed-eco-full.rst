@@ -132,6 +132,20 @@ output budget at ``fetch3_valid`` (-138.4 ps) went with the slew repair on its
 repeater chain; the worst setup path left is the spare flops' scan chain from
 ``spare_116_flop``, whose clock arrives 388 ps after ``spare_3_flop``'s.
 
+The estimates from placement understate the delay of the top's changed
+nets, which run over the partitions. Timed in shift mode
+(``constraints/erj_shift.sdc``) on the same parasitics, the repaired top
+misses hold at FF by 66.8 ps from ``u_lane0/stream_data[93]`` to
+``u_east0.stream_data[93]``, where the routed database missed by 11.0 ps. On
+the routed wires ``repeater_3442`` took 83.3 ps and its wire 22.4 ps more;
+after the repair, with two hold buffers on the net and its wires estimated,
+the three cells take 55.1 ps and the wires nothing. The lane's view gives
+``stream_data`` 48 ps less clock-to-output in shift mode, so func mode meets
+the same path. The stage repairs func mode alone, like the stages before it,
+and only the extraction after the detailed route can say whether shift mode
+meets hold there. The lane in shift mode meets hold by 0.8 ps at FF and
+0.9 ps at SS on the same estimates.
+
 Route
 -----
 
