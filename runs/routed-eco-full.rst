@@ -34,9 +34,10 @@ The top's global route is congested (23,697 overflows), so
 ``flow/global_route.tcl`` repairs it on placement wires, and its misses show
 only once it is routed. On ``5_route.odb``, extracted, the top misses hold at
 FF by 61.1 ps and meets hold at SS by 0.1 ps. The Vt-only ECO of
-``backend-13`` then swapped 316 cells to faster Vt for setup, among them cells
-on the ``top_reset`` paths into ``u_control_receiver.lane_control``, and so
-made the SS hold miss of -4.0 ps that sign-off reports. Its hold swaps to
+``backend-13`` then swapped 316 cells to faster Vt for setup, among them the
+hold buffer ``hold13651`` (to SLVT) on the ``top_reset`` paths into
+``u_control_receiver.lane_control``, and so made the SS hold miss of -4.0 ps
+that sign-off reports. Its hold swaps to
 slower Vt took FF from -61.1 to -49.8 ps and could do no more without cells.
 
 Repair
