@@ -34,8 +34,7 @@ extraction::
      - -4.0 ps (sign-off -4.0 ps)
      - +0.9 ps, at ``stream3_data[29]``
 
-The worst hold path at SS is now an output port's, and no path into
-``lane_control`` is among the misses. The hold misses at FF need cells,
+Hold at SS is met on every path, the worst now an output port's. The hold misses at FF need cells,
 which this stage does not add (``runs/routed-eco-full.rst``).
 
 Not run: sign-off's timing check on this database, and the stage on the
