@@ -808,3 +808,43 @@ given once the run reaches the stage that measures them.
      - 24,217 (trial)
      - 2,133 after ten passes (trial with pin windows)
      - 214,980 die
+   * - ``cts-repeat``
+     - ``8afa20a``
+     - ``erj_intake``
+     - tree stage from ``backend-13``'s placement, twice each way; mirroring from the database alone repeats
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``drt-passes``
+     - ``31ae8cb``
+     - ``erj_lane``
+     - detailed route of ``backend-13``'s global route to 34 passes, Vt-swap ECO, fill, GDS; sign-off routing, DRC, LVS, slack, electrical
+     - -19.2
+     - -78
+     - -2.4 (FF)
+     -
+     - 0 after routing, DRC and LVS clean
+     - 37,910 die
+   * - ``eco-hold-guard``
+     - ``0efab77``
+     - ``erj``
+     - Vt-swap ECO with hold paths held, fill and extraction on ``backend-13``'s routed top; flow's reports
+     - -126.2 (flow)
+     - -14,751 (flow)
+     - +0.9 (SS), -49.8 (FF)
+     - 
+     - 
+     - 214,980 die
+   * - ``routed-eco-full``
+     - ``833c897``
+     - all
+     - repair on the extracted wires of ``backend-13``'s routed levels; their detailed route not finished
+     - top -54.3, lane +5.0, intake +6.3 (before routing)
+     -
+     - top +2.3, lane +3.0 (FF, before routing)
+     -
+     -
+     -
