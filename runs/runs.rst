@@ -835,8 +835,8 @@ given once the run reaches the stage that measures them.
      - -126.2 (flow)
      - -14,751 (flow)
      - +0.9 (SS), -49.8 (FF)
-     - 
-     - 
+     -
+     -
      - 214,980 die
    * - ``routed-eco-full``
      - ``833c897``
