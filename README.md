@@ -36,24 +36,35 @@ two tops one after the other.
 | `erj` (A) | `backend-13`: SIGNOFF OPEN, 20 passed (the run again by hand) | setup -66.8 ps at SS into lane 1, output budget -137.2 ps at `fetch3_valid`, hold -49.8 ps at FF into a spare flop's scan input, hold -4.0 ps at SS, removal -39.7 ps in shift mode, port register spread 136.6 ps, IR drop 1.78%, 96 route violations and 10 LVS shorts, 9 M6, M7, V5 and V6 spacing markers, slew at 281 pins, the partitions |
 | `erj_revb` (B) | `backend-13`: SIGNOFF OPEN, 21 passed; frozen and goals pass | setup -72.7 ps at SS into lane 1, output budget -130.1 ps, hold -54.6 ps at FF, removal -39.7 ps in shift mode, port register spread 136.6 ps, IR drop 1.78%, 96 route violations and 10 LVS shorts, 15 DRC markers, slew at 283 pins, the partitions |
 
-Every open item stands in `signoff/pending` with its figure and cause. In
-short:
+Every open item stands in `signoff/pending` with its figure and cause. The
+mends named below came after `backend-13` and have not yet been through a
+whole `make signoff`, so the figures of that run still stand. In short:
 
-- The lane: route violations stay at the west RAM column's pin edge (12 on
-  M4), with 8 more beside the power stripe at x = 43 to 44 um. A routed ECO
-  that sizes and buffers on the extracted wires brought the lane's setup to
-  +5.0 ps and hold to +3.0 ps before routing, but its detailed route of the
-  changed nets has not finished (`runs/routed-eco-windows.rst`), so the flow
-  keeps the ECO of Vt swaps.
-- The intake's tree stage is not repeatable. From byte-identical placed
-  databases, `optimize_mirroring` mirrored 17,843 to 17,846 cells in four
-  runs, and the routed intake's paths from `lane3_ready` moved by about
-  15 ps between `backend-12` and `backend-13`.
+- The lane: `backend-13` left 20 route violations at the west RAM
+  column's pin edge and beside the power stripe at x = 43 to 44 um, with
+  5 LVS shorts and 2 DRC markers there. The detailed route now runs the
+  router's own 64 passes. From `backend-13`'s global route it left none,
+  and sign-off's routing, DRC and LVS checks found nothing on that lane
+  (`runs/drt-passes.rst`). Setup -19.2 ps, hold at FF -2.4 ps and slew at
+  46 pins stay. A routed ECO that sizes and buffers on the extracted wires
+  met them before routing, but its detailed route has not finished
+  (`runs/routed-eco-full.rst`), so the flow keeps the ECO of Vt swaps.
+- The tree stage now mirrors cells in a session that reads its database
+  alone. In `backend-13` the intake's mirroring changed from run to run on
+  byte-identical databases, and the routed intake's paths from
+  `lane3_ready` moved by about 15 ps between `backend-12` and `backend-13`
+  (`runs/cts-repeat.rst`).
 - The top (`backend-13`): setup at SS -66.8 ps into lane 1 and the fetch
   output budget -137.2 ps at `fetch3_valid`, hold at FF -49.8 ps, the
   global route's 23,697 overflows between the lane columns, the east
   registers' clock spread (136.6 ps), IR drop (1.78% against 1.5%), 96
-  route violations and slew at 281 pins.
+  route violations and slew at 281 pins. Its hold miss at SS came from one
+  of the ECO's Vt swaps for setup. With the cells of hold paths held out
+  of those swaps, the flow's final report on `backend-13`'s top meets hold
+  at SS by 0.9 ps with the same setup (`runs/eco-hold-guard.rst`). The 53
+  M5 shorts at the intake's area pins came from M6 tracks that cross the
+  pins near their ends, which the floorplan now blocks, and the top's
+  detailed route runs forty passes (`runs/top-route-2.rst`).
 - Revision B: both changes fit in 1 and 12 spare cells of the lane. The
   stage now checks its spliced nets against every rule and routes again
   around what it finds (`runs/revb-route.rst`).
