@@ -193,6 +193,29 @@ Not run or not checked
 * The lane and intake results do not yet feed the top, which was repaired on
   ``backend-13``'s partition views.
 
+Lane route, after the run
+-------------------------
+
+Once the route lock was free, ``flow/route_eco_detail.tcl`` of commit
+``fa2e30d`` ran on the repaired lane of this run (92 changed nets) on twelve
+threads with ``ROUTE_END_ITER`` at 63::
+
+    violations after each pass: 1930 279 223 42 27 12 12 11 6 (x15) 3 3 2 (x5) 0
+    [INFO DRT-0267] cpu time = 02:03:40, elapsed time = 00:15:25, memory = 23097.61 (MB), peak = 28344.99 (MB)
+    eco: 0 violations after detailed route, 0 nets without wires
+    SS  setup wns   -73.7 tns  -20493.9   hold wns     9.0 tns       0.0
+    FF  setup wns    66.0 tns       0.0   hold wns     2.9 tns       0.0
+
+The lane routed clean in 15 minutes, and on its extracted wires it meets
+hold at both corners and has 13 pins over 320 ps of slew (46 in
+``backend-13``). Setup, +5.0 ps on the repair's estimates, reads -73.7 ps,
+against -19.2 ps after ``backend-13``'s Vt swaps: the worst path runs from
+``u_cell_buffer.source_bank`` through ``_57435_`` (AO21x1, 24.5 fF, 274 ps of
+slew) to ``u_splicer.coarse_data[419]``, since the changed nets' routed
+wires are longer than their estimates. A Vt-swap round on the rerouted,
+extracted lane, as the flow's ECO does, was not run. Neither the finish
+stage nor sign-off ran on this lane.
+
 The flow keeps the Vt-swap ECO, now with cells on hold paths held out of
 its setup swaps (``flow/route_eco.tcl``). The three sessions of this run
 stand at commit ``fa2e30d``, outside the build and CI, until their detailed
