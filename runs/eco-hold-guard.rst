@@ -37,5 +37,15 @@ extraction::
 Hold at SS is met on every path, the worst now an output port's. The hold misses at FF need cells,
 which this stage does not add (``runs/routed-eco-full.rst``).
 
-Not run: sign-off's timing check on this database, and the stage on the
-partitions, whose ECO swaps had not broken hold.
+Sign-off's parasitics and slack checks then ran on this database with
+``backend-13``'s partition views (``signoff run signoff/erj.toml --only
+parasitics,slack``). Hold at SS passes in both modes, where ``backend-13``
+failed it in both at -4.0 ps, and every other slack item is ``backend-13``'s
+to the tenth of a picosecond::
+
+    fail setup/func/SS: -0.066797 ns (at least 0), payload1_data[507] to u_lane1/payload_data[507]; 80 of 13471 endpoints miss
+    fail hold/func/FF: -0.049823 ns (at least 0), u_control_receiver.lane_control[3]$_SDFF_PP0_/QN to spare_125_flop/SI; 45 of 12936 endpoints miss
+    figures: period_ns=0.943 setup_slack_ns=-0.13719 hold_slack_ns=-0.049823
+
+Not run: the stage on the partitions, whose ECO swaps had not broken hold,
+and the rest of sign-off.

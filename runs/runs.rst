@@ -831,7 +831,7 @@ given once the run reaches the stage that measures them.
    * - ``eco-hold-guard``
      - ``0efab77``
      - ``erj``
-     - Vt-swap ECO with hold paths held, fill and extraction on ``backend-13``'s routed top; flow's reports
+     - Vt-swap ECO with hold paths held, fill and extraction on ``backend-13``'s routed top; sign-off slack
      - -126.2 (flow)
      - -14,751 (flow)
      - +0.9 (SS), -49.8 (FF)
