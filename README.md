@@ -60,8 +60,8 @@ whole `make signoff`, so the figures of that run still stand. In short:
   registers' clock spread (136.6 ps), IR drop (1.78% against 1.5%), 96
   route violations and slew at 281 pins. Its hold miss at SS came from one
   of the ECO's Vt swaps for setup. With the cells of hold paths held out
-  of those swaps, the flow's final report on `backend-13`'s top meets hold
-  at SS by 0.9 ps with the same setup (`runs/eco-hold-guard.rst`). The 53
+  of those swaps, sign-off's slack check on `backend-13`'s top passes hold
+  at SS, with every other slack figure unchanged (`runs/eco-hold-guard.rst`). The 53
   M5 shorts at the intake's area pins came from M6 tracks that cross the
   pins near their ends, which the floorplan now blocks, and the top's
   detailed route runs forty passes (`runs/top-route-2.rst`).
