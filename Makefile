@@ -20,6 +20,9 @@ ROUTE_THREADS ?= 12
 ROUTE_END_ITER ?= 9
 # the top routes alone once its partitions are done
 ROUTE_THREADS_erj ?= 14
+# levels whose final stage lands the pins that a metal-only revision may connect (flow/landings.tcl)
+LANDING_LEVELS ?= erj_lane
+landings = $(if $(filter $(1),$(LANDING_LEVELS)),1,0)
 # levels built side by side (make -j) take turns in the detailed router
 ROUTE_LOCK := build/route.lock
 route_threads = $(or $(ROUTE_THREADS_$(1)),$(ROUTE_THREADS))
@@ -95,10 +98,11 @@ build/$(1)/5_2_route_eco.odb: build/$(1)/stamps/route_eco
 	$$(call run,$(1),5_2_eco_apply,LEVEL=$(1) openroad -no_init -exit -threads 1 flow/eco_apply.tcl)
 
 build/$(1)/stamps/final: build/$(1)/5_2_route_eco.odb FORCE
-	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/finish.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(SETTINGS))
+	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/finish.tcl flow/landings.tcl flow/$(1)/setup.tcl \
+	  flow/$(1)/clock.tcl,$(SETTINGS) $(call landings,$(1)))
 
 build/$(1)/6_final.odb build/$(1)/6_final.def &: build/$(1)/stamps/final
-	$$(call run,$(1),6_final,LEVEL=$(1) $(OPENROAD) flow/finish.tcl)
+	$$(call run,$(1),6_final,LEVEL=$(1) LANDINGS=$(call landings,$(1)) $(OPENROAD) flow/finish.tcl)
 
 build/$(1)/stamps/gds: build/$(1)/6_final.def $(3) FORCE
 	$$(call stamp,$$< $(3) flow/gds.py,$(SETTINGS))

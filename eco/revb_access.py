@@ -5,7 +5,7 @@ import sys
 
 USAGE = """usage: eco/revb_access.py FOLDER SOURCE TECH_LEF CELL_LEF...
 Prepares the scratch route from revision B's edits in FOLDER (revb_edit.def, revb_nets.txt,
-revb_access.txt and revb_kept.txt) and revision A's DEF, SOURCE.
+revb_access.txt, revb_kept.txt and revb_landings.txt) and revision A's DEF, SOURCE.
 revb_base.def is the edited DEF in which each net of revb_kept.txt (a new net and a net of A a
 line) takes A's VIA12 on its pin with the M2 patches at the same point, and as much of A's M2
 wire there as the layer's minimum area needs.
@@ -18,7 +18,8 @@ revb_scratch.lef and revb_scratch.def pin the scratch route's M1 vias. Every cel
 revb_routed.txt gets a master of its own whose pin is reduced to the VIA12 landings that A had on
 it (revb_access.txt, a point and its net a line, and the routed nets of A), or to the points of
 the M2 track grid at which a VIA12's M1 lies wholly on the pin, where A had no landing or where a
-spare cell's pin holds A's landings wholly. Both are for the scratch route alone.
+spare cell's pin holds A's landings wholly. A spare output keeps the landing that A made for it,
+whose net the edits removed (revb_landings.txt). Both are for the scratch route alone.
 Exit status 2 when the files cannot be read."""
 
 ORIENTS = {"N", "FS", "FN", "S"}
@@ -141,6 +142,7 @@ def main(argv):
                   (line.split() for line in read(f"{folder}/revb_access.txt").split("\n") if line.strip())]
         changed = set(read(f"{folder}/revb_nets.txt").split())
         kept = [line.split() for line in read(f"{folder}/revb_kept.txt").split("\n") if line.strip()]
+        taken = set(read(f"{folder}/revb_landings.txt").split())
         source = statements(read(source_path))
         tech = read(tech_path)
         enclosure = via_enclosure(tech)
@@ -171,8 +173,10 @@ def main(argv):
     tie = {net for net, cells in terminals.items() if any(components[inst][0].startswith("TIE") for inst, _ in cells)}
     reach = m2_enclosure[2]
     rows = {}
+    # the landings of spare outputs that B leaves unused stay where A made them
     for net, statement in nets_now.items():
-        if net in changed or net in tie or re.search(r"\+ USE (CLOCK|POWER|GROUND)", statement):
+        if net in changed or net in tie or re.search(r"\+ USE (CLOCK|POWER|GROUND)", statement) \
+                or len(terminals.get(net, [])) < 2:
             continue
         for x1, y1, x2, y2 in M2_WIRE.findall(statement):
             x2, y2 = int(x1 if x2 == "*" else x2), int(y1 if y2 == "*" else y2)
@@ -278,7 +282,8 @@ def main(argv):
             # the tie net that another spare left, the router's pin access rejects their VIA12s
             # side by side (DRT-0085 on an AO22's four inputs 54 nm apart), so they move within
             # the pin where they can.
-            free = inst.startswith("spare_") and all(covered(box, rects) for box in landings)
+            free = inst.startswith("spare_") and all(covered(box, rects) for box in landings) \
+                and not any(net in taken for _, _, net in found)
             if landings and not free:
                 shapes = landings
                 pinned += 1

@@ -29,9 +29,12 @@ set changed [split [string trim [read $channel]] "\n"]
 close $channel
 set channel [open $def_file.m1]
 set points {}
+set renamed {}
 foreach line [split [string trim [read $channel]] "\n"] {
   if {[llength $line] == 4} {
     lappend points $line
+  } elseif {[llength $line] == 5 && [lindex $line 0] eq "renamed"} {
+    lappend renamed $line
   }
 }
 close $channel
@@ -132,12 +135,30 @@ foreach point $points {
     incr outside
   }
 }
+# A VIA12 in place on another net, such as revision A's landing on a spare output, leaves M1
+# as it was, and its nets join those that the M1 line names.
+set landing_nets {}
+foreach line $renamed {
+  lappend moved_nets {*}[lrange $line 3 4]
+  lappend landing_nets [lindex $line 4]
+}
 set new [llength [lsearch -all -index 0 $points new]]
 summary_line "M1: [expr {[llength $points] - $new}] VIA12 gone and $new new, [dict size $found] of them inside\
   a pin's M1, on nets [join [lsort -unique $moved_nets] {, }]"
 if {$outside > 0} {
   error "revb: $outside VIA12 change the M1 mask"
 }
+set channel [open $out_dir/revb_landings.txt]
+set taken [split [string trim [read $channel]] "\n"]
+close $channel
+set reused 0
+foreach net $taken {
+  if {$net in $landing_nets} {
+    incr reused
+  }
+}
+summary_line "landings: $reused of the [llength $taken] landings of revision A that spare outputs left carry their\
+  new nets, and [llength $renamed] VIA12 in all stay in place on another net"
 log_elapsed first_metal
 
 write_db $out_dir/6_final.odb

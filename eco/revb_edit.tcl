@@ -106,7 +106,12 @@ set placed_before [placement_snapshot]
 set chains_before [chain_members]
 write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/6_final_revision_a.v
 
-# a spare cell (spare_<set>_<kind>) is free while its inputs hang on a tie cell
+# a spare cell (spare_<set>_<kind>) is free while its inputs hang on a tie cell and its output
+# on nothing but its landing (flow/landings.tcl), a net of that pin alone
+proc landing_net {net} {
+  return [expr {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0}]
+}
+
 proc tie_net {net} {
   if {$net eq "NULL"} {
     return 0
@@ -133,7 +138,7 @@ proc spare_free {inst} {
       if {$pin eq "QN" && [llength [[$iterm getNet] getBTerms]] > 0} {
         return 0
       }
-    } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+    } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![landing_net [$iterm getNet]]} {
       return 0
     } elseif {[$iterm isInputSignal] && ![tie_net [$iterm getNet]]} {
       return 0
@@ -170,6 +175,17 @@ proc mean_point {points} {
   return [list [expr {round($sum_x / [llength $points])}] [expr {round($sum_y / [llength $points])}]]
 }
 
+# The nearest spare whose output has its landing is taken, since a VIA12 on an output that A
+# left without one adds a shape to M1. One without comes only when no landed spare is left.
+proc landed {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc take_spare {kind point change} {
   global spares used
   set best ""
@@ -177,6 +193,9 @@ proc take_spare {kind point change} {
   foreach inst [dict get $spares $kind] {
     lassign [centre $inst] x y
     set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {![landed $inst]} {
+      set distance [expr {$distance + 1e9}]
+    }
     if {$distance < $best_distance} {
       set best $inst
       set best_distance $distance
@@ -594,16 +613,19 @@ proc first_metal_vias {wire} {
   return $points
 }
 
+# A landing's net that its spare output left goes, and the output's new net lands on its
+# VIA12 (eco/revb_access.py).
 set rewired [lsort -unique [concat {*}[dict values $touched]]]
 set channel [open $out_dir/revb_nets.txt w]
 set access [open $out_dir/revb_access.txt w]
+set taken [open $out_dir/revb_landings.txt w]
 set destroyed 0
+set landings 0
 foreach name $rewired {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "revb: rewired net $name is gone"
   }
-  puts $channel $name
   if {[$net getWire] ne "NULL"} {
     foreach point [lsort -unique [first_metal_vias [$net getWire]]] {
       puts $access "$point $name"
@@ -611,10 +633,20 @@ foreach name $rewired {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    puts $taken $name
+    $net setDoNotTouch 0
+    odb::dbNet_destroy $net
+    incr landings
+  } else {
+    puts $channel $name
+  }
 }
 close $channel
 close $access
-summary_line "[llength $rewired] nets rewired, $destroyed of them had wires, which were destroyed"
+close $taken
+summary_line "[llength $rewired] nets rewired, $destroyed of them had wires, which were destroyed;\
+  $landings of them were landings of revision A that their spare outputs left, and went"
 
 set channel [open $out_dir/revb_kept.txt w]
 foreach pair $kept {

@@ -13,7 +13,7 @@ while :; do
   echo "revb route: pass $pass"
   "$@" eco/revb_route.tcl
   python3 eco/revb_splice.py $folder/revb_base.def $folder/revb_route.def $folder/revb_routed.txt $source_def \
-    $folder/6_final.def $folder/revb_kept.txt
+    $folder/6_final.def $folder/revb_kept.txt $folder/revb_landings.txt
   "$@" eco/revb_check.tcl
   if [ ! -s $folder/revb_check.txt ] || [ $pass -ge "${REVB_ROUTE_PASSES:-3}" ]; then
     break

@@ -2,13 +2,14 @@
 import re
 import sys
 
-USAGE = """usage: eco/revb_splice.py EDITED ROUTED NETS SOURCE OUT [KEPT]
+USAGE = """usage: eco/revb_splice.py EDITED ROUTED NETS SOURCE OUT [KEPT [TAKEN]]
 Writes OUT, the DEF EDITED with the wiring of the nets listed in NETS taken from ROUTED, the
 scratch route. OUT must equal SOURCE, the DEF of revision A, in every line outside those nets'
 statements and those of the new nets listed in KEPT, which keep a piece of revision A's wiring,
-and every net of SOURCE that is not listed must keep its statement exactly. The
-M1 vias that OUT adds or drops against SOURCE go to OUT with the suffix .m1, for the database
-stage to find inside the pins they land on; an M1 wire or patch fails.
+and every net of SOURCE that is not listed must keep its statement exactly. The landing nets of
+A listed in TAKEN must be gone from OUT. The M1 vias that OUT adds or drops against SOURCE go to
+OUT with the suffix .m1, for the database stage to find inside the pins they land on, and so do
+those that stay in place on another net; an M1 wire or patch fails.
 Exit status 1 when it does not, 2 when the files cannot be read."""
 
 STATEMENT = re.compile(r"^    - (\S+)", re.M)
@@ -88,7 +89,7 @@ def splice(edited, routed, changed):
     return via_head + joined("VIAS", vias, via_order) + via_tail
 
 
-def compare(source, spliced, changed, kept):
+def compare(source, spliced, changed, kept, taken):
     """Differences between revision A's DEF and the spliced one outside the changed nets."""
     found = []
     head, nets, order, tail = sections(source, "NETS")
@@ -103,6 +104,10 @@ def compare(source, spliced, changed, kept):
         found.append("a section other than VIAS and NETS changed")
     held = 0
     for net in order:
+        if net in taken:
+            if net in new_nets:
+                found.append(f"landing net {net} is still there")
+            continue
         if net in changed:
             continue
         held += 1
@@ -117,21 +122,24 @@ def compare(source, spliced, changed, kept):
     found += [f"{shape} is not a VIA12" for shape in other]
     moved = [("new", *point, now[point]) for point in sorted(now.keys() - was.keys())]
     moved += [("gone", *point, was[point]) for point in sorted(was.keys() - now.keys())]
+    moved += [("renamed", *point, now[point], was[point]) for point in sorted(was.keys() & now.keys())
+              if now[point] != was[point]]
     return found, held, moved
 
 
 def main(argv):
-    if len(argv) not in (5, 6) or argv[0] in ("-h", "--help"):
+    if len(argv) not in (5, 6, 7) or argv[0] in ("-h", "--help"):
         print(USAGE)
         return 0 if argv[:1] in (["-h"], ["--help"]) else 2
     edited_path, routed_path, nets_path, source_path, out_path = argv[:5]
     try:
         changed = set(read(nets_path).split())
-        kept = set(read(argv[5]).split()) if len(argv) == 6 else set()
+        kept = set(read(argv[5]).split()) if len(argv) >= 6 else set()
+        taken = set(read(argv[6]).split()) if len(argv) == 7 else set()
         if not changed:
             raise Unreadable(f"{nets_path} lists no net")
         spliced = splice(read(edited_path), read(routed_path), changed)
-        found, held, moved = compare(read(source_path), spliced, changed, kept)
+        found, held, moved = compare(read(source_path), spliced, changed, kept, taken)
     except Unreadable as error:
         print(f"revb_splice: cannot splice: {error}")
         return 2
@@ -139,7 +147,7 @@ def main(argv):
     with open(out_path, "w") as out:
         out.write(spliced)
     with open(out_path + ".m1", "w") as out:
-        out.writelines(f"{side} {x} {y} {net}\n" for side, x, y, net in moved)
+        out.writelines(" ".join(map(str, move)) + "\n" for move in moved)
     print(f"revb_splice: {len(changed)} nets spliced from {routed_path}, {len(unrouted)} of them without wires"
           f" ({', '.join(unrouted) or 'none'})")
     if found:
@@ -148,8 +156,9 @@ def main(argv):
         print(f"revb_splice: {len(found)} differences from {source_path} outside the spliced nets")
         return 1
     print(f"revb_splice: {held} other nets and every other section equal to {source_path}")
-    print(f"revb_splice: {sum(move[0] == 'new' for move in moved)} VIA12 new and"
-          f" {sum(move[0] == 'gone' for move in moved)} gone on M1, listed in {out_path}.m1")
+    print(f"revb_splice: {sum(move[0] == 'new' for move in moved)} VIA12 new,"
+          f" {sum(move[0] == 'gone' for move in moved)} gone and {sum(move[0] == 'renamed' for move in moved)}"
+          f" in place on another net on M1, listed in {out_path}.m1; {len(taken)} landing nets of A taken over")
     return 0
 
 

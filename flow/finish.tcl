@@ -10,6 +10,11 @@ set_thread_count $::env(NUM_THREADS)
 read_backend_stage $build_dir/5_2_route_eco.odb
 log_elapsed start
 
+# landings for a metal-only revision, on the levels that the Makefile names
+if {$::env(LANDINGS)} {
+  source flow/landings.tcl
+}
+
 # every row filled, each gap with the fillers of its neighbours' Vt; plain
 # fillers only, since decaps added after routing can break spacing to wires
 filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
