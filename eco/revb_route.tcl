@@ -61,11 +61,75 @@ proc hold_net {net} {
   return $count
 }
 
+# The landings of revision A on spare outputs near the changed cells stay regular nets with
+# FIXED wiring, which the router holds with every rule: held as special shapes, their M2 took
+# corner spacings from the rerouted tie nets beside them.
+proc landing_vias {net} {
+  set vias {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        lappend vias [list [$shape getTechVia] {*}[$shape getViaXY]]
+      } else {
+        lappend vias [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $vias
+}
+proc fix_landing {net} {
+  set shapes [landing_vias $net]
+  if {[llength $shapes] != 2 || [llength [lindex $shapes 0]] != 3 || [[lindex $shapes 1 0] getName] ne "M2"} {
+    error "revb route: [$net getName] is no landing of a VIA12 and an M2 wire"
+  }
+  lassign [lindex $shapes 0] via x y
+  lassign [lindex $shapes 1] layer x1 y1 x2 y2
+  set half [expr {($y2 - $y1) / 2}]
+  odb::dbWire_destroy [$net getWire]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath [$via getBottomLayer] FIXED
+  $encoder addPoint $x $y
+  $encoder addTechVia $via
+  $encoder newPath $layer FIXED
+  $encoder addPoint [expr {$x1 + $half}] $y
+  $encoder addPoint [expr {$x2 - $half}] $y
+  $encoder end
+}
+
+set area {}
+foreach name $changed {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set margin [expr {5 * [$block getDefUnits]}]
+set area_x1 [expr {[tcl::mathfunc::min {*}[lmap box $area {lindex $box 0}]] - $margin}]
+set area_y1 [expr {[tcl::mathfunc::min {*}[lmap box $area {lindex $box 1}]] - $margin}]
+set area_x2 [expr {[tcl::mathfunc::max {*}[lmap box $area {lindex $box 2}]] + $margin}]
+set area_y2 [expr {[tcl::mathfunc::max {*}[lmap box $area {lindex $box 3}]] + $margin}]
+
 set held 0
 set shapes 0
+set fixed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getName] in $changed} {
     continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 0 && [$net getWire] ne "NULL"} {
+    set box [[lindex $iterms 0] getBBox]
+    if {[$box xMax] > $area_x1 && [$box xMin] < $area_x2 && [$box yMax] > $area_y1 && [$box yMin] < $area_y2} {
+      fix_landing $net
+      incr fixed
+      continue
+    }
   }
   incr shapes [hold_net $net]
   incr held
@@ -89,7 +153,8 @@ while {[gets $channel line] >= 0} {
   incr patches
 }
 close $channel
-puts "revb route: $held nets held with $shapes shapes and $patches patches, [llength $changed] to route"
+puts "revb route: $held nets held with $shapes shapes and $patches patches, $fixed landings fixed,\
+  [llength $changed] to route"
 log_elapsed hold
 
 # The detailed router holds special shapes to spacing alone, not to corner spacing or minimum
