@@ -79,3 +79,12 @@ own tie net, as on ``spare_27_ao22``. Revision B therefore takes
 landing of ``u_write_port.out_of_window``, revision A's final DEF equals
 ``backend-13``'s line for line. The stage took 595 s against 178 s, of which
 pin access took 116 s and the checker 300 s.
+
+The stage serves any level, and the Makefile runs it on the lane alone,
+whose spares revision B uses. Run by hand on ``backend-13``'s routed intake
+(outside the build, nothing written back), it landed 1,309 of the intake's
+1,345 spare outputs with no marker of the router's checker, in 673 s at 3.4
+GB. The intake and the top should get their landings before either has a
+metal-only revision of its own, so that such a revision keeps their M1 too;
+until then landings would only change their final databases and GDS and ask
+for their sign-off runs again, the top's over 15 GB.
