@@ -17,7 +17,8 @@ done
 export LEVEL=erj_lane TMPDIR=${TMPDIR:-/tmp} FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} SDC_DIR=${SDC_DIR:-constraints}
 threads=${NUM_THREADS:-4}
 
-# a copy of the database without spare gates, whose spare flops stay in their chains
+# a copy of the database without spare gates, whose spare flops stay in their chains; tie
+# nets and landings are dont_touch
 cat > $work/remove_gates.tcl <<SCRIPT
 source flow/lib/platform.tcl
 source flow/lib/design.tcl
@@ -27,7 +28,7 @@ foreach lef [concat [platform_lefs] \$extra_lefs] {
 }
 read_db $source_db
 foreach net [[ord::get_db_block] getNets] {
-  if {[string match spare_*_low [\$net getName]]} {
+  if {[string match spare_* [\$net getName]]} {
     \$net setDoNotTouch 0
   }
 }
