@@ -136,10 +136,9 @@ foreach point $points {
   }
 }
 # A VIA12 in place on another net, such as revision A's landing on a spare output, leaves M1
-# as it was, and its nets join those that the M1 line names.
+# as it was, so its nets stay out of the M1 line, whose nets [frozen] excepts.
 set landing_nets {}
 foreach line $renamed {
-  lappend moved_nets {*}[lrange $line 3 4]
   lappend landing_nets [lindex $line 4]
 }
 set new [llength [lsearch -all -index 0 $points new]]
