@@ -14,9 +14,10 @@ Cause
 
 The M1 drawing of both GDS files was compared shape by shape with KLayout
 (a script outside the repository): B has 27 VIA12 enclosures that A lacks
-and lacks 14 that A has. The 14 and 14 of the 27 are VIA12s that moved
-within a pin, where a spare cell's tied input left its tie net. The other
-13 lie on output pins that had no wire in A:
+and lacks 14 that A has, the same points as the stage's list of moved
+VIA12s. Fourteen of the 27 only moved within a pin, where a spare cell's
+tied input left its tie net. The other 13 lie on output pins that had no
+wire in A:
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +56,10 @@ Revision B's stage takes the nearest spare whose output has its landing. The
 landing's net goes when its output joins a new net, and the new net is held
 to the landing's VIA12 in the scratch route, so M1 keeps the shape. The
 splice checks that these nets are gone and lists the VIA12s that stay in
-place on another net, whose nets join the M1 line of the stage's report (and
-so the ``[frozen]`` exceptions). In the scratch route the landings near the
+place on another net. Those nets stay out of the M1 line of the stage's
+report, from which the ``[frozen]`` exceptions are written, since
+``frozen`` finds no change there (with them listed it failed on 26 names
+that match no change). In the scratch route the landings near the
 changed cells stay regular nets with FIXED wiring: held as special shapes,
 the landings of unused spares took M2 corner spacings from the rerouted tie
 nets (``spare_114_low`` and ``spare_117_low`` beside ``spare_114_nand_Y``
@@ -88,3 +91,95 @@ GB. The intake and the top should get their landings before either has a
 metal-only revision of its own, so that such a revision keeps their M1 too;
 until then landings would only change their final databases and GDS and ask
 for their sign-off runs again, the top's over 15 GB.
+
+Revision B
+----------
+
+``make revb-build`` on the lane with landings, its route under the machine's
+route lock. The edits take ``spare_117_ao22`` for the flag's next-state
+gate, since ``spare_27_ao22`` has no landing; every other cell is
+``backend-13``'s::
+
+    37 nets rewired, 24 of them had wires, which were destroyed; 12 of them were landings of revision A that their spare outputs left, and went
+    M1: 11 VIA12 gone and 11 new, 22 of them inside a pin's M1, on nets _01600_, revb_ahead_1, ...
+    landings: 12 of the 12 landings of revision A that spare outputs left carry their new nets, and 25 VIA12 in all stay in place on another net
+    flag path: worst setup slack at SS 280.3 ps, from header_ahead to spare_111_flop/D
+    flag path: worst hold slack at FF 30.2 ps, from header_ahead to spare_111_flop/D
+
+The scratch route's check found 5, 1 and 1 violations between routed nets
+and others after the first three passes (M3 corner spacings of the kind
+that ``revb-route`` met, and an M2 corner spacing of
+``u_write_port.out_of_window`` to ``_10697_``) and none after the fourth.
+With three passes, the limit before this run, an M3 corner spacing of
+``revb_outside_header_n`` to ``spare_27_flop_scan`` at (101.043, 20.041) um
+was left, and sign-off's routing check counted it, so the stage now takes up
+to five. The first try of the route held the landings as special shapes.
+Its check after the first pass found the two M2 corner spacings to
+``spare_114_nand_Y`` and ``spare_117_nand_Y`` named above, among 10, and it
+ended in its second pass, when its script was edited under it.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``backend-13``
+     - This run
+   * - M1 drawing shapes, A / B (lane)
+     - 1,679,432 / 1,679,445
+     - 1,680,641 / 1,680,641
+   * - ``compare_layers erj_lane``
+     - FAIL, M1 drawing
+     - PASS, all 38 layers the same
+   * - ``compare_layers erj`` (top streamed by hand, below)
+     - FAIL, 10,566,291 / 10,566,343
+     - PASS, 10,571,127 / 10,571,127
+   * - A: routing, LVS, DRC
+     - 20 violations (5 shorts), 5 shorts, 2 M4.AUX.3
+     - the same 20 lines of ``violations.txt``, the same 5 shorts, the same
+       2 M4.AUX.3
+   * - B: routing, LVS, DRC
+     - A's and 8 on rerouted nets, 6 shorts, 3 markers (stage of ``e3d4497``)
+     - the same 20 lines as A, A's 5 shorts, DRC below
+   * - B: frozen, goals
+     - pass
+     - frozen passes with 12 nets excepted; goals below
+   * - antenna
+     - N/A (the kit has no antenna rules)
+     - N/A
+
+From ``build/erj_lane/reports/compare_layers.rpt``::
+
+    V0 drawing          18/0      2805646    2805646        0      0  same
+    M1 drawing          19/0      1680641    1680641        0      0  same
+    compare_layers erj_lane: PASS, all 38 layers the same
+
+Sign-off ran with ``--only`` in folders of this build: ``signoff-landing-a-decks``
+(drc, lvs, antenna), ``signoff-landing-a-drc-seed2`` (drc, ``--seed 2``),
+``signoff-landing-a-routing``, ``signoff-landing-b-routing2`` and
+``signoff-landing-b-decks2`` (drc, lvs, antenna, frozen, goals). The deck
+checks 80 of the lane's 396 windows a run; the two draws on A held about
+500 landings each and found only the two M4.AUX.3 markers and stock rules.
+``make revb-checks`` passes: the stage's 11 targets, the lane simulation
+and its bad cases, and the stage's four bad cases.
+
+Not run or not checked
+----------------------
+
+* The top's stream is not ``make revb-top``: both tops were streamed by hand
+  from ``backend-13``'s top DEF, intake GDS and views with this run's lane
+  GDS and views, and compared with ``scripts/compare_layers.py``.
+* A whole ``make signoff``, and the lane's timing, power and function
+  checks after the landings. The lane's Liberty views changed in the fifth
+  digit (a port capacitance of 16.2355 fF became 16.2359 fF at SS), so the
+  top's stamps change and a make in an old build folder rebuilds the top
+  from its floorplan.
+* The landings' own DRC beyond the deck's two draws of windows; the router's
+  checker saw every landing.
+* After the first revision B build, the database and report steps were
+  rerun by hand on the same route to drop the in-place nets from the M1
+  line; the second build, with five passes, came wholly from make.
+* The 82 spare outputs without a landing: a change that uses one still adds
+  an M1 shape, and the stage says which in its report.
