@@ -848,3 +848,13 @@ given once the run reaches the stage that measures them.
      -
      -
      -
+   * - ``spare-landings``
+     - ``b94d796``
+     - ``erj_lane``, ``erj_lane_revb``
+     - landings in revision A's final stage on ``backend-13``'s lane, revision B's stage, GDS, comparisons; sign-off routing, DRC, LVS, frozen, goals
+     -
+     -
+     -
+     -
+     - A's 20 (as ``backend-13``), B the same
+     - 1,209 landings; M1 1,680,641 shapes in A and B

@@ -68,10 +68,13 @@ whole `make signoff`, so the figures of that run still stand. In short:
 - Revision B: both changes fit in 1 and 12 spare cells of the lane. The
   stage now checks its spliced nets against every rule and routes again
   around what it finds (`runs/revb-route.rst`).
-- The comparison of A's and B's device layers, M1 and V0: no area of
-  difference on any layer, but B's M1 holds 13 more shapes in each lane, the
-  M1 of new VIA12s that land inside existing pins, so it fails at both
-  levels.
+- The comparison of A's and B's device layers, M1 and V0: in `backend-13`
+  no area of difference on any layer, but B's M1 held 13 more shapes in
+  each lane, the M1 of new VIA12s on spare outputs and on one lone driver
+  that had no wire in A. Revision A's lane now gives each such pin a VIA12
+  landing in its final stage, and revision B's stage connects to those
+  landings. On `backend-13`'s lane both comparisons then pass, with A's
+  routing, DRC and LVS findings unchanged (`runs/spare-landings.rst`).
 
 **RTL freeze.** The RTL was frozen at commit `8528b1b`. A later change to the
 RTL needs a reason from a report, a review or a failing test, named in its
@@ -112,7 +115,7 @@ revision A's top database streamed with revision B's lanes.
 | Hold | met at FF | lane -2.4 ps on 2 endpoints, intake +2.8 ps, top -49.8 ps on 45, flat -55.5 ps | lane as A; top -54.6 ps on 51 | `backend-13` |
 | Head-advance loop | met at SS with revision B's select | 55.8 ps on the routed lane (check-targets) | 56.0 ps with B's select, the select's hold 20.6 ps at FF | `backend-13` |
 | Revision B gates | under 30 per change | | 1 and 12 spare cells in the lane, none at the top | `backend-13` |
-| Revision B layers | device layers and M1 of A kept | | no area of difference; M1 has 13 more shapes a lane | `backend-13` |
+| Revision B layers | device layers and M1 of A kept | | no area of difference; M1 has 13 more shapes a lane (`backend-13`); none with the landings of `spare-landings` on the same lane | `backend-13`, `spare-landings` |
 | Lane cells | about 21,000 | 42,143 after synthesis; 53,576 standard cells routed | A's and B's spares | `backend-13` |
 | Intake cells | about 24,000 | 30,177 after synthesis; 47,729 standard cells routed | A's | `backend-13` |
 | Top cells (own logic) | about 9,000 | 24,821 standard cells routed, 6,589 of them port buffers and 840 hold buffers | A's | `backend-13` |
