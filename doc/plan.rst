@@ -749,6 +749,13 @@ with 2 to 3% of the cell area at each level, and denser, with SLVT cells,
 over the head tracker. Spare flops hang on ungated clock leaves of their
 domain and sit in the chains.
 
+Every VIA12 brings an M1 enclosure of its own, so a metal-only revision that
+lands a new via on a pin adds an M1 shape even inside the pin. The lane's
+final stage therefore gives every spare output, and every net with a driver
+alone, a VIA12 landing with the minimum M2 on a net of its own. Revision B
+connects to these landings and keeps A's M1 shape for shape. Spare outputs
+whose M2 tracks are all taken get no landing and are used last.
+
 Revision B keeps every device layer and M1 of revision A and uses only spare
 cells. Its two changes are a dropped next entry that retires in the same head
 advance as the packet before it, and a sticky out-of-window bit per lane read

@@ -203,7 +203,7 @@ the top's comparison covers it.
 | `tb/` | the top-level testbench, and models of the kit's RAM and clock gate |
 | `model/` | Murphi models and the Python reference model |
 | `constraints/` | SDC for the `func` and `shift` modes of every level; revision B's top takes the top's files without the case analysis on the lanes' `spare_out` (`scripts/revb_top_sdc.sh`) |
-| `flow/` | the Tcl flow: synthesis, scan flops, floorplan, placement with spares and chains, clock tree, routing, finishing, views |
+| `flow/` | the Tcl flow: synthesis, scan flops, floorplan, placement with spares and chains, clock tree, routing, finishing with landings for a metal-only revision, views |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks |
 | `doc/` | the plan, the interface specification, the integration notes and the design review record |
