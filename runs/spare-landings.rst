@@ -142,10 +142,10 @@ Results
        2 M4.AUX.3
    * - B: routing, LVS, DRC
      - A's and 8 on rerouted nets, 6 shorts, 3 markers (stage of ``e3d4497``)
-     - the same 20 lines as A, A's 5 shorts, DRC below
+     - the same 20 lines as A, A's 5 shorts, A's 2 M4.AUX.3
    * - B: frozen, goals
-     - pass
-     - frozen passes with 12 nets excepted; goals below
+     - pass, 7 of 7
+     - pass with 12 nets excepted, 7 of 7
    * - antenna
      - N/A (the kit has no antenna rules)
      - N/A
@@ -158,8 +158,14 @@ From ``build/erj_lane/reports/compare_layers.rpt``::
 
 Sign-off ran with ``--only`` in folders of this build: ``signoff-landing-a-decks``
 (drc, lvs, antenna), ``signoff-landing-a-drc-seed2`` (drc, ``--seed 2``),
-``signoff-landing-a-routing``, ``signoff-landing-b-routing2`` and
-``signoff-landing-b-decks2`` (drc, lvs, antenna, frozen, goals). The deck
+``signoff-landing-a-routing``, ``signoff-landing-b-routing2``,
+``signoff-landing-b-decks2`` (drc, lvs, antenna, frozen) and
+``signoff-landing-b-goals`` (frozen, placement, bench, goals)::
+
+    PASS  frozen       10 of 10 items passed, 124 s
+            note: layer/M1: frozen.except allows 12 changes
+    PASS  goals        7 of 7 items passed, 0 s
+ The deck
 checks 80 of the lane's 396 windows a run; the two draws on A held about
 500 landings each and found only the two M4.AUX.3 markers and stock rules.
 ``make revb-checks`` passes: the stage's 11 targets, the lane simulation
