@@ -864,8 +864,9 @@ lane with ``flow/synth.tcl`` as revision B's ``1_synth.v``, makes both changes
 on the routed database with spare cells alone, and writes the database, DEF,
 netlist, SPEF, GDS and views to ``build/erj_lane_revb``. No cell is added,
 removed, moved or resized. A spare cell is free while its inputs hang on its
-set's tie cell and its output drives nothing, and each change takes the free
-cells nearest the logic it serves.
+set's tie cell and its output drives nothing but its landing, and each
+change takes the free cells nearest the logic it serves, those with a landing
+first.
 
 The top does not change. Its RTL has carried the flag's crossings, the
 ``OUT_OF_WINDOW`` register and the ``skip_select`` tie since revision A, and
