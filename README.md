@@ -32,7 +32,7 @@ two tops one after the other.
 |---|---|---|
 | `erj_lane` (A) | `backend-13`: SIGNOFF OPEN, 22 passed | setup -19.2 ps at SS on 16 endpoints, hold -2.4 ps at FF on 2, 20 route violations and 5 LVS shorts at the west RAM column's pin edge and beside a power stripe, 2 M4 bend markers there, slew at 46 pins |
 | `erj_intake` (A and B) | `backend-13`: SIGNOFF FAIL, 25 passed; slack failed on its pending row alone | none: setup +6.3 ps at SS, hold +2.8 ps at FF, mutants 28 of 30 and 17 of 20. The tree stage does not repeat (below), and `backend-12` missed setup by 9.1 ps on the same paths |
-| `erj_lane_revb` (B) | `backend-13`: SIGNOFF OPEN, 24 passed; frozen and goals pass | revision A's misses, and, with the stage of `e3d4497`, 7 route violations and a DRC marker on rerouted nets. The stage since `3c55b6f` adds none on the same lane (`runs/revb-route.rst`, sign-off's routing, DRC and LVS by hand) |
+| `erj_lane_revb` (B) | `backend-13`: SIGNOFF OPEN, 24 passed; frozen and goals pass | revision A's misses, and, with the stage of `e3d4497`, 7 route violations and a DRC marker on rerouted nets. The stage since `3c55b6f` adds none on the same lane (`runs/revb-route.rst`), nor does it with the landings (`runs/spare-landings.rst`, sign-off's routing, DRC, LVS, frozen and goals by hand) |
 | `erj` (A) | `backend-13`: SIGNOFF OPEN, 20 passed (the run again by hand) | setup -66.8 ps at SS into lane 1, output budget -137.2 ps at `fetch3_valid`, hold -49.8 ps at FF into a spare flop's scan input, hold -4.0 ps at SS, removal -39.7 ps in shift mode, port register spread 136.6 ps, IR drop 1.78%, 96 route violations and 10 LVS shorts, 9 M6, M7, V5 and V6 spacing markers, slew at 281 pins, the partitions |
 | `erj_revb` (B) | `backend-13`: SIGNOFF OPEN, 21 passed; frozen and goals pass | setup -72.7 ps at SS into lane 1, output budget -130.1 ps, hold -54.6 ps at FF, removal -39.7 ps in shift mode, port register spread 136.6 ps, IR drop 1.78%, 96 route violations and 10 LVS shorts, 15 DRC markers, slew at 283 pins, the partitions |
 
