@@ -216,6 +216,40 @@ wires are longer than their estimates. A Vt-swap round on the rerouted,
 extracted lane, as the flow's ECO does, was not run. Neither the finish
 stage nor sign-off ran on this lane.
 
+The flow's Vt-swap ECO (``flow/route_eco.tcl`` with the hold guard of
+``eco-hold-guard``) then ran on that rerouted lane as its routed database,
+on four threads, followed by fill and extraction and sign-off's
+parasitics, slack and electrical checks::
+
+    eco: 780 cells on hold paths under 10 ps keep their Vt for setup
+    eco: 1533 cells swapped to another Vt
+    SS  setup wns   -20.1 tns     -34.4   hold wns     9.0 tns       0.0
+    fail setup/func/SS: -0.020085 ns (at least 0), u_cell_buffer.source_bank$_DFF_P_/QN to u_splicer.coarse_data[412]$_DFF_P_/D; 5 of 24423 endpoints miss
+    fail slew/func/SS: 13 pins over; worst _47357_/A2 0.3493 ns (at most 0.32)
+    figures: period_ns=0.943 setup_slack_ns=-0.020085 hold_slack_ns=0.002825
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane, sign-off
+     - ``backend-13``
+     - Repair, reroute and Vt swaps
+   * - setup at SS
+     - -19.2 ps, 16 endpoints, TNS -64.2 ps
+     - -20.1 ps, 5 endpoints, TNS -34.6 ps
+   * - hold, every mode and corner
+     - -2.4 ps at FF, 2 endpoints
+     - +2.8 ps
+   * - pins over 320 ps of slew at SS
+     - 46
+     - 13
+   * - route violations
+     - 20
+     - 0 after the reroute
+
+Not run on this lane: sign-off's routing, DRC and LVS, and the stage on the
+top and intake.
+
 The flow keeps the Vt-swap ECO, now with cells on hold paths held out of
 its setup swaps (``flow/route_eco.tcl``). The three sessions of this run
 stand at commit ``fa2e30d``, outside the build and CI, until their detailed
