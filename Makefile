@@ -26,6 +26,22 @@ ROUTE_END_ITER_erj ?= 39
 # levels whose final stage lands the pins that a metal-only revision may connect (flow/landings.tcl)
 LANDING_LEVELS ?= erj_lane
 landings = $(if $(filter $(1),$(LANDING_LEVELS)),1,0)
+# levels whose routed ECO first repairs slew, setup and hold with buffers and
+# sizes on the extracted wires and routes the changed nets again, before the
+# Vt swaps that every level gets. On the lane that met hold at every corner
+# and left 13 pins over the slew limit, against -2.4 ps at FF and 46 pins
+# with the swaps alone; on the top the router's first pass over the changed
+# nets met 84,676 violations, so the top keeps the swaps alone (routed-eco-full)
+ROUTED_ECO_LEVELS ?= erj_lane erj_intake
+routed_eco = $(filter $(1),$(ROUTED_ECO_LEVELS))
+eco_source = $(if $(call routed_eco,$(1)),5_2_rerouted,5_route)
+define routed_eco_recipe
+	$$(call run,$(1),5_2_route_extract,LEVEL=$(1) $$(OPENROAD) flow/route_extract.tcl)
+	$$(call run,$(1),5_2_route_repair,LEVEL=$(1) $$(OPENROAD) flow/route_repair.tcl)
+	$$(call run,$(1),5_2_route_eco_detail,LEVEL=$(1) NUM_THREADS=$$(call route_threads,$(1)) ROUTE_END_ITER=$$(call route_end_iter,$(1)) \
+	  flock $$(ROUTE_LOCK) openroad -no_init -exit -threads $$(call route_threads,$(1)) flow/route_eco_detail.tcl)
+endef
+
 # levels built side by side (make -j) take turns in the detailed router
 ROUTE_LOCK := build/route.lock
 route_threads = $(or $(ROUTE_THREADS_$(1)),$(ROUTE_THREADS))
@@ -94,12 +110,15 @@ build/$(1)/5_route.odb: build/$(1)/stamps/route
 	  flock $(ROUTE_LOCK) openroad -no_init -exit -threads $(call route_threads,$(1)) flow/route.tcl)
 
 build/$(1)/stamps/route_eco: build/$(1)/5_route.odb FORCE
-	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/route_eco.tcl flow/eco_apply.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(call route_settings,$(1)))
+	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/route_eco.tcl flow/eco_apply.tcl \
+	  $(if $(call routed_eco,$(1)),flow/route_extract.tcl flow/route_repair.tcl flow/route_eco_detail.tcl) \
+	  flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(call route_settings,$(1)) $(call eco_source,$(1)))
 
 build/$(1)/5_2_route_eco.odb: build/$(1)/stamps/route_eco
-	$$(call run,$(1),5_2_route_eco,LEVEL=$(1) NUM_THREADS=$(call route_threads,$(1)) ROUTE_END_ITER=$(call route_end_iter,$(1)) \
-	  openroad -no_init -exit -threads $(call route_threads,$(1)) flow/route_eco.tcl)
-	$$(call run,$(1),5_2_eco_apply,LEVEL=$(1) openroad -no_init -exit -threads 1 flow/eco_apply.tcl)
+$(if $(call routed_eco,$(1)),$(routed_eco_recipe))
+	$$(call run,$(1),5_2_route_eco,LEVEL=$(1) ECO_SOURCE=$(call eco_source,$(1)) NUM_THREADS=$(call route_threads,$(1)) \
+	  ROUTE_END_ITER=$(call route_end_iter,$(1)) openroad -no_init -exit -threads $(call route_threads,$(1)) flow/route_eco.tcl)
+	$$(call run,$(1),5_2_eco_apply,LEVEL=$(1) ECO_SOURCE=$(call eco_source,$(1)) openroad -no_init -exit -threads 1 flow/eco_apply.tcl)
 
 build/$(1)/stamps/final: build/$(1)/5_2_route_eco.odb FORCE
 	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/finish.tcl flow/landings.tcl flow/$(1)/setup.tcl \

@@ -2,7 +2,7 @@ set build_dir build/$::env(LEVEL)
 
 # the routed database as the router left it, patches included; no timing or
 # routing command runs here, so nothing follows the swaps
-read_db $build_dir/5_route.odb
+read_db $build_dir/$::env(ECO_SOURCE).odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 

@@ -13,15 +13,18 @@ set_thread_count $::env(NUM_THREADS)
 # left the intake's input hold paths 3 ps better here than at sign-off
 # (clock-balance)
 read_corners $backend_corners
-read_db $build_dir/5_route.odb
+# the routed database: the detailed route's own, or where the level takes the
+# repair and reroute first (Makefile, ROUTED_ECO_LEVELS) the rerouted one
+set eco_source $::env(ECO_SOURCE)
+read_db $build_dir/$eco_source.odb
 set block [ord::get_db_block]
 set reports $build_dir/reports
 log_elapsed start
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_route.spef
+write_spef $build_dir/$eco_source.spef
 foreach corner $backend_corners {
-  read_spef -corner $corner $build_dir/5_route.spef
+  read_spef -corner $corner $build_dir/$eco_source.spef
 }
 set ::clock_tree_built 1
 read_sdc_strict [sdc_file]
@@ -44,10 +47,11 @@ log_elapsed extraction
 # register of the port budgets on different wires (clock-balance)
 set eco_setup_guard_ps 5
 
-# setup repair by Vt swaps alone, which keep every footprint and wire.
-# Rerouting the nets of new or moved cells left the router with broken
-# nets and a crash (checkConnectivity, then a segmentation fault), so hold
-# misses and the rest wait for a repair before routing.
+# setup repair by Vt swaps alone, which keep every footprint and wire. The
+# partitions' buffers and sizes come from the repair and reroute before this
+# session (flow/route_repair.tcl, flow/route_eco_detail.tcl); the top has no
+# such step, since the router's first pass on its changed nets met 84,676
+# violations among the kept wires (routed-eco-full).
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
