@@ -254,3 +254,25 @@ The flow keeps the Vt-swap ECO, now with cells on hold paths held out of
 its setup swaps (``flow/route_eco.tcl``). The three sessions of this run
 stand at commit ``fa2e30d``, outside the build and CI, until their detailed
 route has finished on every level.
+
+Top route, a second try
+-----------------------
+
+The flow's ECO of commit ``21fbbdb`` (the three sessions above, with the
+reroute writing ``5_2_rerouted.odb``) ran once more on a copy of
+``backend-13``'s routed top with ``backend-13``'s partition views, on four
+threads for the repair and eight for the detailed route. The repair gave the
+figures above again (789 nets to route, SS setup -54.3 ps, FF hold +2.3 ps
+on estimates). The detailed route's first pass read::
+
+    Completing 20% with 10110 violations.
+    Completing 50% with 21969 violations.
+    Completing 60% with 25547 violations.
+        elapsed time = 00:19:24, memory = 14930.27 (MB).
+
+At 13:17, 24 minutes in and still in its first pass, the machine's memory
+guard stopped it, since the release run ``backend-14`` beside it had left
+less than 4 GB free. The main route's first pass on the same top took about
+15 minutes on fourteen threads. The top's reroute was not tried again in
+this run, and the flow gives the routed ECO to the partitions alone
+(``ROUTED_ECO_LEVELS`` in the Makefile).

@@ -858,3 +858,33 @@ given once the run reaches the stage that measures them.
      -
      - A's 20 (as ``backend-13``), B the same
      - 1,209 landings; M1 1,680,641 shapes in A and B
+   * - ``backend-14``
+     - ``21fbbdb``
+     - ``erj_lane``
+     - every level in one ``make signoff`` in a clean clone, stages kept where their inputs had not changed; routed ECO with repair and reroute (SIGNOFF FAIL only on pending rows with nothing under them; slack and slew open)
+     - -20.1
+     - -35
+     - +2.6 (FF)
+     - 0 congested cells
+     - 0 after routing, DRC and LVS clean
+     - 37,910 die, 8,180 um2 of cells
+   * - ``backend-14``
+     - ``21fbbdb``
+     - ``erj_intake``
+     - routed ECO with repair and reroute, GDS, views, sign-off run with ``--record`` and ``--release`` (SIGNOFF PASS)
+     - +3.4
+     - 0
+     - +2.5 (FF)
+     - 0 congested cells
+     - 0 after routing, DRC and LVS clean
+     - 15,895 die, 9,150 um2 of cells
+   * - ``backend-14``
+     - ``21fbbdb``
+     - ``erj_lane_revb``
+     - revision B's stage with the landings, sign-off run with ``--record`` (SIGNOFF FAIL only on pending rows with nothing under them; frozen and goals pass)
+     - -20.1
+     - -35
+     - +2.4 (FF)
+     -
+     - 0, DRC and LVS clean
+     - 1 and 12 spare cells

@@ -18,63 +18,27 @@ stream pins.
 
 ## Status
 
-**No level is signed off.** Run `backend-13` (record `runs/backend-13.rst`)
-rebuilt every level of revisions A and B from an empty build folder in a
-clean clone at commit `e3d4497`, by one `make signoff`, and ran every
-sign-off configuration and project check. The lane repeated `backend-12`
-exactly. The intake now meets every check, and fails only on a pending row
-that had nothing left to cover, which is removed here. The top's sign-off
-run was stopped by the kernel for memory beside revision B's top's run and
-was run again by hand in the same folder, and `make signoff` now runs the
-two tops one after the other.
+**No level is signed off.** Run `backend-14` (record `runs/backend-14.rst`)
+builds every level of revisions A and B by one `make signoff` in a clean
+clone, with the flow of commit `21fbbdb`, whose routed ECO repairs the
+partitions with buffers and sizes on their extracted wires and routes the
+changed nets again before its Vt swaps. At this commit its partitions and
+their sign-off runs are done and the top is still being built, so the
+tops' rows give run `backend-13`.
 
 | Configuration | Verdict | Open |
 |---|---|---|
-| `erj_lane` (A) | `backend-13`: SIGNOFF OPEN, 22 passed | setup -19.2 ps at SS on 16 endpoints, hold -2.4 ps at FF on 2, 20 route violations and 5 LVS shorts at the west RAM column's pin edge and beside a power stripe, 2 M4 bend markers there, slew at 46 pins |
-| `erj_intake` (A and B) | `backend-13`: SIGNOFF FAIL, 25 passed; slack failed on its pending row alone | none: setup +6.3 ps at SS, hold +2.8 ps at FF, mutants 28 of 30 and 17 of 20. The tree stage does not repeat (below), and `backend-12` missed setup by 9.1 ps on the same paths |
-| `erj_lane_revb` (B) | `backend-13`: SIGNOFF OPEN, 24 passed; frozen and goals pass | revision A's misses, and, with the stage of `e3d4497`, 7 route violations and a DRC marker on rerouted nets. The stage since `3c55b6f` adds none on the same lane (`runs/revb-route.rst`), nor does it with the landings (`runs/spare-landings.rst`, sign-off's routing, DRC, LVS, frozen and goals by hand) |
-| `erj` (A) | `backend-13`: SIGNOFF OPEN, 20 passed (the run again by hand) | setup -66.8 ps at SS into lane 1, output budget -137.2 ps at `fetch3_valid`, hold -49.8 ps at FF into a spare flop's scan input, hold -4.0 ps at SS, removal -39.7 ps in shift mode, port register spread 136.6 ps, IR drop 1.78%, 96 route violations and 10 LVS shorts, 9 M6, M7, V5 and V6 spacing markers, slew at 281 pins, the partitions |
+| `erj_lane` (A) | `backend-14`: SIGNOFF FAIL, 22 passed; routing, DRC and LVS failed only on pending rows that had nothing left to cover, now removed | setup -20.1 ps at SS on 5 endpoints, slew at 13 pins |
+| `erj_intake` (A and B) | `backend-14`: SIGNOFF PASS, 26 passed; release run SIGNOFF PASS | none |
+| `erj_lane_revb` (B) | `backend-14`: SIGNOFF FAIL, 24 passed, as the lane; frozen and goals pass | revision A's setup and slew |
+| `erj` (A) | `backend-13`: SIGNOFF OPEN, 20 passed | setup -66.8 ps at SS into lane 1, output budget -137.2 ps at `fetch3_valid`, hold -49.8 ps at FF into a spare flop's scan input, hold -4.0 ps at SS, removal -39.7 ps in shift mode, port register spread 136.6 ps, IR drop 1.78%, 96 route violations and 10 LVS shorts, 9 M6, M7, V5 and V6 spacing markers, slew at 281 pins, the partitions |
 | `erj_revb` (B) | `backend-13`: SIGNOFF OPEN, 21 passed; frozen and goals pass | setup -72.7 ps at SS into lane 1, output budget -130.1 ps, hold -54.6 ps at FF, removal -39.7 ps in shift mode, port register spread 136.6 ps, IR drop 1.78%, 96 route violations and 10 LVS shorts, 15 DRC markers, slew at 283 pins, the partitions |
 
-Every open item stands in `signoff/pending` with its figure and cause. The
-mends named below came after `backend-13` and have not yet been through a
-whole `make signoff`, so the figures of that run still stand. In short:
-
-- The lane: `backend-13` left 20 route violations at the west RAM
-  column's pin edge and beside the power stripe at x = 43 to 44 um, with
-  5 LVS shorts and 2 DRC markers there. The detailed route now runs the
-  router's own 64 passes. From `backend-13`'s global route it left none,
-  and sign-off's routing, DRC and LVS checks found nothing on that lane
-  (`runs/drt-passes.rst`). Setup -19.2 ps, hold at FF -2.4 ps and slew at
-  46 pins stay. A routed ECO that sizes and buffers on the extracted wires
-  met them before routing, but its detailed route has not finished
-  (`runs/routed-eco-full.rst`), so the flow keeps the ECO of Vt swaps.
-- The tree stage now mirrors cells in a session that reads its database
-  alone. In `backend-13` the intake's mirroring changed from run to run on
-  byte-identical databases, and the routed intake's paths from
-  `lane3_ready` moved by about 15 ps between `backend-12` and `backend-13`
-  (`runs/cts-repeat.rst`).
-- The top (`backend-13`): setup at SS -66.8 ps into lane 1 and the fetch
-  output budget -137.2 ps at `fetch3_valid`, hold at FF -49.8 ps, the
-  global route's 23,697 overflows between the lane columns, the east
-  registers' clock spread (136.6 ps), IR drop (1.78% against 1.5%), 96
-  route violations and slew at 281 pins. Its hold miss at SS came from one
-  of the ECO's Vt swaps for setup. With the cells of hold paths held out
-  of those swaps, sign-off's slack check on `backend-13`'s top passes hold
-  at SS, with every other slack figure unchanged (`runs/eco-hold-guard.rst`). The 53
-  M5 shorts at the intake's area pins came from M6 tracks that cross the
-  pins near their ends, which the floorplan now blocks, and the top's
-  detailed route runs forty passes (`runs/top-route-2.rst`).
-- Revision B: both changes fit in 1 and 12 spare cells of the lane. The
-  stage now checks its spliced nets against every rule and routes again
-  around what it finds (`runs/revb-route.rst`).
-- The comparison of A's and B's device layers, M1 and V0: in `backend-13`
-  no area of difference on any layer, but B's M1 held 13 more shapes in
-  each lane, the M1 of new VIA12s on spare outputs and on one lone driver
-  that had no wire in A. Revision A's lane now gives each such pin a VIA12
-  landing in its final stage, and revision B's stage connects to those
-  landings. On `backend-13`'s lane both comparisons then pass, with A's
-  routing, DRC and LVS findings unchanged (`runs/spare-landings.rst`).
+Every open item stands in `signoff/pending` with its figure and cause. For
+the top, the mends that came after `backend-13` are the ECO's hold guard
+(`runs/eco-hold-guard.rst`), the M6 blockage at the intake's area pins and
+forty detailed routing passes (`runs/top-route-2.rst`), and revision B's
+landings (`runs/spare-landings.rst`); `backend-14` is their first whole run.
 
 **RTL freeze.** The RTL was frozen at commit `8528b1b`. A later change to the
 RTL needs a reason from a report, a review or a failing test, named in its
@@ -160,7 +124,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place-erj_lane` | one level through placement (also `synth-LEVEL`, `floorplan-LEVEL`) |
-| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `views-LEVEL` | the back end of one level: clock tree, global route with repair, detailed route, Vt swaps for setup on the routed database, fill with extraction and GDS, and the views |
+| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `views-LEVEL` | the back end of one level: clock tree, global route with repair, detailed route, the routed ECO (on the partitions a repair with buffers and sizes on the extracted wires and a detailed route of the changed nets, then on every level Vt swaps for setup and hold), fill with extraction and GDS, and the views |
 | `make place`, `route`, `final`, `views` | the same for every level; the top reads the partitions' views from their final databases |
 | `make views` | the hand-off views of every level under `build/LEVEL/views/` (LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC per mode), and revision B's lane under `build/erj_lane_revb/views/` with `make revb-build`; `doc/integration.rst` lists them |
 | `make signoff` | every level of revisions A and B to GDS and views, `signoff run --record` on all five configurations in two slots side by side (`--release` too on a pass), and the project's checks below; verdicts in `build/signoff/verdicts.txt`, checks in `build/signoff/checks.txt`. It passes only with exactly one SIGNOFF PASS verdict and one passing release verdict for each configuration and one pass for each check (`scripts/signoff_gate.py`), so a configuration or check that never ran fails it. |
