@@ -518,7 +518,9 @@ Power grid
 The partitions have M1 and M2 rails and M5 straps, which are also their
 supply pins. The top has M6 and M7 straps joined to the partitions' M5
 straps, and M8 and M9 straps, 1.6 um wide at a 10.8 um pitch, whose pins take
-the supply from the chip. No signal uses M8 or M9. In
+the supply from the chip. No signal uses M8 or M9. Over each row of the
+intake's area pins the M6 and M7 straps are cut back by 1 um on either
+side, so that each pin's net rises from M6 to M7 right above the pin. In
 the west channel, where the M6 straps stop 20 um short of the edge, the
 rails reach the M7 straps through via stacks. Each
 level may drop 1.5% of the supply, so that the sum stays within the

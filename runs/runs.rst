@@ -888,3 +888,23 @@ given once the run reaches the stage that measures them.
      -
      - 0, DRC and LVS clean
      - 1 and 12 spare cells
+   * - ``backend-14``
+     - ``21fbbdb``
+     - ``erj``
+     - from the floorplan on the partitions of this run: route, Vt-swap ECO, GDS, views, sign-off run with ``--record`` (SIGNOFF FAIL only on an emptied pending row; routing, IR, LVS, slack, clocks, electrical and levels open)
+     - -80.4
+     - -1,646
+     - -49.1 (FF), -11.4 (SS)
+     - 24,189
+     - 66 after routing, 52 LVS shorts; DRC clean on the deck's windows
+     - 214,980 die
+   * - ``top-area-pins``
+     - ``f541081`` and the floorplan mend
+     - ``erj``
+     - the intake's area-pin nets alone from ``backend-14``'s global route, four passes, with and without M7 straps over the rows; the mended floorplan stage
+     -
+     -
+     -
+     -
+     - 94 and 5 after four passes
+     -

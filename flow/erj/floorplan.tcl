@@ -193,6 +193,75 @@ foreach net_name {VDD VSS} {
 }
 puts "floorplan: [llength $cut_regions] rows of area pins, $cut_straps M6 straps cut back over them"
 
+# A net rises from its area pin's M6 track to M7 right above the pin. Under
+# a pair of M7 straps it cannot, and its M6 runs along the row to the pair's
+# edge: 52 M6 shorts between neighbouring area pins' nets, each under a pair
+# or within 0.21 um of one (backend-14). The M7 straps are cut back over each
+# row too, with their vias there; routed alone from backend-14's global
+# route, the area pins' nets then left 5 violations after four passes where
+# they left 94, 28 of them M6 shorts (backend-14).
+set m7_layer [[ord::get_db_tech] findLayer M7]
+set cut_m7 0
+set m7_pieces {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set crossed {}
+      foreach region $cut_regions {
+        if {[overlaps $box $region]} {
+          lappend crossed $region
+        }
+      }
+      if {![llength $crossed]} {
+        continue
+      }
+      if {[$box isVia]} {
+        if {[lsearch [via_layers $box] M7] >= 0} {
+          odb::dbSBox_destroy $box
+        }
+        continue
+      }
+      if {[[$box getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      # an upright strap crosses every row: keep the pieces between them
+      set low [$box yMin]
+      foreach region [lsort -integer -index 1 $crossed] {
+        lassign $region x_low y_low x_high y_high
+        if {$y_low > $low} {
+          lappend m7_pieces [list $swire [odb::dbSBox_create $swire $m7_layer [$box xMin] $low [$box xMax] $y_low \
+            [$box getWireShapeType]]]
+        }
+        set low [expr {max($low, $y_high)}]
+      }
+      if {[$box yMax] > $low} {
+        lappend m7_pieces [list $swire [odb::dbSBox_create $swire $m7_layer [$box xMin] $low [$box xMax] [$box yMax] \
+          [$box getWireShapeType]]]
+      }
+      odb::dbSBox_destroy $box
+      incr cut_m7
+    }
+  }
+}
+# a piece between two rows that no via joins to M6 or M8 goes too
+set floating 0
+foreach piece $m7_pieces {
+  lassign $piece swire piece_box
+  set joined 0
+  foreach box [$swire getWires] {
+    if {[$box isVia] && [lsearch [via_layers $box] M7] >= 0 && [$box xMax] > [$piece_box xMin] &&
+        [$box xMin] < [$piece_box xMax] && [$box yMax] > [$piece_box yMin] && [$box yMin] < [$piece_box yMax]} {
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    odb::dbSBox_destroy $piece_box
+    incr floating
+  }
+}
+puts "floorplan: $cut_m7 M7 straps cut back over the rows of area pins, $floating pieces without a via removed"
+
 # M5 over the partitions, closed by blockages that overlap the band the
 # views keep. The global router halves the tracks of M6 above any block's
 # obstruction on M5, to leave room for wide vias into it; the partitions take
