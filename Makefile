@@ -31,13 +31,20 @@ landings = $(if $(filter $(1),$(LANDING_LEVELS)),1,0)
 # Vt swaps that every level gets. On the lane that met hold at every corner
 # and left 13 pins over the slew limit, against -2.4 ps at FF and 46 pins
 # with the swaps alone; on the top the router's first pass over the changed
-# nets met 84,676 violations, so the top keeps the swaps alone (routed-eco-full)
-ROUTED_ECO_LEVELS ?= erj_lane erj_intake
+# nets met 84,676 violations (routed-eco-full)
+ROUTED_ECO_LEVELS ?= erj_lane erj_intake erj
 routed_eco = $(filter $(1),$(ROUTED_ECO_LEVELS))
 eco_source = $(if $(call routed_eco,$(1)),5_2_rerouted,5_route)
+# levels whose routed ECO also repairs hold and removal in the shift mode, in
+# a step of its own (ECO_STEP=shift). The top's reset reaches its
+# synchronizers for removal only there, and missed it by 56.7 ps at SS
+# (backend-14); the partitions met hold in every mode at sign-off.
+SHIFT_ECO_LEVELS ?= erj
+shift_eco = $(filter $(1),$(SHIFT_ECO_LEVELS))
 define routed_eco_recipe
 	$$(call run,$(1),5_2_route_extract,LEVEL=$(1) $$(OPENROAD) flow/route_extract.tcl)
 	$$(call run,$(1),5_2_route_repair,LEVEL=$(1) $$(OPENROAD) flow/route_repair.tcl)
+	$(if $(call shift_eco,$(1)),$$(call run,$(1),5_2_route_repair_shift,LEVEL=$(1) ECO_STEP=shift $$(OPENROAD) flow/route_repair.tcl))
 	$$(call run,$(1),5_2_route_eco_detail,LEVEL=$(1) NUM_THREADS=$$(call route_threads,$(1)) ROUTE_END_ITER=$$(call route_end_iter,$(1)) \
 	  flock $$(ROUTE_LOCK) openroad -no_init -exit -threads $$(call route_threads,$(1)) flow/route_eco_detail.tcl)
 endef
@@ -112,7 +119,8 @@ build/$(1)/5_route.odb: build/$(1)/stamps/route
 build/$(1)/stamps/route_eco: build/$(1)/5_route.odb FORCE
 	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/route_eco.tcl flow/eco_apply.tcl \
 	  $(if $(call routed_eco,$(1)),flow/route_extract.tcl flow/route_repair.tcl flow/route_eco_detail.tcl) \
-	  flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(call route_settings,$(1)) $(call eco_source,$(1)))
+	  $(if $(call shift_eco,$(1)),$(SDC_DIR)/$(1)_shift.sdc flow/spef_subset.py) \
+	  flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(call route_settings,$(1)) $(call eco_source,$(1)) $(call shift_eco,$(1)))
 
 build/$(1)/5_2_route_eco.odb: build/$(1)/stamps/route_eco
 $(if $(call routed_eco,$(1)),$(routed_eco_recipe))

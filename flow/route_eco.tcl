@@ -48,10 +48,9 @@ log_elapsed extraction
 set eco_setup_guard_ps 5
 
 # setup repair by Vt swaps alone, which keep every footprint and wire. The
-# partitions' buffers and sizes come from the repair and reroute before this
-# session (flow/route_repair.tcl, flow/route_eco_detail.tcl); the top has no
-# such step, since the router's first pass on its changed nets met 84,676
-# violations among the kept wires (routed-eco-full).
+# buffers and sizes of the levels that the Makefile names in
+# ROUTED_ECO_LEVELS come from the repair and reroute before this session
+# (flow/route_repair.tcl, flow/route_eco_detail.tcl).
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]

@@ -7,8 +7,28 @@ source flow/$::env(LEVEL)/setup.tcl
 source flow/$::env(LEVEL)/clock.tcl
 set_thread_count $::env(NUM_THREADS)
 
+# The main step repairs the routed block in the functional mode. The shift
+# step, on levels that the Makefile names, then repairs hold and removal in
+# the shift mode on the main step's database: there the reset's paths into
+# its synchronizers are timed for removal, which the functional mode bounds
+# by a maximum delay alone. Each step reads its mode's constraints alone,
+# since the sign-off SDC helper refuses a second mode's port delays in one
+# session.
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "main"}]
+if {$step eq "main"} {
+  set source_odb $build_dir/5_route.odb
+  set step_sdc [sdc_file]
+  set step_reports route_eco_repair
+} elseif {$step eq "shift"} {
+  set source_odb $build_dir/5_2_eco_place.odb
+  set step_sdc $::env(SDC_DIR)/${design}_shift.sdc
+  set step_reports route_eco_repair_shift
+} else {
+  error "eco: unknown ECO_STEP $step"
+}
+
 read_corners $backend_corners
-read_db $build_dir/5_route.odb
+read_db $source_odb
 set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
@@ -21,9 +41,30 @@ log_elapsed start
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
+# A net that the main step changed has no wires, and its name may stand in
+# the SPEF with its old pins, so the shift step reads the SPEF without it.
+proc open_net_names {} {
+  lmap net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    $net getName
+  }
+}
+set spef $build_dir/5_route.spef
+set open_names [open_net_names]
+if {$step ne "main"} {
+  set names_file $build_dir/5_2_route_repair_${step}_open_nets.txt
+  set channel [open $names_file w]
+  puts $channel [join $open_names \n]
+  close $channel
+  set spef $build_dir/5_2_route_repair_${step}.spef
+  exec python3 flow/spef_subset.py $build_dir/5_route.spef $names_file $spef >@ stdout
+}
+puts "eco: $step step, [llength $open_names] nets without wires on estimates from placement"
 estimate_parasitics -placement
 foreach corner $backend_corners {
-  read_spef -corner $corner $build_dir/5_route.spef
+  read_spef -corner $corner $spef
 }
 
 # the SDC after the SPEF: its port budgets count from the register nearest
@@ -31,11 +72,11 @@ foreach corner $backend_corners {
 # that register left the intake's input hold paths 3 ps better here than at
 # sign-off (clock-balance)
 set ::clock_tree_built 1
-read_sdc_strict [sdc_file]
+read_sdc_strict $step_sdc
 set_propagated_clock [all_clocks]
 set_max_fanout $::max_fanout [current_design]
 set_flow_dont_use
-puts "eco: routed, extracted"
+puts "eco: $step step, routed, extracted"
 foreach corner $backend_corners {
   puts [slack_line $corner]
 }
@@ -93,12 +134,6 @@ proc design_is_routed {args} {
 # different wires (clock-balance)
 set eco_setup_guard_ps 5
 
-# setup by Vt swaps first, which keep every footprint and wire
-bound_reserved_paths
-repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
-  -skip_buffering -skip_buffer_removal -skip_size_down -setup_margin $eco_setup_guard_ps -repair_tns $repair_tns_percent
-log_elapsed vt_swaps
-
 # Slew is repaired on the extracted wires themselves, so without a margin.
 # Each buffer added sends two nets back to the detailed router: at 10% the
 # top's repair changed 1,439 nets, without the margin 789 (routed-eco-full).
@@ -111,16 +146,29 @@ proc repair_slew {margin} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-repair_slew $repair_slew_margin
-log_elapsed repair_design
-repair_timing -setup -setup_margin $eco_setup_guard_ps -repair_tns $repair_tns_percent -skip_buffer_removal \
-  -skip_vt_swap -skip_crit_vt_swap
-release_reserved_paths
-log_elapsed repair_setup
-repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_guard_ps \
-  -max_buffer_percent $hold_buffer_percent
-log_elapsed repair_hold
-repair_slew $repair_slew_margin
+if {$step eq "main"} {
+  # setup by Vt swaps first, which keep every footprint and wire
+  bound_reserved_paths
+  repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_size_down -setup_margin $eco_setup_guard_ps -repair_tns $repair_tns_percent
+  log_elapsed vt_swaps
+  repair_slew $repair_slew_margin
+  log_elapsed repair_design
+  repair_timing -setup -setup_margin $eco_setup_guard_ps -repair_tns $repair_tns_percent -skip_buffer_removal \
+    -skip_vt_swap -skip_crit_vt_swap
+  release_reserved_paths
+  log_elapsed repair_setup
+  repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_guard_ps \
+    -max_buffer_percent $hold_buffer_percent
+  log_elapsed repair_hold
+  repair_slew $repair_slew_margin
+} else {
+  # the shift mode holds scan_en at 1 and sets its own budgets; its hold
+  # buffers go on shift paths and on the reset's paths to its synchronizers
+  repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_guard_ps \
+    -max_buffer_percent $hold_buffer_percent
+  log_elapsed repair_hold
+}
 rename design_is_routed {}
 rename routed_design_check design_is_routed
 log_elapsed repair_design
@@ -234,8 +282,8 @@ foreach corner $backend_corners {
 }
 
 write_db $build_dir/5_2_eco_place.odb
-write_backend_reports route_eco_repair
-set channel [open $reports/route_eco_repair_summary.rpt a]
+write_backend_reports $step_reports
+set channel [open $reports/${step_reports}_summary.rpt a]
 puts $channel "cells added: $added"
 puts $channel "cells resized: $resized"
 puts $channel "cells swapped to another Vt: $swapped"
