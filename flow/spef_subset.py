@@ -3,7 +3,9 @@
 The routed ECO's later steps read the extracted wires of every net that kept
 them, and time the nets that an earlier step changed on estimates from
 placement; those nets' old parasitics must not come back with the SPEF.
-A name that the SPEF lacks (a net that the ECO added) is left alone. A net
+Names are compared without their escapes, since the database escapes the
+brackets of a bus bit. A name that the SPEF lacks (a net that the ECO added)
+is left alone. A net
 header that does not parse, or a SPEF that ends inside its name map or a
 net section, fails the script.
 
@@ -22,7 +24,7 @@ def main(argv):
         sys.exit("usage: spef_subset.py IN.spef NAMES.txt OUT.spef")
     source, names_file, target = argv[1:]
     with open(names_file) as channel:
-        drop = {line.strip() for line in channel if line.strip()}
+        drop = {unescape(line.strip()) for line in channel if line.strip()}
     dropped = set()
     in_map = 0
     kept_nets = 0
