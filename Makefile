@@ -41,11 +41,16 @@ eco_source = $(if $(call routed_eco,$(1)),5_2_rerouted,5_route)
 # (backend-14); the partitions met hold in every mode at sign-off.
 SHIFT_ECO_LEVELS ?= erj
 shift_eco = $(filter $(1),$(SHIFT_ECO_LEVELS))
+# levels whose routed ECO routes every net again from a new global route,
+# where the kept wires leave the changed nets too little room (flow/route_eco_detail.tcl)
+REROUTE_ALL_LEVELS ?= erj
+reroute_all = $(filter $(1),$(REROUTE_ALL_LEVELS))
 define routed_eco_recipe
 	$$(call run,$(1),5_2_route_extract,LEVEL=$(1) $$(OPENROAD) flow/route_extract.tcl)
 	$$(call run,$(1),5_2_route_repair,LEVEL=$(1) $$(OPENROAD) flow/route_repair.tcl)
 	$(if $(call shift_eco,$(1)),$$(call run,$(1),5_2_route_repair_shift,LEVEL=$(1) ECO_STEP=shift $$(OPENROAD) flow/route_repair.tcl))
 	$$(call run,$(1),5_2_route_eco_detail,LEVEL=$(1) NUM_THREADS=$$(call route_threads,$(1)) ROUTE_END_ITER=$$(call route_end_iter,$(1)) \
+	  ECO_REROUTE_ALL=$(if $(call reroute_all,$(1)),1,0) \
 	  flock $$(ROUTE_LOCK) openroad -no_init -exit -threads $$(call route_threads,$(1)) flow/route_eco_detail.tcl)
 endef
 
@@ -120,7 +125,7 @@ build/$(1)/stamps/route_eco: build/$(1)/5_route.odb FORCE
 	$$(call stamp,$$< $(SDC_DIR)/$(1).sdc $(FLOW_LIB) $(BACKEND) flow/route_eco.tcl flow/eco_apply.tcl \
 	  $(if $(call routed_eco,$(1)),flow/route_extract.tcl flow/route_repair.tcl flow/route_eco_detail.tcl) \
 	  $(if $(call shift_eco,$(1)),$(SDC_DIR)/$(1)_shift.sdc flow/spef_subset.py) \
-	  flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(call route_settings,$(1)) $(call eco_source,$(1)) $(call shift_eco,$(1)))
+	  flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(call route_settings,$(1)) $(call eco_source,$(1)) $(call shift_eco,$(1)) $(call reroute_all,$(1)))
 
 build/$(1)/5_2_route_eco.odb: build/$(1)/stamps/route_eco
 $(if $(call routed_eco,$(1)),$(routed_eco_recipe))

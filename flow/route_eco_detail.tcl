@@ -39,6 +39,30 @@ proc count_violations {file} {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 puts "eco: [llength [open_nets]] nets to route"
 
+# On the top, whose kept wires leave little room, the changed nets met 44,014
+# violations in the first pass and 2,097 were left after nine, so every
+# signal wire goes and the whole block is routed again from a new global
+# route, with the adjustments of the global route stage (top-routed-eco).
+if {$::env(ECO_REROUTE_ALL)} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    $net clearGuides
+  }
+  puts "eco: wires of all $destroyed routed nets taken off, global route again"
+  set_global_routing_layer_adjustment $signal_layers 0.15
+  set_global_routing_layer_adjustment M2 0.35
+  global_route -congestion_iterations 8 -congestion_report_file $reports/route_eco_congestion.rpt \
+    -allow_congestion -verbose
+  log_elapsed global_route
+}
+
 # A kept net whose pin the router finds no access point for stops it
 # (DRT-1231), on nets that no repair touched. Such a net loses its wires
 # too and the route starts again, at most three times.
