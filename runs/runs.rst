@@ -908,3 +908,33 @@ given once the run reaches the stage that measures them.
      -
      - 94 and 5 after four passes
      -
+   * - ``top-routed-eco``
+     - ``c1a8d79``, ``870f01b``
+     - ``erj``
+     - the routed ECO's repair sessions on ``backend-14``'s routed top, in the functional and the shift mode; the reroute among kept wires, stopped after nine passes
+     - -66.2 on estimates
+     -
+     - +2.0 (FF), +4.5 (SS, shift)
+     -
+     - 2,097 after nine passes of the reroute
+     -
+   * - ``backend-15``
+     - ``d0c1272``, ``c6dd000``
+     - ``erj``
+     - from the floorplan with cut M7 straps on ``backend-14``'s partitions: route, routed ECO with repair in both modes and a reroute of every net, GDS, views, sign-off run with ``--record`` started by hand (SIGNOFF FAIL only on emptied pending rows; slack, electrical, clocks and IR open)
+     - -74.3
+     - -1,581
+     - -15.9 (FF), -9.6 (SS)
+     - 24,242
+     - 0 after routing and after the ECO's reroute, no LVS short; DRC clean on the deck's windows
+     - 214,980 die
+   * - ``backend-15``
+     - ``c6dd000``
+     - ``erj_revb``
+     - revision A's top of this run with revision B's lanes, sign-off run with ``--record`` started by hand (SIGNOFF FAIL only on emptied pending rows; frozen passes)
+     - -80.9
+     - -2,053
+     - -20.4 (FF), -9.6 (SS)
+     -
+     - 0, no LVS short; DRC clean on the deck's windows
+     -

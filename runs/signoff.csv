@@ -4,19 +4,19 @@ erj,bench_intake_words_per_kcycle,739
 erj,bench_latency_cycles,11
 erj,bench_out_of_order_words_per_kcycle,1000
 erj,bench_words_per_kcycle,1000
-erj,cell_area_um2,5142.19
+erj,cell_area_um2,5229.73
 erj,core_area_um2,214775
 erj,die_area_um2,214980
 erj,excepted_endpoints,2142
 erj,exceptions,16
-erj,hold_slack_ns,-0.056749
-erj,max_delays_ns,2.53445
+erj,hold_slack_ns,-0.015892
+erj,max_delays_ns,2.52905
 erj,period_ns,0.943
-erj,power_mw,315.272
-erj,setup_slack_ns,-0.151457
+erj,power_mw,315.79
+erj,setup_slack_ns,-0.074336
 erj,synth_cells,7521
 erj,timed_endpoints,31501
-erj,wire_length_um,2.04693e+06
+erj,wire_length_um,2.04175e+06
 erj_intake,bench_fixed_lanes_words_per_kcycle,1000
 erj_intake,bench_intake_words_per_kcycle,739
 erj_intake,bench_latency_cycles,11
@@ -77,16 +77,16 @@ erj_revb,bench_intake_words_per_kcycle,739
 erj_revb,bench_latency_cycles,11
 erj_revb,bench_out_of_order_words_per_kcycle,1000
 erj_revb,bench_words_per_kcycle,1000
-erj_revb,cell_area_um2,5142.19
+erj_revb,cell_area_um2,5229.73
 erj_revb,core_area_um2,214775
 erj_revb,die_area_um2,214980
 erj_revb,excepted_endpoints,2142
 erj_revb,exceptions,14
-erj_revb,hold_slack_ns,-0.056749
-erj_revb,max_delays_ns,2.53445
+erj_revb,hold_slack_ns,-0.020411
+erj_revb,max_delays_ns,2.52905
 erj_revb,period_ns,0.943
-erj_revb,power_mw,315.274
-erj_revb,setup_slack_ns,-0.144334
+erj_revb,power_mw,315.792
+erj_revb,setup_slack_ns,-0.08092
 erj_revb,synth_cells,7521
 erj_revb,timed_endpoints,31525
-erj_revb,wire_length_um,2.04693e+06
+erj_revb,wire_length_um,2.04175e+06

@@ -9,9 +9,9 @@ stream. The block is built on ASAP7 at 1.06 GHz in three levels: the top
 `erj`, the intake partition `erj_intake`, and the lane partition `erj_lane`,
 placed four times with eight `fakeram7_64x256` each.
 
-![The routed top](runs/img/erj_final_14.png)
+![The routed top](runs/img/erj_final_15.png)
 
-The routed top of run `backend-14`: lanes 0 and 1 in the
+The routed top of run `backend-15`: lanes 0 and 1 in the
 north row, the intake and the top region in the middle row, lanes 2 and 3
 in the south row, with the west edge's input pins and the east edge's
 stream pins.
@@ -20,20 +20,22 @@ stream pins.
 
 **No level is signed off.** Run `backend-14` (record `runs/backend-14.rst`)
 built every level of revisions A and B by one `make signoff` in a clean
-clone, with the flow of commit `21fbbdb`, and ran every sign-off
-configuration and project check. Its stages were made across four commits
-in the same folder, each kept only where the content of its inputs had not
-changed since. The routed ECO now repairs the partitions with buffers and
-sizes on their extracted wires and routes the changed nets again before
-its Vt swaps, and the intake signs off.
+clone, with the flow of commit `21fbbdb`, its stages made across four
+commits in the same folder. Run `backend-15` (`runs/backend-15.rst`) then
+rebuilt the top alone on `backend-14`'s partitions, with the floorplan that
+cuts the M7 straps over the intake's area pins and the routed ECO that now
+repairs the top too (`runs/top-routed-eco.rst`). It is not a clean
+`make signoff` either: the top's stages ran at commits `d0c1272` and
+`c6dd000`, its two sign-off runs were started by hand, and the partitions'
+runs, the scan simulations and revision B's checks were not run again.
 
 | Configuration | Verdict | Open |
 |---|---|---|
 | `erj_lane` (A) | `backend-14`: SIGNOFF FAIL, 22 passed; routing, DRC and LVS failed only on pending rows that had nothing left to cover, now removed | setup -20.1 ps at SS on 5 endpoints, slew at 13 pins |
 | `erj_intake` (A and B) | `backend-14`: SIGNOFF PASS, 26 passed; release run SIGNOFF PASS | none |
 | `erj_lane_revb` (B) | `backend-14`: SIGNOFF FAIL, 24 passed, as the lane; frozen and goals pass | revision A's setup and slew |
-| `erj` (A) | `backend-14`: SIGNOFF FAIL, 20 passed; DRC failed only on its emptied pending row, now removed | setup -80.4 ps at SS into lane 1, output budget -151.5 ps at `fetch3_valid`, hold -49.1 ps at FF and -11.4 ps at SS on two east stream scan paths, removal -56.7 ps in shift mode, port register spread 117.1 ps, IR drop 1.78%, 66 route violations and 52 LVS shorts at the intake's area pins, slew at 290 pins |
-| `erj_revb` (B) | `backend-14`: SIGNOFF FAIL, 21 passed; DRC failed only on its emptied pending row, now removed; frozen and goals pass | revision A's top's misses with revision B's lane views: setup -86.1 ps at SS, output budget -144.3 ps, hold -49.1 ps at FF and -11.4 ps at SS, removal -56.7 ps, port register spread 117.1 ps, IR drop 1.78%, 66 route violations and 52 LVS shorts, slew at 292 pins, the lane's run |
+| `erj` (A) | `backend-15`: SIGNOFF FAIL, 21 passed; routing and LVS failed only on pending rows that had nothing left to cover, now removed | setup -74.3 ps at SS into lane 1, output budget -30.6 ps at `fetch3_valid`, hold -15.9 ps at FF and -9.6 ps at SS on east stream scan paths, port register spread 130.0 ps, spare flop clock slew 167.0 ps, IR drop 1.78%, slew at 137 pins |
+| `erj_revb` (B) | `backend-15`: SIGNOFF FAIL, 22 passed, as A's top; frozen passes | revision A's top's misses with revision B's lane views: setup -80.9 ps at SS, output budget -23.5 ps, hold -20.4 ps at FF and -9.6 ps at SS, slew at 139 pins, the lane's run |
 
 Every open item stands in `signoff/pending` with its figure and cause.
 Against run `backend-11`, the layout before the repairs of commit
@@ -43,22 +45,16 @@ Against run `backend-11`, the layout before the repairs of commit
   lane registers at both tops; revision B's comparison of device layers,
   M1 and V0 is empty at the lane and the top; the lane's and intake's
   route, DRC and LVS are clean, the lane meets hold at every corner, and
-  its slew misses fell from 34 pins to 13; the top's DRC has no marker and
-  its hold at FF is -49.1 ps against -54.7 ps.
-- Not met: the top's hold at SS (-11.4 ps against -1.4 ps, on east stream
-  scan paths), its removal in shift mode (-56.7 ps against -47.2 ps), its slew (290
-  pins against 233), its route violations (66
-  against 57) and LVS shorts (52 against 4). The shorts are M6 shorts
-  between the nets of neighbouring area pins of the intake, each under or
-  beside a pair of M7 straps, after the floorplan's M6 track blockage that
-  took the M5 shorts there from 53 to 8.
-
-The floorplan now also cuts the top's M7 straps back over each row of
-area pins. With it, the area pins' nets routed alone from `backend-14`'s
-global route left 5 violations after four passes where they had left 94,
-28 of them M6 shorts (`runs/top-area-pins.rst`). No whole run has used
-that floorplan yet, so the top's figures above are those of `backend-14`,
-whose flow is that of commit `21fbbdb`.
+  its slew misses fell from 34 pins to 13; the top routes clean with no
+  LVS short (57 violations and 4 shorts before), meets removal in shift
+  mode (-47.2 ps before), and its setup, output budget, hold at FF, port
+  register spread and slew (137 pins against 233) are better.
+- Not met: the top's hold at SS (-9.6 ps against -1.4 ps, on east stream
+  scan paths that the routed ECO's reroute of the clock nets moved), its
+  spare flops' clock slew (167.0 ps against 160.0 ps), flat setup across
+  the levels (-169.9 ps against -166.3 ps) and the top's IR drop (1.78%
+  and 1.69% against 1.77% and 1.68%). The routed ECO's detailed route step
+  now keeps the clock nets' wires; no run has used that yet.
 
 **RTL freeze.** The RTL was frozen at commit `8528b1b`. A later change to the
 RTL needs a reason from a report, a review or a failing test, named in its
@@ -86,7 +82,7 @@ lane's `spare_out` and `header_ahead` live (`make revb-spare-timing`).
 
 ## Targets and results
 
-Each figure names its run. Runs `backend-14` and `backend-13` are of the
+Each figure names its run. Runs `backend-15`, `backend-14` and `backend-13` are of the
 RTL at the head of this repository, and run `backend-11` (commit `2a911f1`)
 of the RTL before commit `917e3b9`. Revision B's top is revision A's top
 database streamed with revision B's lanes.
@@ -95,29 +91,29 @@ database streamed with revision B's lanes.
 |---|---|---|---|---|
 | Lane throughput | 1000 words per 1000 cycles or more | 1000 | 1000 | bench `test=workload` in the partitions' sign-off runs of `backend-14` |
 | West-to-east latency | 12 cycles or less | 11 | 11 | bench `test=workload`, `backend-14` |
-| Core clock | 1.06 GHz at SS, setup | lane -20.1 ps, its fetch output budget met; intake +3.4 ps; top -80.4 ps, its fetch output budget -151.5 ps; flat across the levels -182.7 ps | lane as A; top -86.1 ps, its fetch output budget -144.3 ps | `backend-14` |
-| Hold | met at FF | lane +2.6 ps, intake +2.5 ps, top -49.1 ps on 51 endpoints, flat -57.5 ps | lane +2.4 ps; top -49.1 ps on 38 endpoints | `backend-14` |
+| Core clock | 1.06 GHz at SS, setup | lane -20.1 ps, its fetch output budget met; intake +3.4 ps (`backend-14`); top -74.3 ps, its fetch output budget -30.6 ps; flat across the levels -169.9 ps (`backend-15`) | lane as A; top -80.9 ps, its fetch output budget -23.5 ps | `backend-14`, `backend-15` |
+| Hold | met at FF | lane +2.6 ps, intake +2.5 ps (`backend-14`); top -15.9 ps on 13 endpoints, flat -15.9 ps (`backend-15`) | lane +2.4 ps; top -20.4 ps on 16 endpoints | `backend-14`, `backend-15` |
 | Head-advance loop | met at SS with revision B's select | 64.3 ps on the routed lane (check-targets) | 63.7 ps with B's select, the select's hold 20.6 ps at FF | `backend-14` |
 | Revision B gates | under 30 per change | | 1 and 12 spare cells in the lane, none at the top | `backend-14` |
 | Revision B layers | device layers and M1 of A kept | | all 38 compared layers the same at the lane and the top, M1 with 1,680,401 shapes in each lane of A and B | `backend-14` |
 | Lane cells | about 21,000 | 42,143 after synthesis; 53,627 standard cells routed | A's and B's spares | `backend-14` |
 | Intake cells | about 24,000 | 30,177 after synthesis; 47,699 standard cells routed | A's | `backend-14` |
-| Top cells (own logic) | about 9,000 | 26,343 standard cells routed, 6,589 of them port buffers and 2,339 hold buffers | A's | `backend-14` |
-| Placed cells, whole design | about 117,000 | 288,550 (4 x 53,627 + 47,699 + 26,343) | the same | `backend-14` |
+| Top cells (own logic) | about 9,000 | 26,682 standard cells routed | A's | `backend-15` |
+| Placed cells, whole design | about 117,000 | 288,889 (4 x 53,627 + 47,699 + 26,682) | the same | `backend-15` |
 | Outline | north-south 1.5 times east-west | 378.4 x 568.1 um, ratio 1.501 | the same | `backend-10`, `backend-11` |
 | Die area | lane 38,000, intake 16,000, top 216,000 um2 at most | lane 37,910, intake 15,895, top 214,980 um2 | the same | `backend-14` |
 | Channels | 12 um at most | 11.9 um | the same | `backend-10` |
 | Top-level wires | 250 um at most unbuffered | 248 um as the crow flies after placement (`top-repeaters`); routed, 310 nets carry more than 250 um of wire, the longest 385.0 um | the same | `backend-11` |
 | Lane utilization | 52% | 52.0% after placement | the same | `backend-11` |
 | Intake utilization | 50% | 49.9% after placement | the same | `backend-9`, same placement since |
-| SLVT share | 32% of cells at most | lane 14.7%, intake 4.0%, top 4.9% | the same | `backend-14` |
+| SLVT share | 32% of cells at most | lane 14.7%, intake 4.0%, top 5.1% | the same | `backend-15` |
 | Spare cells | 2 to 3% of cell area, within 25 um | lane 2.77%, worst 8.5 um (`backend-11`); intake 2.59%; top 2.51%; after placement (`backend-10`) | 13 of them used (`backend-14`) | `backend-11`, `backend-10` |
 | Scan chains | 1,000 flops at most, one domain | 74 chains at the top; the shift simulation passes through all of them, 61,801 flops over 1,776 cycles | the flag's flop in lane chain 1 | `backend-14` |
-| Clock at the partitions' pins | skew within 47 ps | 23.9 ps from the top's registers at worst, 26.4 ps between partitions, pin skew 42.0 ps | the same | `backend-14` |
+| Clock at the partitions' pins | skew within 47 ps | 11.0 ps from the top's registers at worst, 18.0 ps between partitions, pin skew 35.7 ps | the same | `backend-15` |
 | RTL coverage | 90% of lines and branches | 841 of 841 lines, 340 of 342 branches | lane 100% of lines and branches | commit `ac97f99` (`runs/faults.rst`), `backend-14` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 at the top (commit `ac97f99` and `backend-14`); intake 28 of 30, 17 of 20; lane 27 of 30, 20 of 20 (`backend-14`); the survivors are listed in `runs/faults.rst` and `runs/backend-12.rst` | lane 28 of 30, 20 of 20; top 28 of 30, 18 of 20 (`backend-14`) | the runs named |
-| IR drop | 3% per rail, 1.5% per level | lane 0.50% and intake 0.26% pass; the top's VDD 1.78%, VSS 1.69% | the same | `backend-14` |
-| DRC, LVS | no class of error beyond a stock block's | lane and intake clean; the top no DRC marker on the deck's windows, 52 LVS shorts | B's lane clean; B's top as A's | `backend-14` |
+| IR drop | 3% per rail, 1.5% per level | lane 0.50% and intake 0.26% pass (`backend-14`); the top's VDD 1.78%, VSS 1.69% (`backend-15`) | the same | `backend-14`, `backend-15` |
+| DRC, LVS | no class of error beyond a stock block's | lane and intake clean (`backend-14`); the top no DRC marker on the deck's windows, no LVS short (`backend-15`) | B's lane clean; B's top as A's | `backend-14`, `backend-15` |
 
 ## Using the repository
 
@@ -144,7 +140,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place-erj_lane` | one level through placement (also `synth-LEVEL`, `floorplan-LEVEL`) |
-| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `views-LEVEL` | the back end of one level: clock tree, global route with repair, detailed route, the routed ECO (on the partitions a repair with buffers and sizes on the extracted wires and a detailed route of the changed nets, then on every level Vt swaps for setup and hold), fill with extraction and GDS, and the views |
+| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `views-LEVEL` | the back end of one level: clock tree, global route with repair, detailed route, the routed ECO (a repair with buffers and sizes on the extracted wires, on the top also of hold in the shift mode, a detailed route of the changed nets, on the top of every net but the clock's from a new global route, then Vt swaps for setup and hold), fill with extraction and GDS, and the views |
 | `make place`, `route`, `final`, `views` | the same for every level; the top reads the partitions' views from their final databases |
 | `make views` | the hand-off views of every level under `build/LEVEL/views/` (LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC per mode), and revision B's lane under `build/erj_lane_revb/views/` with `make revb-build`; `doc/integration.rst` lists them |
 | `make signoff` | every level of revisions A and B to GDS and views, `signoff run --record` on all five configurations in two slots side by side (`--release` too on a pass), and the project's checks below; verdicts in `build/signoff/verdicts.txt`, checks in `build/signoff/checks.txt`. It passes only with exactly one SIGNOFF PASS verdict and one passing release verdict for each configuration and one pass for each check (`scripts/signoff_gate.py`), so a configuration or check that never ran fails it. |
