@@ -30,8 +30,7 @@ landings = $(if $(filter $(1),$(LANDING_LEVELS)),1,0)
 # sizes on the extracted wires and routes the changed nets again, before the
 # Vt swaps that every level gets. On the lane that met hold at every corner
 # and left 13 pins over the slew limit, against -2.4 ps at FF and 46 pins
-# with the swaps alone; on the top the router's first pass over the changed
-# nets met 84,676 violations (routed-eco-full)
+# with the swaps alone (routed-eco-full)
 ROUTED_ECO_LEVELS ?= erj_lane erj_intake erj
 routed_eco = $(filter $(1),$(ROUTED_ECO_LEVELS))
 eco_source = $(if $(call routed_eco,$(1)),5_2_rerouted,5_route)
@@ -41,8 +40,9 @@ eco_source = $(if $(call routed_eco,$(1)),5_2_rerouted,5_route)
 # (backend-14); the partitions met hold in every mode at sign-off.
 SHIFT_ECO_LEVELS ?= erj
 shift_eco = $(filter $(1),$(SHIFT_ECO_LEVELS))
-# levels whose routed ECO routes every net again from a new global route,
-# where the kept wires leave the changed nets too little room (flow/route_eco_detail.tcl)
+# levels whose routed ECO routes every net but the clock's again from a new
+# global route, where the kept wires leave the changed nets too little room
+# (flow/route_eco_detail.tcl)
 REROUTE_ALL_LEVELS ?= erj
 reroute_all = $(filter $(1),$(REROUTE_ALL_LEVELS))
 define routed_eco_recipe

@@ -113,6 +113,3 @@ proc legalize {displacement} {
 set cts_hold_margin_ps 0
 set route_hold_margin_ps 6
 set eco_hold_margin_ps 2
-
-# the routed ECO repairs slew on extracted wires with a margin
-set eco_slew_margin 10

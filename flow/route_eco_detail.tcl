@@ -43,10 +43,13 @@ puts "eco: [llength [open_nets]] nets to route"
 # violations in the first pass and 2,097 were left after nine, so every
 # signal wire goes and the whole block is routed again from a new global
 # route, with the adjustments of the global route stage (top-routed-eco).
+# The clock nets keep their wires, since the repair's hold fixes assume their
+# extracted delays: routed again, they moved two east stream scan paths from
+# +6.6 to -9.6 ps of hold at SS (backend-15).
 if {$::env(ECO_REROUTE_ALL)} {
   set destroyed 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
     }
     if {[$net getWire] ne "NULL"} {
@@ -55,7 +58,7 @@ if {$::env(ECO_REROUTE_ALL)} {
     }
     $net clearGuides
   }
-  puts "eco: wires of all $destroyed routed nets taken off, global route again"
+  puts "eco: wires of $destroyed routed nets taken off, the clock's kept, global route again"
   set_global_routing_layer_adjustment $signal_layers 0.15
   set_global_routing_layer_adjustment M2 0.35
   global_route -congestion_iterations 8 -congestion_report_file $reports/route_eco_congestion.rpt \
